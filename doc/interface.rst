@@ -1,0 +1,175 @@
+Cassiopeia-ME interface
+=======================
+
+These notes give every port and register of both levels and what is seen at
+each. Timing inside the block (latencies, delay buffer, black-out, handshake)
+is in the specification. A cycle is a ``pix_clk`` cycle unless stated, and a
+value "in cycle c" is the one sampled at the rising edge that ends cycle c.
+
+me_tile ports
+-------------
+
+``KEYERS`` is a parameter (3 or 4). Key k of a packed bus occupies bits
+[10k+9:10k] (priority: [4k+3:4k]).
+
+================ ===== ============ ===============================================
+port             dir   bits         meaning
+================ ===== ============ ===============================================
+``pix_clk``      in    1            pixel clock, 842 ps
+``key_y``        in    KEYERS x 10  shaped key luma code
+``key_cb``       in    KEYERS x 10  shaped key Cb code (4:4:4, after the upsampler)
+``key_cr``       in    KEYERS x 10  shaped key Cr code
+``key_alpha``    in    KEYERS x 10  key alpha, 1023 is opaque
+``key_priority`` in    KEYERS x 4   larger is nearer the viewer
+``key_enable``   in    KEYERS       0 makes the key transparent and sends it back
+``bg_y``         in    10           background luma code (opaque)
+``bg_cb``        in    10           background Cb code
+``bg_cr``        in    10           background Cr code
+``mix_y``        out   12           composite luma, 12-bit code
+``mix_cb``       out   12           composite Cb, 12-bit code
+``mix_cr``       out   12           composite Cr, 12-bit code
+``scan_en``      in    1            scan shift enable
+``scan_in``      in    4            scan chain inputs
+``scan_out``     out   4            scan chain outputs
+================ ===== ============ ===============================================
+
+Inputs in cycle c, all sampled together with ``key_enable`` in the same cycle,
+give ``mix_*`` in cycle c + 10. The tile has no reset. Its outputs are
+defined from the tenth cycle after all inputs are driven with known values.
+The data bank of a key whose ``key_enable`` is 0 holds its old (or unknown)
+value, and the output never depends on it. In the RTL ``scan_out`` is tied low,
+and the chains are stitched in the layout.
+
+cassiopeia_me ports
+-------------------
+
+Row r of a packed row bus occupies bits [10r+9:10r]. Key k of row r occupies
+bits [(r * KEYERS + k) * 10 +: 10] (priority: [(r * KEYERS + k) * 4 +: 4]).
+
+================ ===== ================= ==========================================
+port             dir   bits              meaning
+================ ===== ================= ==========================================
+``pix_clk``      in    1                 pixel clock, 842 ps
+``pix_rst_n``    in    1                 pixel-domain reset, active low
+``apb_clk``      in    1                 APB clock, 10 ns, asynchronous
+``apb_rst_n``    in    1                 APB-domain reset, active low
+``vin_bg_y0``    in    4 x 10            background Y of the even pixel
+``vin_bg_y1``    in    4 x 10            background Y of the odd pixel
+``vin_bg_cb``    in    4 x 10            background Cb, co-sited with the even pixel
+``vin_bg_cr``    in    4 x 10            background Cr
+``vin_key_y0``   in    4 x KEYERS x 10   key Y, even pixel
+``vin_key_y1``   in    4 x KEYERS x 10   key Y, odd pixel
+``vin_key_a0``   in    4 x KEYERS x 10   key alpha, even pixel
+``vin_key_a1``   in    4 x KEYERS x 10   key alpha, odd pixel
+``vin_key_p0``   in    4 x KEYERS x 4    key priority, even pixel
+``vin_key_p1``   in    4 x KEYERS x 4    key priority, odd pixel
+``vin_key_cb``   in    4 x KEYERS x 10   key Cb, co-sited with the even pixel
+``vin_key_cr``   in    4 x KEYERS x 10   key Cr
+``vout_y0``      out   4 x 10            output Y, even pixel
+``vout_y1``      out   4 x 10            output Y, odd pixel
+``vout_cb``      out   4 x 10            output Cb
+``vout_cr``      out   4 x 10            output Cr
+``pass_in``      in    640               pass-through bus in
+``pass_out``     out   640               pass-through bus out, 2 clocks later
+``apb_psel``     in    1                 APB3 select
+``apb_penable``  in    1                 APB3 enable (access phase)
+``apb_pwrite``   in    1                 APB3 write
+``apb_paddr``    in    12                APB3 byte address
+``apb_pwdata``   in    32                APB3 write data
+``apb_prdata``   out   32                APB3 read data
+``apb_pready``   out   1                 APB3 ready
+``apb_pslverr``  out   1                 APB3 error
+``scan_en``      in    1                 scan shift enable (both domains)
+``scan_in``      in    33                scan chain inputs (0 to 31 pixel, 32 APB)
+``scan_out``     out   33                scan chain outputs
+================ ===== ================= ==========================================
+
+Video in cycle c appears at ``vout_`` in cycle c + 23 (background) and c + 23
++ D (keys), subject to the black-out rules of the specification. ``vout_``
+outputs are black (Y 64, Cb and Cr 512) from the second edge after
+``pix_rst_n`` is seen low and stay black until a row is enabled and refilled.
+``pass_out`` in cycle c + 2 equals ``pass_in`` in cycle c, whatever the resets
+do. In the RTL ``scan_out`` is tied low and each tile's ``scan_in[j]`` is
+``scan_in[4t + j]`` for tile t (row r, even tile t = 2r, odd t = 2r + 1). The
+layout puts a segment of the top's own registers in front of each tile chain.
+
+APB registers
+-------------
+
+The APB port follows APB3 with zero wait states. ``paddr[1:0]`` is ignored.
+Every register is 32 bits.
+
+======= ============ ====== =========== ================================================
+offset  name         access reset       fields
+======= ============ ====== =========== ================================================
+0x000   ``ID``       RO     0x4D450044  [31:16] 0x4D45, [7:4] rows (4), [3:0] KEYERS
+0x004   ``STATUS``   RO     see below   [0] update pending, [1] pixel side not loaded
+0x010   ``ROW0``     RW     0           [0] row enable, [KEYERS:1] key enables,
+                                        [24:16] delay D (0 to 500)
+0x014   ``ROW1``     RW     0           as ROW0
+0x018   ``ROW2``     RW     0           as ROW0
+0x01C   ``ROW3``     RW     0           as ROW0
+======= ============ ====== =========== ================================================
+
+- Bits not listed read as 0 and are ignored on write.
+- ``STATUS[0]`` is high while the set is dirty, a request is raised, the
+  synchronized acknowledge is high or the synchronized not-loaded flag is high.
+  ``STATUS[1]`` is the synchronized not-loaded flag. After an APB reset alone,
+  ``STATUS`` reads 1 (dirty) until the transfer completes. After both resets it
+  reads 3 until the first load.
+- A ``ROW`` read returns the APB register (the last accepted write), not the
+  pixel-side copy.
+
+Transfer outcomes
+~~~~~~~~~~~~~~~~~
+
+=========================================== ================================================
+access                                      outcome
+=========================================== ================================================
+write ``ROWn`` with D <= 500                accepted, PSLVERR 0, dirty set
+write ``ROWn`` with D > 500                 PSLVERR 1, nothing changes (the whole word)
+write ``ID`` or ``STATUS``                  PSLVERR 1, nothing changes
+read or write of any other offset           PSLVERR 1, PRDATA 0, nothing changes
+read of a mapped register                   PRDATA the register, PSLVERR 0
+any access while the APB reset is asserted  PREADY 0: the access phase waits, then
+(synchronizer tail included)                completes in the first cycle after the reset
+=========================================== ================================================
+
+PRDATA is driven only in an access phase of a read (``apb_psel`` and not
+``apb_pwrite``) and is 0 otherwise. PSLVERR is 0 outside an access phase that
+completes.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+=============================================== ==========================================
+case                                            outcome
+=============================================== ==========================================
+a write completes while a transfer is in        the write sets dirty and goes out with
+flight (request high, or acknowledge not yet    the next transfer; the final pixel-side
+seen low)                                       set equals the last written values
+a write completes in the cycle the APB side     the snapshot takes the registers before
+starts a transfer                               the write; dirty stays set, so the
+                                                write follows in the next transfer
+writes to several rows back to back             each sets dirty; the rows may arrive in
+                                                one transfer or in several, in any split,
+                                                but the last transfer carries all of them
+a row enable and a D change in one write        one load, one black-out of D + 24 clocks
+                                                with the new D
+a key enable change alone                       no black-out; applies from the output in
+                                                cycle (load cycle + 12)
+a pixel reset during a transfer                 if the pixel side had loaded, the
+                                                not-loaded flag sends the set again; if
+                                                not, it loads once the reset has ended;
+                                                either way the set arrives
+an APB reset during a transfer                  the registers return to 0; the APB side
+                                                waits for the acknowledge to fall, then
+                                                sends the all-zero set
+an access in the first cycle after the APB      completes normally (PREADY 1) with the
+reset ends                                      reset values
+an access in the first cycle after the pixel    completes normally; a write is sent once
+reset ends                                      the handshake is idle
+=============================================== ==========================================
+
+The order in which rows arrive within one transfer is not visible: the pixel
+side loads all four rows at one edge.

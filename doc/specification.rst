@@ -1,0 +1,384 @@
+Cassiopeia-ME specification
+===========================
+
+Cassiopeia-ME is the mix/effect compositing block of an 8K production switcher.
+It composites four M/E rows of 8K60 video, each a background and four shaped
+keys, at two pixels per clock per row on a 1.188 GHz pixel clock (842 ps), in
+ASAP7. The block has two levels:
+
+- ``me_tile`` composites one pixel per clock (the even or the odd pixel of a
+  row). It is hardened once and placed eight times.
+- ``cassiopeia_me`` is the top level. It holds the north input registers, the
+  key delay buffers (twelve ``fakeram7_256x256`` SRAMs), chroma upsampling,
+  the tile feeders, decimation back to 4:2:2, the output registers, a 640-bit
+  pass-through bus and the APB configuration registers.
+
+There is no backpressure anywhere. Every port carries valid data on every
+clock. Port and register details are in the interface notes (doc/interface.rst).
+
+Number formats
+--------------
+
+- Video inputs are 10-bit codes. Y black is 64 and chroma zero is 512.
+- Keys are shaped (premultiplied), so a transparent key pixel is Y = 64,
+  Cb = Cr = 512 and alpha = 0. Each key pixel has a 10-bit alpha and a 4-bit
+  priority from the DVE depth plane. A larger priority is nearer the viewer.
+- Inside the tile the offsets are removed and two guard bits are appended:
+  Y' = (Y - 64) * 4 and C' = (C - 512) * 4, as signed 13-bit values
+  (-4096 to 4095) relative to black.
+- Alpha expands to 11 bits: a' = a + (a >> 9), in 0 to 1024, where 1024 is 1.0.
+  So 1023 becomes exactly 1.0.
+- rnd(x) = (x + 512) >>> 10, which rounds half up with an arithmetic shift of
+  the exact signed product.
+- The tile output is a 12-bit code (10 bits plus two guard bits). The top
+  rounds it to 10 bits and saturates to 4..1019, because codes 0-3 and
+  1020-1023 are reserved for timing references.
+
+Compositing tile (me_tile)
+--------------------------
+
+Each tile takes ``KEYERS`` keys and a background for one pixel and returns the
+composite. It has no reset. It is a fixed-latency feed-forward pipeline and the
+top hides its outputs after a reset until it has refilled.
+
+Ordering
+~~~~~~~~
+
+A disabled key is forced to alpha 0, components 0 and priority 0. Keys are then
+ordered on the triple (enable, priority, keyer number): key i is in front of
+key j when (enable_i, priority_i, i) is lexicographically greater than
+(enable_j, priority_j, j). The rank of a key is the number of keys in front of
+it, and the key of rank s goes to slot s (slot 0 is the front). Ranks are
+distinct, and disabled keys always take the back slots.
+
+The order matters even between transparent keys, because rounding is not
+associative and the grouping of the tree changes the result. With the forcing
+above, a disabled key is an exact identity and its stale bank contents can never
+reach the output.
+
+Over tree
+~~~~~~~~~
+
+Premultiplied over of a front layer f on a back layer b:
+
+- C = sat13(C_f + rnd((1024 - a_f) * C_b)) for each of Y, Cb and Cr
+- a = clamp(a_f + rnd((1024 - a_f) * a_b), 0, 1024)
+
+sat13 clamps to -4096..4095. The tree is balanced: level 1 computes slot 0
+over slot 1 and slot 2 over slot 3, level 2 combines the two results, and
+level 3 puts the key stack over the opaque background (alpha 1.0, so only the
+three component products are needed). The output restores the offsets and
+clamps: mix_y = clamp(C_y + 256, 0, 4095) and mix_c = clamp(C_c + 2048, 0, 4095).
+
+With ``KEYERS`` = 3, level 1 has one node (slot 0 over slot 1), slot 2 waits a
+level in registers and level 2 is the level-1 result over slot 2. The latency
+is unchanged.
+
+Pipeline
+~~~~~~~~
+
+The latency is 10 clocks, port registers included: data at the input ports in
+cycle c is on the output ports in cycle c + 10. The limit is 15. Registers carry
+their stage as a name prefix (``s1_`` to ``s10_``), which groups endpoints for
+the stage table.
+
+===== ==========================================================================
+stage work
+===== ==========================================================================
+s1    input port registers; each key's data bank is clock-gated by its
+      ``key_enable``, which is itself captured in an ungated register
+s2    disabled keys forced to zero, offsets off, guard bits on, alpha
+      expansion, 1 - a', six compares, ranks, one-hot slot selects in copies
+s3    4x4 crossbar into slots 0 to 3
+s4    level 1 products in carry-save form
+s5    level 1 add, round, saturate, new alpha and its 1 - a
+s6    level 2 products
+s7    level 2 add, round, saturate
+s8    level 3 products (key stack over background)
+s9    level 3 add, round, saturate
+s10   offsets restored, saturation, output port registers
+===== ==========================================================================
+
+The background rides in registers to s8. Each 1 - a term feeds three component
+multipliers and an alpha multiplier, and each slot select drives about 60
+crossbar bits, so both are registered in copies. The copies are listed in the
+clone record with fanout and slack before and after.
+
+Top level (cassiopeia_me)
+-------------------------
+
+Data flow
+~~~~~~~~~
+
+Each row r has its own path: ``vin_`` pins, north input registers, key delay
+buffer and background delay, chroma upsampling of the keys and background,
+tile feeder registers, the even and odd tiles, decimation and the ``vout_``
+output registers. Chroma in 4:2:2 is co-sited with the even pixel of each pair.
+The even tile of a row composites Y0 with the co-sited chroma, and the odd tile
+composites Y1 with the interpolated chroma.
+
+The cycle at which a pair sampled from the ``vin_`` ports in cycle c is held in
+each register stage is fixed. The bench and the reference model rely on this
+table.
+
+=============================== ================== ============================
+stage                           background         keys
+=============================== ================== ============================
+north input registers (``n0``)  c + 1              c + 1
+delay output                    c + 7              c + 7 + D
+upsampler output                c + 11             c + 11 + D
+tile feeder registers           c + 12             c + 12 + D
+tile output (s10)               c + 22             c + 22 + D
+``vout_`` registers             c + 23             c + 23 + D
+=============================== ================== ============================
+
+So the background latency is 23 clocks and a key's is 23 + D. D (0 to 500)
+aligns the keys to the background.
+
+Key delay buffer
+~~~~~~~~~~~~~~~~
+
+The keys of a row are 272 bits a clock in 4:2:2 (four keys of Y0, Y1, A0, A1,
+Cb, Cr at 10 bits and P0, P1 at 4 bits). Two clocks make a 544-bit word, which
+is stored across the row's three 256x256 SRAMs. The top 224 bits of the three
+are tied to zero.
+
+- A free-running phase bit, common to all rows, is 0 after the pixel reset and
+  toggles every clock. In a phase-1 cycle the row writes the word made of the
+  previous and the current ``n0`` values at the write pointer, which then
+  advances. In a phase-0 cycle it reads.
+- The write pointer is 8 bits, common to all rows, 0 after the pixel reset.
+  In a phase-0 cycle the read address is (write pointer - 1 - floor(D / 2))
+  mod 256.
+- The SRAM's read data is valid only in the cycle after the read, so the whole
+  544-bit word is captured on that cycle's closing edge. It is then split over
+  two clocks (first element, then second) into a split register.
+- A parity register holds the split register one more clock. The delay output
+  takes the split register for even D and the parity register for odd D. The
+  total is then D + 6 clocks from ``n0`` for every D.
+- The ring holds 256 words (512 clocks). At D = 500 a word is read 501 clocks
+  after it is written, and overwritten 11 clocks after that read.
+- The background passes through six plain registers, the delay buffer's latency
+  at D = 0.
+
+A disabled row deselects its SRAMs, so it neither writes nor reads.
+
+SRAM model
+~~~~~~~~~~
+
+The kit's behavioural model of ``fakeram7_256x256`` ORs each write into the
+old word and keeps the read data on its outputs for one cycle only. Our SRAM
+wrapper comes with our own model, which the sign-off configuration names as the
+macro's model: a write overwrites the word, a read drives the word on the cycle
+after the read, and the read port is unknown after a write or a deselected
+cycle. The design never uses read data except in the cycle after a read.
+
+Upsampling
+~~~~~~~~~~
+
+Five chroma streams a row are upsampled, each with Cb and Cr: the background
+and the four keys. For pair n with co-sited samples c[n]:
+
+- the even pixel takes c[n];
+- the odd pixel takes clamp((-c[n-1] + 9 c[n] + 9 c[n+1] - c[n+2] + 8) >> 4,
+  0, 1023), with an arithmetic shift.
+
+Key chroma is shaped, and interpolating it across a key edge would give
+transparent pixels a colour. Each upsampled key chroma sample, on even and odd
+pixels, is therefore clamped to 512 +/- (a' >> 1), where a' is the expanded
+alpha of that pixel (A0 for the even pixel, A1 for the odd one), and the upper
+bound is capped at 1023. Background chroma is not clamped. The stream is
+continuous. There are no line boundaries in this block.
+
+Decimation
+~~~~~~~~~~
+
+Each 12-bit tile output x is rounded to 10 bits and saturated:
+D(x) = clamp((x + 2) >> 2, 4, 1019).
+
+- ``vout_y0`` = D(even tile mix_y) and ``vout_y1`` = D(odd tile mix_y).
+- ``vout_cb`` and ``vout_cr`` = D of the even tile's mix_cb and mix_cr.
+
+The chroma is taken from the even pixel alone, with no [1, 2, 1] filter. The
+odd pixel's chroma is an interpolation of its neighbours, so a filter across it
+blurs an unkeyed background on every pass. With all keys transparent the tile is
+an exact identity, the even sample is the co-sited input and an unkeyed
+background returns unchanged. The odd tile's chroma outputs are therefore not
+used by the 4:2:2 output. We keep them, because the tile is one hardened design
+for both lanes.
+
+Black-out and refill
+~~~~~~~~~~~~~~~~~~~~
+
+Black is Y0 = Y1 = 64 and Cb = Cr = 512. A row shows black while it is
+disabled, and for a refill time after it is enabled, after its D changes and
+after the pixel reset (which leaves it disabled until the first load).
+
+- Each row has a blank counter. When a load makes the row enabled and the row
+  was disabled before or its D changed, the counter is set to D + 24 (the new
+  D) in the first cycle of the new configuration. Otherwise it counts down to 0.
+- The ``vout_`` registers of a row take black at an edge if, in the cycle
+  before, the row was disabled or its counter was not 0.
+- So after a load whose configuration holds from cycle e, the first non-black
+  output is in cycle e + D + 25. Every input that it depends on entered the
+  north registers after the load.
+- A change of key enables alone blanks nothing. The output in cycle v is
+  composited with the key enables of the configuration held in cycle v - 12
+  (the feeder registers take the enables with the pixel data they apply to).
+
+While a row is disabled, its north input registers, delay path, upsamplers and
+feeders are clock-gated and its SRAMs deselected.
+
+Pass-through
+~~~~~~~~~~~~
+
+``pass_in`` is registered at the north edge and again at the south edge, so
+``pass_out`` in cycle c + 2 equals ``pass_in`` in cycle c. It has no reset and
+no enable, and neither reset touches it.
+
+Configuration
+~~~~~~~~~~~~~
+
+The APB registers (ID, status, one control word a row) are in the interface
+notes. Each control word holds a row enable, the row's key enables and its D.
+The configuration crosses to ``pix_clk`` by a four-phase request and
+acknowledge handshake through two-flop synchronizers, and the pixel side loads
+the whole set of four rows at once.
+
+- Every accepted control write sets a dirty bit.
+- When the handshake is idle (request low and the synchronized acknowledge low)
+  and the set is dirty, or the synchronized not-loaded flag is high, the APB
+  side clears the dirty bit, copies the four control words into holding
+  registers and raises the request. A write accepted in that same cycle leaves
+  the dirty bit set, so it goes out with the next transfer.
+- The pixel side loads the holding registers when it sees the synchronized
+  request high and its acknowledge low, then raises the acknowledge and clears
+  its not-loaded flag. It lowers the acknowledge when the synchronized request
+  is low.
+- The APB side lowers the request when it sees the synchronized acknowledge
+  high. The holding registers are stable from the request's rise until the
+  acknowledge is seen, so the pixel side samples settled data.
+- The pixel side holds a not-loaded flag from its reset until its first load.
+  The APB side reads it through a synchronizer and treats it as dirty, so a
+  pixel reset of any length brings the set across again.
+
+Resets
+~~~~~~
+
+Each domain has its own active-low reset input, taken through a two-flop
+synchronizer of that domain. Every register that has a reset takes it
+synchronously, because ASAP7 has no scan flip-flop with an asynchronous reset.
+The synchronizer flops and the handshake's synchronizer flops have no reset.
+
+======================= =======================================================
+reset                   effect
+======================= =======================================================
+``pix_rst_n`` alone     pixel-side configuration to all rows disabled, D = 0,
+                        keys disabled; blank counters 0; ``vout_`` registers
+                        black; phase and write pointer 0; acknowledge low;
+                        not-loaded flag set. APB registers keep their values
+                        and are sent again through the not-loaded flag.
+``apb_rst_n`` alone     APB registers to their reset values (all zero), dirty
+                        set, request low, PREADY low while the synchronized
+                        reset is asserted. The pixel side keeps the old set
+                        until the reset values arrive through the handshake.
+both                    both of the above; after both end, the all-zero set is
+                        sent and loaded.
+======================= =======================================================
+
+Neither reset touches the data pipeline registers, the tiles, the SRAMs or the
+pass-through. Their contents are hidden by the black-out.
+
+Minimum lengths: ``pix_rst_n`` must be low for at least 4 ``pix_clk`` cycles and
+``apb_rst_n`` for at least 4 ``apb_clk`` cycles. The synchronizer needs one
+sampling edge, every reset register clears in one cycle, and the margin covers a
+low level that straddles an edge. No handshake has to drain inside a reset: the
+acknowledge synchronizer is not reset, so after an APB reset the APB side waits
+for an acknowledge still in flight to fall before it raises a new request. A
+reset ends two edges of its own clock after its input rises.
+
+Clocks and test
+---------------
+
+- ``pix_clk`` (842 ps) drives the top's registers, the twelve SRAMs and the
+  eight tiles. ``apb_clk`` (10 ns) is asynchronous to it. Only the handshake,
+  the status synchronizers and the reset synchronizers cross.
+- The SRAM clock pins are taken off the tree builder and hung on the register
+  tree about 40 ps ahead of their write registers. Their hold requirement
+  (50 ps plus 8 ps uncertainty) against a 40 ps clock-to-output at FF would
+  otherwise need two to five hold buffers on each of about 2,300 inputs. The
+  read path gains the same 40 ps.
+- The top tree is balanced to the tiles' internal insertion delay, taken from
+  their Liberty views.
+- Setup uncertainty is 25 ps on ``pix_clk`` and 300 ps on ``apb_clk``, hold
+  uncertainty 8 ps, OCV 5 % (10 % on the SRAMs, which have a typical view only).
+- LVT is the main threshold, with SLVT on critical paths up to 28 % of cells
+  at each level.
+- Full mux scan with one domain a chain, so no lockup latches. Each tile has
+  four chains. The top joins each tile chain behind a segment of its own
+  pixel-domain registers (32 chains) and has one chain for the APB domain, 33
+  in all. Clock gates are ICG cells behind a wrapper, with their test enable on
+  ``scan_en``. In shift mode every clock runs at 10 ns with ``scan_en`` high.
+
+Inter-level budgets
+-------------------
+
+The tile's port budgets follow from the top's hops between the feeder
+registers in the north band and the tile, and between the tile and the output
+registers in the south band. The longest hop is to the south tier, about 140 um
+over the north-tier tile on M7.
+
+================ ====================================== ==================
+tile port        top's share of the period              tile budget
+================ ====================================== ==================
+inputs           clock-to-output 45 ps, 140 um of       input delay 400 ps
+                 repeated wire about 180 ps, skew and
+                 margin 175 ps
+outputs          140 um of repeated wire about 180 ps,  output delay 450 ps
+                 round and saturate about 120 ps,
+                 setup 20 ps, skew and margin 130 ps
+================ ====================================== ==================
+
+Inside the tile this leaves 842 - 25 - 400 = 417 ps from an input pin to its
+s1 register or clock gate enable, and 367 ps from an s10 clock pin to an output
+pin.
+
+Floorplan
+---------
+
+The tile is sized from its synthesized cell area plus 15 % for scan, tree and
+repair, at 58 % utilization and 2:1 tall. Inputs are pinned on the north edge
+and outputs on the south edge, on M5. The tile routes on M1 to M5, with its
+power pins on M5 straps.
+
+The top is about 1.6:1 wide. A north band holds the input registers of all
+rows, pass-through stage 1, the upsamplers and all tile feeder registers. A
+south band holds decimation, the output registers, pass-through stage 2 and, at
+its west end, the APB block. Between the bands the tiles stand in a 4 x 2 array
+in the middle with plain channels of at most 12 um: rows 0 and 1 in the west
+half, rows 2 and 3 in the east half, rows 0 and 2 in the north tier, and each
+row's even and odd tiles side by side. The SRAMs stand in four columns of
+three, one column a row and two columns on each side of the tile array. Each
+pair of columns faces its pins (left edge, M4) into a shared channel of about
+16 um that holds the delay-buffer registers, their control and the remaining
+hold buffers. South-tier feeders, north-tier outputs and the pass-through bus
+run on M7 over the tiles. The top routes signals to M7, and M8 and M9 carry its
+power grid.
+
+Static IR drop is at most 3 % a rail in total. The tile's share is 0.5 % and the
+top's 2.5 %, since the tile's own drop is small and the top carries the path from
+the bumps to the tiles. We assume 16 um bumps on a 50 um pitch for each rail,
+modelled as feed points along the M9 straps under each bump.
+
+The tile's share must include the drop along its M5 straps between the points
+where the top's via stacks land. In the chip, M5 is fed only where the stacks
+come down from M8, and the top's share ends at those stacks. The tile's IR
+analysis therefore feeds M5 only at the planned via-stack positions, and the
+top grid places a stack at each of those positions over all eight tiles.
+
+Size
+----
+
+The plan estimates the tile at 27,000 cells and the top at 18,000 of its own.
+``KEYERS`` (keys a row) moves the size most and may be 3 or 4; it is set from
+the first synthesis of each level.
