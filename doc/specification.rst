@@ -215,10 +215,13 @@ disabled, and for a refill time after it is enabled, after its D changes and
 after the pixel reset (which leaves it disabled until the first load).
 
 - Each row has a blank counter. When a load makes the row enabled and the row
-  was disabled before or its D changed, the counter is set to D + 24 (the new
-  D) in the first cycle of the new configuration. Otherwise it counts down to 0.
+  was disabled before or its D changed, the row's restart flag is high in the
+  first cycle of the new configuration. The counter is loaded with D + 23 (the
+  new D) at the end of that cycle and then counts down by one a cycle to 0. A
+  reset or a disabled row sets it to 0.
 - The ``vout_`` registers of a row take black at an edge if, in the cycle
-  before, the row was disabled or its counter was not 0.
+  before, the row was disabled, its restart flag was high or its counter was
+  not 0.
 - So after a load whose configuration holds from cycle e, the first non-black
   output is in cycle e + D + 25. Every input that it depends on entered the
   north registers after the load.
@@ -261,6 +264,39 @@ the whole set of four rows at once.
 - The pixel side holds a not-loaded flag from its reset until its first load.
   The APB side reads it through a synchronizer and treats it as dirty, so a
   pixel reset of any length brings the set across again.
+
+The handshake is defined register by register, because the reference model
+follows it cycle by cycle. Each synchronizer is two flops of the receiving
+clock with no reset (``meta`` then ``sync``), so a level reaches ``sync`` at the
+second receiving edge after it changes.
+
+======================= =======================================================
+APB side, at each edge  action (in this order of priority)
+======================= =======================================================
+in reset                ``ROWn`` = 0, dirty = 1, request = 0
+idle and (dirty or      holding = ``ROWn`` as before this edge's write,
+not-loaded sync)        request = 1, dirty = (a write completes at this edge)
+request and ack sync    request = 0; dirty |= (a write completes at this edge)
+otherwise               dirty |= (a write completes at this edge)
+======================= =======================================================
+
+Idle means request = 0 and acknowledge sync = 0. A completing write updates its
+``ROWn`` register at the same edge in every case.
+
+========================= =====================================================
+pixel side, at each edge  action (in this order of priority)
+========================= =====================================================
+in reset                  configuration = 0, acknowledge = 0, not-loaded = 1,
+                          restart = 0
+request sync and not      configuration = holding, acknowledge = 1,
+acknowledge               not-loaded = 0, restart = per row (below)
+not request sync          acknowledge = 0, restart = 0
+otherwise                 restart = 0
+========================= =====================================================
+
+The restart flag of a row is set at a load when the new row enable is 1 and
+either the old row enable was 0 or the old and new D differ. It starts the
+row's blank counter.
 
 Resets
 ~~~~~~
