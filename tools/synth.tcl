@@ -1,0 +1,43 @@
+proc setting {name} {
+    if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
+        error "synth.tcl: $name is not set"
+    }
+    return [string trim $::env($name)]
+}
+
+set out_dir [setting SYNTH_OUT_DIR]
+file mkdir $out_dir
+
+# LIBRARIES
+set_thread_count [setting SYNTH_THREADS]
+foreach lib [setting SYNTH_LIBS] {
+    read_liberty $lib
+}
+foreach pattern [setting SYNTH_DONT_USE] {
+    set_dont_use $pattern
+}
+set_tie_cells -high [setting SYNTH_TIE_HIGH] -low [setting SYNTH_TIE_LOW] -per_port
+
+# DESIGN
+# Registers keep their RTL names and polarity, so that the RTL equivalence check and the stage table can
+# pair flops by name. This costs some area against the free policy.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+read_rtl -top [setting SYNTH_TOP] {*}[setting SYNTH_FILES]
+link_design [setting SYNTH_TOP]
+
+# CONSTRAINTS
+foreach sdc [setting SYNTH_SDC] {
+    read_sdc -read_dir /opt/signoff $sdc
+}
+
+# BUILD
+synthesize -effort [setting SYNTH_EFFORT] -stages $out_dir/stages
+
+# RESULTS
+write_netlist $out_dir/netlist.v
+report_results > $out_dir/results.rpt
+report_cell_usage -flat > $out_dir/cells.rpt
+report_design_area > $out_dir/area.rpt
+report_checks -path_count 20 -group_path_count 20 > $out_dir/paths.rpt
