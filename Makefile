@@ -1,0 +1,147 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+MAKEFLAGS += --no-builtin-rules
+
+BUILD := build
+LEVEL ?= me_tile
+
+.PHONY: all help ci FORCE
+all: me_tile-detail
+
+help:
+	@echo "make LEVEL-STAGE      one level through a stage, for example make me_tile-place"
+	@echo "make STAGE            the same for LEVEL ($(LEVEL))"
+	@echo "stages:               $(STAGES)"
+	@echo "make LEVEL-ci         flow through stitching, its checks and equivalence"
+	@echo "make LEVEL-picture    layout picture of the placed level"
+	@echo "make LEVEL-clean      removes the level's build folders"
+
+include tools/tools.mk
+
+# KIT
+# ASAP7 at the slow corner. LVT comes first: it sets the units, and flops, clock gates and tie
+# cells are LVT. SLVT is allowed for logic only.
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+KIT_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+KIT_LEF_DIR := $(PLATFORM_DIR)/lef
+kit_libs = $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_LVT_$(1)_nldm_*.lib) \
+    $(foreach vt,LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib.gz)))
+KIT_LIBS_SLOW := $(call kit_libs,SS)
+KIT_LIBS_TYPICAL := $(call kit_libs,TT)
+KIT_LIBS_FAST := $(call kit_libs,FF)
+KIT_LEFS := $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef \
+    $(KIT_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+    $(KIT_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+# Flops without a scan twin (DFFHQx4, negative edge, asynchronous set or clear), latches, scan
+# flops (placed only by the scan stage), and the x1p and xp drives, whose pins crowd the M1 tracks.
+KIT_DONT_USE := DFFHQx4_* DFFL* DFFASR* DHL* DLL* SDF* *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
+KIT_TIE_HIGH := TIEHIx1_ASAP7_75t_L H
+KIT_TIE_LOW := TIELOx1_ASAP7_75t_L L
+export PLATFORM_DIR KIT_LIBS_SLOW KIT_LIBS_TYPICAL KIT_LIBS_FAST KIT_LEFS KIT_DONT_USE
+
+# STAGE KEYS
+# A stage is redone when the content of its inputs changes, not their dates. Each stage target
+# depends on a key file that holds a hash of its inputs and that is rewritten only when the hash
+# changes. $(call update_key,KEY,FILES,TEXT,COMMAND) hashes the files, the text and the output of
+# the command.
+define update_key
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); echo '$(3)'; $(4); } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(1) changed"; fi
+endef
+
+# LEVELS
+# Each level's flow/LEVEL/config.mk adds its name to LEVELS and sets LEVEL_top, LEVEL_rtl,
+# LEVEL_sdc and the equivalence settings. Its stage settings are in flow/LEVEL/config.tcl.
+LEVELS :=
+include $(wildcard flow/*/config.mk)
+
+STAGES := synth floorplan scan power place stitch detail
+STAGE_FILES := 2_floorplan 3_scan 4_power 5_place 6_stitch 7_detail
+STAGE_SCRIPTS := floorplan scan_swap power_grid global_place scan_stitch detail_place
+
+# SYNTHESIS
+define synth_rules
+$(1)-synth: $(BUILD)/$(1)/1_synth.v
+
+$(BUILD)/$(1)/keys/1_synth.key: $$($(1)_rtl) $$(wildcard constraints/$(1)/*.sdc) tools/synth.tcl tools/tools.mk FORCE
+	$$(call update_key,$$@,$$(filter-out FORCE,$$^),$$($(1)_top) $$($(1)_rtl) $$($(1)_sdc) $$($(1)_synth_effort) $(KIT_LIBS_SLOW) $(KIT_DONT_USE) $(TOOL_VERSIONS),true)
+
+$(BUILD)/$(1)/1_synth.v: export SYNTH_TOP = $$($(1)_top)
+$(BUILD)/$(1)/1_synth.v: export SYNTH_FILES = $$($(1)_rtl)
+$(BUILD)/$(1)/1_synth.v: export SYNTH_SDC = $$($(1)_sdc)
+$(BUILD)/$(1)/1_synth.v: export SYNTH_EFFORT = $$($(1)_synth_effort)
+$(BUILD)/$(1)/1_synth.v: export SYNTH_LIBS = $(KIT_LIBS_SLOW)
+$(BUILD)/$(1)/1_synth.v: export SYNTH_DONT_USE = $(KIT_DONT_USE)
+$(BUILD)/$(1)/1_synth.v: export SYNTH_TIE_HIGH = $(KIT_TIE_HIGH)
+$(BUILD)/$(1)/1_synth.v: export SYNTH_TIE_LOW = $(KIT_TIE_LOW)
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/keys/1_synth.key
+	@mkdir -p $(BUILD)/$(1)/logs
+	$$(call run_synth,$(BUILD)/synth_$(1),$(BUILD)/$(1)/logs/1_synth.log)
+	cp $(BUILD)/synth_$(1)/netlist.v $$@
+
+endef
+
+# LAYOUT STAGES
+# $(call stage_rules,LEVEL,STAGE,FILE,SCRIPT,INPUT)
+define stage_rules
+$(1)-$(2): $(BUILD)/$(1)/$(3).odb
+
+$(BUILD)/$(1)/keys/$(3).key: $(5) flow/common/$(4).tcl flow/common/setup.tcl flow/common/kit.tcl \
+        $$(wildcard constraints/$(1)/*.sdc) tools/tools.mk FORCE
+	$$(call update_key,$$@,$$(filter-out FORCE,$$^),$(KIT_LIBS_SLOW) $(KIT_LEFS) $(KIT_DONT_USE) $(TOOL_VERSIONS),tclsh flow/common/settings.tcl flow/$(1)/config.tcl $(2))
+
+$(BUILD)/$(1)/$(3).odb: export LEVEL_CONFIG = flow/$(1)/config.tcl
+$(BUILD)/$(1)/$(3).odb: export STAGE = $(3)
+$(BUILD)/$(1)/$(3).odb: export STAGE_IN = $(5)
+$(BUILD)/$(1)/$(3).odb: export STAGE_OUT = $(BUILD)/$(1)/$(3)
+$(BUILD)/$(1)/$(3).odb: export REPORT_DIR = $(BUILD)/$(1)/reports
+$(BUILD)/$(1)/$(3).odb: $(BUILD)/$(1)/keys/$(3).key
+	@mkdir -p $(BUILD)/$(1)/logs
+	$$(call run_pnr,flow/common/$(4).tcl,$(BUILD)/$(1)/logs/$(3).log)
+	@grep -h -A3 "^worst slack max" $(BUILD)/$(1)/reports/$(3).rpt | head -3
+
+endef
+
+stage_input = $(BUILD)/$(1)/$(word $(2),1_synth.v $(addsuffix .odb,$(STAGE_FILES)))
+
+define level_rules
+.PHONY: $(1)-synth $(addprefix $(1)-,$(filter-out synth,$(STAGES))) $(1)-ci $(1)-picture $(1)-clean
+$(call synth_rules,$(1))
+$(foreach index,1 2 3 4 5 6,$(call stage_rules,$(1),$(word $(index),$(filter-out synth,$(STAGES))),$(word $(index),$(STAGE_FILES)),$(word $(index),$(STAGE_SCRIPTS)),$(call stage_input,$(1),$(index))))
+
+# CI
+# The flow through global placement and stitching, then its checks, then equivalence of the
+# stitched netlist with the RTL. Both run at every call.
+$(1)-ci: $(BUILD)/$(1)/6_stitch.odb
+	@mkdir -p $(BUILD)/$(1)/ci
+	LEVEL_CONFIG=flow/$(1)/config.tcl STAGE=checks STAGE_IN=$(BUILD)/$(1)/6_stitch.odb \
+	STAGE_OUT=$(BUILD)/$(1)/ci/equiv REPORT_DIR=$(BUILD)/$(1)/ci \
+	$$(call run_pnr,flow/common/checks.tcl,$(BUILD)/$(1)/ci/checks.log)
+	@tail -8 $(BUILD)/$(1)/ci/checks.log
+	$$(call run_equiv,$(BUILD)/$(1)/equiv,$$($(1)_top),$$($(1)_rtl),$(BUILD)/$(1)/ci/equiv.v,$$($(1)_clocks),$$($(1)_equiv_constants),$$($(1)_equiv_removed),$(BUILD)/synth_$(1)/stages,$(KIT_LIBS_SLOW),$(BUILD)/$(1)/ci/equiv.log)
+
+# PICTURE
+$(1)-picture: $(BUILD)/$(1)/reports/7_detail.png
+$(BUILD)/$(1)/reports/7_detail.png: $(BUILD)/$(1)/7_detail.odb flow/common/picture.tcl
+	IMAGE=$$@ DEF=$(BUILD)/$(1)/7_detail.def $$(call run_picture,flow/common/picture.tcl,$(BUILD)/$(1)/logs/picture.log)
+
+$(1)-clean:
+	rm -rf $(BUILD)/$(1) $(BUILD)/synth_$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# Stages of LEVEL by their plain names: make LEVEL=me_tile place
+.PHONY: $(STAGES) picture
+$(STAGES) picture:
+	$(MAKE) $(LEVEL)-$@
+
+ci: $(addsuffix -ci,$(CI_LEVELS))
+
+FORCE:
+
+# The top level's own rules (views of the tile, macro files) come with its configuration.
+-include flow/cassiopeia_me/rules.mk

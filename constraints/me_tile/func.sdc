@@ -1,0 +1,6 @@
+set pix_period 842
+set scan_enable 0
+set input_max 400
+set output_max 450
+set drive_inputs 1
+source constraints/me_tile/tile.sdc

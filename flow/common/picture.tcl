@@ -1,0 +1,5 @@
+foreach lef $::env(KIT_LEFS) {
+    read_lef $lef
+}
+read_def $::env(DEF)
+save_image -resolution 0.05 $::env(IMAGE)

@@ -1,0 +1,164 @@
+source flow/common/kit.tcl
+source $::env(LEVEL_CONFIG)
+
+set stage $::env(STAGE)
+set stage_in $::env(STAGE_IN)
+set stage_out $::env(STAGE_OUT)
+set report_dir $::env(REPORT_DIR)
+file mkdir $report_dir
+
+set_thread_count $level(threads)
+
+# Stops the stage with a message that make prints.
+proc stage_error {text} {
+    puts "ERROR: $::stage: $text"
+    exit 1
+}
+
+proc open_stage {} {
+    foreach lib $::env(KIT_LIBS_SLOW) {
+        read_liberty $lib
+    }
+    if {[file extension $::stage_in] eq ".v"} {
+        foreach lef $::env(KIT_LEFS) {
+            read_lef $lef
+        }
+        read_verilog $::stage_in
+        link_design $::level(top)
+    } else {
+        read_db $::stage_in
+    }
+    read_sdc $::level(sdc)
+    set_kit_rc
+    set_dont_use $::env(KIT_DONT_USE)
+    if {[llength [[ord::get_db_block] getTrackGrids]]} {
+        set_routing_layers -signal $::level(signal_layers) -clock $::level(clock_layers)
+    }
+}
+
+proc close_stage {} {
+    if {[[ord::get_db_block] findNet VDD] ne "NULL"} {
+        global_connect
+    }
+    write_db $::stage_out.odb.tmp
+    write_def $::stage_out.def
+    write_verilog $::stage_out.v
+    report_stage
+    file rename -force $::stage_out.odb.tmp $::stage_out.odb
+}
+
+# REPORTS
+proc placed {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isCore] && ![$inst isPlaced]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Endpoints are grouped by the pipeline stage in the register's name (s1_ to s10_); clock gate
+# enables, scan inputs and output ports have groups of their own.
+proc endpoint_group {pin} {
+    set name [get_full_name $pin]
+    set leaf [lindex [split $name /] end]
+    if {$leaf in {SI SE}} {
+        return scan
+    }
+    if {[regexp {(?:^|[./])(s[0-9]+)_[^./]*/[A-Z]+$} $name -> group]} {
+        return $group
+    }
+    if {[get_property [get_cells -of_objects $pin] is_clock_gate]} {
+        return clock_gates
+    }
+    return other
+}
+
+proc report_stage_table {} {
+    set groups {}
+    foreach pin [all_registers -data_pins] {
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack] && abs($slack) < 1e6} {
+            dict lappend groups [endpoint_group $pin] [list $slack $pin]
+        }
+    }
+    foreach port [all_outputs] {
+        set slack [get_property $port slack_max]
+        if {[string is double -strict $slack] && abs($slack) < 1e6} {
+            dict lappend groups ports [list $slack $port]
+        }
+    }
+    puts [format "%-12s %9s %9s %9s %8s  %s" group endpoints failing "wns ps" "tns ps" "worst endpoint"]
+    foreach group [lsort -dictionary [dict keys $groups]] {
+        set ends [lsort -real -index 0 [dict get $groups $group]]
+        set failing 0
+        set tns 0.0
+        foreach end $ends {
+            set slack [lindex $end 0]
+            if {$slack < 0} {
+                incr failing
+                set tns [expr {$tns + $slack}]
+            }
+        }
+        lassign [lindex $ends 0] worst pin
+        puts [format "%-12s %9d %9d %9.1f %8.1f  %s" $group [llength $ends] $failing $worst $tns [get_full_name $pin]]
+    }
+    puts ""
+    foreach group [lsort -dictionary [dict keys $groups]] {
+        set pin [lindex [lsort -real -index 0 [dict get $groups $group]] 0 1]
+        puts "WORST PATH OF GROUP $group"
+        report_checks -path_delay max -to $pin -fields {fanout cap slew} -digits 1
+    }
+}
+
+proc report_design_figures {} {
+    set block [ord::get_db_block]
+    set cells 0
+    set slvt 0
+    set area 0.0
+    set dbu [$block getDbUnitsPerMicron]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isCore] || [$master getType] eq "CORE_WELLTAP"} continue
+        incr cells
+        if {[string match *_SL [$master getName]]} {
+            incr slvt
+        }
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    puts [format "cells (taps aside)   %d" $cells]
+    puts [format "cell area            %.1f um2" $area]
+    puts [format "SLVT share           %.1f %%" [expr {100.0 * $slvt / max($cells, 1)}]]
+    set core [$block getCoreArea]
+    if {[$core dx] > 0} {
+        set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+        puts [format "core                 %.3f x %.3f um" [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}]]
+        puts [format "utilization          %.1f %%" [expr {100.0 * $area / $core_area}]]
+    }
+}
+
+proc report_stage {} {
+    if {[placed]} {
+        estimate_parasitics -placement
+        set wires "placement estimate"
+    } else {
+        set wires "none (cells unplaced)"
+    }
+    set file $::report_dir/$::stage.rpt
+    set out [open $file w]
+    puts $out "stage $::stage, slow corner, ideal clock, wire parasitics: $wires\n"
+    close $out
+    with_output_to_variable text {
+        report_design_figures
+        puts ""
+        report_worst_slack -max -digits 1
+        report_tns -max -digits 1
+        report_worst_slack -min -digits 1
+        puts ""
+        report_stage_table
+    }
+    set out [open $file a]
+    puts $out $text
+    close $out
+    puts $text
+}

@@ -1,0 +1,47 @@
+# LEVEL
+set level(top) me_tile
+set level(sdc) constraints/me_tile/func.sdc
+set level(threads) 4
+set level(signal_layers) M2-M5
+set level(clock_layers) M4-M5
+set level(pin_layer_vertical) M5
+set level(pin_layer_horizontal) M4
+set level(pin_length) 0.24
+set level(scan_enable) scan_en
+set level(scan_inputs) scan_in*
+set level(scan_outputs) scan_out*
+
+# Power straps on M5, VDD first and VSS half a pitch later, counted from the core's lower left.
+# They are the tile's power pins, and the top's via stacks from M8 land on them at the landing
+# rows, every landing pitch in y (VDD rows first, VSS rows half a pitch later).
+set level(strap_layer) M5
+set level(strap_width) 0.216
+set level(strap_spacing) 0.072
+set level(strap_pitch) 10.8
+set level(strap_offset) 2.7
+set level(landing_pitch) 10.8
+set level(landing_offset) 2.7
+
+# FLOORPLAN
+set floorplan(utilization) 0.58
+set floorplan(reserve) 0.15
+set floorplan(aspect) 2.0
+set floorplan(core_margin) 1.08
+set floorplan(tap_distance) 24
+set floorplan(hooks) flow/me_tile/pins.tcl
+
+# SCAN INSERTION
+set scan(exclude) {}
+
+# POWER GRID
+set power(grid) flow/me_tile/grid.tcl
+
+# GLOBAL PLACEMENT
+set place(density) 0.64
+
+# SCAN STITCHING
+set stitch(exclude) {}
+set stitch(strip_height) 2.7
+
+# DETAILED PLACEMENT
+set detail(max_displacement) 20
