@@ -5,12 +5,17 @@ proc setting {name} {
     return [string trim $::env($name)]
 }
 
+proc optional {name} {
+    expr {[info exists ::env($name)] ? [string trim $::env($name)] : ""}
+}
+
 set out_dir [setting SYNTH_OUT_DIR]
 file mkdir $out_dir
 
 # LIBRARIES
 set_thread_count [setting SYNTH_THREADS]
-foreach lib [setting SYNTH_LIBS] {
+# Macro views come last, since the first library sets the units.
+foreach lib [concat [setting SYNTH_LIBS] [optional SYNTH_MACRO_LIBS]] {
     read_liberty $lib
 }
 foreach pattern [setting SYNTH_DONT_USE] {
@@ -24,6 +29,9 @@ set_tie_cells -high [setting SYNTH_TIE_HIGH] -low [setting SYNTH_TIE_LOW] -per_p
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
+foreach module [optional SYNTH_BLACKBOXES] {
+    read_rtl -blackbox $module
+}
 read_rtl -top [setting SYNTH_TOP] {*}[setting SYNTH_FILES]
 link_design [setting SYNTH_TOP]
 
