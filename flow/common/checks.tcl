@@ -1,8 +1,6 @@
 source flow/common/setup.tcl
 
-foreach lib $::env(KIT_LIBS_SLOW) {
-    read_liberty $lib
-}
+read_libraries
 read_db $stage_in
 set block [ord::get_db_block]
 set failures {}

@@ -15,12 +15,16 @@ proc stage_error {text} {
     exit 1
 }
 
-proc open_stage {} {
-    foreach lib $::env(KIT_LIBS_SLOW) {
+proc read_libraries {} {
+    foreach lib [concat $::env(KIT_LIBS_SLOW) $::level(libs)] {
         read_liberty $lib
     }
+}
+
+proc open_stage {} {
+    read_libraries
     if {[file extension $::stage_in] eq ".v"} {
-        foreach lef $::env(KIT_LEFS) {
+        foreach lef [concat $::env(KIT_LEFS) $::level(lefs)] {
             read_lef $lef
         }
         read_verilog $::stage_in
@@ -57,7 +61,7 @@ proc placed {} {
     return 1
 }
 
-# Endpoints are grouped by the pipeline stage in the register's name (s1_ to s10_); clock gate
+# Endpoints are grouped by the pipeline stage in the register's name (s1_ to s10_). Clock gate
 # enables, scan inputs and output ports have groups of their own.
 proc endpoint_group {pin} {
     set name [get_full_name $pin]
@@ -68,9 +72,6 @@ proc endpoint_group {pin} {
     if {[regexp {(?:^|[./])(s[0-9]+)_[^./]*/[A-Z]+$} $name -> group]} {
         return $group
     }
-    if {[get_property [get_cells -of_objects $pin] is_clock_gate]} {
-        return clock_gates
-    }
     return other
 }
 
@@ -80,6 +81,14 @@ proc report_stage_table {} {
         set slack [get_property $pin slack_max]
         if {[string is double -strict $slack] && abs($slack) < 1e6} {
             dict lappend groups [endpoint_group $pin] [list $slack $pin]
+        }
+    }
+    foreach gate [get_cells -hierarchical -quiet -filter "is_clock_gate==1"] {
+        foreach pin [get_pins -of_objects $gate -filter "direction==input"] {
+            set slack [get_property $pin slack_max]
+            if {![get_property $pin is_clock] && [string is double -strict $slack] && abs($slack) < 1e6} {
+                dict lappend groups clock_gates [list $slack $pin]
+            }
         }
     }
     foreach port [all_outputs] {

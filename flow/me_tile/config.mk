@@ -2,7 +2,7 @@ LEVELS += me_tile
 CI_LEVELS += me_tile
 
 me_tile_top := me_tile
-me_tile_rtl = $(sort $(wildcard rtl/tile/*.sv)) rtl/lib/me_clock_gate.sv
+me_tile_rtl = $(filter %_pkg.sv,$(sort $(wildcard rtl/tile/*.sv))) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/tile/*.sv))) rtl/lib/me_clock_gate.sv
 me_tile_sdc := constraints/me_tile/func.sdc
 me_tile_synth_effort := medium
 

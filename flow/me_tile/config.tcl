@@ -2,6 +2,8 @@
 set level(top) me_tile
 set level(sdc) constraints/me_tile/func.sdc
 set level(threads) 4
+set level(lefs) {}
+set level(libs) {}
 set level(signal_layers) M2-M5
 set level(clock_layers) M4-M5
 set level(pin_layer_vertical) M5
