@@ -3,7 +3,7 @@ open_stage
 
 # PORT BUFFERS
 # buffer_ports leaves out ports under case analysis, so the scan enable gets its buffer here.
-buffer_ports -inputs -outputs
+buffer_ports -inputs -outputs -buffer_cell $kit(port_buffer)
 foreach port [get_ports $level(scan_enable)] {
     set name [get_full_name $port]
     insert_buffer -net [get_nets -of_objects $port] -buffer_cell $kit(port_buffer) \

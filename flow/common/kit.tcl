@@ -1,7 +1,7 @@
 # ASAP7 CELLS
 set kit(site) asap7sc7p5t
 set kit(tap_cell) TAPCELL_ASAP7_75t_L
-set kit(port_buffer) BUFx4_ASAP7_75t_L
+set kit(port_buffer) BUFx2_ASAP7_75t_L
 set kit(power_pin) {^VDD$}
 set kit(ground_pin) {^VSS$}
 

@@ -75,27 +75,28 @@ proc endpoint_group {pin} {
     return other
 }
 
+proc add_endpoint {groups_name group pin} {
+    upvar $groups_name groups
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && abs($slack) < 1e6} {
+        dict lappend groups $group [list $slack $pin]
+    }
+}
+
 proc report_stage_table {} {
     set groups {}
     foreach pin [all_registers -data_pins] {
-        set slack [get_property $pin slack_max]
-        if {[string is double -strict $slack] && abs($slack) < 1e6} {
-            dict lappend groups [endpoint_group $pin] [list $slack $pin]
-        }
+        add_endpoint groups [endpoint_group $pin] $pin
     }
     foreach gate [get_cells -hierarchical -quiet -filter "is_clock_gate==1"] {
         foreach pin [get_pins -of_objects $gate -filter "direction==input"] {
-            set slack [get_property $pin slack_max]
-            if {![get_property $pin is_clock] && [string is double -strict $slack] && abs($slack) < 1e6} {
-                dict lappend groups clock_gates [list $slack $pin]
+            if {![get_property $pin is_clock]} {
+                add_endpoint groups clock_gates $pin
             }
         }
     }
     foreach port [all_outputs] {
-        set slack [get_property $port slack_max]
-        if {[string is double -strict $slack] && abs($slack) < 1e6} {
-            dict lappend groups ports [list $slack $port]
-        }
+        add_endpoint groups ports $port
     }
     puts [format "%-12s %9s %9s %9s %8s  %s" group endpoints failing "wns ps" "tns ps" "worst endpoint"]
     foreach group [lsort -dictionary [dict keys $groups]] {
@@ -142,7 +143,7 @@ proc report_design_figures {} {
     if {[$core dx] > 0} {
         set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
         puts [format "core                 %.3f x %.3f um" [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}]]
-        puts [format "utilization          %.1f %%" [expr {100.0 * $area / $core_area}]]
+        puts [format "utilization          %.1f %% (cells over core, taps aside)" [expr {100.0 * $area / $core_area}]]
     }
 }
 
@@ -153,11 +154,8 @@ proc report_stage {} {
     } else {
         set wires "none (cells unplaced)"
     }
-    set file $::report_dir/$::stage.rpt
-    set out [open $file w]
-    puts $out "stage $::stage, slow corner, ideal clock, wire parasitics: $wires\n"
-    close $out
     with_output_to_variable text {
+        puts "stage $::stage, slow corner, ideal clock, wire parasitics: $wires\n"
         report_design_figures
         puts ""
         report_worst_slack -max -digits 1
@@ -166,7 +164,7 @@ proc report_stage {} {
         puts ""
         report_stage_table
     }
-    set out [open $file a]
+    set out [open $::report_dir/$::stage.rpt w]
     puts $out $text
     close $out
     puts $text
