@@ -13,6 +13,7 @@ foreach port [get_ports $level(scan_enable)] {
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design -case_ports
+run_hooks detail
 
 # LEGALIZATION
 detailed_placement -max_displacement $detail(max_displacement)

@@ -43,9 +43,7 @@ make_kit_tracks
 set_routing_layers -signal $level(signal_layers) -clock $level(clock_layers)
 
 # PINS AND MACROS
-foreach hook $floorplan(hooks) {
-    source $hook
-}
+run_hooks floorplan
 
 # TAPS
 tapcell -distance $floorplan(tap_distance) -tapcell_master $kit(tap_cell) -endcap_master $kit(tap_cell)

@@ -129,6 +129,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     puts [format "chain %d: %d flops, %.0f um from %s to %s" $chain [llength $ordered] [expr {double($length) / $dbu}] [$input getName] $output_name]
 }
 close $out
+run_hooks stitch
 puts [format "scan chains: %d flops in %d chains, %.0f um of scan wire by Manhattan distance" $count $chains [expr {double($total_length) / $dbu}]]
 
 close_stage

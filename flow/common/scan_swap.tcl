@@ -49,5 +49,6 @@ puts "scan flops: $swapped swapped"
 if {[llength $unmapped]} {
     stage_error "[llength $unmapped] flops have no scan twin: [lrange $unmapped 0 9]"
 }
+run_hooks scan
 
 close_stage

@@ -15,6 +15,16 @@ proc stage_error {text} {
     exit 1
 }
 
+# Level scripts named in a stage's settings, as NAME(hooks), run in the stage's own scope.
+proc run_hooks {settings} {
+    upvar #0 $settings group
+    if {[info exists group(hooks)]} {
+        foreach hook $group(hooks) {
+            uplevel #0 [list source $hook]
+        }
+    }
+}
+
 proc read_libraries {} {
     foreach lib [concat $::env(KIT_LIBS_SLOW) $::level(libs)] {
         read_liberty $lib
