@@ -415,6 +415,20 @@ top grid places a stack at each of those positions over all eight tiles.
 Size
 ----
 
-The plan estimates the tile at 27,000 cells and the top at 18,000 of its own.
-``KEYERS`` (keys a row) moves the size most and may be 3 or 4; it is set from
-the first synthesis of each level.
+The plan estimated the tile at 27,000 cells and the top at 18,000 of its own.
+``KEYERS`` (keys a row) moves the size most and may be 3 or 4. The first
+synthesis of the tile at SS with LVT cells, registers kept, gave:
+
+======= ====== ========= ============
+KEYERS  cells  registers area (um2)
+======= ====== ========= ============
+4       8,599  1,672     1,304.8
+3       6,380  1,376     978.7
+======= ====== ========= ============
+
+``KEYERS`` = 4 comes nearest the estimate, so it stays at 4. The tile is about
+a third of the planned size: the products are built as carry-save trees of full
+adders with narrow final adders, and most of the planned area was margin. We
+correct the planned tile size to about 9,000 cells after synthesis (about
+10,500 with scan, tree and repair), and neither pad the design nor cut its
+function. The locked limit (54,000 cells) is an upper bound and is not affected.

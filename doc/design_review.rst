@@ -1,0 +1,171 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the
+requirements and working concrete cases through it. Each finding has its
+failing case, its severity, the fix now in the specification and the test or
+run that covers it. Bench runs are named by their plusargs (``test=NAME``) in
+the tile bench (``me_tile_tb``) or the top bench (``cassiopeia_me_tb``).
+
+Findings on the plan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - A key disabled since reset has a gated bank holding an unknown
+       priority, so every compare, rank and select is unknown. A stale
+       priority of 15 or 0 puts the transparent key in another slot and
+       regroups the other three, and rounding is not associative (757 against
+       758 in the worked case).
+     - high
+     - ``key_enable`` is captured ungated. s2 forces alpha, components and
+       priority of a disabled key to zero, and keys are ordered on (enable,
+       priority, keyer number), so disabled keys take the back slots.
+     - ``me_tile_tb`` ``test=disabled_keys``; gate-level runs of the same bench
+       from random starts (sign-off gatesim)
+   * - DR-2
+     - The kit's SRAM model ORs each write into the old word, so after the ring
+       wraps alpha 0x0FF over 0x200 reads 0x2FF. Its read word is on the
+       outputs for one cycle only.
+     - high
+     - Our own plain-overwrite model behind the SRAM wrapper, named as the
+       macro's model. The 544-bit read word is captured on the edge after the
+       read.
+     - ``cassiopeia_me_tb`` ``test=delay`` (D = 500 over more than three passes
+       of the ring)
+   * - DR-3
+     - Interpolated shaped chroma across a hard key edge gives a transparent odd
+       pixel Cb 312 with alpha 0, and over adds -200 to a grey background.
+     - high
+     - Each upsampled key chroma sample, even and odd, is clamped to
+       512 +/- a'/2 of its own pixel.
+     - ``cassiopeia_me_tb`` ``test=key_edges``
+   * - DR-4
+     - With zero wait states, a write in the cycle after ``apb_rst_n`` rises
+       completes while the synchronizer still holds reset, and is dropped with
+       PSLVERR 0.
+     - high
+     - PREADY is low while the synchronized APB reset is asserted, tail
+       included.
+     - ``cassiopeia_me_tb`` ``test=apb_reset``
+   * - DR-5
+     - A pixel reset of 8 clocks between two APB edges resets the pixel copies
+       to disabled. The APB side never sees it, and the rows stay black while
+       the registers read enabled.
+     - high
+     - A pixel-side not-loaded flag from reset to the first load, read by the
+       APB side through a synchronizer and treated as dirty.
+     - ``cassiopeia_me_tb`` ``test=pixel_reset``
+   * - DR-6
+     - A write to row 1 that completes after the pixel side has loaded a
+       transfer for row 0, but before the handshake is idle, is never sent.
+     - high
+     - Every accepted write sets a dirty bit, and an idle handshake with a
+       dirty set starts a new transfer.
+     - ``cassiopeia_me_tb`` ``test=handshake``
+   * - DR-7
+     - At about 1.2 W/mm2 the top drops 2.0 to 3.0 % against a 2 % share,
+       while the tile uses about 0.2 % of its 1 %.
+     - medium
+     - The shares are 0.5 % for the tile and 2.5 % for the top. Bumps are
+       modelled as points along the M9 straps under each pad.
+     - sign-off ``ir`` at each level, and our own sum of both levels' worst
+       drops (``make signoff``)
+   * - DR-8
+     - With the SRAMs on the balanced tree, each of about 2,300 switching SRAM
+       inputs needs two to five hold buffers at FF, all at the M4 pin edge.
+     - medium
+     - SRAM clock pins hang on the register tree about 40 ps ahead of their
+       write registers. The shared channels are sized for the buffers that
+       remain.
+     - top hold at FF after the clock tree, with the hold-buffer count in the
+       run record
+
+Findings of the second review
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R2-1
+     - All keys off and background Cb alternating 612, 412. The odd pixel
+       interpolates to 512, and a [1, 2, 1] decimation at the even pixel gives
+       562 where 612 is right. Four passes through the rows leave about 518.
+       A model written from the same filters passes every bit-exact test.
+     - high
+     - Decimation takes the even pixel's composited chroma, rounded and
+       saturated, with no filter. An unkeyed background returns unchanged.
+     - ``cassiopeia_me_tb`` ``test=chroma_detail``, which checks the output
+       against the background input, not against the model
+   * - R2-2
+     - The tile's share counted its M5 straps as ideal along their length, and
+       the top's share ends at the via stacks from M8. The drop along M5
+       between stacks fell in neither share (7.5 mV, over 1 % of 0.63 V, in an
+       illustrative case).
+     - medium
+     - The tile's IR analysis feeds M5 only at the planned via-stack
+       positions, whose pitch the floorplan fixes, and the top grid places a
+       stack at each of them over all eight tiles.
+     - sign-off ``ir`` of ``me_tile`` with the via-stack feed points as its
+       sources; the top grid's stacks are checked against that list by our
+       floorplan check
+
+Findings of our own review of the specification
+-----------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S-1
+     - An APB reset lowers the request while the pixel side's acknowledge is
+       still high. If the APB side's acknowledge synchronizer were reset to 0,
+       it would raise a new request at once, the pixel side might never see
+       the request fall, and the new set would not load.
+     - high
+     - The acknowledge synchronizer has no reset, so the APB side waits for an
+       acknowledge still in flight to fall.
+     - ``cassiopeia_me_tb`` ``test=both_resets`` (APB reset in each cycle of a
+       transfer)
+   * - S-2
+     - If the blank counter were only loaded at the end of the restart cycle,
+       the output in the cycle after a load would see a zero count and pass
+       one stale pixel.
+     - medium
+     - The restart flag itself blanks the output, and the counter takes over
+       from the next cycle.
+     - ``cassiopeia_me_tb`` ``test=row_changes``
+   * - S-3
+     - A write that completes in the same cycle as the snapshot of a new
+       transfer would be lost if the dirty bit were simply cleared.
+     - high
+     - The snapshot takes the registers before the write, and the write leaves
+       the dirty bit set.
+     - ``cassiopeia_me_tb`` ``test=handshake`` (writes at every cycle offset)
+   * - S-4
+     - After the R2-1 fix the odd tile's chroma outputs and the odd-pixel
+       interpolators feed no output.
+     - low
+     - None in this revision. The tile is one hardened design for both lanes,
+       and the requirements ask for upsampling to 4:4:4. Listed as a known
+       weakness.
+     - none
