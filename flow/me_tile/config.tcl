@@ -15,12 +15,14 @@ set level(scan_outputs) scan_out*
 
 # Power straps on M5, VDD first and VSS half a pitch later, counted from the core's lower left.
 # They are the tile's power pins, and the top's via stacks from M8 land on them at the landing
-# rows, every landing pitch in y (VDD rows first, VSS rows half a pitch later).
+# rows, every landing pitch in y (VDD rows first, VSS rows half a pitch later). Most of the drop
+# is on the M1 and M2 rails between straps, so the straps stand 5.4 um apart for each net: at
+# 10.8 um the placed tile dropped 0.62 % against the tile's 0.5 %.
 set level(strap_layer) M5
 set level(strap_width) 0.216
 set level(strap_spacing) 0.072
-set level(strap_pitch) 10.8
-set level(strap_offset) 2.7
+set level(strap_pitch) 5.4
+set level(strap_offset) 1.35
 set level(landing_pitch) 10.8
 set level(landing_offset) 2.7
 
@@ -40,6 +42,7 @@ set power(grid) flow/me_tile/grid.tcl
 
 # GLOBAL PLACEMENT
 set place(density) 0.64
+set place(seed) 1
 
 # SCAN STITCHING
 set stitch(exclude) {}
