@@ -35,11 +35,10 @@ if {[string trim $text] ne ""} {
 }
 
 # MACROS
-# Each block instance is fixed, inside the core, on the placement grid and clear of the others.
+# Each block instance is fixed, inside the core, on the manufacturing grid, upright or mirrored,
+# and clear of the others.
 set core [$block getCoreArea]
-set site [[lindex [$block getRows] 0] getSite]
-set step [$site getWidth]
-set row_height [$site getHeight]
+set grid [[ord::get_db_tech] getManufacturingGrid]
 set macros {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -51,8 +50,8 @@ foreach inst [$block getInsts] {
     if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
         fail macros "$name lies outside the core"
     }
-    if {([$box xMin] - [$core xMin]) % $step || ([$box yMin] - [$core yMin]) % $row_height} {
-        fail macros "$name is off the site grid"
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+        fail macros "$name is off the manufacturing grid"
     }
     if {[$inst getOrient] ni {R0 MX MY R180}} {
         fail macros "$name is turned ([$inst getOrient])"
