@@ -1,0 +1,15 @@
+LEVELS += cassiopeia_me
+
+cassiopeia_me_top := cassiopeia_me
+cassiopeia_me_rtl = $(filter %_pkg.sv,$(sort $(wildcard rtl/top/*.sv))) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/top/*.sv))) \
+    rtl/lib/me_clock_gate.sv rtl/lib/me_sync2.sv
+cassiopeia_me_sdc := constraints/cassiopeia_me/func.sdc
+cassiopeia_me_synth_effort := medium
+
+# The tile is a hardened block and the SRAM a kit macro: both come in by their Liberty views.
+cassiopeia_me_macro_libs = $(KIT_LIB_DIR)/fakeram7_256x256.lib $(BUILD)/views/me_tile_SS.lib
+
+# EQUIVALENCE
+cassiopeia_me_clocks := pix_clk apb_clk
+cassiopeia_me_equiv_constants := scan_en=0
+cassiopeia_me_equiv_removed := scan_out

@@ -1,0 +1,45 @@
+# LEVEL
+set level(top) cassiopeia_me
+set level(sdc) constraints/cassiopeia_me/func.sdc
+set level(threads) 4
+set level(lefs) [list $::env(PLATFORM_DIR)/lef/fakeram7_256x256.lef build/views/me_tile.lef]
+set level(libs) [list $::env(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib build/views/me_tile_SS.lib]
+set level(signal_layers) M2-M7
+set level(clock_layers) M4-M7
+set level(pin_layer_vertical) M5
+set level(pin_layer_horizontal) M4
+set level(pin_length) 0.24
+set level(scan_enable) scan_en
+set level(scan_inputs) scan_in*
+set level(scan_outputs) scan_out*
+
+# FLOORPLAN
+# The die follows from the tile's abstract and the SRAM's LEF.
+set floorplan(sram_lef) [lindex $level(lefs) 0]
+set floorplan(tile_lef) [lindex $level(lefs) 1]
+set floorplan(geometry) flow/cassiopeia_me/geometry.tcl
+source $floorplan(geometry)
+set floorplan(core_size) [list $core_width $core_height]
+set floorplan(core_margin) $core_margin
+set floorplan(tap_distance) 24
+set floorplan(hooks) {flow/cassiopeia_me/floorplan.tcl flow/cassiopeia_me/pins.tcl}
+
+# SCAN INSERTION
+# SRAMs and tiles are sequential masters with no scan twin; the tiles bring their own chains.
+set scan(exclude) {*u_macro *u_tile_even *u_tile_odd}
+
+# POWER GRID
+set power(grid) flow/cassiopeia_me/pdn.tcl
+set power(tile_config) flow/me_tile/config.tcl
+
+# GLOBAL PLACEMENT
+set place(density) 0.5
+set place(seed) 1
+set place(hooks) flow/cassiopeia_me/regions.tcl
+
+# SCAN STITCHING
+set stitch(exclude) {}
+set stitch(strip_height) 2.7
+
+# DETAILED PLACEMENT
+set detail(max_displacement) 20

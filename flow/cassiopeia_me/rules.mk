@@ -1,0 +1,51 @@
+# TILE VIEWS
+# The top reads the tile as an abstract LEF and one Liberty model a corner, all written from one tile
+# database. TILE_VIEWS_STAGE names that database; before the tile has a clock tree its clock is ideal.
+TILE_VIEWS_STAGE ?= 7_detail
+TILE_VIEWS_DB = $(BUILD)/me_tile/$(TILE_VIEWS_STAGE).odb
+TILE_VIEWS_TREE = $(if $(filter 2_% 3_% 4_% 5_% 6_% 7_%,$(TILE_VIEWS_STAGE)),0,1)
+TILE_VIEWS_SPEF ?=
+VIEWS_DIR := $(BUILD)/views
+
+.PHONY: views views-lef views-lib
+views: views-lef views-lib
+views-lef: $(VIEWS_DIR)/me_tile.lef
+views-lib: $(VIEWS_DIR)/me_tile_SS.lib $(VIEWS_DIR)/me_tile_TT.lib $(VIEWS_DIR)/me_tile_FF.lib
+
+$(VIEWS_DIR)/me_tile.lef $(VIEWS_DIR)/me_tile_%.lib: export VIEWS_CELL = me_tile
+$(VIEWS_DIR)/me_tile.lef $(VIEWS_DIR)/me_tile_%.lib: export VIEWS_DB = $(TILE_VIEWS_DB)
+$(VIEWS_DIR)/me_tile.lef $(VIEWS_DIR)/me_tile_%.lib: export VIEWS_LEFS = $(KIT_LEFS)
+
+$(VIEWS_DIR)/me_tile.lef: export VIEWS_LEF_OUT = $@
+$(VIEWS_DIR)/me_tile.lef: $(TILE_VIEWS_DB) flow/views/abstract.tcl tools/tools.mk
+	@mkdir -p $(VIEWS_DIR)/logs
+	$(call run_pnr,flow/views/abstract.tcl,$(VIEWS_DIR)/logs/me_tile_lef.log)
+
+# One session a corner: with several corners loaded, every model would take the slow clock-to-output.
+views_corner_libs = $(if $(filter SS,$(1)),$(KIT_LIBS_SLOW),$(if $(filter TT,$(1)),$(KIT_LIBS_TYPICAL),$(KIT_LIBS_FAST)))
+$(VIEWS_DIR)/me_tile_%.lib: export VIEWS_CORNER = $*
+$(VIEWS_DIR)/me_tile_%.lib: export VIEWS_LIBS = $(call views_corner_libs,$*)
+$(VIEWS_DIR)/me_tile_%.lib: export VIEWS_LIB_OUT = $@
+$(VIEWS_DIR)/me_tile_%.lib: export VIEWS_SDC = constraints/me_tile/views.sdc
+$(VIEWS_DIR)/me_tile_%.lib: export VIEWS_RC = $(PLATFORM_DIR)/setRC.tcl
+$(VIEWS_DIR)/me_tile_%.lib: export VIEWS_RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+$(VIEWS_DIR)/me_tile_%.lib: export VIEWS_CLOCK_TREE = $(TILE_VIEWS_TREE)
+$(VIEWS_DIR)/me_tile_%.lib: export VIEWS_SPEF = $(TILE_VIEWS_SPEF)
+$(VIEWS_DIR)/me_tile_%.lib: $(TILE_VIEWS_DB) flow/views/timing_model.tcl constraints/me_tile/views.sdc \
+        constraints/me_tile/tile.sdc tools/tools.mk
+	@mkdir -p $(VIEWS_DIR)/logs
+	$(call run_pnr,flow/views/timing_model.tcl,$(VIEWS_DIR)/logs/me_tile_$*.log)
+
+# TOP LEVEL
+# The top's settings size its die from the tile's abstract, and its stages read the tile's slow view.
+$(BUILD)/cassiopeia_me/keys/2_floorplan.key: $(VIEWS_DIR)/me_tile.lef $(VIEWS_DIR)/me_tile_SS.lib
+
+# PICTURE OF THE PLACED TOP
+.PHONY: cassiopeia_me-placement-picture
+cassiopeia_me-placement-picture: $(BUILD)/cassiopeia_me/reports/placement.png
+$(BUILD)/cassiopeia_me/reports/placement.png: export PICTURE_LEFS = $(KIT_LEFS) $(KIT_LEF_DIR)/fakeram7_256x256.lef $(VIEWS_DIR)/me_tile.lef
+$(BUILD)/cassiopeia_me/reports/placement.png: export DEF = $(BUILD)/cassiopeia_me/7_detail.def
+$(BUILD)/cassiopeia_me/reports/placement.png: export IMAGE = $@
+$(BUILD)/cassiopeia_me/reports/placement.png: $(BUILD)/cassiopeia_me/7_detail.odb flow/cassiopeia_me/picture.tcl
+	@mkdir -p $(dir $@) $(BUILD)/cassiopeia_me/logs
+	$(call run_picture,flow/cassiopeia_me/picture.tcl,$(BUILD)/cassiopeia_me/logs/placement_picture.log)
