@@ -1,0 +1,44 @@
+// North input registers (n0) of one row, on the row's gated clock.
+module me_north_input
+    import me_top_pkg::*;
+#(
+    parameter int KEYERS = 4
+) (
+    input  logic                        row_clk,
+    input  logic [9:0]                  vin_bg_y0,
+    input  logic [9:0]                  vin_bg_y1,
+    input  logic [9:0]                  vin_bg_cb,
+    input  logic [9:0]                  vin_bg_cr,
+    input  logic [KEYERS*10-1:0]        vin_key_y0,
+    input  logic [KEYERS*10-1:0]        vin_key_y1,
+    input  logic [KEYERS*10-1:0]        vin_key_a0,
+    input  logic [KEYERS*10-1:0]        vin_key_a1,
+    input  logic [KEYERS*10-1:0]        vin_key_cb,
+    input  logic [KEYERS*10-1:0]        vin_key_cr,
+    input  logic [KEYERS*4-1:0]         vin_key_p0,
+    input  logic [KEYERS*4-1:0]         vin_key_p1,
+    output key_pair_t [KEYERS-1:0]      n0_key,
+    output background_pair_t            n0_background
+);
+
+    always_ff @(posedge row_clk) begin
+        n0_background.y0 <= vin_bg_y0;
+        n0_background.y1 <= vin_bg_y1;
+        n0_background.cb <= vin_bg_cb;
+        n0_background.cr <= vin_bg_cr;
+    end
+
+    for (genvar key = 0; key < KEYERS; key++) begin : g_key
+        always_ff @(posedge row_clk) begin
+            n0_key[key].y0 <= vin_key_y0[key*10 +: 10];
+            n0_key[key].y1 <= vin_key_y1[key*10 +: 10];
+            n0_key[key].a0 <= vin_key_a0[key*10 +: 10];
+            n0_key[key].a1 <= vin_key_a1[key*10 +: 10];
+            n0_key[key].cb <= vin_key_cb[key*10 +: 10];
+            n0_key[key].cr <= vin_key_cr[key*10 +: 10];
+            n0_key[key].p0 <= vin_key_p0[key*4 +: 4];
+            n0_key[key].p1 <= vin_key_p1[key*4 +: 4];
+        end
+    end
+
+endmodule

@@ -1,0 +1,18 @@
+// Pass-through bus: a north register and a south register, two clocks of latency.
+module me_pass_through (
+    input  logic            pix_clk,
+    input  logic [639:0]    pass_in,
+    output logic [639:0]    pass_out
+);
+
+    logic [639:0] north_stage;
+    logic [639:0] south_stage;
+
+    always_ff @(posedge pix_clk) begin
+        north_stage <= pass_in;
+        south_stage <= north_stage;
+    end
+
+    assign pass_out = south_stage;
+
+endmodule

@@ -1,0 +1,28 @@
+// Simulation model of the 256x256 SRAM macro with plain overwrite and a one-cycle read port.
+module fakeram7_256x256 (
+    output logic [255:0]    rd_out,
+    input  logic [7:0]      addr_in,
+    input  logic            we_in,
+    input  logic [255:0]    wd_in,
+    input  logic            clk,
+    input  logic            ce_in
+);
+
+    logic [255:0] memory [256];
+
+    // The read port holds a word only in the cycle after a read. A write or a deselected cycle makes
+    // it unknown, so that a design that uses read data later fails in simulation.
+    always_ff @(posedge clk) begin
+        if (ce_in) begin
+            if (we_in) begin
+                memory[addr_in] <= wd_in;
+                rd_out <= 'x;
+            end else begin
+                rd_out <= memory[addr_in];
+            end
+        end else begin
+            rd_out <= 'x;
+        end
+    end
+
+endmodule
