@@ -107,8 +107,11 @@ Findings of the second review
        562 where 612 is right. Four passes through the rows leave about 518.
        A model written from the same filters passes every bit-exact test.
      - high
-     - Decimation takes the even pixel's composited chroma, rounded and
-       saturated, with no filter. An unkeyed background returns unchanged.
+     - Decimation by prediction and residual: each odd sample is predicted
+       from the composited even samples with the upsampler's own filter, and
+       only the residual is filtered into the co-sited sample. An unkeyed
+       background and the inside of an opaque key return unchanged, and every
+       odd-pixel sample still counts at key edges.
      - ``cassiopeia_me_tb`` ``test=chroma_detail``, which checks the output
        against the background input, not against the model
    * - R2-2
@@ -161,11 +164,3 @@ Findings of our own review of the specification
      - The snapshot takes the registers before the write, and the write leaves
        the dirty bit set.
      - ``cassiopeia_me_tb`` ``test=handshake`` (writes at every cycle offset)
-   * - S-4
-     - After the R2-1 fix the odd tile's chroma outputs and the odd-pixel
-       interpolators feed no output.
-     - low
-     - None in this revision. The tile is one hardened design for both lanes,
-       and the requirements ask for upsampling to 4:4:4. Listed as a known
-       weakness.
-     - none

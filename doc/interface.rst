@@ -84,7 +84,7 @@ port             dir   bits              meaning
 ``scan_out``     out   33                scan chain outputs
 ================ ===== ================= ==========================================
 
-Video in cycle c appears at ``vout_`` in cycle c + 23 (background) and c + 23
+Video in cycle c appears at ``vout_`` in cycle c + 28 (background) and c + 28
 + D (keys), subject to the black-out rules of the specification. ``vout_``
 outputs are black (Y 64, Cb and Cr 512) from the second edge after
 ``pix_rst_n`` is seen low and stay black until a row is enabled and refilled.
@@ -154,10 +154,10 @@ starts a transfer                               the write; dirty stays set, so t
 writes to several rows back to back             each sets dirty; the rows may arrive in
                                                 one transfer or in several, in any split,
                                                 but the last transfer carries all of them
-a row enable and a D change in one write        one load, one black-out of D + 24 clocks
+a row enable and a D change in one write        one load, one black-out of D + 30 clocks
                                                 with the new D
 a key enable change alone                       no black-out; applies from the output in
-                                                cycle (load cycle + 12)
+                                                cycle (load cycle + 17)
 a pixel reset during a transfer                 if the pixel side had loaded, the
                                                 not-loaded flag sends the set again; if
                                                 not, it loads once the reset has ended;

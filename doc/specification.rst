@@ -129,10 +129,10 @@ delay output                    c + 7              c + 7 + D
 upsampler output                c + 11             c + 11 + D
 tile feeder registers           c + 12             c + 12 + D
 tile output (s10)               c + 22             c + 22 + D
-``vout_`` registers             c + 23             c + 23 + D
+``vout_`` registers             c + 28             c + 28 + D
 =============================== ================== ============================
 
-So the background latency is 23 clocks and a key's is 23 + D. D (0 to 500)
+So the background latency is 28 clocks and a key's is 28 + D. D (0 to 500)
 aligns the keys to the background.
 
 Key delay buffer
@@ -193,19 +193,34 @@ continuous. There are no line boundaries in this block.
 Decimation
 ~~~~~~~~~~
 
-Each 12-bit tile output x is rounded to 10 bits and saturated:
-D(x) = clamp((x + 2) >> 2, 4, 1019).
+Each 12-bit tile output x is finally rounded to 10 bits and saturated:
+D(x) = clamp((x + 2) >>> 2, 4, 1019). Luma needs no filter:
+``vout_y0`` = D(even tile mix_y) and ``vout_y1`` = D(odd tile mix_y).
 
-- ``vout_y0`` = D(even tile mix_y) and ``vout_y1`` = D(odd tile mix_y).
-- ``vout_cb`` and ``vout_cr`` = D of the even tile's mix_cb and mix_cr.
+Chroma goes back to 4:2:2 by prediction and residual. A plain [1, 2, 1]
+filter across the odd pixel would blur an unkeyed background on every pass,
+because the odd pixel's chroma is itself an interpolation of its neighbours.
+Instead, the decimator predicts each odd sample from the composited even
+samples with the upsampler's own filter, and filters only what the odd pixel
+adds beyond that prediction. For pair n, with E and O the even and odd tiles'
+12-bit outputs of one chroma component:
 
-The chroma is taken from the even pixel alone, with no [1, 2, 1] filter. The
-odd pixel's chroma is an interpolation of its neighbours, so a filter across it
-blurs an unkeyed background on every pass. With all keys transparent the tile is
-an exact identity, the even sample is the co-sited input and an unkeyed
-background returns unchanged. The odd tile's chroma outputs are therefore not
-used by the 4:2:2 output. We keep them, because the tile is one hardened design
-for both lanes.
+- P_n = 4 clamp((-E[n-1] + 9 E[n] + 9 E[n+1] - E[n+2] + 32) >>> 6, 0, 1023)
+- R_n = O_n - P_n
+- X_n = E_n + ((R[n-1] + R_n + 2) >>> 2)
+- ``vout_cb`` (or ``vout_cr``) = D(X_n)
+
+With all keys transparent the tile is an exact identity, so E_n = 4 c[n] and
+O_n is four times the upsampler's odd sample. P_n then equals O_n exactly,
+both residuals are 0 and the output is the co-sited input (saturated to
+4..1019). The same holds inside an opaque key. At a key edge the residuals
+carry the odd pixels' contribution into the co-sited sample with [1, 2, 1]
+weights.
+
+The decimator needs E[n+2], so the output registers follow the tile outputs by
+six clocks instead of one: a register that brings the tile outputs into the
+south band, two more clocks of even samples, the prediction sum, the residual,
+and the output sum with the final rounding in the ``vout_`` registers.
 
 Black-out and refill
 ~~~~~~~~~~~~~~~~~~~~
@@ -216,17 +231,17 @@ after the pixel reset (which leaves it disabled until the first load).
 
 - Each row has a blank counter. When a load makes the row enabled and the row
   was disabled before or its D changed, the row's restart flag is high in the
-  first cycle of the new configuration. The counter is loaded with D + 23 (the
+  first cycle of the new configuration. The counter is loaded with D + 29 (the
   new D) at the end of that cycle and then counts down by one a cycle to 0. A
   reset or a disabled row sets it to 0.
 - The ``vout_`` registers of a row take black at an edge if, in the cycle
   before, the row was disabled, its restart flag was high or its counter was
   not 0.
 - So after a load whose configuration holds from cycle e, the first non-black
-  output is in cycle e + D + 25. Every input that it depends on entered the
+  output is in cycle e + D + 31. Every input that it depends on entered the
   north registers after the load.
 - A change of key enables alone blanks nothing. The output in cycle v is
-  composited with the key enables of the configuration held in cycle v - 12
+  composited with the key enables of the configuration held in cycle v - 17
   (the feeder registers take the enables with the pixel data they apply to).
 
 While a row is disabled, its north input registers, delay path, upsamplers and
