@@ -31,6 +31,8 @@ kit_libs = $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_LVT_$(1)_nldm_*.lib) \
 KIT_LIBS_SLOW := $(call kit_libs,SS)
 KIT_LIBS_TYPICAL := $(call kit_libs,TT)
 KIT_LIBS_FAST := $(call kit_libs,FF)
+KIT_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+KIT_LAYERS := $(PLATFORM_DIR)/KLayout/asap7.lyt
 KIT_LEFS := $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef \
     $(KIT_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
     $(KIT_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
@@ -39,7 +41,7 @@ KIT_LEFS := $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef \
 KIT_DONT_USE := DFFHQx4_* DFFL* DFFASR* DHL* DLL* SDF* *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
 KIT_TIE_HIGH := TIEHIx1_ASAP7_75t_L H
 KIT_TIE_LOW := TIELOx1_ASAP7_75t_L L
-export PLATFORM_DIR KIT_LIBS_SLOW KIT_LIBS_TYPICAL KIT_LIBS_FAST KIT_LEFS KIT_DONT_USE
+export PLATFORM_DIR KIT_LIBS_SLOW KIT_LIBS_TYPICAL KIT_LIBS_FAST KIT_LEFS KIT_DONT_USE KIT_LAYERS
 
 # STAGE KEYS
 # A stage is redone when the content of its inputs changes, not their dates. Each stage target
@@ -55,14 +57,16 @@ endef
 # LEVELS
 # Each level's flow/LEVEL/config.mk adds its name to LEVELS and sets LEVEL_top, LEVEL_rtl,
 # LEVEL_sdc, LEVEL_synth_effort and the equivalence settings, and may set LEVEL_macro_libs
-# (Liberty of macros and hardened blocks) and LEVEL_blackboxes. Its stage settings are in
-# flow/LEVEL/config.tcl.
+# (Liberty of macros and hardened blocks), LEVEL_macro_gds (their GDS, for the stream) and
+# LEVEL_blackboxes. Its stage settings are in flow/LEVEL/config.tcl.
 LEVELS :=
 include $(wildcard flow/*/config.mk)
 
-STAGES := synth floorplan scan power place stitch detail
-STAGE_FILES := 2_floorplan 3_scan 4_power 5_place 6_stitch 7_detail
-STAGE_SCRIPTS := floorplan scan_swap power_grid global_place scan_stitch detail_place
+STAGES := synth floorplan scan power place stitch detail clock groute route final
+STAGE_FILES := 2_floorplan 3_scan 4_power 5_place 6_stitch 7_detail 8_clock 9_groute 10_route 11_final
+STAGE_SCRIPTS := floorplan scan_swap power_grid global_place scan_stitch detail_place clock_tree global_route \
+    detail_route final
+STAGE_INDEXES := $(shell seq $(words $(STAGE_FILES)))
 
 # SYNTHESIS
 define synth_rules
@@ -112,9 +116,9 @@ endef
 stage_input = $(BUILD)/$(1)/$(word $(2),1_synth.v $(addsuffix .odb,$(STAGE_FILES)))
 
 define level_rules
-.PHONY: $(1)-synth $(addprefix $(1)-,$(filter-out synth,$(STAGES))) $(1)-ci $(1)-picture $(1)-clean
+.PHONY: $(1)-synth $(addprefix $(1)-,$(filter-out synth,$(STAGES))) $(1)-gds $(1)-ci $(1)-picture $(1)-clean
 $(call synth_rules,$(1))
-$(foreach index,1 2 3 4 5 6,$(call stage_rules,$(1),$(word $(index),$(filter-out synth,$(STAGES))),$(word $(index),$(STAGE_FILES)),$(word $(index),$(STAGE_SCRIPTS)),$(call stage_input,$(1),$(index))))
+$(foreach index,$(STAGE_INDEXES),$(call stage_rules,$(1),$(word $(index),$(filter-out synth,$(STAGES))),$(word $(index),$(STAGE_FILES)),$(word $(index),$(STAGE_SCRIPTS)),$(call stage_input,$(1),$(index))))
 
 # CI
 # The flow through global placement and stitching, then its checks, then equivalence of the
@@ -127,10 +131,18 @@ $(1)-ci: $(BUILD)/$(1)/6_stitch.odb
 	@tail -8 $(BUILD)/$(1)/ci/checks.log
 	$$(call run_equiv,$(BUILD)/$(1)/equiv,$$($(1)_top),$$($(1)_rtl),$(BUILD)/$(1)/ci/equiv.v,$$($(1)_clocks),$$($(1)_equiv_constants),$$($(1)_equiv_removed),$(BUILD)/synth_$(1)/stages,$(KIT_LIBS_SLOW),$(BUILD)/$(1)/ci/equiv.log)
 
-# PICTURE
-$(1)-picture: $(BUILD)/$(1)/reports/7_detail.png
-$(BUILD)/$(1)/reports/7_detail.png: $(BUILD)/$(1)/7_detail.odb flow/common/picture.tcl
-	IMAGE=$$@ DEF=$(BUILD)/$(1)/7_detail.def $$(call run_picture,flow/common/picture.tcl,$(BUILD)/$(1)/logs/picture.log)
+# GDS
+# The routed DEF streamed with the kit's layer map, each cell taken from the kit's own GDS.
+$(1)-gds: $(BUILD)/$(1)/11_final.gds
+$(BUILD)/$(1)/11_final.gds: $(BUILD)/$(1)/11_final.odb flow/common/stream.py
+	$$(call run_stream,flow/common/stream.py,$(BUILD)/$(1)/11_final.def,$$(KIT_GDS) $$($(1)_macro_gds),$$@,$(BUILD)/$(1)/logs/stream.log)
+
+# PICTURES
+# make LEVEL-picture draws the placed level, make LEVEL-picture PICTURE_STAGE=11_final the routed one.
+PICTURE_STAGE ?= 7_detail
+$(1)-picture: $(BUILD)/$(1)/reports/$$(PICTURE_STAGE).png
+$(BUILD)/$(1)/reports/%.png: $(BUILD)/$(1)/%.odb flow/common/picture.tcl
+	IMAGE=$$@ DEF=$(BUILD)/$(1)/$$*.def $$(call run_picture,flow/common/picture.tcl,$(BUILD)/$(1)/logs/picture.log)
 
 $(1)-clean:
 	rm -rf $(BUILD)/$(1) $(BUILD)/synth_$(1)
@@ -149,3 +161,6 @@ FORCE:
 
 # The top level's own rules (views of the tile, macro files) come with its configuration.
 -include flow/cassiopeia_me/rules.mk
+
+# Sign-off and verification targets.
+include mk/verify.mk
