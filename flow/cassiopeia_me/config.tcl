@@ -43,3 +43,13 @@ set stitch(strip_height) 2.7
 
 # DETAILED PLACEMENT
 set detail(max_displacement) 20
+
+# DROP ESTIMATE
+# Figures for the flow's own static drop analysis of the placed top. The tile's is the plan's estimate
+# and the SRAM's the specification's.
+set ir(supply_v) 0.63
+set ir(tile_mw) 14
+set ir(sram_mw) 2.0
+set ir(input_activity) 0.2
+set ir(bump_pitch) 50
+set ir(bump_size) 16

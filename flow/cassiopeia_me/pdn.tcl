@@ -16,13 +16,14 @@ set tile_strap_layer [$tile_settings eval {set level(strap_layer)}]
 interp delete $tile_settings
 
 # CORE GRID
-# Rails on M1 and M2, then straps that alternate in direction up to the bump layer M9. M5 and M6 feed the
-# rails every 5.4 um, M7 is kept sparse because it carries the feeders over the tiles, and M8 and M9 are
-# wide for the bump-to-tile current.
+# Rails on M1 and M2, then straps that alternate in direction up to the bump layer M9. M5 meets the rails
+# every 5.4 um for each net, as in the tile, because the rails carry most of the drop between straps. M7
+# is kept sparse for the feeders and the pass-through bus, and M8 and M9 are wide for the current from the
+# bumps to the tiles.
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.216 -spacing 5.184 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid top -layer M5 -width 0.216 -spacing 2.484 -pitch 5.4 -offset 1.35
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 10.256 -pitch 21.6 -offset 5.4
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0

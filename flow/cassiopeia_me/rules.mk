@@ -49,3 +49,16 @@ $(BUILD)/cassiopeia_me/reports/placement.png: export IMAGE = $@
 $(BUILD)/cassiopeia_me/reports/placement.png: $(BUILD)/cassiopeia_me/7_detail.odb flow/cassiopeia_me/picture.tcl
 	@mkdir -p $(dir $@) $(BUILD)/cassiopeia_me/logs
 	$(call run_picture,flow/cassiopeia_me/picture.tcl,$(BUILD)/cassiopeia_me/logs/placement_picture.log)
+
+# DROP ESTIMATE OF THE PLACED TOP
+.PHONY: cassiopeia_me-ir
+cassiopeia_me-ir: $(BUILD)/cassiopeia_me/reports/ir.rpt
+$(BUILD)/cassiopeia_me/reports/ir.rpt: export LEVEL_CONFIG = flow/cassiopeia_me/config.tcl
+$(BUILD)/cassiopeia_me/reports/ir.rpt: export STAGE = ir
+$(BUILD)/cassiopeia_me/reports/ir.rpt: export STAGE_IN = $(BUILD)/cassiopeia_me/7_detail.odb
+$(BUILD)/cassiopeia_me/reports/ir.rpt: export STAGE_OUT = $(BUILD)/cassiopeia_me/ir
+$(BUILD)/cassiopeia_me/reports/ir.rpt: export REPORT_DIR = $(BUILD)/cassiopeia_me/reports
+$(BUILD)/cassiopeia_me/reports/ir.rpt: $(BUILD)/cassiopeia_me/7_detail.odb flow/cassiopeia_me/ir.tcl flow/cassiopeia_me/config.tcl
+	@mkdir -p $(BUILD)/cassiopeia_me/logs
+	$(call run_pnr,flow/cassiopeia_me/ir.tcl,$(BUILD)/cassiopeia_me/logs/ir.log)
+	@cat $@
