@@ -41,3 +41,11 @@ define run_equiv
 	EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) tools/equiv.sh $(1) $(2) "$(3)" $(4) "$(5)" "$(6)" "$(7)" $(8) "$(9)" > $(10) 2>&1 || { tail -30 $(10); exit 1; }
 	tail -3 $(10)
 endef
+
+# GDS
+# $(call run_stream,SCRIPT,DEF,CELL_GDS,OUT,LOG): KLayout streams the DEF and merges the cells' GDS.
+STREAM_TOOL := klayout
+define run_stream
+	DEF=$(2) CELL_GDS="$(3)" GDS_OUT=$(4) $(STREAM_TOOL) -zz -r $(1) > $(5) 2>&1 || { tail -20 $(5); exit 1; }
+	tail -3 $(5)
+endef
