@@ -1,10 +1,10 @@
-include = "signoff/me_tile.limits.toml"
+include = ["signoff/me_tile.limits.toml", "signoff/me_tile.power.toml"]
 design = "designs/me_tile.json"
 
 [files]
 synth = "build/me_tile/1_synth.v"
-def = "build/me_tile/final.def"
-gds = "build/me_tile/final.gds"
+def = "build/me_tile/11_final.def"
+gds = "build/me_tile/11_final.gds"
 
 [[mode]]
 name = "func"
@@ -14,25 +14,9 @@ sdc = ["constraints/me_tile/func.sdc"]
 name = "shift"
 sdc = ["constraints/me_tile/shift.sdc"]
 
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched after global placement"
-
-# Port budgets of the tile, derived in the specification from the top's hops
+# The tile's own port budgets, which the top's hops leave it (specification, inter-level budgets).
 [[timing.port]]
-name = ["key_*", "bg_*"]
-modes = ["func"]
-input_ns = [0.0, 0.400]
-
-[[timing.port]]
-name = ["mix_*"]
-modes = ["func"]
-output_ns = [0.0, 0.450]
-
-[[timing.port]]
-name = ["scan_*"]
+name = ["*"]
 modes = ["func"]
 input_ns = [0.0, 0.400]
 output_ns = [0.0, 0.450]
@@ -47,3 +31,10 @@ output_ns = [0.0, 4.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
+against = "mean"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"

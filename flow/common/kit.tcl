@@ -2,6 +2,8 @@
 set kit(site) asap7sc7p5t
 set kit(tap_cell) TAPCELL_ASAP7_75t_L
 set kit(port_buffer) BUFx2_ASAP7_75t_L
+# Each threshold has its own fill, since the fill beside a cell carries its implant.
+set kit(fill_cells) {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set kit(power_pin) {^VDD$}
 set kit(ground_pin) {^VSS$}
 
@@ -34,7 +36,9 @@ proc make_kit_tracks {} {
 }
 
 # WIRES
-# The kit's own per-layer values, read in place.
+# The kit's own per-layer values and extraction rules, read in place.
+set kit(rcx_rules) $::env(PLATFORM_DIR)/rcx_patterns.rules
+
 proc set_kit_rc {} {
     source $::env(PLATFORM_DIR)/setRC.tcl
 }

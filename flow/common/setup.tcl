@@ -25,14 +25,33 @@ proc run_hooks {settings} {
     }
 }
 
-proc read_libraries {} {
-    foreach lib [concat $::env(KIT_LIBS_SLOW) $::level(libs)] {
-        read_liberty $lib
+# Stages up to placement time the slow corner alone. From the clock tree on they also load the fast one,
+# for hold, and a level with macro views then names their fast files in level(libs_fast).
+proc read_libraries {{corners slow}} {
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
     }
+    foreach corner $corners {
+        set libs $::level(libs)
+        if {$corner ne "slow" && [llength $libs]} {
+            if {![info exists ::level(libs_$corner)]} {
+                stage_error "level(libs_$corner) is not set"
+            }
+            set libs $::level(libs_$corner)
+        }
+        foreach lib [concat $::env(KIT_LIBS_[string toupper $corner]) $libs] {
+            if {[llength $corners] > 1} {
+                read_liberty -corner $corner $lib
+            } else {
+                read_liberty $lib
+            }
+        }
+    }
+    set ::timing_corners $corners
 }
 
-proc open_stage {} {
-    read_libraries
+proc open_stage {{corners slow}} {
+    read_libraries $corners
     if {[file extension $::stage_in] eq ".v"} {
         foreach lef [concat $::env(KIT_LEFS) $::level(lefs)] {
             read_lef $lef
@@ -42,11 +61,20 @@ proc open_stage {} {
     } else {
         read_db $::stage_in
     }
-    read_sdc $::level(sdc)
+    read_constraints
     set_kit_rc
     set_dont_use $::env(KIT_DONT_USE)
     if {[llength [[ord::get_db_block] getTrackGrids]]} {
         set_routing_layers -signal $::level(signal_layers) -clock $::level(clock_layers)
+    }
+}
+
+# Behind the clock tree the port budgets count from the mean clock arrival, which the SDC finds only
+# when clock_tree_built is set, so a stage reads the SDC again once it has built or loaded a tree.
+proc read_constraints {} {
+    read_sdc $::level(sdc)
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
     }
 }
 
@@ -56,9 +84,107 @@ proc close_stage {} {
     }
     write_db $::stage_out.odb.tmp
     write_def $::stage_out.def
-    write_verilog $::stage_out.v
+    write_verilog -remove_cells [physical_masters] $::stage_out.v
     report_stage
     file rename -force $::stage_out.odb.tmp $::stage_out.odb
+}
+
+# Cells without a timing view (taps, fill) stay out of the stage netlists.
+proc physical_masters {} {
+    set masters {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [[$inst getMaster] getName]
+        if {![dict exists $masters $name]} {
+            dict set masters $name [expr {[get_lib_cells -quiet */$name] eq ""}]
+        }
+    }
+    dict keys [dict filter $masters value 1]
+}
+
+# SCAN ENABLE
+# The walk from the scan enable port through buffers and inverters to the scan and clock gate pins:
+# loads, {fanout level net} of each net, and the buffers.
+proc scan_enable_tree {} {
+    set block [ord::get_db_block]
+    set port [$block findBTerm [get_full_name [get_ports $::level(scan_enable)]]]
+    set tree {loads 0 nets {} buffers {}}
+    set front [list [$port getNet] 0]
+    while {[llength $front]} {
+        set front [lassign $front net level]
+        set fanout 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            incr fanout
+            set inst [$iterm getInst]
+            set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+            if {$cell eq "" || !([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
+                dict incr tree loads
+                continue
+            }
+            dict lappend tree buffers $inst
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend front [$output getNet] [expr {$level + 1}]
+                }
+            }
+        }
+        dict lappend tree nets [list $fanout $level [$net getName]]
+    }
+    return $tree
+}
+
+# The scan enable is a constant in function mode, so its tree is untimed there and setup repair would
+# take its buffers out. Stages that repair timing keep them.
+proc keep_scan_enable_tree {} {
+    foreach inst [dict get [scan_enable_tree] buffers] {
+        $inst setDoNotTouch 1
+    }
+}
+
+# LAYOUT CHECKS
+# Markers in a router report. A missing report counts as a failure, not as a clean route.
+proc count_route_markers {report} {
+    if {![file exists $report]} {
+        stage_error "no router report $report"
+    }
+    set count 0
+    set file [open $report]
+    while {[gets $file line] >= 0} {
+        if {[regexp {^\s*violation type:} $line]} {
+            incr count
+        }
+    }
+    close $file
+    return $count
+}
+
+# Sites in the rows that no cell covers.
+proc count_row_gaps {} {
+    set block [ord::get_db_block]
+    set rows {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isCore]} continue
+        set box [$inst getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+    set gaps 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set site [[$row getSite] getWidth]
+        set x [$box xMin]
+        set cells [expr {[dict exists $rows [$box yMin]] ? [dict get $rows [$box yMin]] : {}}]
+        foreach cell [lsort -integer -index 0 $cells] {
+            lassign $cell left right
+            if {$left > $x} {
+                incr gaps [expr {($left - $x) / $site}]
+            }
+            set x [expr {max($x, $right)}]
+        }
+        if {[$box xMax] > $x} {
+            incr gaps [expr {([$box xMax] - $x) / $site}]
+        }
+    }
+    return $gaps
 }
 
 # REPORTS
@@ -88,8 +214,12 @@ proc endpoint_group {pin} {
 proc add_endpoint {groups_name group pin} {
     upvar $groups_name groups
     set slack [get_property $pin slack_max]
+    set hold [get_property $pin slack_min]
+    if {![string is double -strict $hold] || abs($hold) >= 1e6} {
+        set hold Inf
+    }
     if {[string is double -strict $slack] && abs($slack) < 1e6} {
-        dict lappend groups $group [list $slack $pin]
+        dict lappend groups $group [list $slack $pin $hold]
     }
 }
 
@@ -108,7 +238,7 @@ proc report_stage_table {} {
     foreach port [all_outputs] {
         add_endpoint groups ports $port
     }
-    puts [format "%-12s %9s %9s %9s %8s  %s" group endpoints failing "wns ps" "tns ps" "worst endpoint"]
+    puts [format "%-12s %9s %9s %9s %8s %9s  %s" group endpoints failing "wns ps" "tns ps" "hold ps" "worst endpoint"]
     foreach group [lsort -dictionary [dict keys $groups]] {
         set ends [lsort -real -index 0 [dict get $groups $group]]
         set failing 0
@@ -121,7 +251,8 @@ proc report_stage_table {} {
             }
         }
         lassign [lindex $ends 0] worst pin
-        puts [format "%-12s %9d %9d %9.1f %8.1f  %s" $group [llength $ends] $failing $worst $tns [get_full_name $pin]]
+        set hold [tcl::mathfunc::min {*}[lmap end $ends {lindex $end 2}]]
+        puts [format "%-12s %9d %9d %9.1f %8.1f %9.1f  %s" $group [llength $ends] $failing $worst $tns $hold [get_full_name $pin]]
     }
     puts ""
     foreach group [lsort -dictionary [dict keys $groups]] {
@@ -157,20 +288,57 @@ proc report_design_figures {} {
     }
 }
 
-proc report_stage {} {
-    if {[placed]} {
-        estimate_parasitics -placement
-        set wires "placement estimate"
-    } else {
-        set wires "none (cells unplaced)"
+# Wire parasitics of the stage report. A stage script sets ::wires to global_routing or extracted once
+# it has those wires; extracted parasitics are also written as the stage's SPEF.
+proc stage_parasitics {} {
+    if {![placed]} {
+        return "none (cells unplaced)"
     }
+    set wires [expr {[info exists ::wires] ? $::wires : "placement"}]
+    switch $wires {
+        placement {
+            estimate_parasitics -placement
+            return "placement estimate"
+        }
+        global_routing {
+            estimate_parasitics -global_routing
+            return "global route estimate"
+        }
+        extracted {
+            extract_parasitics -ext_model_file $::kit(rcx_rules)
+            write_spef $::stage_out.spef
+            read_spef $::stage_out.spef
+            return "extracted ($::stage_out.spef)"
+        }
+    }
+    stage_error "unknown wire model $wires"
+}
+
+proc report_clock_figures {} {
+    if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+        return
+    }
+    puts ""
+    foreach corner $::timing_corners {
+        puts "clock at the $corner corner"
+        report_clock_latency -corner $corner -digits 1
+        report_clock_skew -setup -corner $corner -digits 1
+        report_clock_skew -hold -corner $corner -digits 1
+    }
+}
+
+proc report_stage {} {
+    set wires [stage_parasitics]
+    set clock [expr {[info exists ::clock_tree_built] && $::clock_tree_built ? "propagated clock" : "ideal clock"}]
     with_output_to_variable text {
-        puts "stage $::stage, slow corner, ideal clock, wire parasitics: $wires\n"
+        puts "stage $::stage, corners [join $::timing_corners {, }], $clock, wire parasitics: $wires\n"
         report_design_figures
         puts ""
         report_worst_slack -max -digits 1
         report_tns -max -digits 1
         report_worst_slack -min -digits 1
+        report_tns -min -digits 1
+        report_clock_figures
         puts ""
         report_stage_table
     }

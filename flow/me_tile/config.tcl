@@ -50,3 +50,28 @@ set stitch(strip_height) 2.7
 
 # DETAILED PLACEMENT
 set detail(max_displacement) 20
+
+# CLOCK TREE
+# LVT buffers only, since the tree's cells count towards the SLVT share. The skew bound leaves the
+# port registers near the mean arrival, which their budgets count from.
+set clock(wire_layer) M5
+set clock(buffers) {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock(root_buffer) BUFx12f_ASAP7_75t_L
+set clock(max_skew) 20
+set clock(cluster_size) 24
+set clock(setup_margin) 20
+set clock(hold_margin) 10
+set clock(max_displacement) 20
+set clock(scan_enable_fanout) 64
+
+# GLOBAL ROUTE
+# Capacity cut a layer: more on M2 and M3, where pin access and the rails take tracks.
+set groute(adjustments) {M2 0.5 M3 0.35 M4 0.2 M5 0.15}
+set groute(setup_margin) 10
+set groute(hold_margin) 10
+set groute(max_displacement) 10
+set groute(antenna_margin) 10
+
+# DETAILED ROUTE
+set route(iterations) 64
+set route(seed) 0

@@ -1,0 +1,39 @@
+source flow/common/setup.tcl
+set ::clock_tree_built 1
+open_stage {slow fast}
+keep_scan_enable_tree
+
+# LAYER CAPACITY
+# The lower layers lose more of their tracks to pin access and the rails.
+foreach {layer adjustment} $groute(adjustments) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ROUTE
+# Without -allow_congestion the router stops on any overflow that it can't clear.
+global_route -congestion_report_file $report_dir/congestion.rpt -verbose
+set ::wires global_routing
+
+# REPAIR ON ROUTED WIRES
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $groute(setup_margin)
+repair_timing -hold -hold_margin $groute(hold_margin)
+run_hooks groute
+detailed_placement -max_displacement $groute(max_displacement)
+optimize_mirroring
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $report_dir/congestion_repaired.rpt
+
+# ANTENNAS
+set violations [check_antennas -report_file $report_dir/antenna_groute.rpt]
+if {$violations} {
+    repair_antennas -ratio_margin $groute(antenna_margin)
+    detailed_placement -max_displacement $groute(max_displacement)
+    check_placement -verbose
+    set violations [check_antennas -report_file $report_dir/antenna_groute.rpt]
+}
+puts "antenna violations after global route: $violations"
+
+close_stage
