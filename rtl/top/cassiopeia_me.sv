@@ -227,6 +227,8 @@ module cassiopeia_me
         logic [9:0]             odd_bg_cb;
         logic [9:0]             odd_bg_cr;
         logic [11:0]            odd_mix_y;
+        logic [11:0]            odd_mix_cb;
+        logic [11:0]            odd_mix_cr;
 
         me_feeder #(
             .KEYERS (KEYERS),
@@ -247,7 +249,6 @@ module cassiopeia_me
             .bg_cr             (odd_bg_cr)
         );
 
-        // The 4:2:2 output takes chroma from the even tile alone, so the odd tile's chroma is unused.
         me_tile #(
             .KEYERS (KEYERS)
         ) u_tile_odd (
@@ -262,8 +263,8 @@ module cassiopeia_me
             .bg_cb        (odd_bg_cb),
             .bg_cr        (odd_bg_cr),
             .mix_y        (odd_mix_y),
-            .mix_cb       (),
-            .mix_cr       (),
+            .mix_cb       (odd_mix_cb),
+            .mix_cr       (odd_mix_cr),
             .scan_en,
             .scan_in      (scan_in[8*r+4 +: 4]),
             .scan_out     ()
@@ -287,6 +288,8 @@ module cassiopeia_me
             .even_mix_cb,
             .even_mix_cr,
             .odd_mix_y,
+            .odd_mix_cb,
+            .odd_mix_cr,
             .vout_y0 (vout_y0[10*r +: 10]),
             .vout_y1 (vout_y1[10*r +: 10]),
             .vout_cb (vout_cb[10*r +: 10]),

@@ -8,14 +8,14 @@ module me_blank (
     output logic        blank
 );
 
-    // D + 23 reaches 523 at D = 500.
+    // D + 29 reaches 529 at D = 500.
     logic [9:0] blank_count;
 
     always_ff @(posedge pix_clk) begin
         if (pix_reset) begin
             blank_count <= '0;
         end else if (restart) begin
-            blank_count <= 10'(delay) + 10'd23;
+            blank_count <= 10'(delay) + 10'd29;
         end else if (!row_enable) begin
             blank_count <= '0;
         end else if (blank_count != '0) begin

@@ -7,6 +7,10 @@ package me_top_pkg;
     localparam logic [9:0] BLACK_Y = 10'd64;
     localparam logic [9:0] BLACK_C = 10'd512;
 
+    // Codes 0-3 and 1020-1023 are reserved for timing references
+    localparam logic [9:0] CODE_LOW = 10'd4;
+    localparam logic [9:0] CODE_HIGH = 10'd1019;
+
     // One key of one pixel pair, 68 bits, as it is stored in the delay buffer
     typedef struct packed {
         logic [3:0] p1;
@@ -58,5 +62,19 @@ package me_top_pkg;
         logic [9:0] y1;
         logic [9:0] y0;
     } background_444_pair_t;
+
+    // 12-bit tile code rounded to a 10-bit output code
+    function automatic logic [9:0] round_code(logic [11:0] code);
+        logic [10:0] rounded;
+
+        rounded = 11'((13'(code) + 13'd2) >> 2);
+        if (rounded < 11'(CODE_LOW)) begin
+            return CODE_LOW;
+        end
+        if (rounded > 11'(CODE_HIGH)) begin
+            return CODE_HIGH;
+        end
+        return rounded[9:0];
+    endfunction
 
 endpackage
