@@ -196,9 +196,8 @@ module cassiopeia_me
             .bg_cr             (even_bg_cr)
         );
 
-        me_tile #(
-            .KEYERS (KEYERS)
-        ) u_tile_even (
+        // The hardened tile is built once with its own KEYERS default, which must equal the top's.
+        me_tile u_tile_even (
             .pix_clk,
             .key_y        (even_key_y),
             .key_cb       (even_key_cb),
@@ -249,9 +248,7 @@ module cassiopeia_me
             .bg_cr             (odd_bg_cr)
         );
 
-        me_tile #(
-            .KEYERS (KEYERS)
-        ) u_tile_odd (
+        me_tile u_tile_odd (
             .pix_clk,
             .key_y        (odd_key_y),
             .key_cb       (odd_key_cb),
