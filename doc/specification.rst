@@ -240,9 +240,12 @@ after the pixel reset (which leaves it disabled until the first load).
 - So after a load whose configuration holds from cycle e, the first non-black
   output is in cycle e + D + 31. Every input that it depends on entered the
   north registers after the load.
-- A change of key enables alone blanks nothing. The output in cycle v is
+- A change of key enables alone blanks nothing. The luma output in cycle v is
   composited with the key enables of the configuration held in cycle v - 17
   (the feeder registers take the enables with the pixel data they apply to).
+  Chroma depends on pairs n - 2 to n + 2, so the chroma outputs of the four
+  cycles v - 2 to v + 1 around that change mix old and new enables, each pair
+  with the enables of its own feeder cycle.
 
 While a row is disabled, its north input registers, delay path, upsamplers and
 feeders are clock-gated and its SRAMs deselected.
