@@ -116,7 +116,7 @@ endef
 stage_input = $(BUILD)/$(1)/$(word $(2),1_synth.v $(addsuffix .odb,$(STAGE_FILES)))
 
 define level_rules
-.PHONY: $(1)-synth $(addprefix $(1)-,$(filter-out synth,$(STAGES))) $(1)-gds $(1)-ci $(1)-picture $(1)-clean
+.PHONY: $(1)-synth $(addprefix $(1)-,$(filter-out synth,$(STAGES))) $(1)-gds $(1)-ci $(1)-picture $(1)-image $(1)-clean
 $(call synth_rules,$(1))
 $(foreach index,$(STAGE_INDEXES),$(call stage_rules,$(1),$(word $(index),$(filter-out synth,$(STAGES))),$(word $(index),$(STAGE_FILES)),$(word $(index),$(STAGE_SCRIPTS)),$(call stage_input,$(1),$(index))))
 
@@ -143,6 +143,12 @@ PICTURE_STAGE ?= 7_detail
 $(1)-picture: $(BUILD)/$(1)/reports/$$(PICTURE_STAGE).png
 $(BUILD)/$(1)/reports/%.png: $(BUILD)/$(1)/%.odb flow/common/picture.tcl
 	IMAGE=$$@ DEF=$(BUILD)/$(1)/$$*.def $$(call run_picture,flow/common/picture.tcl,$(BUILD)/$(1)/logs/picture.log)
+
+# The routed level's picture in the documents, drawn by make LEVEL-image.
+$(1)-image: doc/images/$(1).png
+doc/images/$(1).png: $(BUILD)/$(1)/11_final.odb flow/common/picture.tcl
+	@mkdir -p doc/images
+	IMAGE=$$@ DEF=$(BUILD)/$(1)/11_final.def PICTURE_WIDTH=240 $$(call run_picture,flow/common/picture.tcl,$(BUILD)/$(1)/logs/image.log)
 
 $(1)-clean:
 	rm -rf $(BUILD)/$(1) $(BUILD)/synth_$(1)

@@ -17,14 +17,17 @@ set level(scan_outputs) scan_out*
 # They are the tile's power pins, and the top's via stacks from M8 land on them at the landing
 # rows, every landing pitch in y (VDD rows first, VSS rows half a pitch later). Most of the drop
 # is on the M1 and M2 rails between straps, so the straps stand 5.4 um apart for each net: at
-# 10.8 um the placed tile dropped 0.62 % against the tile's 0.5 %.
+# 10.8 um the placed tile dropped 0.62 % against the tile's 0.5 %. The landing rows start 0.675 um
+# up, so that the seven rows of each net leave at most 6.1 um to either edge: from 2.7 um the VSS
+# rows ended 9.45 um below the top edge, and the first whole sign-off run of the routed tile read
+# 0.62 % of VSS drop there.
 set level(strap_layer) M5
 set level(strap_width) 0.216
 set level(strap_spacing) 0.072
 set level(strap_pitch) 5.4
 set level(strap_offset) 1.35
 set level(landing_pitch) 10.8
-set level(landing_offset) 2.7
+set level(landing_offset) 0.675
 
 # FLOORPLAN
 set floorplan(utilization) 0.58
@@ -60,7 +63,9 @@ set clock(root_buffer) BUFx12f_ASAP7_75t_L
 set clock(max_skew) 20
 set clock(cluster_size) 24
 set clock(setup_margin) 20
-set clock(hold_margin) 10
+# Hold is repaired 15 ps past its limit, because flat timing across the levels reads the tile's hold
+# 4 to 6 ps worse than the tile alone, and a margin of 10 ps left 6.3 ps at sign-off.
+set clock(hold_margin) 15
 set clock(max_displacement) 20
 set clock(scan_enable_fanout) 64
 
@@ -68,7 +73,7 @@ set clock(scan_enable_fanout) 64
 # Capacity cut a layer: more on M2 and M3, where pin access and the rails take tracks.
 set groute(adjustments) {M2 0.5 M3 0.35 M4 0.2 M5 0.15}
 set groute(setup_margin) 10
-set groute(hold_margin) 10
+set groute(hold_margin) 15
 set groute(max_displacement) 10
 set groute(antenna_margin) 10
 
