@@ -270,21 +270,21 @@ proc report_design_figures {} {
     set dbu [$block getDbUnitsPerMicron]
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {![$master isCore] || [$master getType] eq "CORE_WELLTAP"} continue
+        if {![$master isCore] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
         incr cells
         if {[string match *_SL [$master getName]]} {
             incr slvt
         }
         set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     }
-    puts [format "cells (taps aside)   %d" $cells]
+    puts [format "cells                %d (taps and fill aside)" $cells]
     puts [format "cell area            %.1f um2" $area]
     puts [format "SLVT share           %.1f %%" [expr {100.0 * $slvt / max($cells, 1)}]]
     set core [$block getCoreArea]
     if {[$core dx] > 0} {
         set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
         puts [format "core                 %.3f x %.3f um" [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}]]
-        puts [format "utilization          %.1f %% (cells over core, taps aside)" [expr {100.0 * $area / $core_area}]]
+        puts [format "utilization          %.1f %% (cells over core, taps and fill aside)" [expr {100.0 * $area / $core_area}]]
     }
 }
 
