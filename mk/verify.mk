@@ -24,3 +24,51 @@ EARLY_INPUT_cassiopeia_me = $(BUILD)/cassiopeia_me/1_synth.v
 ci-early: $(EARLY_INPUT_$(LEVEL))
 	$(SIGNOFF) run signoff/$(LEVEL).toml --early $(EARLY_INPUT_$(LEVEL)) -j $(SIGNOFF_JOBS) \
 	    --out $(SIGNOFF_CI)/$(LEVEL)-early
+
+# FLOORPLAN AND SCAN TARGETS
+# Both levels unless LEVEL is given on the command line. The tile is placed first if it is out of date; the
+# top's placed DEF is taken as it stands, and a missing one fails.
+FLOORPLAN_CHECK := scripts/check_floorplan.py
+FLOORPLAN_LEVELS ?= $(if $(filter command line,$(origin LEVEL)),$(LEVEL),me_tile cassiopeia_me)
+FLOORPLAN_DEF_me_tile = $(BUILD)/me_tile/7_detail.def
+FLOORPLAN_DEF_cassiopeia_me = $(BUILD)/cassiopeia_me/7_detail.def
+FLOORPLAN_LEFS_me_tile = $(KIT_LEFS)
+FLOORPLAN_LEFS_cassiopeia_me = $(KIT_LEFS) $(KIT_LEF_DIR)/fakeram7_256x256.lef $(BUILD)/views/me_tile.lef
+FLOORPLAN_NETLIST_me_tile = --netlist $(BUILD)/me_tile/1_synth.v
+floorplan_command = python3 $(FLOORPLAN_CHECK) --level $(1) --def $(2) --lef $(3) --settings $(4) $(5)
+
+ci-floorplan: $(if $(filter me_tile,$(FLOORPLAN_LEVELS)),$(BUILD)/me_tile/7_detail.odb)
+	@status=0; \
+	$(foreach level,$(FLOORPLAN_LEVELS),$(call floorplan_command,$(level),$(FLOORPLAN_DEF_$(level)),$(FLOORPLAN_LEFS_$(level)),flow/$(level)/config.tcl,$(FLOORPLAN_NETLIST_$(level))) || status=1;) \
+	exit $$status
+
+# Each case in the list is a generated input with the line that the check must print, or PASS where
+# every check must pass.
+FLOORPLAN_CASES := tests/cases/floorplan
+FLOORPLAN_CASE_LEFS_me_tile = $(KIT_LEFS)
+FLOORPLAN_CASE_LEFS_cassiopeia_me = $(KIT_LEFS) $(KIT_LEF_DIR)/fakeram7_256x256.lef $(FLOORPLAN_CASES)/tile_abstract.lef
+FLOORPLAN_CASE_NETLIST_me_tile = --netlist $(FLOORPLAN_CASES)/tile.synth.v
+
+.PHONY: check-floorplan-selftest
+check-floorplan-selftest:
+	@failed=0; cases=0; \
+	while IFS=$$'\t' read -r name level def settings expected; do \
+	    case "$$name" in ''|'#'*) continue;; esac; \
+	    cases=$$((cases + 1)); \
+	    case "$$level" in \
+	        me_tile) lefs="$(FLOORPLAN_CASE_LEFS_me_tile)"; netlist="$(FLOORPLAN_CASE_NETLIST_me_tile)";; \
+	        cassiopeia_me) lefs="$(FLOORPLAN_CASE_LEFS_cassiopeia_me)"; netlist="";; \
+	        *) echo "FAIL $$name: unknown level $$level"; failed=$$((failed + 1)); continue;; \
+	    esac; \
+	    status=0; output=$$($(call floorplan_command,$$level,$$def,$$lefs,$$settings,$$netlist) 2>&1) || status=$$?; \
+	    if [ "$$expected" = PASS ]; then \
+	        if [ $$status -eq 0 ] && ! grep -q '^FAIL' <<< "$$output"; then echo "ok   $$name: every check passes"; \
+	        else echo "FAIL $$name: a good input failed"; echo "$$output"; failed=$$((failed + 1)); fi; \
+	    elif [ $$status -ne 0 ] && grep -qF -- "$$expected" <<< "$$output"; then \
+	        echo "ok   $$name: $$(grep -F -- "$$expected" <<< "$$output" | head -1)"; \
+	    else \
+	        echo "FAIL $$name: exit $$status without the line: $$expected"; echo "$$output"; failed=$$((failed + 1)); \
+	    fi; \
+	done < $(FLOORPLAN_CASES)/cases.tsv; \
+	echo "floorplan check cases: $$cases run, $$failed failed"; \
+	[ $$cases -gt 0 ] && [ $$failed -eq 0 ]
