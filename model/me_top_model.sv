@@ -45,7 +45,7 @@ module me_top_model
     localparam int PRIORITY_WIDTH = ROWS * KEYERS * 4;
     localparam int HISTORY = 1024;              // covers D = 500 plus the filter taps
     localparam int MAX_DELAY = 500;
-    localparam int BACKGROUND_LATENCY = 23;
+    localparam int REFILL_COUNT = 29;          // blank count after a restart, plus D
     localparam logic [31:0] ID_VALUE = {16'h4D45, 8'h00, 4'(ROWS), 4'(KEYERS)};
     localparam logic [31:0] ROW_MASK = {7'b0, 9'h1FF, 15'(0), 1'b0} | 32'((1 << (KEYERS + 1)) - 1);
 
@@ -72,12 +72,30 @@ module me_top_model
         return chroma;
     endfunction
 
-    function automatic logic [9:0] decimate(input logic [11:0] sample);
+    function automatic logic [9:0] decimate(input int sample);
         int rounded;
-        rounded = (int'(sample) + 2) >> 2;
+        rounded = (sample + 2) >>> 2;
         if (rounded < 4) rounded = 4;
         if (rounded > 1019) rounded = 1019;
         return 10'(rounded);
+    endfunction
+
+    function automatic int predict(input logic [11:0] previous, current, next, following);
+        int sum;
+        sum = 9 * (int'(current) + int'(next)) - int'(previous) - int'(following) + 32;
+        sum = sum >>> 6;
+        if (sum < 0) sum = 0;
+        if (sum > 1023) sum = 1023;
+        return 4 * sum;
+    endfunction
+
+    // Chroma of pair n from the even samples of pairs n - 2 to n + 2 and the odd samples of n - 1 and n
+    function automatic logic [9:0] decimate_chroma(input logic [11:0] even [5], input logic [11:0] odd [2]);
+        int residual_previous;
+        int residual;
+        residual_previous = int'(odd[0]) - predict(even[0], even[1], even[2], even[3]);
+        residual = int'(odd[1]) - predict(even[1], even[2], even[3], even[4]);
+        return decimate(int'(even[2]) + ((residual_previous + residual + 2) >>> 2));
     endfunction
 
     // NORTH INPUT REGISTERS
@@ -123,9 +141,11 @@ module me_top_model
     logic                      request;
 
     // TILE OUTPUTS
-    // Indexed by the tile feeder cycle. The s10 output of feeder cycle f is seen in cycle f + 10.
-    logic [35:0]               even_result [ROWS][16];
-    logic [35:0]               odd_result [ROWS][16];
+    // Indexed by the tile feeder cycle. The s10 output of feeder cycle f is seen in cycle f + 10,
+    // and its pair reaches the vout_ registers in cycle f + 16.
+    localparam int RESULTS = 32;
+    logic [35:0]               even_result [ROWS][RESULTS];
+    logic [35:0]               odd_result [ROWS][RESULTS];
 
     // FEEDER AND COMPOSITE
     // Feeder contents for cycle u + 1 are built at the edge that ends cycle u, from the north
@@ -229,26 +249,40 @@ module me_top_model
         for (int row = 0; row < ROWS; row++) begin
             logic [71:0] pair;
             pair = composite_row(row, next_cycle);
-            even_result[row][next_cycle & 15] <= pair[71:36];
-            odd_result[row][next_cycle & 15] <= pair[35:0];
+            even_result[row][next_cycle & (RESULTS - 1)] <= pair[71:36];
+            odd_result[row][next_cycle & (RESULTS - 1)] <= pair[35:0];
         end
 
         // Output registers: black while the row is disabled, restarting or refilling
         for (int row = 0; row < ROWS; row++) begin
             logic [35:0] even_pixel;
             logic [35:0] odd_pixel;
-            even_pixel = even_result[row][(pixel_cycle - 10) & 15];
-            odd_pixel = odd_result[row][(pixel_cycle - 10) & 15];
+            logic [11:0] even_cb [5];
+            logic [11:0] even_cr [5];
+            logic [11:0] odd_cb [2];
+            logic [11:0] odd_cr [2];
+            int feeder;
+            feeder = pixel_cycle - 15;
+            even_pixel = even_result[row][feeder & (RESULTS - 1)];
+            odd_pixel = odd_result[row][feeder & (RESULTS - 1)];
+            for (int pair = 0; pair < 5; pair++) begin
+                even_cb[pair] = even_result[row][(feeder - 2 + pair) & (RESULTS - 1)][23:12];
+                even_cr[pair] = even_result[row][(feeder - 2 + pair) & (RESULTS - 1)][11:0];
+            end
+            for (int pair = 0; pair < 2; pair++) begin
+                odd_cb[pair] = odd_result[row][(feeder - 1 + pair) & (RESULTS - 1)][23:12];
+                odd_cr[pair] = odd_result[row][(feeder - 1 + pair) & (RESULTS - 1)][11:0];
+            end
             if (!pix_reset_sync || !row_enable[row] || restart[row] || blank_count[row] != 0) begin
                 vout_y0[10*row +: 10] <= 10'd64;
                 vout_y1[10*row +: 10] <= 10'd64;
                 vout_cb[10*row +: 10] <= 10'd512;
                 vout_cr[10*row +: 10] <= 10'd512;
             end else begin
-                vout_y0[10*row +: 10] <= decimate(even_pixel[35:24]);
-                vout_y1[10*row +: 10] <= decimate(odd_pixel[35:24]);
-                vout_cb[10*row +: 10] <= decimate(even_pixel[23:12]);
-                vout_cr[10*row +: 10] <= decimate(even_pixel[11:0]);
+                vout_y0[10*row +: 10] <= decimate(int'(even_pixel[35:24]));
+                vout_y1[10*row +: 10] <= decimate(int'(odd_pixel[35:24]));
+                vout_cb[10*row +: 10] <= decimate_chroma(even_cb, odd_cb);
+                vout_cr[10*row +: 10] <= decimate_chroma(even_cr, odd_cr);
             end
         end
 
@@ -257,7 +291,7 @@ module me_top_model
             if (!pix_reset_sync || !row_enable[row])
                 blank_count[row] <= '0;
             else if (restart[row])
-                blank_count[row] <= 10'(delay[row]) + 10'(BACKGROUND_LATENCY);
+                blank_count[row] <= 10'(delay[row]) + 10'(REFILL_COUNT);
             else if (blank_count[row] != 0)
                 blank_count[row] <= blank_count[row] - 10'd1;
         end

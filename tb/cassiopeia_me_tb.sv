@@ -7,6 +7,9 @@ module cassiopeia_me_tb;
     localparam int PRIORITY_WIDTH = ROWS * KEYERS * 4;
     localparam int LOG = 1024;                  // input record, cycles
     localparam int LINE_PAIRS = 3840;           // 7680 pixels a line
+    localparam int LATENCY = 28;                // vin_ to vout_ for the background, keys add D
+    localparam int REFILL = 32;                 // from a load to the first picture, plus D
+    localparam int BLACKOUT = 30;               // black-out of a D change, plus the new D
 
     localparam logic [11:0] ID = 12'h000;
     localparam logic [11:0] STATUS = 12'h004;
@@ -174,10 +177,13 @@ module cassiopeia_me_tb;
 
     // ERRORS
     int errors = 0;
+    int errors_shown = 40;
+
+    initial void'($value$plusargs("errors_shown=%d", errors_shown));
 
     function automatic void fail(input string message);
         errors++;
-        if (errors <= 40)
+        if (errors <= errors_shown)
             $display("ERROR %0t ps: %s", $time, message);
     endfunction
 
@@ -313,7 +319,7 @@ module cassiopeia_me_tb;
                     int last;
                     int fill_y;
                     place = 2 * ((cycle + 7 * key + 3 * row) % 48);
-                    first = 10 + 11 * key + (key % 2);
+                    first = 10 + 11 * key;
                     last = first + 23 + 4 * key;
                     fill_y = 800 - 100 * key;
                     a0 = (place >= first && place < last) ? 10'd1023 : 10'd0;
@@ -425,6 +431,42 @@ module cassiopeia_me_tb;
             && dut_vout_cb[10*row +: 10] == 10'd512 && dut_vout_cr[10*row +: 10] == 10'd512;
     endfunction
 
+    // Luma must equal the background where its own pixel is clear of every enabled key. The chroma
+    // decimator reads the even pixels of pairs n - 2 to n + 2 and the odd pixels of n - 1 and n,
+    // so chroma is held to the background only where all of those are clear.
+    function automatic void check_background(input int row);
+        int background;
+        int keys;
+        bit even_clear [5];
+        bit odd_clear [5];
+        logic [9:0] expected [4];
+        logic [9:0] seen [4];
+        background = (pix_cycle - LATENCY) & (LOG - 1);
+        keys = pix_cycle - LATENCY - row_delay[row];
+        for (int pair = 0; pair < 5; pair++) begin
+            even_clear[pair] = &(even_zero_log[(keys - 2 + pair) & (LOG - 1)][row * KEYERS +: KEYERS] | ~key_mask[row]);
+            odd_clear[pair] = &(odd_zero_log[(keys - 2 + pair) & (LOG - 1)][row * KEYERS +: KEYERS] | ~key_mask[row]);
+        end
+        expected[0] = 10'(clip(int'(bg_y0_log[background][10*row +: 10]), 4, 1019));
+        expected[1] = 10'(clip(int'(bg_y1_log[background][10*row +: 10]), 4, 1019));
+        expected[2] = 10'(clip(int'(bg_cb_log[background][10*row +: 10]), 4, 1019));
+        expected[3] = 10'(clip(int'(bg_cr_log[background][10*row +: 10]), 4, 1019));
+        seen[0] = dut_vout_y0[10*row +: 10];
+        seen[1] = dut_vout_y1[10*row +: 10];
+        seen[2] = dut_vout_cb[10*row +: 10];
+        seen[3] = dut_vout_cr[10*row +: 10];
+        if (even_clear[2] && seen[0] !== expected[0])
+            fail($sformatf("cycle %0d row %0d: even pixel clear of keys, y0 %0d, background %0d",
+                           pix_cycle, row, seen[0], expected[0]));
+        if (odd_clear[2] && seen[1] !== expected[1])
+            fail($sformatf("cycle %0d row %0d: odd pixel clear of keys, y1 %0d, background %0d",
+                           pix_cycle, row, seen[1], expected[1]));
+        if (even_clear[0] && even_clear[1] && even_clear[2] && even_clear[3] && even_clear[4]
+            && odd_clear[1] && odd_clear[2] && (seen[2] !== expected[2] || seen[3] !== expected[3]))
+            fail($sformatf("cycle %0d row %0d: pairs clear of keys, cb cr %0d %0d, background %0d %0d",
+                           pix_cycle, row, seen[2], seen[3], expected[2], expected[3]));
+    endfunction
+
     always @(negedge pix_clk) begin
         if (pix_cycle >= 3 && dut_pass_out !== pass_log[(pix_cycle - 2) % 4])
             fail($sformatf("cycle %0d: pass_out is not pass_in of two clocks before", pix_cycle));
@@ -455,28 +497,8 @@ module cassiopeia_me_tb;
                         valid_pairs[row]++;
                 end
 
-                if (background_check) begin
-                    int source;
-                    logic [KEYERS-1:0] even_zero, odd_zero;
-                    source = pix_cycle - 23 - row_delay[row];
-                    even_zero = even_zero_log[source % LOG][row * KEYERS +: KEYERS] | ~key_mask[row];
-                    odd_zero = odd_zero_log[source % LOG][row * KEYERS +: KEYERS] | ~key_mask[row];
-                    if (&even_zero) begin
-                        if (dut_vout_y0[10*row +: 10] !== 10'(clip(int'(bg_y0_log[(pix_cycle - 23) % LOG][10*row +: 10]), 4, 1019)))
-                            fail($sformatf("cycle %0d row %0d: even pixel with clear keys, y0 %0d, background %0d",
-                                           pix_cycle, row, dut_vout_y0[10*row +: 10], bg_y0_log[(pix_cycle - 23) % LOG][10*row +: 10]));
-                        if (dut_vout_cb[10*row +: 10] !== 10'(clip(int'(bg_cb_log[(pix_cycle - 23) % LOG][10*row +: 10]), 4, 1019))
-                            || dut_vout_cr[10*row +: 10] !== 10'(clip(int'(bg_cr_log[(pix_cycle - 23) % LOG][10*row +: 10]), 4, 1019)))
-                            fail($sformatf("cycle %0d row %0d: even pixel with clear keys, cb cr %0d %0d, background %0d %0d",
-                                           pix_cycle, row, dut_vout_cb[10*row +: 10], dut_vout_cr[10*row +: 10],
-                                           bg_cb_log[(pix_cycle - 23) % LOG][10*row +: 10],
-                                           bg_cr_log[(pix_cycle - 23) % LOG][10*row +: 10]));
-                    end
-                    if (&odd_zero
-                        && dut_vout_y1[10*row +: 10] !== 10'(clip(int'(bg_y1_log[(pix_cycle - 23) % LOG][10*row +: 10]), 4, 1019)))
-                        fail($sformatf("cycle %0d row %0d: odd pixel with clear keys, y1 %0d, background %0d",
-                                       pix_cycle, row, dut_vout_y1[10*row +: 10], bg_y1_log[(pix_cycle - 23) % LOG][10*row +: 10]));
-                end
+                if (background_check)
+                    check_background(row);
             end
             observed_cycles++;
             if (measuring)
@@ -696,7 +718,7 @@ module cassiopeia_me_tb;
         expect_read(ROW0, row_word(1, 4'hF, 0), 1'b0);
 
         // Three passes of the ring at D = 500 after the refill
-        pix_cycles(500 + 25);
+        pix_cycles(500 + REFILL);
         expect_picture(4'hF, 3 * 512 + 64);
     endtask
 
@@ -706,7 +728,7 @@ module cassiopeia_me_tb;
         for (int row = 0; row < ROWS; row++)
             write_row(row, 1, 4'hF, row);
         settle();
-        pix_cycles(3 + 25);
+        pix_cycles(3 + REFILL);
         background_check = 1;
         expect_picture(4'hF, 1200);
         background_check = 0;
@@ -741,7 +763,7 @@ module cassiopeia_me_tb;
         if (status[1] !== 1'b0)
             fail($sformatf("STATUS %h after an APB reset alone shows the pixel side not loaded", status));
         settle();
-        pix_cycles(9 + 25);
+        pix_cycles(9 + REFILL);
         expect_picture(4'b0010, 200);
 
         // APB reset while a read waits in its access phase
@@ -756,11 +778,11 @@ module cassiopeia_me_tb;
             end
         join
         settle();
-        pix_cycles(30);
+        pix_cycles(8 + REFILL);
         expect_picture(4'b0000, 100);
         write_row(3, 1, 4'hF, 0);
         settle();
-        pix_cycles(25);
+        pix_cycles(REFILL);
         expect_picture(4'b1000, 200);
     endtask
 
@@ -770,7 +792,7 @@ module cassiopeia_me_tb;
         for (int row = 0; row < ROWS; row++)
             write_row(row, 1, 4'(15 - row), 2 * row + 1);
         settle();
-        pix_cycles(7 + 25);
+        pix_cycles(7 + REFILL);
         expect_picture(4'hF, 60);
 
         // Minimum-length pixel reset at each pixel phase within an APB cycle
@@ -782,7 +804,7 @@ module cassiopeia_me_tb;
             if (phase % 3 == 0)
                 write_row(phase % 4, 1, 4'(15 - phase % 4), 2 * (phase % 4) + 1);
             settle();
-            pix_cycles(7 + 25);
+            pix_cycles(7 + REFILL);
             expect_picture(4'hF, 40);
         end
     endtask
@@ -816,8 +838,23 @@ module cassiopeia_me_tb;
             for (int row = 0; row < ROWS; row++)
                 expect_read(ROW0 + 12'(4 * row), row_word(enables[row], keys[row], delays[row]), 1'b0);
             settle();
-            pix_cycles(17 + 25);
+            pix_cycles(17 + REFILL);
             expect_picture(enables, 60);
+        end
+
+        // Two writes start a transfer and leave the set dirty; a last write then completes in each
+        // APB cycle of that transfer and of the start of the next one.
+        write_row(3, 1, 4'h9, 1);
+        for (int offset = 0; offset < 14; offset++) begin
+            logic [ROWS-1:0] enables;
+            enables = {1'b1, 1'b1, 1'(offset % 2), 1'b1};
+            write_row(0, 1, 4'(offset), offset % 3);
+            write_row(2, 1, 4'(offset + 5), 9);
+            apb_cycles(offset);
+            write_row(1, enables[1], 4'(~offset), 4 + offset % 5);
+            settle();
+            pix_cycles(8 + REFILL);
+            expect_picture(enables, 40);
         end
     endtask
 
@@ -829,7 +866,7 @@ module cassiopeia_me_tb;
         for (int row = 0; row < ROWS; row++)
             write_row(row, 1, 4'hF, row + 2);
         settle();
-        pix_cycles(30);
+        pix_cycles(8 + REFILL);
         expect_picture(4'hF, 30);
         fork
             pixel_reset(4);
@@ -838,7 +875,7 @@ module cassiopeia_me_tb;
         expect_read(STATUS, 32'd3, 1'b0);
         write_row(1, 1, 4'h6, 4);
         settle();
-        pix_cycles(30);
+        pix_cycles(8 + REFILL);
         expect_picture(4'b0010, 40);
 
         // APB reset in each APB cycle of a transfer
@@ -848,7 +885,7 @@ module cassiopeia_me_tb;
             apb_reset(4);
             write_row((offset + 1) % 4, 1, 4'(offset + 3), offset + 1);
             settle();
-            pix_cycles(offset + 26);
+            pix_cycles(offset + 1 + REFILL);
             expect_picture(4'(1 << ((offset + 1) % 4)), 30);
         end
 
@@ -861,7 +898,7 @@ module cassiopeia_me_tb;
             apb_edge();
             write_row((offset + 2) % 4, 0, 4'hF, 1);
             settle();
-            pix_cycles(6 + 26);
+            pix_cycles(6 + REFILL);
         end
 
         // Both resets in each APB cycle of a transfer
@@ -874,7 +911,7 @@ module cassiopeia_me_tb;
             join
             write_row(3, 1, 4'(offset), 2);
             settle();
-            pix_cycles(30);
+            pix_cycles(8 + REFILL);
             expect_picture(4'b1000, 20);
         end
     endtask
@@ -887,7 +924,7 @@ module cassiopeia_me_tb;
         for (int row = 0; row < ROWS; row++)
             write_row(row, 1, 4'h0, 3 * row);
         settle();
-        pix_cycles(9 + 25);
+        pix_cycles(9 + REFILL);
         expect_picture(4'hF, 100);
 
         // Key enables alone blank nothing
@@ -903,16 +940,16 @@ module cassiopeia_me_tb;
         settle();
         expect_picture(4'hF, 60);
 
-        // D changes on running rows black out for D + 24 clocks
+        // D changes on running rows black out for D + 30 clocks
         for (int step = 0; step < 4; step++) begin
             int delay;
             delay = (step == 0) ? 5 : (step == 1) ? 1 : 17 * step;
             write_row(step, 1, 4'hF, delay);
             settle();
-            pix_cycles(delay + 30);
-            if (last_black_run[step] != delay + 24)
+            pix_cycles(delay + REFILL + 4);
+            if (last_black_run[step] != delay + BLACKOUT)
                 fail($sformatf("row %0d: black-out of %0d clocks after D became %0d, expected %0d",
-                               step, last_black_run[step], delay, delay + 24));
+                               step, last_black_run[step], delay, delay + BLACKOUT));
             expect_picture(4'hF, 30);
         end
 
@@ -922,7 +959,7 @@ module cassiopeia_me_tb;
         expect_picture(4'b1101, 60);
         write_row(1, 1, 4'h3, 8);
         settle();
-        pix_cycles(8 + 25);
+        pix_cycles(8 + REFILL);
         expect_picture(4'hF, 60);
 
         // Row enable and D change mid-stream on several rows at once
@@ -930,7 +967,7 @@ module cassiopeia_me_tb;
         write_row(3, 1, 4'h7, 2);
         write_row(2, 1, 4'h1, 33);
         settle();
-        pix_cycles(33 + 25);
+        pix_cycles(33 + REFILL);
         expect_picture(4'b1110, 100);
     endtask
 
@@ -942,7 +979,7 @@ module cassiopeia_me_tb;
         write_row(2, 1, 4'h0, 10);
         write_row(3, 1, 4'h0, 100);
         settle();
-        pix_cycles(100 + 25);
+        pix_cycles(100 + REFILL);
         background_check = 1;
         expect_picture(4'hF, 1000);
         background_check = 0;
@@ -1012,7 +1049,7 @@ module cassiopeia_me_tb;
         write_row(0, 1, 4'hF, 2);
         write_row(1, 1, 4'h0, 7);
         settle();
-        pix_cycles(7 + 25);
+        pix_cycles(7 + REFILL);
         expect_picture(4'b0011, 100);
     endtask
 
@@ -1043,7 +1080,7 @@ module cassiopeia_me_tb;
         for (int row = 0; row < ROWS; row++)
             write_row(row, 1, 4'hF, 6 * row);
         settle();
-        pix_cycles(18 + 25);
+        pix_cycles(18 + REFILL);
         expect_picture(4'hF, 400);
     endtask
 
