@@ -44,8 +44,9 @@ foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set name [$inst getName]
     set box [$inst getBBox]
-    if {[$inst getPlacementStatus] ne "FIXED"} {
-        fail macros "$name is [$inst getPlacementStatus], not FIXED"
+    # The database keeps a fixed block as FIRM.
+    if {[$inst getPlacementStatus] ni {FIRM FIXED}} {
+        fail macros "$name is [$inst getPlacementStatus], not fixed"
     }
     if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
         fail macros "$name lies outside the core"

@@ -13,6 +13,8 @@ set swapped 0
 set unmapped {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    # Hardened tiles and SRAMs are sequential blocks with no scan twin.
+    if {[$master isBlock]} continue
     if {![$master isSequential] || [$master findMTerm SI] ne "NULL"} continue
     if {[$master findMTerm GCLK] ne "NULL"} continue
     set name [$inst getName]
