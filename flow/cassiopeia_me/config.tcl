@@ -25,8 +25,7 @@ set floorplan(tap_distance) 24
 set floorplan(hooks) {flow/cassiopeia_me/floorplan.tcl flow/cassiopeia_me/pins.tcl}
 
 # SCAN INSERTION
-# SRAMs and tiles are sequential masters with no scan twin; the tiles bring their own chains.
-set scan(exclude) {*u_macro *u_tile_even *u_tile_odd}
+set scan(exclude) {}
 
 # POWER GRID
 set power(grid) flow/cassiopeia_me/pdn.tcl
@@ -38,8 +37,13 @@ set place(seed) 1
 set place(hooks) flow/cassiopeia_me/regions.tcl
 
 # SCAN STITCHING
+# The common stage's column chains are replaced by the top's own: one segment of pixel flops in front of
+# each tile chain, and one APB chain.
 set stitch(exclude) {}
 set stitch(strip_height) 2.7
+set stitch(hooks) {flow/cassiopeia_me/scan_common.tcl flow/cassiopeia_me/scan_chains.tcl}
+set stitch(first_stages) {*_sync?meta*}
+set stitch(tile_chains) build/me_tile/reports/scan_chains.rpt
 
 # DETAILED PLACEMENT
 set detail(max_displacement) 20

@@ -62,3 +62,18 @@ $(BUILD)/cassiopeia_me/reports/ir.rpt: $(BUILD)/cassiopeia_me/7_detail.odb flow/
 	@mkdir -p $(BUILD)/cassiopeia_me/logs
 	$(call run_pnr,flow/cassiopeia_me/ir.tcl,$(BUILD)/cassiopeia_me/logs/ir.log)
 	@cat $@
+
+# SCAN CHAINS OF THE PLACED TOP
+# Each chain followed from its scan input to its scan output, with its length, clock and inversion.
+.PHONY: cassiopeia_me-scan-check
+cassiopeia_me-scan-check: $(BUILD)/cassiopeia_me/reports/scan_check.rpt
+$(BUILD)/cassiopeia_me/reports/scan_check.rpt: export LEVEL_CONFIG = flow/cassiopeia_me/config.tcl
+$(BUILD)/cassiopeia_me/reports/scan_check.rpt: export STAGE = scan_check
+$(BUILD)/cassiopeia_me/reports/scan_check.rpt: export STAGE_IN = $(BUILD)/cassiopeia_me/7_detail.odb
+$(BUILD)/cassiopeia_me/reports/scan_check.rpt: export STAGE_OUT = $(BUILD)/cassiopeia_me/scan_check
+$(BUILD)/cassiopeia_me/reports/scan_check.rpt: export REPORT_DIR = $(BUILD)/cassiopeia_me/reports
+$(BUILD)/cassiopeia_me/reports/scan_check.rpt: $(BUILD)/cassiopeia_me/7_detail.odb flow/cassiopeia_me/scan_check.tcl \
+        flow/cassiopeia_me/scan_common.tcl flow/cassiopeia_me/config.tcl
+	@mkdir -p $(BUILD)/cassiopeia_me/logs
+	$(call run_pnr,flow/cassiopeia_me/scan_check.tcl,$(BUILD)/cassiopeia_me/logs/scan_check.log)
+	@tail -1 $@
