@@ -1,4 +1,4 @@
-include = "signoff/cassiopeia_me.limits.toml"
+include = ["signoff/cassiopeia_me.limits.toml", "signoff/cassiopeia_me.power.toml"]
 design = "designs/cassiopeia_me.json"
 
 [files]

@@ -30,6 +30,7 @@ set scan(exclude) {}
 # POWER GRID
 set power(grid) flow/cassiopeia_me/pdn.tcl
 set power(tile_config) flow/me_tile/config.tcl
+set power(tile_landing) build/me_tile/reports/landing.rpt
 
 # GLOBAL PLACEMENT
 set place(density) 0.5
@@ -57,3 +58,4 @@ set ir(sram_mw) 2.0
 set ir(input_activity) 0.2
 set ir(bump_pitch) 50
 set ir(bump_size) 16
+set ir(feed_step) 4.0

@@ -22,18 +22,15 @@ foreach inst [$block getInsts] {
 set_power_activity -input -activity $ir(input_activity)
 
 # BUMPS
-# Each rail has bumps of the set size on a square pitch, VDD and VSS staggered by half a pitch in x. A
-# bump feeds the M9 straps under its footprint.
+# A bump feeds the M9 straps under its footprint.
+source flow/cassiopeia_me/bumps.tcl
 set die [$block getDieArea]
 set die_width [expr {double([$die xMax]) / $dbu}]
 set die_height [expr {double([$die yMax]) / $dbu}]
-foreach net_name {VDD VSS} shift {0 0.5} volts [list $ir(supply_v) 0] {
-    set file $report_dir/bumps_$net_name.csv
-    set out [open $file w]
-    for {set x [expr {($shift + 0.5) * $ir(bump_pitch)}]} {$x < $die_width} {set x [expr {$x + $ir(bump_pitch)}]} {
-        for {set y [expr {0.5 * $ir(bump_pitch)}]} {$y < $die_height} {set y [expr {$y + $ir(bump_pitch)}]} {
-            puts $out [format "%.3f, %.3f, %.1f, %.3f" $x $y $ir(bump_size) $volts]
-        }
+foreach net_name {VDD VSS} volts [list $ir(supply_v) 0] {
+    set out [open $report_dir/bumps_$net_name.csv w]
+    foreach centre [bump_centres $net_name $die_width $die_height] {
+        puts $out [format "%.3f, %.3f, %.1f, %.3f" {*}$centre $ir(bump_size) $volts]
     }
     close $out
 }

@@ -19,7 +19,9 @@ interp delete $tile_settings
 # Rails on M1 and M2, then straps that alternate in direction up to the bump layer M9. M5 meets the rails
 # every 5.4 um for each net, as in the tile, because the rails carry most of the drop between straps. M7
 # is kept sparse for the feeders and the pass-through bus, and M8 and M9 are wide for the current from the
-# bumps to the tiles.
+# bumps to the tiles. M9 stands every 5.4 um for each net, so that every tile's M8 rows meet M9 straps
+# that lie under a bump: at 10.8 um the two western tiles of rows 0 and 1 met none, took their current
+# through the channel's M8 and dropped 6.1 % at the estimate's lumped node against 2.2 % for the others.
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
@@ -27,7 +29,7 @@ add_pdn_stripe -grid top -layer M5 -width 0.216 -spacing 2.484 -pitch 5.4 -offse
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 10.256 -pitch 21.6 -offset 5.4
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
