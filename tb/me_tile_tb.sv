@@ -224,6 +224,36 @@ module me_tile_tb;
     return uniform_pixel(100);
   endfunction
 
+  function automatic logic [9:0] end_code(input bit high);
+    if (high)
+      return 10'(random_range(992, 1023));
+    return 10'(random_range(0, 31));
+  endfunction
+
+  // Every key pushed the same way in each component, mostly transparent, over
+  // a background at either end: the sums run past the bounds of the tree.
+  function automatic pixel_t polarized_pixel(input int enable_percent);
+    pixel_t pixel;
+    bit y_high;
+    bit cb_high;
+    bit cr_high;
+    pixel = uniform_pixel(enable_percent);
+    y_high = chance(50);
+    cb_high = chance(50);
+    cr_high = chance(50);
+    for (int k = 0; k < KEYERS; k++) begin
+      pixel.y[10*k +: 10] = end_code(y_high);
+      pixel.cb[10*k +: 10] = end_code(cb_high);
+      pixel.cr[10*k +: 10] = end_code(cr_high);
+      if (chance(80))
+        pixel.alpha[10*k +: 10] = 10'(random_range(0, 12));
+    end
+    pixel.bg_y = end_code(chance(50));
+    pixel.bg_cb = end_code(chance(50));
+    pixel.bg_cr = end_code(chance(50));
+    return pixel;
+  endfunction
+
   function automatic pixel_t mixed_pixel(input int enable_percent);
     if (chance(50))
       return extreme_pixel(enable_percent);
@@ -352,13 +382,16 @@ module me_tile_tb;
   endtask
 
   // VARIANT TREE
-  // The tree again, with one rounding offset or one saturation bound of one
-  // node changed. A vector whose result differs from the model's makes that
+  // The tree again, with one rounding offset or one saturation of one node
+  // changed. A vector whose result differs from the model's makes that
   // node's rounding or saturation visible at the ports.
-  localparam int KIND_NONE = 0;
-  localparam int KIND_HIGH = 1;                   // upper bound wraps instead
-  localparam int KIND_LOW  = 2;                   // lower bound wraps instead
-  localparam int KIND_HALF = 3;                   // rounds half down
+  localparam int KIND_NONE       = 0;
+  localparam int KIND_HIGH_WRAP  = 1;             // no upper bound, the sum wraps
+  localparam int KIND_LOW_WRAP   = 2;
+  localparam int KIND_HIGH_VALUE = 3;             // saturated value moved inward
+  localparam int KIND_LOW_VALUE  = 4;
+  localparam int KIND_HALF       = 5;             // rounds half down
+  localparam int VALUE_STEP      = 64;
   localparam int NODES = 5;                       // level 1 front, level 1 back, level 2, level 3, output
   localparam int COMPONENTS = 4;                  // y, cb, cr, alpha
 
@@ -385,10 +418,14 @@ module me_tile_tb;
     sum = front_value + ((transmit * back_value + offset) >>> 10);
     if (component == 3)
       return clamp(sum, 0, ALPHA_ONE);
-    if (selected && variant_kind == KIND_HIGH && sum > COMPONENT_MAX)
+    if (selected && sum > COMPONENT_MAX && variant_kind == KIND_HIGH_WRAP)
       return wrap(sum, 13);
-    if (selected && variant_kind == KIND_LOW && sum < COMPONENT_MIN)
+    if (selected && sum < COMPONENT_MIN && variant_kind == KIND_LOW_WRAP)
       return wrap(sum, 13);
+    if (selected && sum > COMPONENT_MAX && variant_kind == KIND_HIGH_VALUE)
+      return COMPONENT_MAX - VALUE_STEP;
+    if (selected && sum < COMPONENT_MIN && variant_kind == KIND_LOW_VALUE)
+      return COMPONENT_MIN + VALUE_STEP;
     return sat13(sum);
   endfunction
 
@@ -408,10 +445,14 @@ module me_tile_tb;
     int code;
     selected = variant_node == 4 && variant_component == component;
     code = value + offset;
-    if (selected && variant_kind == KIND_HIGH && code > CODE_MAX)
+    if (selected && code > CODE_MAX && variant_kind == KIND_HIGH_WRAP)
       return 12'(code);
-    if (selected && variant_kind == KIND_LOW && code < 0)
+    if (selected && code < 0 && variant_kind == KIND_LOW_WRAP)
       return 12'(code);
+    if (selected && code > CODE_MAX && variant_kind == KIND_HIGH_VALUE)
+      return 12'(CODE_MAX - VALUE_STEP);
+    if (selected && code < 0 && variant_kind == KIND_LOW_VALUE)
+      return 12'(VALUE_STEP);
     return 12'(clamp(code, 0, CODE_MAX));
   endfunction
 
@@ -446,7 +487,8 @@ module me_tile_tb;
 
   // Targets that the inputs can reach. Level 1 cannot saturate low (two keys
   // give at least -4096) and its chroma cannot saturate high (at most 4088),
-  // and no luma sum below level 3's output reaches -4096.
+  // and no luma sum below level 3's output reaches -4096. A saturated level 3
+  // value always saturates the output too, so only its wrap is visible.
   typedef struct packed {
     int node;
     int component;
@@ -468,7 +510,7 @@ module me_tile_tb;
   function automatic string target_name(input target_t target);
     string node_names [NODES] = '{"level1_front", "level1_back", "level2", "level3", "output"};
     string component_names [COMPONENTS] = '{"y", "cb", "cr", "alpha"};
-    string kind_names [4] = '{"none", "saturate_high", "saturate_low", "round_half"};
+    string kind_names [6] = '{"none", "wrap_high", "wrap_low", "saturate_high", "saturate_low", "round_half"};
     return $sformatf("%s_%s_%s", node_names[target.node], component_names[target.component],
                      kind_names[target.kind]);
   endfunction
@@ -479,15 +521,25 @@ module me_tile_tb;
         target_hits[i]++;
   endfunction
 
+  function automatic pixel_t chase_pixel(input bit rounding);
+    int draw;
+    draw = random_range(0, 3);
+    if (draw == 0)
+      return extreme_pixel(90);
+    if (draw == 1)
+      return uniform_pixel(90);
+    if (rounding)
+      return shaped_pixel(90);
+    return polarized_pixel(90);
+  endfunction
+
   // Draws vectors until one shows the target, then drives it and a few more.
   task automatic chase_target(input int index, input int tries, input int rounds);
     pixel_t candidate;
     int found;
     found = 0;
     for (int attempt = 0; attempt < tries && found < rounds; attempt++) begin
-      candidate = mixed_pixel(90);
-      if (targets[index].kind == KIND_HALF && chance(50))
-        candidate = shaped_pixel(90);
+      candidate = chase_pixel(targets[index].kind == KIND_HALF);
       if (visible(candidate, targets[index].node, targets[index].component, targets[index].kind)) begin
         found++;
         count_targets(candidate);
@@ -789,18 +841,22 @@ module me_tile_tb;
   // SATURATION
   task automatic run_saturation();
     pixel_t pixel;
-    for (int component = 0; component < 3; component++) begin
-      add_target(4, component, KIND_HIGH);
-      add_target(4, component, KIND_LOW);
-      add_target(3, component, KIND_HIGH);
-      add_target(2, component, KIND_HIGH);
-      if (component > 0) begin
-        add_target(3, component, KIND_LOW);
-        add_target(2, component, KIND_LOW);
+    for (int kind = KIND_HIGH_WRAP; kind <= KIND_LOW_VALUE; kind++) begin
+      bit high;
+      high = kind == KIND_HIGH_WRAP || kind == KIND_HIGH_VALUE;
+      for (int component = 0; component < 3; component++) begin
+        add_target(4, component, kind);
+        if (high || component > 0) begin
+          if (kind == KIND_HIGH_WRAP || kind == KIND_LOW_WRAP)
+            add_target(3, component, kind);
+          add_target(2, component, kind);
+        end
+      end
+      if (high) begin
+        add_target(0, 0, kind);
+        add_target(1, 0, kind);
       end
     end
-    add_target(0, 0, KIND_HIGH);
-    add_target(1, 0, KIND_HIGH);
 
     for (int i = 0; i < 800; i++) begin
       pixel = extreme_pixel(90);
