@@ -50,6 +50,14 @@ $(BUILD)/cassiopeia_me/reports/placement.png: $(BUILD)/cassiopeia_me/7_detail.od
 	@mkdir -p $(dir $@) $(BUILD)/cassiopeia_me/logs
 	$(call run_picture,flow/cassiopeia_me/picture.tcl,$(BUILD)/cassiopeia_me/logs/placement_picture.log)
 
+# The same picture for the documents. It is drawn large and then scaled down to a palette, because the
+# picture tool leaves out cells that would be under a pixel wide.
+.PHONY: cassiopeia_me-placed-image
+cassiopeia_me-placed-image: doc/images/cassiopeia_me_placed.png
+doc/images/cassiopeia_me_placed.png: $(BUILD)/cassiopeia_me/reports/placement.png
+	@mkdir -p $(dir $@)
+	convert $< -resize 1000x -colors 48 PNG8:$@
+
 # DROP ESTIMATE OF THE PLACED TOP
 .PHONY: cassiopeia_me-ir
 cassiopeia_me-ir: $(BUILD)/cassiopeia_me/reports/ir.rpt
