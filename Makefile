@@ -8,14 +8,17 @@ BUILD := build
 LEVEL ?= me_tile
 
 .PHONY: all help ci FORCE
-all: me_tile-detail
+all: me_tile-gds
 
 help:
 	@echo "make LEVEL-STAGE      one level through a stage, for example make me_tile-place"
 	@echo "make STAGE            the same for LEVEL ($(LEVEL))"
 	@echo "stages:               $(STAGES)"
 	@echo "make LEVEL-ci         flow through stitching, its checks and equivalence"
-	@echo "make LEVEL-picture    layout picture of the placed level"
+	@echo "make LEVEL-gds        the routed level as GDS, with the kit's cells merged"
+	@echo "make LEVEL-picture    layout picture of the placed level (PICTURE_STAGE=11_final: routed)"
+	@echo "make LEVEL-image      small picture of the routed level in doc/images"
+	@echo "make me_tile-power-sources  the tile's landing points as sign-off power sources"
 	@echo "make LEVEL-clean      removes the level's build folders"
 
 include tools/tools.mk
@@ -169,4 +172,4 @@ FORCE:
 -include flow/cassiopeia_me/rules.mk
 
 # Sign-off and verification targets.
-include mk/verify.mk
+include $(sort $(wildcard mk/*.mk))

@@ -27,13 +27,11 @@ check_placement -verbose
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repaired.rpt
 
 # ANTENNAS
+# The kit states no antenna rules and has no diode cell, so nothing here repairs. The check stays as a
+# guard for a kit that has rules.
 set violations [check_antennas -report_file $report_dir/antenna_groute.rpt]
 if {$violations} {
-    repair_antennas -ratio_margin $groute(antenna_margin)
-    detailed_placement -max_displacement $groute(max_displacement)
-    check_placement -verbose
-    set violations [check_antennas -report_file $report_dir/antenna_groute.rpt]
+    stage_error "$violations antenna violations after global route"
 }
-puts "antenna violations after global route: $violations"
 
 close_stage

@@ -75,7 +75,6 @@ set groute(adjustments) {M2 0.5 M3 0.35 M4 0.2 M5 0.15}
 set groute(setup_margin) 10
 set groute(hold_margin) 15
 set groute(max_displacement) 10
-set groute(antenna_margin) 10
 
 # DETAILED ROUTE
 set route(iterations) 64
