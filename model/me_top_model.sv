@@ -45,7 +45,7 @@ module me_top_model
     localparam int PRIORITY_WIDTH = ROWS * KEYERS * 4;
     localparam int HISTORY = 1024;              // covers D = 500 plus the filter taps
     localparam int MAX_DELAY = 500;
-    localparam int REFILL_COUNT = 29;          // blank count after a restart, plus D
+    localparam int REFILL_COUNT = 29;           // blank count after a restart, plus D
     localparam logic [31:0] ID_VALUE = {16'h4D45, 8'h00, 4'(ROWS), 4'(KEYERS)};
     localparam logic [31:0] ROW_MASK = {7'b0, 9'h1FF, 15'(0), 1'b0} | 32'((1 << (KEYERS + 1)) - 1);
 

@@ -54,26 +54,37 @@ module cassiopeia_me_tb;
             default:         begin seed = 1; apb_phase_ns = 0.001; end
         endcase
         void'($value$plusargs("seed=%d", seed));
-        // An odd picosecond offset keeps the two clocks' edges apart.
         pix_phase_ns = 0.2;
         void'($urandom(seed));
         settings_ready = 1;
     end
 
     // CLOCKS
+    // Both periods are even in picoseconds and the first rising edges are an odd number of
+    // picoseconds apart, so a pix_clk edge never meets an apb_clk edge.
     logic pix_clk = 1'b0;
     logic apb_clk = 1'b0;
 
     initial begin
         wait (settings_ready);
         #(pix_phase_ns * 1ns);
-        forever #(period_ns * 0.5ns) pix_clk = ~pix_clk;
+        forever begin
+            pix_clk = 1'b1;
+            #(period_ns * 0.5ns);
+            pix_clk = 1'b0;
+            #(period_ns * 0.5ns);
+        end
     end
 
     initial begin
         wait (settings_ready);
         #(apb_phase_ns * 1ns);
-        forever #(apb_period_ns * 0.5ns) apb_clk = ~apb_clk;
+        forever begin
+            apb_clk = 1'b1;
+            #(apb_period_ns * 0.5ns);
+            apb_clk = 1'b0;
+            #(apb_period_ns * 0.5ns);
+        end
     end
 
     // DESIGN AND MODEL
@@ -184,7 +195,7 @@ module cassiopeia_me_tb;
     function automatic void fail(input string message);
         errors++;
         if (errors <= errors_shown)
-            $display("ERROR %0t ps: %s", $time, message);
+            $display("ERROR at %0.3f ns: %s", $realtime / 1.0ns, message);
     endfunction
 
     // PIXEL STIMULUS
@@ -692,7 +703,7 @@ module cassiopeia_me_tb;
         write_row(2, 1, 4'hF, 3);
         write_row(3, 1, 4'hF, 77);
         settle();
-        pix_cycles(77 + 30);
+        pix_cycles(77 + REFILL);
         window = 3000;
         measuring = 1;
         pix_cycles(window);
@@ -751,7 +762,7 @@ module cassiopeia_me_tb;
         for (int row = 0; row < ROWS; row++)
             write_row(row, 1, 4'(row * 5 + 3), 5 + row);
         settle();
-        pix_cycles(40);
+        pix_cycles(8 + REFILL);
         expect_picture(4'hF, 100);
 
         // APB reset alone, mid-traffic, with an access set up as the reset input rises
@@ -889,8 +900,9 @@ module cassiopeia_me_tb;
             expect_picture(4'(1 << ((offset + 1) % 4)), 30);
         end
 
-        // Pixel reset in each part of a transfer, in steps of a few pixel clocks
-        for (int offset = 0; offset < 90; offset += 5) begin
+        // Pixel reset from each pixel cycle of a transfer. The load falls about 14 clocks after the
+        // write completes, so that window is swept clock by clock and the rest in steps of four.
+        for (int offset = 0; offset < 90; offset += (offset >= 8 && offset < 24) ? 1 : 4) begin
             write_row(offset % 4, 1, 4'(offset), offset % 7);
             repeat (offset) @(posedge pix_clk);
             pixel_reset(4);
