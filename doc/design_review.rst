@@ -47,7 +47,10 @@ Findings on the plan
      - high
      - Each upsampled key chroma sample, even and odd, is clamped to
        512 +/- a'/2 of its own pixel.
-     - ``cassiopeia_me_tb`` ``test=key_edges``
+     - ``cassiopeia_me_tb`` ``test=key_edges``: the output equals the
+       background wherever the decimator's window (even pixels n - 2 to
+       n + 2, odd pixels n - 1 and n) is clear of key alpha, and equals the
+       model everywhere
    * - DR-4
      - With zero wait states, a write in the cycle after ``apb_rst_n`` rises
        completes while the synchronizer still holds reset, and is dropped with
@@ -141,14 +144,17 @@ Findings of our own review of the specification
      - covered by
    * - S-1
      - An APB reset lowers the request while the pixel side's acknowledge is
-       still high. If the APB side's acknowledge synchronizer were reset to 0,
-       it would raise a new request at once, the pixel side might never see
-       the request fall, and the new set would not load.
-     - high
+       still high. If the APB side's acknowledge synchronizer were reset to 0
+       and the reset were shorter than the round trip, it would raise a new
+       request at once, the pixel side might never see the request fall, and
+       the new set would not load.
+     - low
      - The acknowledge synchronizer has no reset, so the APB side waits for an
-       acknowledge still in flight to fall.
-     - ``cassiopeia_me_tb`` ``test=both_resets`` (APB reset in each cycle of a
-       transfer)
+       acknowledge still in flight to fall, whatever the reset's length.
+     - none: at the specified minimum APB reset (4 clocks, 40 ns) the pixel
+       side always sees the request fall, so no run inside the specification
+       can show the fault. A synchronizer with a reset, planted in the RTL,
+       passed every run of ``cassiopeia_me_tb``.
    * - S-2
      - If the blank counter were only loaded at the end of the restart cycle,
        the output in the cycle after a load would see a zero count and pass

@@ -135,9 +135,10 @@ any access while the APB reset is asserted  PREADY 0: the access phase waits, th
 (synchronizer tail included)                completes in the first cycle after the reset
 =========================================== ================================================
 
-PRDATA is driven only in an access phase of a read (``apb_psel`` and not
-``apb_pwrite``) and is 0 otherwise. PSLVERR is 0 outside an access phase that
-completes.
+PRDATA carries the addressed register in the access phase of a read
+(``apb_psel``, ``apb_penable`` and not ``apb_pwrite``), wait states included,
+and is 0 otherwise. PSLVERR is 0 outside an access phase that completes.
+PREADY depends only on the APB reset, not on the select.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~

@@ -215,7 +215,9 @@ O_n is four times the upsampler's odd sample. P_n then equals O_n exactly,
 both residuals are 0 and the output is the co-sited input (saturated to
 4..1019). The same holds inside an opaque key. At a key edge the residuals
 carry the odd pixels' contribution into the co-sited sample with [1, 2, 1]
-weights.
+weights. Because the upsampler's filter has negative taps, the output can
+overshoot a hard key edge by a few codes (23 codes at a 300 to 800 edge in our
+smoke test of the RTL).
 
 The decimator needs E[n+2], so the output registers follow the tile outputs by
 six clocks instead of one: a register that brings the tile outputs into the
