@@ -1,0 +1,11 @@
+# SIMULATION
+# poppy, four states and zero delay: netlists run on the cells' functions, from unknown state.
+SIM_TOOL := poppy
+SIM_THREADS := 4
+
+# $(call run_sim,WORK_DIR,FILE_LIST,TOP,PLUSARGS,LOG): compiles and runs the bench in WORK_DIR, where it
+# writes its trace. A compile error, a $fatal or a failed assertion ends with exit 1.
+define run_sim
+	cd $(1) && $(SIM_TOOL) sim -f $(abspath $(2)) --top $(3) -nospecify --timescale 1ns/1ps \
+	    --threads $(SIM_THREADS) $(4) > $(abspath $(5)) 2>&1 || { tail -30 $(abspath $(5)); exit 1; }
+endef
