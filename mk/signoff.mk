@@ -1,0 +1,175 @@
+# PROJECT SIGN-OFF
+# make signoff takes both levels to GDS through the flow's own targets, runs the sign-off command whole
+# on the tile and then on the top, and then the project's own checks of what the command does not
+# measure. Every step runs whatever the earlier ones gave, and the target fails if any of them failed.
+include tools/sim.mk
+
+OWN_SIGNOFF ?= $(BUILD)/own_signoff
+OWN_SCRIPTS := scripts/signoff
+SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_LEVELS := me_tile cassiopeia_me
+SIGNOFF_BUILD := me_tile-gds views cassiopeia_me-gds cassiopeia_me-scan-check
+OWN_CHECKS := own-flat-timing own-port-skew own-clock-slew own-scan-shift own-four-state own-slvt own-ir-sum
+
+# LIMITS
+# The specification's: SLVT at most 28 % of the cells at each level (Clocks and test), and static IR
+# drop at most 3 % a rail over both levels together (Floorplan).
+SLVT_LIMIT_PCT := 28
+IR_LIMIT_PCT := 3
+
+# Each level's final netlist and parasitics are the ones that the sign-off command wrote in its run.
+final_netlist = $(SIGNOFF_OUT)/$(1)/layout/final.v
+final_spef = $(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef
+
+.PHONY: signoff own-signoff $(OWN_CHECKS) own-signoff-selftest
+signoff:
+	$(MAKE) --no-print-directory $(SIGNOFF_BUILD)
+	@status=0; failed=; \
+	for level in $(SIGNOFF_LEVELS); do \
+	    $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) || { status=1; failed="$$failed $$level"; }; \
+	done; \
+	$(MAKE) --no-print-directory own-signoff || { status=1; failed="$$failed own-signoff"; }; \
+	if [ $$status -ne 0 ]; then echo "make signoff: failed:$$failed"; else echo "make signoff: every level and check passes"; fi; \
+	exit $$status
+
+own-signoff:
+	@status=0; failed=; \
+	for target in $(OWN_CHECKS) ci-floorplan; do \
+	    $(MAKE) --no-print-directory $$target || { status=1; failed="$$failed $$target"; }; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "own sign-off checks failed:$$failed"; else echo "own sign-off checks: all pass"; fi; \
+	exit $$status
+
+# FLAT TIMING
+# The top's final netlist linked with the tile's as a module, each level's extracted parasitics (the
+# tile's under each of its eight instances), and the top's SDC of each mode. One session a corner and
+# mode, one after another, each within the flow's thread share. A session that stops leaves an error
+# in its report, and the reader fails on it.
+FLAT_CORNERS := SS FF
+FLAT_MODES := func shift
+FLAT_TOP_NETLIST ?= $(call final_netlist,cassiopeia_me)
+FLAT_TILE_NETLIST ?= $(call final_netlist,me_tile)
+FLAT_TOP_SPEF ?= $(call final_spef,cassiopeia_me,$(1))
+FLAT_TILE_SPEF ?= $(call final_spef,me_tile,$(1))
+FLAT_LIBS_SS = $(KIT_LIBS_SLOW) $(KIT_LIB_DIR)/fakeram7_256x256.lib
+FLAT_LIBS_FF = $(KIT_LIBS_FAST) $(KIT_LIB_DIR)/fakeram7_256x256.lib
+FLAT_DIR = $(OWN_SIGNOFF)/flat
+FLAT_REPORTS = $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(FLAT_DIR)/$(corner)_$(mode).rpt))
+flat_corner = $(word 1,$(subst _, ,$(1)))
+flat_mode = $(word 2,$(subst _, ,$(1)))
+
+.NOTPARALLEL: own-flat-timing own-port-skew
+$(FLAT_DIR)/%.rpt: $(OWN_SCRIPTS)/flat_timing.tcl $(wildcard constraints/cassiopeia_me/*.sdc) \
+        $(wildcard $(FLAT_TOP_NETLIST) $(FLAT_TILE_NETLIST) $(SIGNOFF_OUT)/*/parasitics/*.spef)
+	@mkdir -p $(FLAT_DIR)/logs
+	@rm -f $@
+	-FLAT_CORNER=$(call flat_corner,$*) FLAT_MODE=$(call flat_mode,$*) FLAT_LIBS="$(FLAT_LIBS_$(call flat_corner,$*))" \
+	FLAT_SDC=constraints/cassiopeia_me/$(call flat_mode,$*).sdc FLAT_REPORT=$@ TOP_CELL=cassiopeia_me TILE_CELL=me_tile \
+	TOP_NETLIST=$(FLAT_TOP_NETLIST) TILE_NETLIST=$(FLAT_TILE_NETLIST) \
+	TOP_SPEF=$(call FLAT_TOP_SPEF,$(call flat_corner,$*)) TILE_SPEF=$(call FLAT_TILE_SPEF,$(call flat_corner,$*)) \
+	$(call run_pnr,$(OWN_SCRIPTS)/flat_timing.tcl,$(FLAT_DIR)/logs/$*.log)
+
+own-flat-timing: $(FLAT_REPORTS)
+	python3 $(OWN_SCRIPTS)/flat_timing.py $(FLAT_REPORTS)
+
+# PORT SKEW
+# Clock arrival at the port registers of the top and of every tile, from the flat sessions.
+own-port-skew: $(FLAT_REPORTS)
+	python3 $(OWN_SCRIPTS)/port_skew.py $(FLAT_REPORTS)
+
+# CLOCK-PATH SLEW
+# Measured on the flat sessions only where an SDC sets a clock-path limit; otherwise it says so.
+CLOCK_SLEW_SDC ?= $(wildcard constraints/*/*.sdc)
+own-clock-slew:
+	python3 $(OWN_SCRIPTS)/clock_slew.py --sdc $(CLOCK_SLEW_SDC) --reports $(wildcard $(FLAT_REPORTS))
+
+# CELL MODELS
+# Every cell as its Liberty function, for the simulator; the clock gate, which that leaves out, has its
+# own model.
+CELL_MODELS = $(BUILD)/own_signoff/cells/cells.v
+CELL_MODEL_FILES = $(CELL_MODELS) sim/asap7_icg.sv sim/fakeram7_256x256.sv
+$(CELL_MODELS): $(KIT_LIBS_SLOW)
+	@mkdir -p $(dir $@)
+	yosys -q -p '$(foreach lib,$(KIT_LIBS_SLOW),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@' \
+	    > $(dir $@)cells.log 2>&1 || { tail -20 $(dir $@)cells.log; exit 1; }
+
+# SCAN SHIFT
+# A stream shifted through every chain of each level's final netlist with the scan enable high, checked
+# at the scan outputs for each chain's length and inversion from the flow's chain reports.
+SCAN_LEVELS ?= me_tile cassiopeia_me
+SCAN_TILE_NETLIST ?= $(call final_netlist,me_tile)
+SCAN_TOP_NETLIST ?= $(call final_netlist,cassiopeia_me)
+SCAN_CHAINS_me_tile ?= $(BUILD)/me_tile/reports/scan_chains.rpt
+SCAN_CHAINS_cassiopeia_me ?= $(BUILD)/cassiopeia_me/reports/scan_check.rpt
+SCAN_KIND_me_tile := tile
+SCAN_KIND_cassiopeia_me := top
+SCAN_NETLISTS_me_tile = $(SCAN_TILE_NETLIST)
+SCAN_NETLISTS_cassiopeia_me = $(SCAN_TILE_NETLIST) $(SCAN_TOP_NETLIST)
+SCAN_DIR = $(OWN_SIGNOFF)/scan
+
+define scan_shift_level
+@mkdir -p $(SCAN_DIR)/$(1)
+@rm -f $(SCAN_DIR)/$(1)/scan_shift.trace
+@printf '%s\n' $(abspath $(CELL_MODEL_FILES) $(SCAN_NETLISTS_$(1)) tests/signoff/$(1)_scan_tb.sv) > $(SCAN_DIR)/$(1)/files.f
+@for file in $(SCAN_NETLISTS_$(1)); do [ -f $$file ] || { echo "FAIL scan shift $(1): no netlist at $$file"; touch $(SCAN_DIR)/failed; }; done
+-cycles=$$(python3 $(OWN_SCRIPTS)/scan_shift.py cycles --chains $(SCAN_CHAINS_$(1)) --kind $(SCAN_KIND_$(1))) && \
+$(call run_sim,$(SCAN_DIR)/$(1),$(SCAN_DIR)/$(1)/files.f,$(1)_scan_tb,+cycles=$$cycles,$(SCAN_DIR)/$(1)/sim.log)
+python3 $(OWN_SCRIPTS)/scan_shift.py check --chains $(SCAN_CHAINS_$(1)) --kind $(SCAN_KIND_$(1)) --level $(1) \
+    --trace $(SCAN_DIR)/$(1)/scan_shift.trace || touch $(SCAN_DIR)/failed
+
+endef
+
+own-scan-shift: $(CELL_MODELS)
+	@rm -f $(SCAN_DIR)/failed
+	$(foreach level,$(SCAN_LEVELS),$(call scan_shift_level,$(level)))
+	@[ ! -f $(SCAN_DIR)/failed ]
+
+# FOUR-STATE RESET
+# The top's final netlist from unknown state through both resets and a few APB accesses. Where the final
+# netlist is missing, the synthesized one stands in and the check says so.
+FOUR_STATE_FINAL ?= $(call final_netlist,cassiopeia_me)
+FOUR_STATE_NETLIST ?= $(if $(wildcard $(FOUR_STATE_FINAL)),$(FOUR_STATE_FINAL),$(BUILD)/cassiopeia_me/1_synth.v)
+FOUR_STATE_TILE ?= $(call final_netlist,me_tile)
+FOUR_STATE_DIR = $(OWN_SIGNOFF)/four_state
+
+own-four-state: $(CELL_MODELS)
+	@mkdir -p $(FOUR_STATE_DIR)
+	@rm -f $(FOUR_STATE_DIR)/four_state.trace
+	@printf '%s\n' $(abspath $(CELL_MODEL_FILES) $(FOUR_STATE_TILE) $(FOUR_STATE_NETLIST) tests/signoff/cassiopeia_me_four_state_tb.sv) \
+	    > $(FOUR_STATE_DIR)/files.f
+	-$(call run_sim,$(FOUR_STATE_DIR),$(FOUR_STATE_DIR)/files.f,cassiopeia_me_four_state_tb,,$(FOUR_STATE_DIR)/sim.log)
+	python3 $(OWN_SCRIPTS)/four_state.py --trace $(FOUR_STATE_DIR)/four_state.trace --netlist $(FOUR_STATE_NETLIST) \
+	    --final $(FOUR_STATE_FINAL) --tile $(FOUR_STATE_TILE)
+
+# SLVT SHARE
+SLVT_NETLISTS ?= me_tile=$(call final_netlist,me_tile) cassiopeia_me=$(call final_netlist,cassiopeia_me)
+own-slvt:
+	python3 $(OWN_SCRIPTS)/slvt_share.py --netlist $(SLVT_NETLISTS) --macro me_tile fakeram7_256x256 \
+	    --limit-pct $(SLVT_LIMIT_PCT)
+
+# IR DROP OF BOTH LEVELS
+IR_REPORTS ?= $(foreach level,$(SIGNOFF_LEVELS),$(level)=$(SIGNOFF_OUT)/$(level)/report.json)
+own-ir-sum:
+	python3 $(OWN_SCRIPTS)/ir_sum.py --report $(IR_REPORTS) --limit-pct $(IR_LIMIT_PCT)
+
+# SELF-TEST
+# Each case of tests/cases/signoff/cases.tsv runs a check on a generated input and must print its line
+# and fail, or pass where the line is PASS. The cases' own outputs go to a build folder of their own.
+SIGNOFF_CASES := tests/cases/signoff
+own-signoff-selftest: $(CELL_MODELS)
+	@failed=0; cases=0; \
+	while IFS=$$'\t' read -r name command expected; do \
+	    case "$$name" in ''|'#'*) continue;; esac; \
+	    cases=$$((cases + 1)); \
+	    status=0; output=$$(eval "$$command" 2>&1) || status=$$?; \
+	    if [ "$$expected" = PASS ]; then \
+	        if [ $$status -eq 0 ] && ! grep -q '^FAIL' <<< "$$output"; then echo "ok   $$name: passes"; \
+	        else echo "FAIL $$name: a good input failed"; echo "$$output" | tail -20; failed=$$((failed + 1)); fi; \
+	    elif [ $$status -ne 0 ] && grep -qF -- "$$expected" <<< "$$output"; then \
+	        echo "ok   $$name: $$(grep -F -- "$$expected" <<< "$$output" | head -1)"; \
+	    else \
+	        echo "FAIL $$name: exit $$status without the line: $$expected"; echo "$$output" | tail -20; failed=$$((failed + 1)); \
+	    fi; \
+	done < $(SIGNOFF_CASES)/cases.tsv; \
+	echo "own sign-off check cases: $$cases run, $$failed failed"; \
+	[ $$cases -gt 0 ] && [ $$failed -eq 0 ]
