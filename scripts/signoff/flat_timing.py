@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
 import argparse
 
-from own_report import CannotRun, read_session, run
+from own_report import read_sessions, run
 
 
 def check(results, arguments):
-    sessions = [read_session(path) for path in arguments.reports]
+    sessions = read_sessions(results, arguments.reports)
     for session in sessions:
         label = session["label"]
         results.info(f"{label}: top {session['top_netlist']}, tile {session['tile_netlist']} "

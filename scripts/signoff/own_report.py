@@ -113,3 +113,15 @@ def read_session(path):
         raise CannotRun(f"{path}: no {', '.join(absent)}")
     session["label"] = f"{session['corner']}/{session['mode']}"
     return session
+
+
+# The sessions that could be read; each one that could not is a failed line of its own, so that one
+# stopped session hides none of the others.
+def read_sessions(results, paths):
+    sessions = []
+    for path in paths:
+        try:
+            sessions.append(read_session(path))
+        except CannotRun as error:
+            results.line(False, "session", f"cannot run: {error}", "a complete session report")
+    return sessions

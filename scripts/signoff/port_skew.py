@@ -2,7 +2,7 @@
 import argparse
 import statistics
 
-from own_report import CannotRun, read_session, run
+from own_report import CannotRun, read_sessions, run
 
 # The sign-off command's bar for one ASAP7 level: port registers lie within 5 % of the period or
 # 30 ps of the mean clock arrival, whichever is larger.
@@ -16,7 +16,7 @@ def spread(arrivals):
 
 
 def check(results, arguments):
-    sessions = [read_session(path) for path in arguments.reports]
+    sessions = read_sessions(results, arguments.reports)
     for session in sessions:
         label = session["label"]
         by_clock = {}
