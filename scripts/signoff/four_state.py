@@ -36,8 +36,7 @@ def read_trace(path):
 
 def check(results, arguments):
     if os.path.abspath(arguments.netlist) != os.path.abspath(arguments.final):
-        results.info(f"the final netlist {arguments.final} is missing, so the synthesized netlist "
-                     f"{arguments.netlist} stands in")
+        results.info(f"the final netlist {arguments.final} is missing, so {arguments.netlist} stands in")
     results.info(f"simulated {arguments.netlist} with the tile's {arguments.tile}, from unknown state")
     samples = read_trace(arguments.trace)
     for domain, names in OUTPUTS.items():
