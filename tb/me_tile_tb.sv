@@ -390,7 +390,7 @@ module me_tile_tb;
   localparam int KIND_LOW_WRAP   = 2;
   localparam int KIND_HIGH_VALUE = 3;             // saturated value moved inward
   localparam int KIND_LOW_VALUE  = 4;
-  localparam int KIND_HALF       = 5;             // rounds half down
+  localparam int KIND_ROUND      = 5;             // rounding offset moved by variant_delta
   localparam int VALUE_STEP      = 64;
   localparam int NODES = 5;                       // level 1 front, level 1 back, level 2, level 3, output
   localparam int COMPONENTS = 4;                  // y, cb, cr, alpha
@@ -398,6 +398,13 @@ module me_tile_tb;
   int variant_node = -1;
   int variant_component = -1;
   int variant_kind = KIND_NONE;
+  int variant_delta = 0;
+
+  // Left by the last unchanged pass, so that a variant is tried only where it
+  // can differ.
+  logic [35:0] traced = '0;
+  int node_remainder [NODES][COMPONENTS];         // rounded sum modulo 1024
+  int node_excess [NODES][COMPONENTS];            // +1 above the bound, -1 below
 
   function automatic int wrap(input int value, input int bits);
     int span;
@@ -414,8 +421,12 @@ module me_tile_tb;
     int offset;
     int sum;
     selected = node == variant_node && component == variant_component;
-    offset = (selected && variant_kind == KIND_HALF) ? 511 : 512;
+    offset = (selected && variant_kind == KIND_ROUND) ? 512 + variant_delta : 512;
     sum = front_value + ((transmit * back_value + offset) >>> 10);
+    if (variant_node < 0) begin
+      node_remainder[node][component] = (transmit * back_value + offset) & 1023;
+      node_excess[node][component] = sum > COMPONENT_MAX ? 1 : sum < COMPONENT_MIN ? -1 : 0;
+    end
     if (component == 3)
       return clamp(sum, 0, ALPHA_ONE);
     if (selected && sum > COMPONENT_MAX && variant_kind == KIND_HIGH_WRAP)
@@ -445,6 +456,8 @@ module me_tile_tb;
     int code;
     selected = variant_node == 4 && variant_component == component;
     code = value + offset;
+    if (variant_node < 0)
+      node_excess[4][component] = code > CODE_MAX ? 1 : code < 0 ? -1 : 0;
     if (selected && code > CODE_MAX && variant_kind == KIND_HIGH_WRAP)
       return 12'(code);
     if (selected && code < 0 && variant_kind == KIND_LOW_WRAP)
@@ -474,15 +487,41 @@ module me_tile_tb;
             variant_code(2, mix.cr, CHROMA_ZERO * 4)};
   endfunction
 
-  function automatic bit visible(input pixel_t pixel, input int node, input int component, input int kind);
+  function automatic void trace(input pixel_t pixel);
+    variant_node = -1;
+    variant_kind = KIND_NONE;
+    traced = variant_pixel(pixel);
+  endfunction
+
+  // Whether the traced pixel can differ at all: its sum lies past the bound,
+  // or within the moved offset of a rounding step.
+  function automatic bit can_differ(input int node, input int component, input int kind, input int delta);
+    int remainder;
+    int excess;
+    remainder = node_remainder[node][component];
+    excess = node_excess[node][component];
+    case (kind)
+      KIND_HIGH_WRAP, KIND_HIGH_VALUE: return excess > 0;
+      KIND_LOW_WRAP, KIND_LOW_VALUE:   return excess < 0;
+      KIND_ROUND:                      return delta < 0 ? remainder < -delta : remainder >= 1024 - delta;
+      default:                         return 1'b0;
+    endcase
+  endfunction
+
+  // Call after trace() on the same pixel.
+  function automatic bit visible(input pixel_t pixel, input int node, input int component, input int kind,
+                                 input int delta);
     logic [35:0] changed;
+    if (!can_differ(node, component, kind, delta))
+      return 1'b0;
     variant_node = node;
     variant_component = component;
     variant_kind = kind;
+    variant_delta = delta;
     changed = variant_pixel(pixel);
     variant_node = -1;
     variant_kind = KIND_NONE;
-    return changed !== model_pixel(pixel);
+    return changed !== traced;
   endfunction
 
   // Targets that the inputs can reach. Level 1 cannot saturate low (two keys
@@ -493,16 +532,18 @@ module me_tile_tb;
     int node;
     int component;
     int kind;
+    int delta;
   } target_t;
 
   target_t targets [$];
   int target_hits [$];
 
-  function automatic void add_target(input int node, input int component, input int kind);
+  function automatic void add_target(input int node, input int component, input int kind, input int delta);
     target_t target;
     target.node = node;
     target.component = component;
     target.kind = kind;
+    target.delta = delta;
     targets.push_back(target);
     target_hits.push_back(0);
   endfunction
@@ -510,15 +551,42 @@ module me_tile_tb;
   function automatic string target_name(input target_t target);
     string node_names [NODES] = '{"level1_front", "level1_back", "level2", "level3", "output"};
     string component_names [COMPONENTS] = '{"y", "cb", "cr", "alpha"};
-    string kind_names [6] = '{"none", "wrap_high", "wrap_low", "saturate_high", "saturate_low", "round_half"};
-    return $sformatf("%s_%s_%s", node_names[target.node], component_names[target.component],
+    string kind_names [6] = '{"none", "wrap_high", "wrap_low", "saturate_high", "saturate_low", "round"};
+    string name;
+    name = $sformatf("%s_%s_%s", node_names[target.node], component_names[target.component],
                      kind_names[target.kind]);
+    if (target.kind == KIND_ROUND && target.delta < 0)
+      name = $sformatf("%s_minus%0d", name, -target.delta);
+    else if (target.kind == KIND_ROUND)
+      name = $sformatf("%s_plus%0d", name, target.delta);
+    return name;
   endfunction
 
+  function automatic bit shows(input pixel_t pixel, input target_t target);
+    return visible(pixel, target.node, target.component, target.kind, target.delta);
+  endfunction
+
+  // Also holds the bench's own tree to the model on every driven pixel.
   function automatic void count_targets(input pixel_t pixel);
+    trace(pixel);
+    if (traced !== model_pixel(pixel)) begin
+      model_errors++;
+      $display("MODEL variant tree %h, model %h", traced, model_pixel(pixel));
+    end
     for (int i = 0; i < targets.size(); i++)
-      if (visible(pixel, targets[i].node, targets[i].component, targets[i].kind))
+      if (shows(pixel, targets[i]))
         target_hits[i]++;
+  endfunction
+
+  // The two front keys made transparent but not empty, so the level 1 back
+  // pair reaches the output one to one.
+  function automatic pixel_t open_front_pixel();
+    pixel_t pixel;
+    pixel = shaped_pixel(100);
+    for (int k = 0; k < KEYERS; k++)
+      if (key_rank(KEYERS, pixel.priority_value, pixel.enable, k) < 2)
+        pixel.alpha[10*k +: 10] = 10'd0;
+    return pixel;
   endfunction
 
   function automatic pixel_t chase_pixel(input bit rounding);
@@ -528,19 +596,22 @@ module me_tile_tb;
       return extreme_pixel(90);
     if (draw == 1)
       return uniform_pixel(90);
-    if (rounding)
+    if (rounding && draw == 2)
       return shaped_pixel(90);
+    if (rounding)
+      return open_front_pixel();
     return polarized_pixel(90);
   endfunction
 
-  // Draws vectors until one shows the target, then drives it and a few more.
+  // Draws vectors until enough show the target, and drives those.
   task automatic chase_target(input int index, input int tries, input int rounds);
     pixel_t candidate;
     int found;
     found = 0;
     for (int attempt = 0; attempt < tries && found < rounds; attempt++) begin
-      candidate = chase_pixel(targets[index].kind == KIND_HALF);
-      if (visible(candidate, targets[index].node, targets[index].component, targets[index].kind)) begin
+      candidate = chase_pixel(targets[index].kind == KIND_ROUND);
+      trace(candidate);
+      if (shows(candidate, targets[index])) begin
         found++;
         count_targets(candidate);
         step(candidate);
@@ -548,13 +619,13 @@ module me_tile_tb;
     end
   endtask
 
-  function automatic int report_targets();
+  function automatic int report_targets(input int minimum);
     int missed;
     missed = 0;
     for (int i = 0; i < targets.size(); i++) begin
       $display("TARGET %s %0d", target_name(targets[i]), target_hits[i]);
-      if (target_hits[i] == 0) begin
-        $display("TARGET MISSED %s", target_name(targets[i]));
+      if (target_hits[i] < minimum) begin
+        $display("TARGET MISSED %s: %0d of %0d", target_name(targets[i]), target_hits[i], minimum);
         missed++;
       end
     end
@@ -689,7 +760,10 @@ module me_tile_tb;
       $display("LATENCY not measured: %0d lags from 1 to %0d match every output", lags, DEPTH - 1);
       model_errors++;
     end
+    // A new pixel enters on every clock, so the rate is the share of clocks
+    // whose result is right.
     $display("FIGURE cycles %0d", cycles);
+    $display("FIGURE pixels_per_clock %.3f", real'(checked - mismatches) / real'(checked));
   endtask
 
   // UNIFORM
@@ -845,16 +919,16 @@ module me_tile_tb;
       bit high;
       high = kind == KIND_HIGH_WRAP || kind == KIND_HIGH_VALUE;
       for (int component = 0; component < 3; component++) begin
-        add_target(4, component, kind);
+        add_target(4, component, kind, 0);
         if (high || component > 0) begin
           if (kind == KIND_HIGH_WRAP || kind == KIND_LOW_WRAP)
-            add_target(3, component, kind);
-          add_target(2, component, kind);
+            add_target(3, component, kind, 0);
+          add_target(2, component, kind, 0);
         end
       end
       if (high) begin
-        add_target(0, 0, kind);
-        add_target(1, 0, kind);
+        add_target(0, 0, kind, 0);
+        add_target(1, 0, kind, 0);
       end
     end
 
@@ -872,19 +946,27 @@ module me_tile_tb;
       pixel.alpha = {KEYERS{10'd1023}};
       step(pixel);
     end
-    if (report_targets() != 0)
+    if (report_targets(8) != 0)
       model_errors++;
   endtask
 
   // ROUNDING
   task automatic run_rounding();
     pixel_t pixel;
+    int deltas [5] = '{-1, -4, 4, -16, 16};
+    // Each target moves one node's rounding offset a little, so a vector
+    // that shows it has that node's sum next to a rounding step. A step of
+    // +1 needs an odd sum, which level 1 and level 3 components never have.
     for (int node = 0; node < 4; node++)
       for (int component = 0; component < COMPONENTS; component++)
-        if (node < 3 || component < 3)
-          add_target(node, component, KIND_HALF);
+        if (node < 3 || component < 3) begin
+          foreach (deltas[i])
+            add_target(node, component, KIND_ROUND, deltas[i]);
+          if (node == 2 || component == 3)
+            add_target(node, component, KIND_ROUND, 1);
+        end
     for (int i = 0; i < targets.size(); i++)
-      chase_target(i, 40000, 12);
+      chase_target(i, 60000, 8);
 
     // Half of a unit: front alpha 895 leaves 128, and an odd code offset in
     // the back layer gives a product of 512 modulo 1024 in every component.
@@ -907,7 +989,7 @@ module me_tile_tb;
       count_targets(pixel);
       step(pixel);
     end
-    if (report_targets() != 0)
+    if (report_targets(4) != 0)
       model_errors++;
   endtask
 
@@ -975,6 +1057,20 @@ module me_tile_tb;
         pixel.enable = 4'(1 << k);
         step(pixel);
       end
+
+    // The model with three keyers equals four with the last key disabled,
+    // because transparent layers are exact identities in any slot.
+    for (int i = 0; i < 2000; i++) begin
+      logic [35:0] three;
+      pixel = varied_pixel(80);
+      three = tile_pixel(3, pixel.y, pixel.cb, pixel.cr, pixel.alpha, pixel.priority_value, pixel.enable,
+                         pixel.bg_y, pixel.bg_cb, pixel.bg_cr);
+      pixel.enable[3] = 1'b0;
+      if (three !== model_pixel(pixel)) begin
+        model_errors++;
+        $display("MODEL three keyers: %h, four with key 3 disabled: %h", three, model_pixel(pixel));
+      end
+    end
   endtask
 
   // MAIN
