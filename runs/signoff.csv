@@ -1,6 +1,7 @@
 name,figure,value
 me_tile,bench_cycles,5000
 me_tile,bench_latency_cycles,10
+me_tile,bench_pixels_per_clock,1
 me_tile,cell_area_um2,1523.19
 me_tile,core_area_um2,2561.63
 me_tile,die_area_um2,2798.18

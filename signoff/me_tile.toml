@@ -38,3 +38,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+# Alpha at a node is a_f + rnd((1024 - a_f) * a_b) with a_b at most 1024, so it never exceeds
+# 1024 and never falls below 0: the alpha clamp is kept as the specification states it, but no
+# input reaches either arm.
+[[coverage.exclude]]
+module = "me_over_alpha_sum"
+text = ["if (rounded > WIDTH'(1024)) begin", "end else if (rounded < 0) begin"]
+reason = "unreachable: a node's alpha lies in 0..1024 for every input (a_f + rnd((1024 - a_f) * a_b) <= a_f + (1024 - a_f))"
