@@ -3,16 +3,28 @@ open_stage {slow fast}
 keep_scan_enable_tree
 
 # CLOCK WIRES
-# The kit's estimate for clock wires is about 51 ohm/um, well above the layer that the tree is routed on,
-# so the tree is built and repaired with that layer's values.
-set_wire_rc -clock -layer $clock(wire_layer)
+# The kit's estimate for clock wires is about 51 ohm/um, well above the layers that the tree is routed on,
+# so the tree is built and repaired with those layers' values (one layer, or a horizontal and a vertical).
+if {[llength $clock(wire_layer)] > 1} {
+    set_wire_rc -clock -layers $clock(wire_layer)
+} else {
+    set_wire_rc -clock -layer $clock(wire_layer)
+}
 
 # TREE
-# Branches behind the clock gates are balanced against the free ones.
+# Branches behind the clock gates are balanced against the free ones. A level can name hooks that run
+# just before the tree is built (clock(pre_tree_hooks)) and just after it, ahead of the repairs
+# (clock(tree_hooks)).
+foreach hook [expr {[info exists clock(pre_tree_hooks)] ? $clock(pre_tree_hooks) : {}}] {
+    source $hook
+}
 clock_tree_synthesis -buf_list $clock(buffers) -root_buf $clock(root_buffer) \
     -max_skew $clock(max_skew) -sink_clustering_size $clock(cluster_size)
 set_propagated_clock [all_clocks]
 report_cts -out_file $report_dir/clock_tree.rpt
+foreach hook [expr {[info exists clock(tree_hooks)] ? $clock(tree_hooks) : {}}] {
+    source $hook
+}
 
 # CONSTRAINTS BEHIND THE TREE
 set ::clock_tree_built 1
