@@ -40,15 +40,24 @@ set_output_delay {*}$pix_outside -max $pass_out_max [get_ports pass_out*]
 set_output_delay {*}$pix_outside -min 0 [get_ports pass_out*]
 
 # West edge, pixel side
-set pix_west_inputs [get_ports {pix_rst_n scan_en scan_in*}]
+# Scan chains 0 to 31 hold pixel registers and chain 32 the APB registers, so each chain's ports are timed
+# against its own clock.
+set apb_chain 32
+set pix_scan_inputs {}
+set pix_scan_outputs {}
+for {set chain 0} {$chain < $apb_chain} {incr chain} {
+    lappend pix_scan_inputs "scan_in\[$chain\]"
+    lappend pix_scan_outputs "scan_out\[$chain\]"
+}
+set pix_west_inputs [get_ports [concat pix_rst_n scan_en $pix_scan_inputs]]
 set_input_delay {*}$pix_outside -max $west_max $pix_west_inputs
 set_input_delay {*}$pix_outside -min 0 $pix_west_inputs
-set_output_delay {*}$pix_outside -max $west_max [get_ports scan_out*]
-set_output_delay {*}$pix_outside -min 0 [get_ports scan_out*]
+set_output_delay {*}$pix_outside -max $west_max [get_ports $pix_scan_outputs]
+set_output_delay {*}$pix_outside -min 0 [get_ports $pix_scan_outputs]
 
 # West edge, APB side
-set apb_inputs [get_ports {apb_rst_n apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
-set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set apb_inputs [get_ports [list apb_rst_n apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* "scan_in\[$apb_chain\]"]]
+set apb_outputs [get_ports [list apb_prdata* apb_pready apb_pslverr "scan_out\[$apb_chain\]"]]
 set_input_delay {*}$apb_outside -max $west_max $apb_inputs
 set_input_delay {*}$apb_outside -min 0 $apb_inputs
 set_output_delay {*}$apb_outside -max $west_max $apb_outputs

@@ -4,6 +4,8 @@ set level(sdc) constraints/cassiopeia_me/func.sdc
 set level(threads) 4
 set level(lefs) [list $::env(PLATFORM_DIR)/lef/fakeram7_256x256.lef build/views/me_tile.lef]
 set level(libs) [list $::env(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib build/views/me_tile_SS.lib]
+# The SRAM has one typical view, so it stands for both corners.
+set level(libs_fast) [list $::env(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib build/views/me_tile_FF.lib]
 set level(signal_layers) M2-M7
 set level(clock_layers) M4-M7
 set level(pin_layer_vertical) M5
@@ -48,6 +50,54 @@ set stitch(tile_chains) build/me_tile/reports/scan_chains.rpt
 
 # DETAILED PLACEMENT
 set detail(max_displacement) 20
+
+# CLOCK TREE
+# The tree is built on the wire values of M6 (horizontal) and M5 (vertical), the middle of its M4 to M7
+# layers, with LVT buffers, since its cells count towards the SLVT
+# share. The tree builder balances the tiles by the insertion delay of their Liberty views. The SRAM clock
+# pins are hung on the register tree after it is built, each through a buffer of its own, so that they are
+# clocked about 40 ps ahead of their write registers, because their 50 ps hold at the fast corner would
+# otherwise need hold buffers on every switching input.
+set clock(wire_layer) {M6 M5}
+set clock(buffers) {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock(root_buffer) BUFx12f_ASAP7_75t_L
+set clock(max_skew) 25
+set clock(cluster_size) 24
+set clock(setup_margin) 15
+set clock(hold_margin) 10
+set clock(max_displacement) 20
+# Repair builds the scan enable's tree with up to 66 loads a net at the top; the bound only has to catch a
+# net that got no tree at all.
+set clock(scan_enable_fanout) 72
+set clock(sram_master) fakeram7_256x256
+set clock(sram_clock_pin) clk
+set clock(sram_count) 12
+set clock(sram_lead) 40
+set clock(sram_buffer) BUFx6f_ASAP7_75t_L
+set clock(sram_buffer_offset) 2.0
+set clock(sram_branch_guess) 20
+set clock(sram_wire_guess) 0.1
+set clock(sram_reach) 250
+set clock(sram_distance_price) 0.02
+set clock(sram_trials) 20
+set clock(sram_tolerance) 3
+set clock(pre_tree_hooks) flow/cassiopeia_me/sram_clock_off.tcl
+set clock(tree_hooks) {flow/cassiopeia_me/clock_common.tcl flow/cassiopeia_me/sram_clock_on.tcl
+    flow/cassiopeia_me/scan_common.tcl flow/cassiopeia_me/scan_reorder.tcl}
+set clock(hooks) {flow/cassiopeia_me/clock_common.tcl flow/cassiopeia_me/clock_report.tcl}
+
+# GLOBAL ROUTE
+# Capacity cut a layer: more on M2 and M3, where pin access and the rails take tracks, and on M7, which
+# the M8 grid's via stacks pierce.
+set groute(adjustments) {M2 0.5 M3 0.25 M4 0.2 M5 0.05 M6 0.1 M7 0.05}
+set groute(setup_margin) 10
+set groute(hold_margin) 10
+set groute(max_displacement) 10
+set groute(hooks) {flow/cassiopeia_me/clock_common.tcl flow/cassiopeia_me/clock_report.tcl}
+
+# DETAILED ROUTE
+set route(iterations) 64
+set route(seed) 0
 
 # DROP ESTIMATE
 # Figures for the flow's own static drop analysis of the placed top. The tile's is the plan's estimate

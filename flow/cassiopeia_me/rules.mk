@@ -1,10 +1,11 @@
 # TILE VIEWS
-# The top reads the tile as an abstract LEF and one Liberty model a corner, all written from one tile
-# database. TILE_VIEWS_STAGE names that database; before the tile has a clock tree its clock is ideal.
-TILE_VIEWS_STAGE ?= 7_detail
+# The top reads the tile as an abstract LEF and one Liberty model a corner, all written from the routed tile's
+# final database with its extracted parasitics. TILE_VIEWS_STAGE can name an earlier database, whose clock
+# is ideal before the tree and whose wires are then estimated.
+TILE_VIEWS_STAGE ?= 11_final
 TILE_VIEWS_DB = $(BUILD)/me_tile/$(TILE_VIEWS_STAGE).odb
 TILE_VIEWS_TREE = $(if $(filter 2_% 3_% 4_% 5_% 6_% 7_%,$(TILE_VIEWS_STAGE)),0,1)
-TILE_VIEWS_SPEF ?=
+TILE_VIEWS_SPEF ?= $(if $(filter 10_% 11_%,$(TILE_VIEWS_STAGE)),$(BUILD)/me_tile/$(TILE_VIEWS_STAGE).spef)
 VIEWS_DIR := $(BUILD)/views
 
 .PHONY: views views-lef views-lib
@@ -31,7 +32,7 @@ $(VIEWS_DIR)/me_tile_%.lib: export VIEWS_RC = $(PLATFORM_DIR)/setRC.tcl
 $(VIEWS_DIR)/me_tile_%.lib: export VIEWS_RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 $(VIEWS_DIR)/me_tile_%.lib: export VIEWS_CLOCK_TREE = $(TILE_VIEWS_TREE)
 $(VIEWS_DIR)/me_tile_%.lib: export VIEWS_SPEF = $(TILE_VIEWS_SPEF)
-$(VIEWS_DIR)/me_tile_%.lib: $(TILE_VIEWS_DB) flow/views/timing_model.tcl constraints/me_tile/views.sdc \
+$(VIEWS_DIR)/me_tile_%.lib: $(TILE_VIEWS_DB) $(TILE_VIEWS_SPEF) flow/views/timing_model.tcl constraints/me_tile/views.sdc \
         constraints/me_tile/tile.sdc tools/tools.mk
 	@mkdir -p $(VIEWS_DIR)/logs
 	$(call run_pnr,flow/views/timing_model.tcl,$(VIEWS_DIR)/logs/me_tile_$*.log)
@@ -72,16 +73,17 @@ $(BUILD)/cassiopeia_me/reports/ir.rpt: $(BUILD)/cassiopeia_me/7_detail.odb flow/
 	$(call run_pnr,flow/cassiopeia_me/ir.tcl,$(BUILD)/cassiopeia_me/logs/ir.log)
 	@cat $@
 
-# SCAN CHAINS OF THE PLACED TOP
-# Each chain followed from its scan input to its scan output, with its length, clock and inversion.
+# SCAN CHAINS OF THE ROUTED TOP
+# Each chain followed from its scan input to its scan output, with its length, clock and inversion. The clock
+# tree stage orders each chain's flops by clock leaf, so the chains are traced on the final database.
 .PHONY: cassiopeia_me-scan-check
 cassiopeia_me-scan-check: $(BUILD)/cassiopeia_me/reports/scan_check.rpt
 $(BUILD)/cassiopeia_me/reports/scan_check.rpt: export LEVEL_CONFIG = flow/cassiopeia_me/config.tcl
 $(BUILD)/cassiopeia_me/reports/scan_check.rpt: export STAGE = scan_check
-$(BUILD)/cassiopeia_me/reports/scan_check.rpt: export STAGE_IN = $(BUILD)/cassiopeia_me/7_detail.odb
+$(BUILD)/cassiopeia_me/reports/scan_check.rpt: export STAGE_IN = $(BUILD)/cassiopeia_me/11_final.odb
 $(BUILD)/cassiopeia_me/reports/scan_check.rpt: export STAGE_OUT = $(BUILD)/cassiopeia_me/scan_check
 $(BUILD)/cassiopeia_me/reports/scan_check.rpt: export REPORT_DIR = $(BUILD)/cassiopeia_me/reports
-$(BUILD)/cassiopeia_me/reports/scan_check.rpt: $(BUILD)/cassiopeia_me/7_detail.odb flow/cassiopeia_me/scan_check.tcl \
+$(BUILD)/cassiopeia_me/reports/scan_check.rpt: $(BUILD)/cassiopeia_me/11_final.odb flow/cassiopeia_me/scan_check.tcl \
         flow/cassiopeia_me/scan_common.tcl flow/cassiopeia_me/config.tcl
 	@mkdir -p $(BUILD)/cassiopeia_me/logs
 	$(call run_pnr,flow/cassiopeia_me/scan_check.tcl,$(BUILD)/cassiopeia_me/logs/scan_check.log)

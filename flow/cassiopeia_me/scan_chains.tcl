@@ -195,11 +195,11 @@ foreach inst $flops {
     if {![dict exists $clock_of_net [$net getName]]} {
         dict set clock_of_net [$net getName] [clock_port $clock_pin]
     }
-    set clock [dict get $clock_of_net [$net getName]]
-    if {![dict exists $domain_flops $clock]} {
-        stage_error "[$inst getName] is clocked from '$clock', neither pix_clk nor apb_clk"
+    set domain [dict get $clock_of_net [$net getName]]
+    if {![dict exists $domain_flops $domain]} {
+        stage_error "[$inst getName] is clocked from '$domain', neither pix_clk nor apb_clk"
     }
-    dict lappend domain_flops $clock [list {*}[flop_center $inst] $inst]
+    dict lappend domain_flops $domain [list {*}[flop_center $inst] $inst]
 }
 
 # TILES

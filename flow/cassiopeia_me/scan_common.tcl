@@ -81,3 +81,42 @@ proc tiles_by_index {} {
     }
     return $tiles
 }
+
+proc is_inverter {inst} {
+    set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+    expr {$cell ne "" && [get_property $cell is_inverter]}
+}
+
+# The scan terminals that a net reaches through buffers and inverters: SI pins of scan flops, tile scan
+# inputs and scan output ports, each as {kind object inversions}.
+proc scan_loads {net} {
+    set found {}
+    set front [list $net 0]
+    while {[llength $front]} {
+        set front [lassign $front net inversions]
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+                lappend found [list port $bterm $inversions]
+            }
+        }
+        foreach pin [$net getITerms] {
+            if {![$pin isInputSignal]} continue
+            set inst [$pin getInst]
+            set name [[$pin getMTerm] getName]
+            if {[[$inst getMaster] isBlock]} {
+                if {[string match scan_in* $name]} {
+                    lappend found [list tile $pin $inversions]
+                }
+            } elseif {$name eq "SI"} {
+                lappend found [list flop $inst $inversions]
+            } elseif {[buffer_like $inst]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend front [$output getNet] [expr {$inversions + [is_inverter $inst]}]
+                    }
+                }
+            }
+        }
+    }
+    return $found
+}
