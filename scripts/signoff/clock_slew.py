@@ -46,7 +46,11 @@ def check(results, arguments):
     limits = clock_path_limits(arguments.sdc)
     if not limits:
         results.info(f"no SDC sets set_max_transition -clock_path: {', '.join(sdc_files(arguments.sdc))}")
-        results.not_applicable = "no clock-path slew limit is set, so none is measured"
+        for path in arguments.reports:
+            session = read_session(path)
+            slew, pins, pin = session["clock_slew"]
+            results.info(f"{session['label']}: worst {slew:.1f} ps at {pin} over {pins} clock tree pins, judged against no limit")
+        results.not_applicable = "no clock-path slew limit is set"
         return
     limit, where = min(limits)
     if not arguments.reports:

@@ -76,13 +76,51 @@ read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 puts $report "sdc $::env(FLAT_SDC)"
 
-with_output_to_variable annotation { report_parasitic_annotation }
-if {![regexp {(\d+) unannotated drivers} $annotation -> unannotated]
-        || ![regexp {(\d+) partially unannotated drivers} $annotation -> partial]} {
-    stop "unreadable parasitic annotation report: $annotation"
+# Drivers without parasitics, or with part of them, count only where their net has a load: unused
+# outputs (adder carries, SRAM read bits that the design leaves open) carry no wire.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set section ""
+foreach kind {unannotated partial} {
+    set listed($kind) {}
 }
-puts $report "unannotated $unannotated"
-puts $report "partial $partial"
+foreach line [split $annotation "\n"] {
+    if {[regexp {^Found (\d+) unannotated drivers} $line -> found(unannotated)]} {
+        set section unannotated
+    } elseif {[regexp {^Found (\d+) partially unannotated drivers} $line -> found(partial)]} {
+        set section partial
+    } elseif {[string trim $line] ne ""} {
+        if {$section eq ""} {
+            stop "unreadable parasitic annotation report: $line"
+        }
+        lappend listed($section) [string trim $line]
+    }
+}
+foreach kind {unannotated partial} {
+    if {![info exists found($kind)] || $found($kind) != [llength $listed($kind)]} {
+        stop "the parasitic annotation report does not list its $kind drivers"
+    }
+    set loaded 0
+    set example -
+    foreach name $listed($kind) {
+        set driver [get_pins -quiet $name]
+        if {$driver eq ""} {
+            set driver [get_ports -quiet $name]
+        }
+        if {$driver eq ""} {
+            stop "the parasitic annotation report names $name, which is no pin or port"
+        }
+        set net [get_nets -quiet -of_objects $driver]
+        set loads [expr {$net eq "" ? 0 : [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+            + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]}]
+        if {$loads} {
+            incr loaded
+            if {$example eq "-"} {
+                set example [get_full_name $driver]
+            }
+        }
+    }
+    puts $report "$kind $loaded [llength $listed($kind)] $example"
+}
 
 # SLACK
 foreach {side delay} {setup max hold min} {
@@ -97,6 +135,29 @@ foreach {side delay} {setup max hold min} {
         stop "no $side path"
     }
     puts $report [format "%s %.3f %s %s" $side {*}$worst]
+}
+
+# Paths that cross a tile's edge, the ones that neither level's own timing sees whole.
+set edge_pins {}
+foreach tile $tiles {
+    foreach pin [get_pins -of_objects $tile] {
+        if {[get_property $pin lib_pin_name] ne "pix_clk"} {
+            lappend edge_pins $pin
+        }
+    }
+}
+foreach {side delay} {setup max hold min} {
+    set worst ""
+    foreach end [find_timing_paths -through $edge_pins -path_delay $delay -group_path_count 1 -sort_by_slack] {
+        set slack [get_property $end slack]
+        if {$worst eq "" || $slack < [lindex $worst 0]} {
+            set worst [list $slack [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+        }
+    }
+    if {$worst eq ""} {
+        stop "no $side path crosses a tile's edge"
+    }
+    puts $report [format "edge_%s %.3f %s %s" $side {*}$worst]
 }
 
 # CLOCK ARRIVALS

@@ -67,7 +67,7 @@ def run(check, body):
 # Liberty.
 SINGLE_WORDS = {"corner", "mode", "top_netlist", "tile_netlist", "top_spef", "tile_spef", "sdc"}
 REQUIRED = {"corner", "mode", "top_netlist", "tile_netlist", "sdc", "tiles", "unannotated", "partial",
-            "setup", "hold", "clock_slew"}
+            "setup", "hold", "edge_setup", "edge_hold", "clock_slew"}
 
 
 def read_session(path):
@@ -86,11 +86,13 @@ def read_session(path):
             try:
                 if key in SINGLE_WORDS and len(words) == 2:
                     session[key] = words[1]
-                elif key in {"tiles", "unannotated", "partial"} and len(words) == 2:
+                elif key == "tiles" and len(words) == 2:
                     session[key] = int(words[1])
+                elif key in {"unannotated", "partial"} and len(words) == 4:
+                    session[key] = (int(words[1]), int(words[2]), words[3])
                 elif key == "missing" and len(words) == 3:
                     session["missing"].append((words[1], words[2]))
-                elif key in {"setup", "hold"} and len(words) == 4:
+                elif key in {"setup", "hold", "edge_setup", "edge_hold"} and len(words) == 4:
                     session[key] = (float(words[1]), words[2], words[3])
                 elif key == "clock" and len(words) == 3:
                     session["clocks"][words[1]] = float(words[2])

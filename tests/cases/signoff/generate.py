@@ -69,9 +69,11 @@ def flat_session():
                 ("apb_clk", "-", 82.0, "u_control.u_apb_regs.row_enable[0]$_DFFE_PP_/CLK")]
     return {"head": [("corner", "SS"), ("mode", "func"), ("top_netlist", "top.v"), ("tile_netlist", "tile.v"),
                      ("tiles", "8"), ("top_spef", "top.spef"), ("tile_spef", "tile.spef"), ("sdc", "func.sdc"),
-                     ("unannotated", "0"), ("partial", "0")],
+                     ("unannotated", "0 12 -"), ("partial", "0 0 -")],
             "setup": (12.5, "u_north.n0[0]$_DFF_P_/QN", "u_feeder.key[0]$_DFF_P_/D"),
             "hold": (4.2, "u_south.a$_DFF_P_/QN", "u_south.b$_DFF_P_/D"),
+            "edge_setup": (40.1, "g_row[0].u_feeder_even.key_y[0]$_DFF_P_/QN", "g_row[0].u_tile_even/u_input.g_key[0].s1_y[0]$_DFF_P_/D"),
+            "edge_hold": (9.6, "g_row[0].u_tile_even/u_output.s10_mix_y[0]$_DFF_P_/QN", "g_row[0].u_south.mix_y[0]$_DFF_P_/D"),
             "clocks": [("pix_clk", 842.0), ("apb_clk", 10000.0)],
             "arrivals": arrivals,
             "clock_slew": (31.5, 1200, "clkbuf_1_0_pix_clk/A"),
@@ -82,6 +84,8 @@ def flat_text(session):
     lines = [f"{key} {value}" for key, value in session["head"]]
     lines.append("setup %.3f %s %s" % session["setup"])
     lines.append("hold %.3f %s %s" % session["hold"])
+    lines.append("edge_setup %.3f %s %s" % session["edge_setup"])
+    lines.append("edge_hold %.3f %s %s" % session["edge_hold"])
     for clock, period in session["clocks"]:
         lines.append(f"clock {clock} {period:.3f}")
         lines += [f"arrival {clock} {kind} {time:.3f} {pin}" for name, kind, time, pin in session["arrivals"] if name == clock]
@@ -105,7 +109,8 @@ def flat_cases():
     write("flat_hold.rpt", flat_text(hold))
 
     partial = copy.deepcopy(good)
-    partial["head"] = [(key, "2040" if key == "partial" else value) for key, value in good["head"]]
+    partial["head"] = [(key, "2040 2040 g_row[0].u_tile_even/output354/Y" if key == "partial" else value)
+                       for key, value in good["head"]]
     write("flat_partial.rpt", flat_text(partial))
 
     missing = copy.deepcopy(good)
