@@ -84,14 +84,18 @@ own-clock-slew:
 	python3 $(OWN_SCRIPTS)/clock_slew.py --sdc $(CLOCK_SLEW_SDC) --reports $(wildcard $(FLAT_REPORTS))
 
 # CELL MODELS
-# Every cell as its Liberty function, for the simulator; the clock gate, which that leaves out, has its
-# own model.
+# Every cell as its Liberty function, for the simulator, and the clock gates, which that leaves out,
+# from their Liberty pins.
 CELL_MODELS = $(BUILD)/own_signoff/cells/cells.v
-CELL_MODEL_FILES = $(CELL_MODELS) sim/asap7_icg.sv sim/fakeram7_256x256.sv
+CLOCK_GATE_MODELS = $(BUILD)/own_signoff/cells/clock_gates.sv
+CELL_MODEL_FILES = $(CELL_MODELS) $(CLOCK_GATE_MODELS) sim/fakeram7_256x256.sv
 $(CELL_MODELS): $(KIT_LIBS_SLOW)
 	@mkdir -p $(dir $@)
 	yosys -q -p '$(foreach lib,$(KIT_LIBS_SLOW),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@' \
 	    > $(dir $@)cells.log 2>&1 || { tail -20 $(dir $@)cells.log; exit 1; }
+$(CLOCK_GATE_MODELS): $(KIT_LIBS_SLOW) $(OWN_SCRIPTS)/clock_gate_models.py
+	@mkdir -p $(dir $@)
+	python3 $(OWN_SCRIPTS)/clock_gate_models.py --output $@ $(KIT_LIBS_SLOW)
 
 # SCAN SHIFT
 # A stream shifted through every chain of each level's final netlist with the scan enable high, checked
@@ -119,7 +123,7 @@ python3 $(OWN_SCRIPTS)/scan_shift.py check --chains $(SCAN_CHAINS_$(1)) --kind $
 
 endef
 
-own-scan-shift: $(CELL_MODELS)
+own-scan-shift: $(CELL_MODELS) $(CLOCK_GATE_MODELS)
 	@rm -f $(SCAN_DIR)/failed
 	$(foreach level,$(SCAN_LEVELS),$(call scan_shift_level,$(level)))
 	@[ ! -f $(SCAN_DIR)/failed ]
@@ -132,7 +136,7 @@ FOUR_STATE_NETLIST ?= $(if $(wildcard $(FOUR_STATE_FINAL)),$(FOUR_STATE_FINAL),$
 FOUR_STATE_TILE ?= $(call final_netlist,me_tile)
 FOUR_STATE_DIR = $(OWN_SIGNOFF)/four_state
 
-own-four-state: $(CELL_MODELS)
+own-four-state: $(CELL_MODELS) $(CLOCK_GATE_MODELS)
 	@mkdir -p $(FOUR_STATE_DIR)
 	@rm -f $(FOUR_STATE_DIR)/four_state.trace
 	@printf '%s\n' $(abspath $(CELL_MODEL_FILES) $(FOUR_STATE_TILE) $(FOUR_STATE_NETLIST) tests/signoff/cassiopeia_me_four_state_tb.sv) \
@@ -156,7 +160,7 @@ own-ir-sum:
 # Each case of tests/cases/signoff/cases.tsv runs a check on a generated input and must print its line
 # and fail, or pass where the line is PASS. The cases' own outputs go to a build folder of their own.
 SIGNOFF_CASES := tests/cases/signoff
-own-signoff-selftest: $(CELL_MODELS)
+own-signoff-selftest: $(CELL_MODELS) $(CLOCK_GATE_MODELS)
 	@failed=0; cases=0; \
 	while IFS=$$'\t' read -r name command expected; do \
 	    case "$$name" in ''|'#'*) continue;; esac; \
