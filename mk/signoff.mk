@@ -1,7 +1,3 @@
-# PROJECT SIGN-OFF
-# make signoff takes both levels to GDS through the flow's own targets, runs the sign-off command whole
-# on the tile and then on the top, and then the project's own checks of what the command does not
-# measure. Every step runs whatever the earlier ones gave, and the target fails if any of them failed.
 include tools/sim.mk
 
 OWN_SIGNOFF ?= $(BUILD)/own_signoff
@@ -21,6 +17,9 @@ IR_LIMIT_PCT := 3
 final_netlist = $(SIGNOFF_OUT)/$(1)/layout/final.v
 final_spef = $(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef
 
+# SIGN-OFF
+# A failed build stops make signoff. After it, each sign-off run and each own check goes on whatever the
+# others gave, and the target fails if any of them failed.
 .PHONY: signoff own-signoff $(OWN_CHECKS) own-signoff-selftest
 signoff:
 	$(MAKE) --no-print-directory $(SIGNOFF_BUILD)
@@ -78,7 +77,7 @@ own-port-skew: $(FLAT_REPORTS)
 	python3 $(OWN_SCRIPTS)/port_skew.py $(FLAT_REPORTS)
 
 # CLOCK-PATH SLEW
-# Measured on the flat sessions only where an SDC sets a clock-path limit; otherwise it says so.
+# Measured on the flat sessions where an SDC sets a clock-path limit. Without one, the check says so.
 CLOCK_SLEW_SDC ?= $(wildcard constraints/*/*.sdc)
 own-clock-slew:
 	python3 $(OWN_SCRIPTS)/clock_slew.py --sdc $(CLOCK_SLEW_SDC) --reports $(wildcard $(FLAT_REPORTS))

@@ -1,5 +1,5 @@
 # INPUTS
-# Every input comes from the environment. A missing netlist stops the session; a missing SPEF is
+# Every input comes from the environment. A missing netlist stops the session. A missing SPEF is
 # recorded in the report, so the reader fails the check while the figures still show.
 foreach name {FLAT_CORNER FLAT_MODE FLAT_LIBS FLAT_SDC FLAT_REPORT TOP_CELL TILE_CELL TOP_NETLIST TILE_NETLIST
         TOP_SPEF TILE_SPEF} {

@@ -117,7 +117,7 @@ def read_session(path):
     return session
 
 
-# The sessions that could be read; each one that could not is a failed line of its own, so that one
+# The sessions that could be read. Each one that could not is a failed line of its own, so that one
 # stopped session hides none of the others.
 def read_sessions(results, paths):
     sessions = []

@@ -1,4 +1,4 @@
-// Starts the top from unknown state, resets both domains, makes a few APB accesses and records the control outputs every cycle.
+// Four-state reset bench of the top netlist.
 module cassiopeia_me_four_state_tb;
   timeunit 1ns;
   timeprecision 1ps;

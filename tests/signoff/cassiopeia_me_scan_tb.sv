@@ -1,4 +1,4 @@
-// Shifts a pseudo-random stream through the top's scan chains, each through its tile, and records both ends every cycle.
+// Scan shift bench of the top netlist with its tiles.
 module cassiopeia_me_scan_tb;
   timeunit 1ns;
   timeprecision 1ps;

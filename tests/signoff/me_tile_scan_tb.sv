@@ -1,4 +1,4 @@
-// Shifts a pseudo-random stream through the tile's scan chains and records both ends every cycle.
+// Scan shift bench of the tile netlist.
 module me_tile_scan_tb;
   timeunit 1ns;
   timeprecision 1ps;

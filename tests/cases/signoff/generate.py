@@ -1,6 +1,3 @@
-# Generates the test inputs of the project's own sign-off checks: a good input for each and bad copies
-# that each must fail on.
-
 import copy
 import json
 import os
@@ -234,10 +231,10 @@ def scan_cases():
 
 # FOUR-STATE NETLISTS
 # PREADY and the video outputs come from flops of their own clock. In the good top each takes the
-# complement of its reset input; in the bad one PREADY's flop toggles on its own output and never
+# complement of its reset input. In the bad one PREADY's flop toggles on its own output and never
 # leaves the unknown state.
 def top_four_state_netlist(unreset_ready=False):
-    body = [" wire rst_apb;", " wire rst_pix;", " wire ready_next;", " wire ready_flop;", " wire video;",
+    body = [" wire rst_apb;", " wire rst_pix;", " wire ready_flop;", " wire video;",
             f" {INVERTER} u_apb_reset_inverter (.A(apb_rst_n),\n    .Y(rst_apb));",
             f" {INVERTER} u_pix_reset_inverter (.A(pix_rst_n),\n    .Y(rst_pix));"]
     ready_input = "ready_flop" if unreset_ready else "rst_apb"

@@ -35,7 +35,6 @@ module cassiopeia_me (apb_clk, apb_penable, apb_pready, apb_psel, apb_pslverr, a
  output [39:0] vout_y1;
  wire rst_apb;
  wire rst_pix;
- wire ready_next;
  wire ready_flop;
  wire video;
  INVx1_ASAP7_75t_L u_apb_reset_inverter (.A(apb_rst_n),
