@@ -810,7 +810,7 @@ module me_tile_tb;
     worked.bg_cb = 10'd512;
     worked.bg_cr = 10'd512;
     worked = transparent_key(worked, 1);
-    step(worked);
+    step_known(worked, {12'd758, 12'd2048, 12'd2048}, "worked case, key 1 enabled");
     worked.enable = 4'b1101;
     for (int i = 0; i < 12; i++) begin
       if (i >= 6) begin
