@@ -6,7 +6,7 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_CI := $(BUILD)/signoff_ci
 
 # Function checks that need only the sources.
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: check-tools ci-function ci-early ci-floorplan bench signoff
 check-tools:
