@@ -18,9 +18,9 @@ set level(scan_outputs) scan_out*
 # rows, every landing pitch in y (VDD rows first, VSS rows half a pitch later). Most of the drop
 # is on the M1 and M2 rails between straps, so the straps stand 5.4 um apart for each net: at
 # 10.8 um the placed tile dropped 0.62 % against the tile's 0.5 %. The landing rows start 0.675 um
-# up, so that the seven rows of each net leave at most 6.1 um to either edge: from 2.7 um the VSS
-# rows ended 9.45 um below the top edge, and the first whole sign-off run of the routed tile read
-# 0.62 % of VSS drop there.
+# up: from 2.7 um the VSS rows ended 9.45 um below the core's top edge, and the first whole sign-off
+# run of the routed tile read 0.62 % of VSS drop there. In the 2:1 die the last VDD row ends 7.4 um
+# below that edge, and sign-off reads 0.33 % of VDD drop under it.
 set level(strap_layer) M5
 set level(strap_width) 0.216
 set level(strap_spacing) 0.072
