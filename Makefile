@@ -15,6 +15,8 @@ help:
 	@echo "make STAGE            the same for LEVEL ($(LEVEL))"
 	@echo "stages:               $(STAGES)"
 	@echo "make LEVEL-ci         flow through stitching, its checks and equivalence"
+	@echo "make LEVEL-equiv-final  equivalence of the routed netlist with the RTL"
+	@echo "make LEVEL-clones     fanout and slack of the copied registers on the routed level"
 	@echo "make LEVEL-gds        the routed level as GDS, with the kit's cells merged"
 	@echo "make LEVEL-picture    layout picture of the placed level (PICTURE_STAGE=11_final: routed)"
 	@echo "make LEVEL-image      small picture of the routed level in doc/images"
@@ -119,7 +121,7 @@ endef
 stage_input = $(BUILD)/$(1)/$(word $(2),1_synth.v $(addsuffix .odb,$(STAGE_FILES)))
 
 define level_rules
-.PHONY: $(1)-synth $(addprefix $(1)-,$(filter-out synth,$(STAGES))) $(1)-gds $(1)-ci $(1)-picture $(1)-image $(1)-clean
+.PHONY: $(1)-synth $(addprefix $(1)-,$(filter-out synth,$(STAGES))) $(1)-gds $(1)-ci $(1)-equiv-final $(1)-clones $(1)-picture $(1)-image $(1)-clean
 $(call synth_rules,$(1))
 $(foreach index,$(STAGE_INDEXES),$(call stage_rules,$(1),$(word $(index),$(filter-out synth,$(STAGES))),$(word $(index),$(STAGE_FILES)),$(word $(index),$(STAGE_SCRIPTS)),$(call stage_input,$(1),$(index))))
 
@@ -133,6 +135,23 @@ $(1)-ci: $(BUILD)/$(1)/6_stitch.odb
 	$$(call run_pnr,flow/common/checks.tcl,$(BUILD)/$(1)/ci/checks.log)
 	@tail -8 $(BUILD)/$(1)/ci/checks.log
 	$$(call run_equiv,$(BUILD)/$(1)/equiv,$$($(1)_top),$$($(1)_rtl),$(BUILD)/$(1)/ci/equiv.v,$$($(1)_clocks),$$($(1)_equiv_constants),$$($(1)_equiv_removed),$(BUILD)/synth_$(1)/stages,$(KIT_LIBS_SLOW),$(BUILD)/$(1)/ci/equiv.log)
+
+# FINAL EQUIVALENCE
+# The routed netlist against the RTL, with the scan outputs taken off as for the stitched one.
+$(1)-equiv-final: $(BUILD)/$(1)/11_final.odb
+	@mkdir -p $(BUILD)/$(1)/equiv_final
+	LEVEL_CONFIG=flow/$(1)/config.tcl STAGE=equiv_netlist STAGE_IN=$(BUILD)/$(1)/11_final.odb \
+	STAGE_OUT=$(BUILD)/$(1)/equiv_final/netlist REPORT_DIR=$(BUILD)/$(1)/equiv_final \
+	$$(call run_pnr,flow/common/equiv_netlist.tcl,$(BUILD)/$(1)/equiv_final/netlist.log)
+	$$(call run_equiv,$(BUILD)/$(1)/equiv_final/work,$$($(1)_top),$$($(1)_rtl),$(BUILD)/$(1)/equiv_final/netlist.v,$$($(1)_clocks),$$($(1)_equiv_constants),$$($(1)_equiv_removed),$(BUILD)/synth_$(1)/stages,$(KIT_LIBS_SLOW),$(BUILD)/$(1)/equiv_final/equiv.log)
+
+# CLONE RECORD
+# Fanout and worst setup slack at the slow corner of each copied register, on the final database.
+$(1)-clones: $(BUILD)/$(1)/11_final.odb
+	LEVEL_CONFIG=flow/$(1)/config.tcl STAGE=clones STAGE_IN=$(BUILD)/$(1)/11_final.odb \
+	STAGE_OUT=$(BUILD)/$(1)/clones REPORT_DIR=$(BUILD)/$(1)/reports \
+	$$(call run_pnr,flow/common/clone_report.tcl,$(BUILD)/$(1)/logs/clones.log)
+	@cat $(BUILD)/$(1)/reports/clones.rpt
 
 # GDS
 # The routed DEF streamed with the kit's layer map, each cell taken from the kit's own GDS.
