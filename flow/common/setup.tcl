@@ -64,6 +64,10 @@ proc open_stage {{corners slow}} {
     read_constraints
     set_kit_rc
     set_dont_use $::env(KIT_DONT_USE)
+    # A level may free cells of the kit's dont-use list for its repairs, in level(free_cells).
+    if {[info exists ::level(free_cells)]} {
+        unset_dont_use [get_lib_cells $::level(free_cells)]
+    }
     if {[llength [[ord::get_db_block] getTrackGrids]]} {
         set_routing_layers -signal $::level(signal_layers) -clock $::level(clock_layers)
     }
@@ -158,7 +162,8 @@ proc count_route_markers {report} {
     return $count
 }
 
-# Sites in the rows that no cell covers.
+# Sites in the rows that no cell covers. A row may be cut into pieces around macros, so each piece counts
+# only the cells within its own span.
 proc count_row_gaps {} {
     set block [ord::get_db_block]
     set rows {}
@@ -175,6 +180,7 @@ proc count_row_gaps {} {
         set cells [expr {[dict exists $rows [$box yMin]] ? [dict get $rows [$box yMin]] : {}}]
         foreach cell [lsort -integer -index 0 $cells] {
             lassign $cell left right
+            if {$right <= [$box xMin] || $left >= [$box xMax]} continue
             if {$left > $x} {
                 incr gaps [expr {($left - $x) / $site}]
             }

@@ -1,3 +1,4 @@
+import fnmatch
 import os
 import sys
 
@@ -33,17 +34,24 @@ top = layout.top_cell()
 design = top.name
 
 # MERGE THE CELLS
+# A hardened block's GDS carries its own copies of the kit's cells: the first copy of a cell is kept, so
+# that no shape is drawn twice.
+merge_options = pya.LoadLayoutOptions()
+merge_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.SkipNewCell
 for path in cell_gds:
-    layout.read(path)
+    layout.read(path, merge_options)
 for cell in list(layout.top_cells()):
     if cell.name != design:
         cell.prune_cell()
 top = layout.cell(design)
 
+# A macro that ships without layout, such as the kit's abstract SRAMs, may stay empty where GDS_ALLOW_EMPTY
+# names it (name patterns).
+allowed_empty = os.environ.get("GDS_ALLOW_EMPTY", "").split()
 empty = []
 for index in top.called_cells():
     cell = layout.cell(index)
-    if cell.is_ghost_cell() or cell.is_empty():
+    if (cell.is_ghost_cell() or cell.is_empty()) and not any(fnmatch.fnmatch(cell.name, p) for p in allowed_empty):
         empty.append(cell.name)
 if empty:
     sys.exit(f"stream: {len(empty)} cells have no layout: {' '.join(sorted(empty)[:20])}")
