@@ -1,10 +1,12 @@
 include = ["signoff/cassiopeia_me.limits.toml", "signoff/cassiopeia_me.power.toml"]
 design = "designs/cassiopeia_me.json"
+# The top holds about 75,000 cells, 1.8 million fill cells and twenty macros.
+patience = 4
 
 [files]
 synth = "build/cassiopeia_me/1_synth.v"
-def = "build/cassiopeia_me/final.def"
-gds = "build/cassiopeia_me/final.gds"
+def = "build/cassiopeia_me/11_final.def"
+gds = "build/cassiopeia_me/11_final.gds"
 
 [[mode]]
 name = "func"
@@ -21,7 +23,7 @@ model = ["sim/fakeram7_256x256.sv"]
 [[macro]]
 name = "me_tile"
 lef = "build/views/me_tile.lef"
-gds = "build/me_tile/final.gds"
+gds = "build/me_tile/11_final.gds"
 lib = { slow = "build/views/me_tile_SS.lib", typical = "build/views/me_tile_TT.lib", fast = "build/views/me_tile_FF.lib" }
 
 [[inserted]]

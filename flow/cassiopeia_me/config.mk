@@ -9,6 +9,10 @@ cassiopeia_me_synth_effort := medium
 # The tile is a hardened block and the SRAM a kit macro: both come in by their Liberty views.
 cassiopeia_me_macro_libs = $(KIT_LIB_DIR)/fakeram7_256x256.lib $(BUILD)/views/me_tile_SS.lib
 
+# The tile's routed GDS goes into the top's. The kit's SRAM has an abstract LEF and no layout, so its cell
+# stays empty in the stream.
+cassiopeia_me_macro_gds = $(BUILD)/me_tile/11_final.gds
+
 # EQUIVALENCE
 cassiopeia_me_clocks := pix_clk apb_clk
 cassiopeia_me_equiv_constants := scan_en=0

@@ -14,6 +14,11 @@ set level(pin_length) 0.24
 set level(scan_enable) scan_en
 set level(scan_inputs) scan_in*
 set level(scan_outputs) scan_out*
+# Delay cells for hold repair, which the kit's dont-use list bars with the other xp drives. Every input on
+# the north edge needs about 50 ps of hold delay at the fast corner, because its minimum input delay of 0
+# counts from the mean clock arrival: after the tree, repair placed 14,200 buffers with them barred and
+# 6,100 cells with them free.
+set level(free_cells) {*/HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}
 
 # FLOORPLAN
 # The die follows from the tile's abstract and the SRAM's LEF.
@@ -89,7 +94,7 @@ set clock(hooks) {flow/cassiopeia_me/clock_common.tcl flow/cassiopeia_me/clock_r
 # GLOBAL ROUTE
 # Capacity cut a layer: more on M2 and M3, where pin access and the rails take tracks, and on M7, which
 # the M8 grid's via stacks pierce.
-set groute(adjustments) {M2 0.5 M3 0.25 M4 0.2 M5 0.05 M6 0.1 M7 0.05}
+set groute(adjustments) {M2 0.45 M3 0.15 M4 0.15 M5 0.05 M6 0.05 M7 0.05}
 set groute(setup_margin) 10
 set groute(hold_margin) 10
 set groute(max_displacement) 10

@@ -67,6 +67,43 @@ foreach row {0 1 2 3} {
 # one row short of its top and bottom. Row pieces under 2.16 um are dropped.
 cut_rows -halo_width_x 1.08 -halo_width_y 0.27 -row_min_width 2.16
 
+# GAPS IN THE SRAM COLUMNS
+# The gaps between the SRAMs of a column are passages for horizontal wires between the pin channel and the
+# logic beyond, so the rows that cross a gap are cut back to the column's sides, as at the macros.
+set halo [expr {round(1.08 * $dbu)}]
+set gaps {}
+foreach row {0 1 2 3} {
+    foreach upper {0 1} lower {1 2} {
+        set upper_box [[dict get $srams $row $upper] getBBox]
+        set lower_box [[dict get $srams $row $lower] getBBox]
+        lappend gaps [list [expr {[$lower_box xMin] - $halo}] [$lower_box yMax] [expr {[$lower_box xMax] + $halo}] \
+            [$upper_box yMin]]
+    }
+}
+set min_sites [expr {round(2.16 / $site_width)}]
+foreach db_row [$block getRows] {
+    set box [$db_row getBBox]
+    foreach gap $gaps {
+        lassign $gap x0 y0 x1 y1
+        if {[$box yMax] <= $y0 || [$box yMin] >= $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} continue
+        set site [$db_row getSite]
+        set step [$site getWidth]
+        lassign [$db_row getOrigin] origin_x origin_y
+        set name [$db_row getName]
+        set pieces [list [list $origin_x [expr {($x0 - $origin_x) / $step}]]]
+        set east [expr {$origin_x + (($x1 - $origin_x + $step - 1) / $step) * $step}]
+        lappend pieces [list $east [expr {([$box xMax] - $east) / $step}]]
+        foreach piece $pieces suffix {w e} {
+            lassign $piece x sites
+            if {$sites >= $min_sites} {
+                odb::dbRow_create $block ${name}_$suffix $site $x $origin_y [$db_row getOrient] HORIZONTAL $sites $step
+            }
+        }
+        odb::dbRow_destroy $db_row
+        break
+    }
+}
+
 # PLAIN CHANNELS
 # Soft blockages keep global placement out of the channels around the tiles, so that their tracks stay for
 # the feeders and the pass-through bus. Repair and hold buffers can still be legalized there.

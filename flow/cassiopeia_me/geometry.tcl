@@ -16,8 +16,9 @@ proc snap_down {value grid} { expr {floor($value / $grid + 1e-9) * $grid} }
 
 # SIZES
 # Macros go on a grid of 0.432 um in x (eight sites, nine M5 tracks). SRAMs step by 2.16 um in y (eight
-# rows, 45 M4 tracks), so that their pins fall on the top's M4 tracks, and tiles by whole rows. A column
-# of SRAMs therefore has 0.24 um between its macros.
+# rows, 45 M4 tracks), so that their pins fall on the top's M4 tracks, and tiles by whole rows. The SRAMs
+# of a column stand at least 2 um apart: global routing squeezed horizontal wires through the 0.24 um that
+# the grid alone leaves, and overflowed there.
 lassign [lef_macro_size $floorplan(tile_lef) me_tile] tile_width tile_height
 lassign [lef_macro_size $floorplan(sram_lef) fakeram7_256x256] sram_width sram_height
 set grid_x 0.432
@@ -28,13 +29,14 @@ set core_margin 2.16                    ;# die edge to core
 set tile_channel 12.0                   ;# largest channel between tiles
 set sram_channel 16.0                   ;# pin channel shared by a pair of SRAM columns
 set side_channel 12.0                   ;# between an SRAM pair and the tile array
+set sram_gap 2.0                        ;# least gap between the SRAMs of a column
 set band_height 15.12                   ;# north and south bands
 set aspect 1.6                          ;# least width over height of the die
 
 # SOUTH TO NORTH
 # The middle holds three SRAMs a column or two tile tiers, whichever is taller, with the other centred on it.
 set tile_pitch_y [snap_down [expr {$tile_height + $tile_channel}] $row_height]
-set sram_pitch_y [snap_up $sram_height $grid_y]
+set sram_pitch_y [snap_up [expr {$sram_height + $sram_gap}] $grid_y]
 set stack_height [expr {2 * $sram_pitch_y + $sram_height}]
 set array_height [expr {$tile_pitch_y + $tile_height}]
 set middle_y [expr {$core_margin + $band_height}]

@@ -41,6 +41,13 @@ $(VIEWS_DIR)/me_tile_%.lib: $(TILE_VIEWS_DB) $(TILE_VIEWS_SPEF) flow/views/timin
 # The top's settings size its die from the tile's abstract, and its stages read the tile's slow view.
 $(BUILD)/cassiopeia_me/keys/2_floorplan.key: $(VIEWS_DIR)/me_tile.lef $(VIEWS_DIR)/me_tile_SS.lib
 
+# GDS OF THE TOP
+# The stream reads the SRAM and tile abstracts beside the kit's LEFs, so that both macros keep their place
+# and size. Both settings are private, so that no stage key of the top or the tile sees them.
+$(BUILD)/cassiopeia_me/11_final.gds: private export KIT_LEFS := $(KIT_LEFS) $(KIT_LEF_DIR)/fakeram7_256x256.lef $(VIEWS_DIR)/me_tile.lef
+$(BUILD)/cassiopeia_me/11_final.gds: private export GDS_ALLOW_EMPTY := fakeram7_256x256
+$(BUILD)/cassiopeia_me/11_final.gds: $(BUILD)/me_tile/11_final.gds $(VIEWS_DIR)/me_tile.lef
+
 # PICTURE OF THE PLACED TOP
 .PHONY: cassiopeia_me-placement-picture
 cassiopeia_me-placement-picture: $(BUILD)/cassiopeia_me/reports/placement.png
