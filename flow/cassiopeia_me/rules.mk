@@ -48,6 +48,20 @@ $(BUILD)/cassiopeia_me/11_final.gds: private export KIT_LEFS := $(KIT_LEFS) $(KI
 $(BUILD)/cassiopeia_me/11_final.gds: private export GDS_ALLOW_EMPTY := fakeram7_256x256
 $(BUILD)/cassiopeia_me/11_final.gds: $(BUILD)/me_tile/11_final.gds $(VIEWS_DIR)/me_tile.lef
 
+# PICTURE OF THE ROUTED TOP
+# The level's image rule draws the kit's cells alone, so the top's routed picture is drawn large from the
+# final DEF with the macro views, like the placed one, and scaled down to a palette for the documents by
+# make cassiopeia_me-routed-image.
+.PHONY: cassiopeia_me-routed-image
+$(BUILD)/cassiopeia_me/reports/routed.png: export PICTURE_LEFS = $(KIT_LEFS) $(KIT_LEF_DIR)/fakeram7_256x256.lef $(VIEWS_DIR)/me_tile.lef
+$(BUILD)/cassiopeia_me/reports/routed.png: export DEF = $(BUILD)/cassiopeia_me/11_final.def
+$(BUILD)/cassiopeia_me/reports/routed.png: export IMAGE = $@
+$(BUILD)/cassiopeia_me/reports/routed.png: $(BUILD)/cassiopeia_me/11_final.odb flow/cassiopeia_me/picture.tcl
+	@mkdir -p $(dir $@) $(BUILD)/cassiopeia_me/logs
+	$(call run_picture,flow/cassiopeia_me/picture.tcl,$(BUILD)/cassiopeia_me/logs/routed_picture.log)
+cassiopeia_me-routed-image: $(BUILD)/cassiopeia_me/reports/routed.png
+	convert $< -resize 1200x -colors 64 PNG8:doc/images/cassiopeia_me.png
+
 # PICTURE OF THE PLACED TOP
 .PHONY: cassiopeia_me-placement-picture
 cassiopeia_me-placement-picture: $(BUILD)/cassiopeia_me/reports/placement.png
