@@ -26,8 +26,8 @@ ci-early: $(EARLY_INPUT_$(LEVEL))
 	    --out $(SIGNOFF_CI)/$(LEVEL)-early
 
 # FLOORPLAN AND SCAN TARGETS
-# Both levels unless LEVEL is given on the command line. The tile is placed first if it is out of date; the
-# top's placed DEF is taken as it stands, and a missing one fails.
+# Both levels unless LEVEL is given on the command line. Each level is placed first if it is out of date,
+# the top with the tile's views.
 FLOORPLAN_CHECK := scripts/check_floorplan.py
 FLOORPLAN_LEVELS ?= $(if $(filter command line,$(origin LEVEL)),$(LEVEL),me_tile cassiopeia_me)
 FLOORPLAN_DEF_me_tile = $(BUILD)/me_tile/7_detail.def
@@ -37,7 +37,7 @@ FLOORPLAN_LEFS_cassiopeia_me = $(KIT_LEFS) $(KIT_LEF_DIR)/fakeram7_256x256.lef $
 FLOORPLAN_NETLIST_me_tile = --netlist $(BUILD)/me_tile/1_synth.v
 floorplan_command = python3 $(FLOORPLAN_CHECK) --level $(1) --def $(2) --lef $(3) --settings $(4) $(5)
 
-ci-floorplan: $(if $(filter me_tile,$(FLOORPLAN_LEVELS)),$(BUILD)/me_tile/7_detail.odb)
+ci-floorplan: $(foreach level,$(FLOORPLAN_LEVELS),$(BUILD)/$(level)/7_detail.odb)
 	@status=0; \
 	$(foreach level,$(FLOORPLAN_LEVELS),$(call floorplan_command,$(level),$(FLOORPLAN_DEF_$(level)),$(FLOORPLAN_LEFS_$(level)),flow/$(level)/config.tcl,$(FLOORPLAN_NETLIST_$(level))) || status=1;) \
 	exit $$status
