@@ -1,0 +1,81 @@
+Runs
+====
+
+One row for each run that decided something. Setup is the worst slack at SS
+and hold the worst at FF (at placement, the slow corner with an ideal clock).
+Overflow is global routing's, DRC the router's markers or the sign-off DRC
+check. A record of each run is beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - setup (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - R01
+     - me_tile
+     - detailed placement
+     - +86.1
+     - 0
+     - +9.4
+     - n/a
+     - n/a
+     - 1,448
+     - R01-tile-first-placement.rst
+   * - R02
+     - me_tile
+     - sign-off
+     - +87.4
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 1,523
+     - R02-tile-grid-pitch.rst
+   * - R03
+     - cassiopeia_me
+     - detailed placement
+     - +32.1
+     - 0
+     - +12.8
+     - n/a
+     - n/a
+     - 10,587
+     - R03-top-scan-stitch.rst
+   * - R04
+     - cassiopeia_me
+     - detailed placement
+     - +32.1
+     - 0
+     - +12.8
+     - n/a
+     - n/a
+     - 10,587
+     - R04-top-grid.rst
+   * - R05
+     - me_tile
+     - sign-off, PASS
+     - +87.4
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 1,523
+     - R05-tile-to-gds.rst
+   * - R06
+     - me_tile
+     - sign-off, PASS
+     - +68.2
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 1,522
+     - R06-tile-outline.rst
