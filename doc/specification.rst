@@ -421,6 +421,34 @@ hold buffers. South-tier feeders, north-tier outputs and the pass-through bus
 run on M7 over the tiles. The top routes signals to M7, and M8 and M9 carry its
 power grid.
 
+The sizes follow from the cell area, the SRAMs and the rules above:
+
+- Tile: 1,294.8 um2 of synthesized cells plus 15 % is 1,489 um2, which at
+  58 % needs a core of 2,567 um2. With a 1.08 um margin and the die at 2:1,
+  the tile is 37.53 x 75.06 um (2,817.0 um2), and its core 35.37 x 72.90 um
+  (2,578.5 um2, 0.4 % above the sizing, from the site and row grid). The
+  routed tile fills 59 % of its core. Its 216 north pins and 40 south pins
+  sit on M5 tracks across a 37.5 um edge.
+- Tile grid: M5 straps of 0.216 um every 5.4 um for each net. The top's via
+  stacks from M8 land on them in rows every 10.8 um, VDD from 0.675 um above
+  the core's lower edge and VSS 5.4 um later, which gives 49 VDD and 42 VSS
+  landing points. No point of a net then lies more than 6.1 um from a row.
+- Top height: a column of three SRAMs (84 um each, 86.4 um apart, so 2.4 um
+  stands between them) is 256.8 um tall and sets the middle of the die, with
+  the two tile tiers (2 x 75.06 um plus an 11.88 um channel) centred beside
+  it. Bands of 15.12 um north and south and a 2.16 um core margin give
+  291.6 um.
+- Top width: four SRAM columns (33.25 um each), two pin channels of 16.43 um,
+  two side channels of 12 um and the tile array (4 x 37.53 um plus three
+  11.72 um channels) take 346 um. The rest of the 1.6:1 width goes to logic
+  areas beside the SRAM pairs, for a die of 467.86 x 291.60 um (1.604:1).
+- Macros stand on a 0.432 um grid in x (eight sites, nine M5 tracks), so tile
+  pins fall on the top's M5 tracks. SRAMs step by 2.16 um in y (eight rows),
+  so their M4 pins fall on the top's M4 tracks.
+- Top grid: M5 straps every 5.4 um for each net as in the tile, M6 and M7
+  straps, and M8 and M9 straps of 1.6 um every 5.4 um for each net, so that
+  every tile's landing rows meet an M9 strap under a bump.
+
 Static IR drop is at most 3 % a rail in total. The tile's share is 0.5 % and the
 top's 2.5 %, since the tile's own drop is small and the top carries the path from
 the bumps to the tiles. We assume 16 um bumps on a 50 um pitch for each rail,
@@ -446,9 +474,19 @@ KEYERS  cells  registers area (um2)
 3       6,380  1,376     978.7
 ======= ====== ========= ============
 
-``KEYERS`` = 4 comes nearest the estimate, so it stays at 4. The tile is about
+``KEYERS`` = 4 comes nearest the estimate, so it stays at 4. The first
+synthesis of the top with the tiles as black boxes gave 45,570 cells, and
+50,976 (20,811 registers) once the decimator took its final form. The tile is about
 a third of the planned size: the products are built as carry-save trees of full
 adders with narrow final adders, and most of the planned area was margin. We
 correct the planned tile size to about 9,000 cells after synthesis (about
 10,500 with scan, tree and repair), and neither pad the design nor cut its
 function. The locked limit (54,000 cells) is an upper bound and is not affected.
+
+The top is nearly three times its estimate of 18,000 cells. Most of it is
+registers that the data flow fixes: 1,904 a row in the delay path, the north
+input registers, the feeders, the decimators and 1,280 pass-through flops.
+ASAP7's flip-flops have an inverted output only, so a register kept in its
+true polarity brings an inverter, which accounts for about 18,000 cells. We
+correct the planned top to about 51,000 cells after synthesis. Its locked
+limit (36,000 cells, of which synthesis may hold 1.5 times) is met.
