@@ -187,6 +187,10 @@ ci: $(addsuffix -ci,$(CI_LEVELS))
 
 FORCE:
 
+# The routing stages write their extracted parasitics beside their database.
+$(BUILD)/%.spef: $(BUILD)/%.odb
+	@test -f $@ || { echo "$< was written without $@"; exit 1; }
+
 # The top level's own rules (views of the tile, macro files) come with its configuration.
 -include flow/cassiopeia_me/rules.mk
 
