@@ -18,10 +18,11 @@ ci-function:
 	    --out $(SIGNOFF_CI)/$(LEVEL)-function
 
 # Constraints and taps before routing: the tile on its stitched placement, the top on its
-# synthesized netlist.
+# synthesized netlist with the tile's views at every corner.
 EARLY_INPUT_me_tile = $(BUILD)/me_tile/6_stitch.def
 EARLY_INPUT_cassiopeia_me = $(BUILD)/cassiopeia_me/1_synth.v
-ci-early: $(EARLY_INPUT_$(LEVEL))
+EARLY_VIEWS_cassiopeia_me = views
+ci-early: $(EARLY_INPUT_$(LEVEL)) $(EARLY_VIEWS_$(LEVEL))
 	$(SIGNOFF) run signoff/$(LEVEL).toml --early $(EARLY_INPUT_$(LEVEL)) -j $(SIGNOFF_JOBS) \
 	    --out $(SIGNOFF_CI)/$(LEVEL)-early
 
