@@ -17,12 +17,13 @@ ci-function:
 	$(SIGNOFF) run signoff/$(LEVEL).toml --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) \
 	    --out $(SIGNOFF_CI)/$(LEVEL)-function
 
-# Constraints and taps before routing: the tile on its stitched placement, the top on its
-# synthesized netlist with the tile's views at every corner.
+# Constraints and taps before routing, on each level's stitched placement, and for the top with the
+# tile's views at every corner. The top's scan exceptions only match paths once its chains are stitched.
 EARLY_INPUT_me_tile = $(BUILD)/me_tile/6_stitch.def
-EARLY_INPUT_cassiopeia_me = $(BUILD)/cassiopeia_me/1_synth.v
+EARLY_INPUT_cassiopeia_me = $(BUILD)/cassiopeia_me/7_detail.def
 EARLY_VIEWS_cassiopeia_me = views
-ci-early: $(EARLY_INPUT_$(LEVEL)) $(EARLY_VIEWS_$(LEVEL))
+ci-early: $(EARLY_INPUT_$(LEVEL):.def=.odb) $(EARLY_VIEWS_$(LEVEL))
+	@test -f $(EARLY_INPUT_$(LEVEL))
 	$(SIGNOFF) run signoff/$(LEVEL).toml --early $(EARLY_INPUT_$(LEVEL)) -j $(SIGNOFF_JOBS) \
 	    --out $(SIGNOFF_CI)/$(LEVEL)-early
 
