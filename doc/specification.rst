@@ -490,3 +490,14 @@ ASAP7's flip-flops have an inverted output only, so a register kept in its
 true polarity brings an inverter, which accounts for about 18,000 cells. We
 correct the planned top to about 51,000 cells after synthesis. Its locked
 limit (36,000 cells, of which synthesis may hold 1.5 times) is met.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit c3d3242. The runs since then (the tile's whole
+sign-off, the top's clock tree, routing and first whole sign-off) called for
+no RTL change: their misses lie in the layout and the sign-off configuration.
+A later RTL change needs a reason from a report, a review or a failing test.
+
+At 58 % utilization and 2:1, the tile's die outline is 37.530 x 75.060 um
+(2,817.0 um2), with its core at 35.370 x 72.900 um.
