@@ -28,6 +28,48 @@ lib = { slow = "build/views/me_tile_SS.lib", typical = "build/views/me_tile_TT.l
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "*u_tile_*/scan_in*"]
 stage = "layout"
-reason = "scan chains are stitched after global placement"
+reason = "scan chains are stitched after global placement, each tile chain behind a segment of the top's flops in place of the RTL's tie to the scan input"
+
+# APB registers (interface notes): bits that no register sets read as 0, and paddr[1:0] and the data bits
+# of no field are ignored on write.
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[5]", "apb_prdata[7]", "apb_prdata[8]", "apb_prdata[9]", "apb_prdata[10]", "apb_prdata[11]",
+         "apb_prdata[12]", "apb_prdata[13]", "apb_prdata[14]", "apb_prdata[15]", "apb_prdata[25]", "apb_prdata[28]",
+         "apb_prdata[29]", "apb_prdata[31]"]
+reason = "no APB register has a bit there that can be 1: ID is a constant, STATUS has bits 1:0 and a ROW word bits 4:0 and 24:16"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]",
+         "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]",
+         "apb_pwdata[15]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]",
+         "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "paddr[1:0] is ignored and a write takes only the ROW fields, bits 4:0 and 24:16"
+
+# CROSSINGS
+# Specification, configuration and resets.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_config_apb.request", "u_control.u_config_pixel.ack", "u_control.u_config_pixel.not_loaded"]
+reason = "the configuration handshake's request and acknowledge and the pixel side's not-loaded flag, each through a two-flop synchronizer of the receiving clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["pix_rst_n"]
+to = ["u_control.u_pix_reset_sync.meta"]
+reason = "the pixel reset input enters a two-flop synchronizer of pix_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_rst_n"]
+to = ["u_control.u_apb_reset_sync.meta"]
+reason = "the APB reset input enters a two-flop synchronizer of apb_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_config_apb.holding_row_enable", "u_control.u_config_apb.holding_key_enable", "u_control.u_config_apb.holding_delay"]
+to = ["u_control.u_config_pixel.cfg_row_enable", "u_control.u_config_pixel.cfg_key_enable", "u_control.u_config_pixel.cfg_delay", "u_control.u_config_pixel.cfg_restart"]
+reason = "the holding registers stand still from the request's rise until the acknowledge returns, and the pixel side loads them only on the synchronized request"

@@ -16,8 +16,7 @@ set level(scan_inputs) scan_in*
 set level(scan_outputs) scan_out*
 # Delay cells for hold repair, which the kit's dont-use list bars with the other xp drives. Every input on
 # the north edge needs about 50 ps of hold delay at the fast corner, because its minimum input delay of 0
-# counts from the mean clock arrival: after the tree, repair placed 14,200 buffers with them barred and
-# 6,100 cells with them free.
+# counts from the mean clock arrival, and with plain buffers alone that took more than twice the cells.
 set level(free_cells) {*/HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}
 
 # FLOORPLAN
@@ -29,7 +28,8 @@ source $floorplan(geometry)
 set floorplan(core_size) [list $core_width $core_height]
 set floorplan(core_margin) $core_margin
 set floorplan(tap_distance) 24
-set floorplan(hooks) {flow/cassiopeia_me/floorplan.tcl flow/cassiopeia_me/pins.tcl}
+# The tool's own repair settings (tools/) keep its repairs from buffering the nets over the tiles.
+set floorplan(hooks) {flow/cassiopeia_me/floorplan.tcl flow/cassiopeia_me/pins.tcl tools/repair_settings.tcl}
 
 # SCAN INSERTION
 set scan(exclude) {}
@@ -57,12 +57,11 @@ set stitch(tile_chains) build/me_tile/reports/scan_chains.rpt
 set detail(max_displacement) 20
 
 # CLOCK TREE
-# The tree is built on the wire values of M6 (horizontal) and M5 (vertical), the middle of its M4 to M7
-# layers, with LVT buffers, since its cells count towards the SLVT
-# share. The tree builder balances the tiles by the insertion delay of their Liberty views. The SRAM clock
-# pins are hung on the register tree after it is built, each through a buffer of its own, so that they are
-# clocked about 40 ps ahead of their write registers, because their 50 ps hold at the fast corner would
-# otherwise need hold buffers on every switching input.
+# The tree is built on the wire values of M6 (horizontal) and M5 (vertical), the middle of its layers, with
+# LVT buffers, since its cells count towards the SLVT share. The tree builder balances the tiles by the
+# insertion delay of their Liberty views. The SRAM clock pins are hung on the free-running tree after it is
+# built, each through a branch of its own, about 40 ps ahead of their write registers at the fast corner,
+# because their 50 ps hold would otherwise need hold cells on every switching input.
 set clock(wire_layer) {M6 M5}
 set clock(buffers) {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock(root_buffer) BUFx12f_ASAP7_75t_L
@@ -71,9 +70,9 @@ set clock(cluster_size) 24
 set clock(setup_margin) 15
 set clock(hold_margin) 10
 set clock(max_displacement) 20
-# Repair builds the scan enable's tree with up to 66 loads a net at the top; the bound only has to catch a
-# net that got no tree at all.
-set clock(scan_enable_fanout) 72
+# Repair has built the scan enable's tree with up to 86 loads a net at the top. The bound only has to catch
+# a net that got no tree at all.
+set clock(scan_enable_fanout) 96
 set clock(sram_master) fakeram7_256x256
 set clock(sram_clock_pin) clk
 set clock(sram_count) 12
@@ -92,11 +91,13 @@ set clock(tree_hooks) {flow/cassiopeia_me/clock_common.tcl flow/cassiopeia_me/sr
 set clock(hooks) {flow/cassiopeia_me/clock_common.tcl flow/cassiopeia_me/clock_report.tcl}
 
 # GLOBAL ROUTE
-# Capacity cut a layer: more on M2 and M3, where pin access and the rails take tracks, and on M7, which
-# the M8 grid's via stacks pierce.
+# Capacity cut a layer: most on M2 and M3, where pin access and the rails take tracks. The upper layers lose
+# little beyond their straps, which the router sees as blockages.
 set groute(adjustments) {M2 0.45 M3 0.15 M4 0.15 M5 0.05 M6 0.05 M7 0.05}
 set groute(setup_margin) 10
-set groute(hold_margin) 10
+# Hold is repaired 15 ps past its limit on the routed estimate, because sign-off's extraction read a long
+# scan input path 6 ps worse than the flow's own.
+set groute(hold_margin) 15
 set groute(max_displacement) 10
 set groute(hooks) {flow/cassiopeia_me/clock_common.tcl flow/cassiopeia_me/clock_report.tcl}
 

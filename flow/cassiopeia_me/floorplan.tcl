@@ -120,8 +120,3 @@ create_blockage -region [list $array_right $stack_y [expr {$array_right + $side_
 puts [format "floorplan: die %.3f x %.3f um, tile %.3f x %.3f um, tile pitch %.3f x %.3f um, channels %.3f x %.3f um" \
     $die_width $die_height $tile_width $tile_height $tile_pitch_x $tile_pitch_y \
     [expr {$tile_pitch_x - $tile_width}] [expr {$tile_pitch_y - $tile_height}]]
-
-# REPAIR SETTINGS
-# Repairs would otherwise buffer the nets into and over the tiles against crosstalk, which no limit of the
-# specification asks for and which takes tracks over the tiles. The setting is kept in the database.
-set_signoff_parts -noise_cures 0

@@ -49,13 +49,15 @@ add_pdn_connect -grid sram -layers {M5 M6}
 
 # TILE GRID
 # Over each tile only M8 straps, one on each landing row, and stacks from them down to the tile's M5 power
-# pins. M6 and M7 above the tiles stay free for signals apart from the stacks themselves.
+# pins. M6 and M7 above the tiles stay free for signals apart from the stacks themselves. A stack is at most
+# four cuts tall, because a stack as tall as the M8 strap leaves M6 pads over 640 nm high, which the kit's
+# rule M6.W.2 forbids.
 set m8_width 1.6
 set vdd_row [expr {$tile_margin + $landing_offset}]
 define_pdn_grid -name tile -macro -cells me_tile -voltage_domains CORE -starts_with POWER -halo 0
 add_pdn_stripe -grid tile -layer M8 -width $m8_width -spacing [expr {$landing_pitch / 2 - $m8_width}] \
     -pitch $landing_pitch -offset $vdd_row
-add_pdn_connect -grid tile -layers [list $tile_strap_layer M8] -cut_pitch 0.078
+add_pdn_connect -grid tile -layers [list $tile_strap_layer M8] -cut_pitch 0.078 -max_rows 4
 add_pdn_connect -grid tile -layers {M8 M9} -cut_pitch 0.114
 
 pdngen
