@@ -79,3 +79,13 @@ check. A record of each run is beside this table.
      - 0
      - 1,522
      - R06-tile-outline.rst
+   * - R07
+     - cassiopeia_me
+     - sign-off, 6 checks fail
+     - +92.6
+     - 0
+     - -2.8
+     - 0 (2 edges over before detailed routing)
+     - 67 (M6.W.2, sampled)
+     - see record
+     - R07-top-first-signoff.rst
