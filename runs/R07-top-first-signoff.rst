@@ -54,12 +54,15 @@ figure (sign-off, run of 5a0163a)    value
 setup at SS                          +92.6 ps
 setup at FF                          +279.0 ps
 hold at SS / FF                      -2.8 / -0.1 ps (one scan-input endpoint)
-VDD drop                             1.14 %
+VDD / VSS drop                       1.14 % / 1.31 %
+power (TT, estimate)                 157 mW
 placement, grid, power, macros, ir,  pass
 lvs, clocks, sdc, constrained,
 exceptions, electrical, corners,
-parasitics, gatesim, mutants,
-coverage, bench, size
+parasitics, routing, levels, goals,
+gatesim, mutants, coverage, bench,
+size
+record                               error: no row for the top yet
 ==================================== ==============
 
 Not yet known: whether commit d438ee6 clears every miss. The next whole run of

@@ -37,13 +37,13 @@ that no whole run has judged yet. Records are in [runs/](runs/).
 | top outline | about 1.6:1 | | 467.856 x 291.600 um (1.604) | R07, floorplan check |
 | plain channels between tiles | at most 12 um | | 11.72 um and 11.88 um | floorplan check |
 | SLVT share | at most 28 % of cells | 2.8 % | 5.9 % | own SLVT check on R06, R07 |
-| static IR drop | 3 % a rail in all (tile 0.5 %, top 2.5 %) | 0.33 % | 1.14 % (VDD) | R06, R07 |
+| static IR drop | 3 % a rail in all (tile 0.5 %, top 2.5 %) | 0.33 % (VDD) | 1.31 % (VSS); 1.64 % for both levels | R06, R07, own IR sum |
 | DRC | no class beyond a stock block's | 0 | **67 markers of M6.W.2** (sampled windows) | R06, R07 |
 | LVS | pass | pass | pass | R06, R07 |
 | port registers' clock | within the sign-off skew limit | 3.3 ps | 18.6 ps of the flat mean at SS (limit 42.1 ps) | R06, own port skew |
 | scan | full scan, 4 chains a tile, 33 at the top | 4 chains of 418 flops shift | 33 chains shift (1,064 or 1,065 flops through each tile, 120 on APB) | own scan shift |
 | cells | planned 27,000 a tile, 18,000 at the top | 8,462 synthesized, 9,544 in the final netlist | 50,976 synthesized, 68,342 in the final netlist (macros aside) | R06, R07 |
-| power at 842 ps, TT | | 4.6 mW | estimate (SRAMs at 2.0 mW each) | R06, R07 |
+| power at 842 ps, TT | | 4.6 mW | 157 mW, an estimate (each SRAM taken as 2.0 mW, each tile at its own run's power) | R06, R07 |
 
 
 ## Status
@@ -58,8 +58,8 @@ that no whole run has judged yet. Records are in [runs/](runs/).
 - Our own checks (`make signoff`): flat timing across both levels misses hold
   on the same scan-input endpoint (-5.1 ps at SS, -2.5 ps at FF); the scan
   shift through all 37 chains, the four-state reset simulation, the SLVT share,
-  the port-register skew and the floorplan check pass. The IR sum waits for
-  the top's report.
+  the port-register skew, the IR sum of both levels (1.64 %) and the
+  floorplan check pass.
 - The RTL is frozen at commit c3d3242. The tile is about a third and the top
   about three times their planned sizes; the specification records why.
 - Known weaknesses are listed in the design review, the verification plan and
