@@ -126,9 +126,10 @@ Findings of the second review
      - The tile's IR analysis feeds M5 only at the planned via-stack
        positions, whose pitch the floorplan fixes, and the top grid places a
        stack at each of them over all eight tiles.
-     - sign-off ``ir`` of ``me_tile`` with the via-stack feed points as its
-       sources; the top grid's stacks are checked against that list by our
-       floorplan check
+     - sign-off ``ir`` of ``me_tile`` with the 91 landing points as its
+       sources (0.33 % against 0.5 %); ``make cassiopeia_me-landing`` checks
+       that the top grid stands a via stack on each of them over all eight
+       tiles, and fails on a landing list shifted by 2.025 um
 
 Findings of our own review of the specification
 -----------------------------------------------
