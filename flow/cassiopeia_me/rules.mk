@@ -38,8 +38,11 @@ $(VIEWS_DIR)/me_tile_%.lib: $(TILE_VIEWS_DB) $(TILE_VIEWS_SPEF) flow/views/timin
 	$(call run_pnr,flow/views/timing_model.tcl,$(VIEWS_DIR)/logs/me_tile_$*.log)
 
 # TOP LEVEL
-# The top's settings size its die from the tile's abstract, and its stages read the tile's slow view.
-$(BUILD)/cassiopeia_me/keys/2_floorplan.key: $(VIEWS_DIR)/me_tile.lef $(VIEWS_DIR)/me_tile_SS.lib
+# The top's settings size its die from the tile's abstract, and its stages read the tile's slow view. The
+# fast view, which the stages read from the clock tree on, and the typical one, which sign-off reads, come
+# from the same tile database and are only made to exist here.
+$(BUILD)/cassiopeia_me/keys/2_floorplan.key: $(VIEWS_DIR)/me_tile.lef $(VIEWS_DIR)/me_tile_SS.lib \
+    | $(VIEWS_DIR)/me_tile_FF.lib $(VIEWS_DIR)/me_tile_TT.lib
 
 # GDS OF THE TOP
 # The stream reads the SRAM and tile abstracts beside the kit's LEFs, so that both macros keep their place
