@@ -62,7 +62,9 @@ exceptions, electrical, corners,
 parasitics, routing, levels, goals,
 gatesim, mutants, coverage, bench,
 size
-record                               error: no row for the top yet
+record                               error: no row for the top yet; a
+                                     run of slack and size on the same
+                                     layout with --record wrote four rows
 ==================================== ==============
 
 Not yet known: whether commit d438ee6 clears every miss. The next whole run of

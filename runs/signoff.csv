@@ -1,4 +1,8 @@
 name,figure,value
+cassiopeia_me,hold_slack_ns,-0.002752
+cassiopeia_me,period_ns,0.842
+cassiopeia_me,setup_slack_ns,0.092598
+cassiopeia_me,synth_cells,50963
 me_tile,bench_cycles,5000
 me_tile,bench_latency_cycles,10
 me_tile,bench_pixels_per_clock,1
