@@ -28,9 +28,9 @@ lib = { slow = "build/views/me_tile_SS.lib", typical = "build/views/me_tile_TT.l
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "*u_tile_*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after global placement, each tile chain behind a segment of the top's flops in place of the RTL's tie to the scan input"
+reason = "scan chains are stitched after global placement"
 
 # APB registers (interface notes): bits that no register sets read as 0, and paddr[1:0] and the data bits
 # of no field are ignored on write.
