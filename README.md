@@ -50,11 +50,13 @@ that no whole run has judged yet. Records are in [runs/](runs/).
 
 - **me_tile is signed off**: its whole sign-off run gives SIGNOFF PASS (R06).
 - **cassiopeia_me is not signed off.** Its first whole run (R07) failed on
-  six checks: one hold endpoint (-2.8 ps), 67 sampled DRC markers of one M6
-  width rule at the via stacks over the tiles, and four configuration items
-  (crossings, constant and unread APB bits, the tiles' stitched scan inputs).
-  Fixes for all six are committed (d438ee6) and wait for the next whole run.
-  Each miss stands in [signoff/pending](signoff/pending) with its figure.
+  hold (-2.8 ps), 67 sampled M6 width markers and four configuration items.
+  The second whole run, on the layout of commit d438ee6, is DRC clean, meets
+  setup (+111.3 ps at SS) and hold (+3.75 ps at FF), lists every crossing and
+  passes structure. Open are the 32 tile scan inputs that stitching rewires
+  (the sign-off configuration can name only top ports as inserted, a `tool:`
+  row), the 746 registers left undecided because of them, and the record of
+  the second run's figures. Each stands in [signoff/pending](signoff/pending).
 - Our own checks (`make signoff`): flat timing across both levels misses hold
   on the same scan-input endpoint (-5.1 ps at SS, -2.5 ps at FF); the scan
   shift through all 37 chains, the four-state reset simulation, the SLVT share,
