@@ -24,3 +24,7 @@ uncertainty_ns = [0.008, 0.025]
 [[goal]]
 figure = "bench_latency_cycles"
 max = 15
+
+[[goal]]
+figure = "die_area_um2"
+max = 2820                          # outline at 58 % utilization and 2:1, 37.530 x 75.060 um = 2,817.0 um2 at RTL freeze
