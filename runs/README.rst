@@ -89,3 +89,13 @@ check. A record of each run is beside this table.
      - 67 (M6.W.2, sampled)
      - see record
      - R07-top-first-signoff.rst
+   * - R08
+     - cassiopeia_me
+     - sign-off, equiv and rtl open
+     - +111.3
+     - 0
+     - +3.75
+     - 0 (2 edges over before detailed routing)
+     - 0
+     - 11,431
+     - R08-top-second-signoff.rst
