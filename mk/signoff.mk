@@ -19,15 +19,22 @@ final_spef = $(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef
 
 # SIGN-OFF
 # A failed build stops make signoff. After it, each sign-off run and each own check goes on whatever the
-# others gave, and the target fails if any of them failed.
+# others gave, and the target fails if any of them failed. A level counts only with the verdict SIGNOFF
+# PASS, since an open item also exits 0. SIGNOFF_FLAGS passes --record or --release to every level's run.
+SIGNOFF_FLAGS ?=
+# make runs every recipe line that names $(MAKE) even under -n, and this one also holds the sign-off runs,
+# so it calls make through a copy of the variable.
+SIGNOFF_MAKE := $(MAKE)
 .PHONY: signoff own-signoff $(OWN_CHECKS) own-signoff-selftest
 signoff:
 	$(MAKE) --no-print-directory $(SIGNOFF_BUILD)
 	@status=0; failed=; \
 	for level in $(SIGNOFF_LEVELS); do \
-	    $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) || { status=1; failed="$$failed $$level"; }; \
+	    mkdir -p $(SIGNOFF_OUT); \
+	    $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_OUT)/$$level.log || true; \
+	    grep -q "^SIGNOFF PASS" $(SIGNOFF_OUT)/$$level.log || { status=1; failed="$$failed $$level"; }; \
 	done; \
-	$(MAKE) --no-print-directory own-signoff || { status=1; failed="$$failed own-signoff"; }; \
+	$(SIGNOFF_MAKE) --no-print-directory own-signoff || { status=1; failed="$$failed own-signoff"; }; \
 	if [ $$status -ne 0 ]; then echo "make signoff: failed:$$failed"; else echo "make signoff: every level and check passes"; fi; \
 	exit $$status
 
