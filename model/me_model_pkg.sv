@@ -9,6 +9,9 @@ package me_model_pkg;
   localparam int LUMA_BLACK    = 64;
   localparam int CHROMA_ZERO   = 512;
 
+  // Clocks from the tile's input ports to its output ports
+  localparam int TILE_LATENCY  = 10;
+
   typedef struct packed {
     int y;
     int cb;

@@ -1,7 +1,7 @@
 // Self-checking testbench of cassiopeia_me against its reference model.
 module cassiopeia_me_tb;
 
-    localparam int KEYERS = 4;
+    parameter int KEYERS = 4;                   // 3 or 4, as the design's own
     localparam int ROWS = 4;
     localparam int KEY_WIDTH = ROWS * KEYERS * 10;
     localparam int PRIORITY_WIDTH = ROWS * KEYERS * 4;
@@ -12,6 +12,7 @@ module cassiopeia_me_tb;
     localparam int BLACKOUT = 30;               // black-out of a D change, plus the new D
 
     localparam logic [11:0] ID = 12'h000;
+    localparam logic [31:0] ID_VALUE = 32'h4D45_0040 | 32'(KEYERS);
     localparam logic [11:0] STATUS = 12'h004;
     localparam logic [11:0] ROW0 = 12'h010;
 
@@ -1021,8 +1022,8 @@ module cassiopeia_me_tb;
         pixel_mode = RANDOM;
         power_up();
 
-        expect_read(ID, 32'h4D45_0044, 1'b0);
-        expect_read(ID + 12'd3, 32'h4D45_0044, 1'b0);
+        expect_read(ID, ID_VALUE, 1'b0);
+        expect_read(ID + 12'd3, ID_VALUE, 1'b0);
         expect_read(STATUS, 32'd0, 1'b0);
         for (int row = 0; row < ROWS; row++)
             expect_read(ROW0 + 12'(4 * row), 32'd0, 1'b0);
@@ -1039,7 +1040,7 @@ module cassiopeia_me_tb;
         expect_write(12'h810, row_word(1, 4'hF, 3), 1'b1);
         expect_write(ID, 32'h0, 1'b1);
         expect_write(STATUS, 32'h0, 1'b1);
-        expect_read(ID, 32'h4D45_0044, 1'b0);
+        expect_read(ID, ID_VALUE, 1'b0);
         expect_read(STATUS, 32'd0, 1'b0);
 
         // Field masks, address low bits and the D limit

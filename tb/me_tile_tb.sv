@@ -5,11 +5,15 @@ module me_tile_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int KEYERS  = 4;
-  localparam int LATENCY = 10;
+  parameter int KEYERS   = 4;                     // 3 or 4, as the tile's own
+  localparam int LATENCY = TILE_LATENCY;
   localparam int DEPTH   = 16;                    // history of driven pixels
   localparam int WATCHDOG_CYCLES = 40000;
   localparam int REPORT_LIMIT = 20;
+
+  typedef logic [KEYERS*10-1:0] keys_t;
+  typedef logic [KEYERS*4-1:0]  priorities_t;
+  typedef logic [KEYERS-1:0]    enables_t;
 
   typedef struct packed {
     logic [KEYERS*10-1:0] y;
@@ -174,7 +178,7 @@ module me_tile_tb;
     pixel.cb = random_keys();
     pixel.cr = random_keys();
     pixel.alpha = random_keys();
-    pixel.priority_value = 16'(random_word());
+    pixel.priority_value = priorities_t'(random_word());
     for (int k = 0; k < KEYERS; k++)
       pixel.enable[k] = chance(enable_percent);
     pixel.bg_y = random_code();
@@ -480,8 +484,12 @@ module me_tile_tb;
           key_layer(pixel.enable[k], pixel.y[10*k +: 10], pixel.cb[10*k +: 10], pixel.cr[10*k +: 10],
                     pixel.alpha[10*k +: 10]);
     front_pair = variant_over(0, slot[0], slot[1]);
-    back_pair = variant_over(1, slot[2], slot[3]);
-    stack = variant_over(2, front_pair, back_pair);
+    if (KEYERS == 3) begin
+      stack = variant_over(2, front_pair, slot[2]);
+    end else begin
+      back_pair = variant_over(1, slot[2], slot[KEYERS-1]);
+      stack = variant_over(2, front_pair, back_pair);
+    end
     mix = variant_over(3, stack, background_layer(pixel.bg_y, pixel.bg_cb, pixel.bg_cr));
     return {variant_code(0, mix.y, LUMA_BLACK * 4), variant_code(1, mix.cb, CHROMA_ZERO * 4),
             variant_code(2, mix.cr, CHROMA_ZERO * 4)};
@@ -538,8 +546,11 @@ module me_tile_tb;
   target_t targets [$];
   int target_hits [$];
 
+  // With three keys level 1 has its front node only.
   function automatic void add_target(input int node, input int component, input int kind, input int delta);
     target_t target;
+    if (KEYERS == 3 && node == 1)
+      return;
     target.node = node;
     target.component = component;
     target.kind = kind;
@@ -789,36 +800,43 @@ module me_tile_tb;
 
     for (int i = 0; i < 150; i++) begin
       pixel = shaped_pixel(100);
-      pixel.enable = 4'b0101;
+      pixel.enable = enables_t'(4'b0101);
       step(pixel);
     end
 
     for (int i = 0; i < 150; i++) begin
       pixel = shaped_pixel(100);
-      pixel.enable = chance(20) ? 4'b0001 : 4'b1101;
+      pixel.enable = chance(20) ? enables_t'(4'b0001) : enables_t'(4'b1101);
       step(pixel);
     end
 
     worked = '0;
-    worked.y = 40'h14_85e1_4876;
-    worked.alpha = 40'ha5_5941_8c58;
+    worked.y = keys_t'(40'h14_85e1_4876);
+    worked.alpha = keys_t'(40'ha5_5941_8c58);
     worked.cb = {KEYERS{10'd512}};
     worked.cr = {KEYERS{10'd512}};
-    worked.priority_value = 16'h43f1;
-    worked.enable = 4'b1111;
+    worked.priority_value = priorities_t'(16'h43f1);
+    worked.enable = '1;
     worked.bg_y = 10'd500;
     worked.bg_cb = 10'd512;
     worked.bg_cr = 10'd512;
     worked = transparent_key(worked, 1);
-    step_known(worked, {12'd758, 12'd2048, 12'd2048}, "worked case, key 1 enabled");
-    worked.enable = 4'b1101;
+    // The known results are those of four keys. With three, the same pixels are held to the model alone.
+    if (KEYERS == 4)
+      step_known(worked, {12'd758, 12'd2048, 12'd2048}, "worked case, key 1 enabled");
+    else
+      step(worked);
+    worked.enable = enables_t'(4'b1101);
     for (int i = 0; i < 12; i++) begin
       if (i >= 6) begin
         worked.priority_value[7:4] = 4'(random_word());
         worked.y[19:10] = random_code();
         worked.alpha[19:10] = random_code();
       end
-      step_known(worked, {12'd757, 12'd2048, 12'd2048}, "worked case");
+      if (KEYERS == 4)
+        step_known(worked, {12'd757, 12'd2048, 12'd2048}, "worked case");
+      else
+        step(worked);
     end
 
     // Stale bank opaque and in front: a key that is not forced would cover the picture.
@@ -832,10 +850,10 @@ module me_tile_tb;
       step(pixel);
     end
 
-    for (int pattern = 0; pattern < 16; pattern++)
+    for (int pattern = 0; pattern < (1 << KEYERS); pattern++)
       for (int i = 0; i < 4; i++) begin
         pixel = shaped_pixel(100);
-        pixel.enable = 4'(pattern);
+        pixel.enable = enables_t'(pattern);
         step(pixel);
       end
 
@@ -859,8 +877,9 @@ module me_tile_tb;
   endtask
 
   // PRIORITY TIES
-  // Every weak ordering of the four priorities (75, from all equal through
-  // pairs to the 24 strict orders), each with several spreads and data.
+  // Every weak ordering of the priorities (75 for four keys, from all equal
+  // through pairs to the 24 strict orders, and 13 for three), each with
+  // several spreads and data.
   task automatic run_priority_ties();
     pixel_t pixel;
     int level [KEYERS];
@@ -869,7 +888,7 @@ module me_tile_tb;
     int value [KEYERS];
     int orderings;
     orderings = 0;
-    for (int code = 0; code < 256; code++) begin
+    for (int code = 0; code < (1 << (2 * KEYERS)); code++) begin
       used = 0;
       for (int k = 0; k < KEYERS; k++) begin
         level[k] = (code >> (2 * k)) & 3;
@@ -894,12 +913,12 @@ module me_tile_tb;
         for (int k = 0; k < KEYERS; k++)
           pixel.priority_value[4*k +: 4] = 4'(value[level[k]]);
         if (round == 5)
-          pixel.enable = 4'(random_word());
+          pixel.enable = enables_t'(random_word());
         step(pixel);
       end
     end
-    if (orderings != 75) begin
-      $display("ORDERINGS %0d, expected 75", orderings);
+    if (orderings != (KEYERS == 4 ? 75 : 13)) begin
+      $display("ORDERINGS %0d, expected %0d", orderings, KEYERS == 4 ? 75 : 13);
       model_errors++;
     end
 
@@ -957,12 +976,14 @@ module me_tile_tb;
     // Each target moves one node's rounding offset a little, so a vector
     // that shows it has that node's sum next to a rounding step. A step of
     // +1 needs an odd sum, which level 1 and level 3 components never have.
+    // With three keys the back layer of level 2 is a key, whose guard bits
+    // are 0, so its components never have one either.
     for (int node = 0; node < 4; node++)
       for (int component = 0; component < COMPONENTS; component++)
         if (node < 3 || component < 3) begin
           foreach (deltas[i])
             add_target(node, component, KIND_ROUND, deltas[i]);
-          if (node == 2 || component == 3)
+          if ((node == 2 && KEYERS == 4) || component == 3)
             add_target(node, component, KIND_ROUND, 1);
         end
     for (int i = 0; i < targets.size(); i++)
@@ -1054,18 +1075,18 @@ module me_tile_tb;
     for (int k = 0; k < KEYERS; k++)
       for (int i = 0; i < 8; i++) begin
         pixel = varied_pixel(100);
-        pixel.enable = 4'(1 << k);
+        pixel.enable = enables_t'(1 << k);
         step(pixel);
       end
 
     // The model with three keyers equals four with the last key disabled,
     // because transparent layers are exact identities in any slot.
-    for (int i = 0; i < 2000; i++) begin
+    for (int i = 0; i < (KEYERS == 4 ? 2000 : 0); i++) begin
       logic [35:0] three;
       pixel = varied_pixel(80);
-      three = tile_pixel(3, pixel.y, pixel.cb, pixel.cr, pixel.alpha, pixel.priority_value, pixel.enable,
-                         pixel.bg_y, pixel.bg_cb, pixel.bg_cr);
-      pixel.enable[3] = 1'b0;
+      three = tile_pixel(3, 40'(pixel.y), 40'(pixel.cb), 40'(pixel.cr), 40'(pixel.alpha), 16'(pixel.priority_value),
+                         4'(pixel.enable), pixel.bg_y, pixel.bg_cb, pixel.bg_cr);
+      pixel.enable[KEYERS-1] = 1'b0;
       if (three !== model_pixel(pixel)) begin
         model_errors++;
         $display("MODEL three keyers: %h, four with key 3 disabled: %h", three, model_pixel(pixel));
