@@ -5,7 +5,8 @@ OWN_SCRIPTS := scripts/signoff
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_LEVELS := me_tile cassiopeia_me
 SIGNOFF_BUILD := me_tile-gds views cassiopeia_me-gds cassiopeia_me-scan-check
-OWN_CHECKS := own-flat-timing own-port-skew own-clock-slew own-scan-shift own-four-state own-slvt own-ir-sum
+OWN_CHECKS := own-flat-timing own-port-skew own-clock-slew own-scan-shift own-four-state own-slvt own-ir-sum \
+    sim-gate-latency
 
 # LIMITS
 # The specification's: SLVT at most 28 % of the cells at each level (Clocks and test), and static IR
