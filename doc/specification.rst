@@ -474,9 +474,29 @@ KEYERS  cells  registers area (um2)
 3       6,380  1,376     978.7
 ======= ====== ========= ============
 
-``KEYERS`` = 4 comes nearest the estimate, so it stays at 4. The first
-synthesis of the top with the tiles as black boxes gave 45,570 cells, and
-50,976 (20,811 registers) once the decimator took its final form. The tile is about
+``KEYERS`` = 4 comes nearest the estimate, so it stays at 4.
+
+``KEYERS`` is a parameter of both levels. At 3 the design changes as follows:
+
+- Ports: each tile's key buses are 3 x 10 bits (priorities 3 x 4, enables 3),
+  and the top's ``vin_key_`` buses 4 x 3 x 10 bits (priorities 4 x 3 x 4).
+  The backgrounds, outputs, pass-through and APB ports are unchanged.
+- Registers: ``ID`` reads 0x4D450043. A ``ROWn`` word holds the key enables
+  in bits [3:1], and bit 4 reads as 0 and is ignored on write.
+- Latency: unchanged, 10 clocks in the tile and 28 + D from ``vin_`` to
+  ``vout_``, because slot 2 waits a level in registers.
+- Delay buffer: a word is 408 bits (204 a clock), which two SRAMs would
+  hold. The RTL keeps three SRAMs a row, so the third stores only zeros.
+- Size: the tile's first synthesis gave 6,380 cells (table above).
+
+The top passes ``KEYERS`` to its own blocks but not to the tiles, which are
+hardened once with their own default. A build at 3 must set both defaults.
+A top at 3 over a tile built at 4 still composites correctly, because the
+tile's fourth key is tied to 0 and stays disabled, but it keeps the area of
+four keys.
+
+The first synthesis of the top with the tiles as black boxes gave 45,570
+cells, and 50,976 (20,811 registers) once the decimator took its final form. The tile is about
 a third of the planned size: the products are built as carry-save trees of full
 adders with narrow final adders, and most of the planned area was margin. We
 correct the planned tile size to about 9,000 cells after synthesis (about

@@ -19,7 +19,9 @@ in the four-state simulator.
 Tile bench (me_tile_tb)
 -----------------------
 
-See the table of runs below, each named by its plusargs.
+See the table of runs below, each named by its plusargs. ``KEYERS`` is a
+parameter of the bench and must equal the tile's own. The latency that the
+bench expects is the model's figure (``TILE_LATENCY``, 10 clocks).
 
 .. list-table::
    :header-rows: 1
@@ -115,14 +117,121 @@ Top bench (cassiopeia_me_tb)
      - extreme codes, equal priorities, random configuration and APB accesses
      -
 
+Tile latency on the final netlists
+----------------------------------
+
+The specification fixes the tile latency at 10 clocks in every instance. We
+measure it on the top's final netlist linked with the tile's, with the cells'
+Liberty functions and our SRAM model, in the simulator at zero delay from
+unknown state. The bench (``cassiopeia_me_latency_tb``) turns on every row with
+all its keys at D = 0 to 3, drives random pixels and, after the refill, watches
+each tile instance at its own ports for 256 clocks. For every clock it
+computes the model's result from the instance's inputs and keeps the lags from
+1 to 20 clocks at which every output equals the result of the inputs that
+many clocks before. An instance passes when exactly one lag holds, it equals
+the model's figure, and its outputs were known and varied. Anything else
+fails, as does a missing netlist.
+
+``make sim-gate-latency`` runs it, on the sign-off outputs
+``build/signoff/LEVEL/layout/final.v`` unless ``GATE_TOP_NETLIST`` and
+``GATE_TILE_NETLIST`` name others. The figures below come from ``make
+sim-gate-latency SIM_THREADS=3`` with those two variables set to the final
+netlists of the last sign-off runs of both levels (the top's second whole run
+and the tile's R06). The target prints their SHA-256 sums, which begin with
+``3707b8c84662`` (top) and ``4f0973f5b97b`` (tile). The run takes about 3 s.
+
+=========================== ======= ======== ========
+instance                    latency model    cycles
+=========================== ======= ======== ========
+``g_row[0].u_tile_even``    10      10       256
+``g_row[0].u_tile_odd``     10      10       256
+``g_row[1].u_tile_even``    10      10       256
+``g_row[1].u_tile_odd``     10      10       256
+``g_row[2].u_tile_even``    10      10       256
+``g_row[2].u_tile_odd``     10      10       256
+``g_row[3].u_tile_even``    10      10       256
+``g_row[3].u_tile_odd``     10      10       256
+=========================== ======= ======== ========
+
+The same bench on the RTL (``make sim-rtl-latency``) gives 10 in every
+instance too. ``make signoff`` runs ``sim-gate-latency`` with its own checks,
+on the netlists of that run.
+
+``make sim-gate-latency-selftest`` holds the check to its own cases
+(tests/cases/latency). Each replaces the module of one tile instance in a copy
+of the top netlist:
+
+==================== ==================================== ===========================================
+case                 change                               result
+==================== ==================================== ===========================================
+``good``             none                                 passes
+``late_row2_odd``    one more register on the outputs of  fails: ``g_row[2].u_tile_odd: 11 clocks,
+                     ``g_row[2].u_tile_odd``              the model gives 10``, the other seven pass
+``frozen_row1_even`` constant outputs on                  fails: ``g_row[1].u_tile_even: not
+                     ``g_row[1].u_tile_even``             measured, lags that hold: none``
+==================== ==================================== ===========================================
+
+Three keyers
+------------
+
+The specification allows 3 keyers a row. Both benches take ``KEYERS`` as a
+parameter and run at 3 against the model at 3. The tile is hardened with its
+own default of ``KEYERS``, and the top passes its value to its own blocks but
+not to the tiles, so a build at 3 needs both defaults changed. ``make
+sim-keyers3`` makes copies of ``me_tile.sv`` and ``cassiopeia_me.sv`` with a
+default of 3 in the build folder, then runs every run of both benches and the
+tile latency bench on that RTL in the simulator. ``make
+sim-keyers3-verilator`` builds and runs the two benches in Verilator, as
+sign-off does. Neither is in CI.
+
+=================== ============================ ============================
+bench               ``make sim-keyers3``         ``make sim-keyers3-verilator``
+=================== ============================ ============================
+tile, 7 runs        all pass, latency 10         all pass, latency 10
+top, 12 runs        all pass, 2.000 pixels a     all pass, 2.000 pixels a
+                    clock a row                  clock a row
+tile latency, RTL   10 in all eight instances    not run
+=================== ============================ ============================
+
+The tile runs give the same signatures in both simulators. The simulator runs
+take about 10 s, and the Verilator builds about 3 minutes for both levels.
+
+Notes on the runs at 3:
+
+- The first run at 3 failed the tile bench's ``rounding`` run on three
+  targets (``level2_y_round_plus1`` and its Cb and Cr twins, 0 hits of 4).
+  With three keys the back layer of level 2 is a key, whose guard bits are 0,
+  so the product is a multiple of 4 and a rounding offset moved by +1 can
+  never show. The bench now sets those three targets at 4 keys only. The
+  level-1 back node does not exist at 3, so its targets are not set either.
+- The worked case of the disabled-key run has known results for four keys.
+  At 3 its pixels are held to the model only.
+- A top at 3 over a tile still built at 4 also passes all 12 runs of the top
+  bench in the simulator (a one-off run), because the tile's fourth key is
+  tied to 0 and so disabled. Only
+  lint's width warnings at the tile pins show the mismatch, and the tiles
+  then keep the area of four keys. Nothing in the benches or the sign-off
+  configuration catches it.
+- With 3 keys a row's delay-buffer word is 408 bits, which two SRAMs would
+  hold. The RTL keeps three SRAMs a row (``SRAM_BANKS``), so at 3 the third
+  SRAM of each row stores only zeros.
+- At 4 keys the parameter switches off the tile's slot-2 wait registers, so
+  sign-off's coverage and mutants never see them. Only the runs at 3 do. As a
+  one-off check, a copy of level 1 whose wait register took slot 1's alpha
+  instead of slot 2's failed all seven tile runs at 3 (1,698 mismatches in
+  the workload run).
+- The sign-off checks (gatesim, coverage, mutants) and synthesis were not run
+  at 3, and no netlist at 3 exists.
+
 What is not covered
 -------------------
 
 - The SRAM addressing and the parity select are checked only through the
   outputs, at D = 0, 1, 499, 500 and many small values.
 - PRDATA in a setup phase and PREADY outside an access phase are not compared.
-- ``KEYERS`` = 3 is linted and smoke-tested in the RTL, but not run in the
-  benches, which follow the built value of 4.
+- ``KEYERS`` = 3 is run on the RTL only, outside CI (see above).
+- The tile latency check measures the eight instances at zero delay. It
+  does not see timing, which the sign-off timing checks cover.
 - S-1 cannot be shown inside the specified minimum reset length.
 - The odd tile's chroma reaches the output only through the decimator's
   residual, so a fault that shifts it by less than the rounding can stay
