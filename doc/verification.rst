@@ -128,9 +128,10 @@ all its keys at D = 0 to 3, drives random pixels and, after the refill, watches
 each tile instance at its own ports for 256 clocks. For every clock it
 computes the model's result from the instance's inputs and keeps the lags from
 1 to 20 clocks at which every output equals the result of the inputs that
-many clocks before. An instance passes when exactly one lag holds, it equals
-the model's figure, and its outputs were known and varied. Anything else
-fails, as does a missing netlist.
+many clocks before. An instance passes when it is built for the top's
+``KEYERS``, exactly one lag holds, that lag equals the model's figure, and its
+outputs were known and varied. Anything else fails, as does a missing
+netlist.
 
 ``make sim-gate-latency`` runs it, on the sign-off outputs
 ``build/signoff/LEVEL/layout/final.v`` unless ``GATE_TOP_NETLIST`` and
@@ -191,6 +192,8 @@ tile, 7 runs        all pass, latency 10         all pass, latency 10
 top, 12 runs        all pass, 2.000 pixels a     all pass, 2.000 pixels a
                     clock a row                  clock a row
 tile latency, RTL   10 in all eight instances    not run
+top at 3, tile at 4 the latency bench fails, as  not run
+                    it must
 =================== ============================ ============================
 
 The tile runs give the same signatures in both simulators. The simulator runs
@@ -208,10 +211,10 @@ Notes on the runs at 3:
   At 3 its pixels are held to the model only.
 - A top at 3 over a tile still built at 4 also passes all 12 runs of the top
   bench in the simulator (a one-off run), because the tile's fourth key is
-  tied to 0 and so disabled. Only
-  lint's width warnings at the tile pins show the mismatch, and the tiles
-  then keep the area of four keys. Nothing in the benches or the sign-off
-  configuration catches it.
+  tied to 0 and so disabled. The tiles then keep the area of four keys.
+  Of the other checks only lint's width warnings at the tile pins show it,
+  so the latency bench now compares each instance's key width with the top's
+  ``KEYERS``, and ``make sim-keyers3`` requires it to fail on that mix.
 - With 3 keys a row's delay-buffer word is 408 bits, which two SRAMs would
   hold. The RTL keeps three SRAMs a row (``SRAM_BANKS``), so at 3 the third
   SRAM of each row stores only zeros.

@@ -104,7 +104,9 @@ $(KEYERS3_COPIES):
 	sed -E 's/^( *parameter int KEYERS = )4\b/\13/' $< > $@
 	@[ "$$(diff $< $@ | grep -c '^>')" -eq 1 ] || { echo "FAIL KEYERS = 3: no single default of 4 for KEYERS in $<"; rm -f $@; exit 1; }
 
-# Every run of each level's bench, then the tile latency bench on the RTL, in the simulator.
+# Every run of each level's bench, then the tile latency bench on the RTL, in the simulator. The latency
+# bench must also fail on the top at 3 over the tile at its own default, the one mix that every other
+# run passes.
 define keyers3_level
 @mkdir -p $(KEYERS3_DIR)/$(1)
 @printf '%s\n' $(call keyers3_files,$(1)) > $(KEYERS3_DIR)/$(1)/files.f
@@ -132,6 +134,16 @@ sim-keyers3: $(KEYERS3_COPIES)
 	    echo "PASS cassiopeia_me KEYERS = 3 tile latency: $$(grep -c '^PASS latency' $(KEYERS3_DIR)/latency/sim.log) instances at the model's"; \
 	else \
 	    grep -E '^(FAIL|ERROR)' $(KEYERS3_DIR)/latency/sim.log; touch $(KEYERS3_DIR)/failed; fi
+	@mkdir -p $(KEYERS3_DIR)/latency_mixed
+	@printf '%s\n' $(abspath $(patsubst $(KEYERS3_DIR)/rtl/me_tile.sv,rtl/tile/me_tile.sv,$(call keyers3_rtl,cassiopeia_me)) \
+	    $(SIM_MODELS) $(LATENCY_BENCH)) > $(KEYERS3_DIR)/latency_mixed/files.f
+	@if ( $(call run_sim,$(KEYERS3_DIR)/latency_mixed,$(KEYERS3_DIR)/latency_mixed/files.f,cassiopeia_me_latency_tb,$(call sim_parameters,KEYERS=3),$(KEYERS3_DIR)/latency_mixed/sim.log) ) > /dev/null; then \
+	    echo "FAIL KEYERS = 3: the latency bench passed a top at 3 over a tile built for 4 keys"; touch $(KEYERS3_DIR)/failed; \
+	elif grep -q 'the tile is built for 4 keys, the top for 3' $(KEYERS3_DIR)/latency_mixed/sim.log; then \
+	    echo "PASS cassiopeia_me KEYERS = 3 over a tile built for 4 keys: fails as it must"; \
+	else \
+	    echo "FAIL KEYERS = 3: the top over a tile built for 4 keys failed for another reason"; \
+	    tail -5 $(KEYERS3_DIR)/latency_mixed/sim.log; touch $(KEYERS3_DIR)/failed; fi
 	@if [ -f $(KEYERS3_DIR)/failed ]; then echo "KEYERS = 3: some runs failed"; exit 1; fi
 	@echo "KEYERS = 3: every run passes"
 

@@ -117,7 +117,7 @@ module cassiopeia_me_latency_tb;
 
 `define LATENCY_PROBE(NAME, TILE) \
     me_tile_latency_probe #(.KEYERS(KEYERS)) \
-        probe_``NAME (.pix_clk(pix_clk), .measure(measure), \
+        probe_``NAME (.pix_clk(pix_clk), .measure(measure), .tile_keyers($bits(TILE .key_enable)), \
             .key_y(TILE .key_y), .key_cb(TILE .key_cb), .key_cr(TILE .key_cr), .key_alpha(TILE .key_alpha), \
             .key_priority(TILE .key_priority), .key_enable(TILE .key_enable), \
             .bg_y(TILE .bg_y), .bg_cb(TILE .bg_cb), .bg_cr(TILE .bg_cr), \
@@ -215,9 +215,14 @@ module cassiopeia_me_latency_tb;
     int expected_latency = TILE_LATENCY;
     int delays [ROWS] = '{0, 1, 2, 3};
 
-    task automatic check_probe(input string name, input int latency, input string lags, input int compared,
-                               input int unknown, input int varied);
-        if (latency < 0) begin
+    // A tile built for another KEYERS than the top's still composites, since its extra key is tied off,
+    // so its width is checked first.
+    task automatic check_probe(input string name, input int tile_keyers, input int latency, input string lags,
+                               input int compared, input int unknown, input int varied);
+        if (tile_keyers != KEYERS) begin
+            errors++;
+            $display("FAIL latency %s: the tile is built for %0d keys, the top for %0d", name, tile_keyers, KEYERS);
+        end else if (latency < 0) begin
             errors++;
             $display("FAIL latency %s: not measured, lags that hold:%s; %0d cycles compared, %0d unknown, %0d varied",
                      name, lags, compared, unknown, varied);
@@ -235,8 +240,8 @@ module cassiopeia_me_latency_tb;
     endtask
 
 `define CHECK_PROBE(NAME, TEXT) \
-    check_probe(TEXT, probe_``NAME.latency(), probe_``NAME.lags_holding(), probe_``NAME.compared, \
-                probe_``NAME.unknown, probe_``NAME.varied);
+    check_probe(TEXT, probe_``NAME.tile_keyers, probe_``NAME.latency(), probe_``NAME.lags_holding(), \
+                probe_``NAME.compared, probe_``NAME.unknown, probe_``NAME.varied);
 
     initial begin
         logic [31:0] read_data;

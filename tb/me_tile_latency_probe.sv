@@ -7,6 +7,7 @@ module me_tile_latency_probe
 ) (
     input  logic                 pix_clk,
     input  logic                 measure,
+    input  int                   tile_keyers,       // key_enable width of the instance itself
     input  logic [KEYERS*10-1:0] key_y,
     input  logic [KEYERS*10-1:0] key_cb,
     input  logic [KEYERS*10-1:0] key_cr,
