@@ -110,7 +110,7 @@ module cassiopeia_me_latency_tb;
     );
 
     // PROBES
-    // One a tile instance, on the instance's own ports. The routed netlist keeps the generate scopes in
+    // One probe for each tile instance, on its own ports. The routed netlist keeps the generate scopes in
     // escaped instance names, so the path is written for each form. The space before each port name
     // ends an escaped name and is legal in a hierarchical name.
     logic measure = 1'b0;

@@ -2,8 +2,8 @@
 module me_tile_latency_probe
     import me_model_pkg::*;
 #(
-    parameter int    KEYERS = 4,
-    parameter int    MAX_LAG = 20                   // past the specification's limit of 15
+    parameter int KEYERS = 4,
+    parameter int MAX_LAG = 20                      // past the specification's limit of 15
 ) (
     input  logic                 pix_clk,
     input  logic                 measure,
