@@ -49,3 +49,10 @@ define run_stream
 	DEF=$(2) CELL_GDS="$(3)" GDS_OUT=$(4) $(STREAM_TOOL) -zz -r $(1) > $(5) 2>&1 || { tail -20 $(5); exit 1; }
 	tail -3 $(5)
 endef
+
+# HAND-OFF
+# $(call run_handoff,SCRIPT,LOG): a session that writes a hand-off view or reads one back, at two threads.
+HANDOFF_THREADS := 2
+define run_handoff
+	$(PNR_TOOL) -exit -no_init -no_splash -threads $(HANDOFF_THREADS) $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
+endef
