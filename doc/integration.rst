@@ -1,0 +1,505 @@
+Cassiopeia-ME integration notes
+===============================
+
+Cassiopeia-ME is delivered as one hard block, ``cassiopeia_me``, in ASAP7 for a
+1.188 GHz pixel clock (842 ps). It holds eight instances of the compositing
+tile ``me_tile``, twelve ``fakeram7_256x256`` SRAMs and its own logic. These
+notes give what the chip team needs to place, power, clock, reset and test it.
+Ports and registers are specified in the interface notes (Cassiopeia-ME
+interface), and the design itself in the specification (Cassiopeia-ME
+specification).
+
+The top level is not signed off yet. Its figures come from its second whole
+sign-off run, on the layout of commit d438ee6 (we call it run T2 below), and
+will change with the closing run. The tile's figures come from its whole
+sign-off run R06, on commit 26b38a0. Both runs are described in the run
+records.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views into ``build/handoff`` from the databases
+and sign-off outputs that ``make signoff`` leaves, reads each one back, and
+writes ``MANIFEST.json`` with the source, the sign-off run and the sha256 of
+every file. No view file is committed. The source folders are make variables
+(``HANDOFF_TILE_BUILD``, ``HANDOFF_TILE_SIGNOFF``, ``HANDOFF_TOP_BUILD``,
+``HANDOFF_TOP_SIGNOFF``, ``HANDOFF_VIEWS``), so the same target serves another
+build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - file
+     - content
+   * - ``me_tile/me_tile.gds``
+     - routed tile, kit cells merged
+   * - ``me_tile/me_tile.lef``
+     - tile abstract, M1 to M5 closed apart from the pins
+   * - ``me_tile/me_tile_SS.lib``, ``_TT``, ``_FF``
+     - tile timing model, one corner a session, inputs undriven
+   * - ``me_tile/me_tile.v``
+     - final tile netlist, as timed by sign-off
+   * - ``me_tile/me_tile_SS.spef``, ``_TT``, ``_FF``
+     - sign-off parasitics of the tile
+   * - ``me_tile/me_tile_func.sdc``, ``_shift``
+     - tile constraints of each mode
+   * - ``cassiopeia_me/cassiopeia_me.gds``
+     - routed top with the tile's GDS merged, SRAM cells empty
+   * - ``cassiopeia_me/cassiopeia_me.lef``
+     - top as a block, M1 to M9 closed apart from the pins
+   * - ``cassiopeia_me/cassiopeia_me.v``
+     - final top netlist, tiles and SRAMs as instances
+   * - ``cassiopeia_me/cassiopeia_me_SS.spef``, ``_TT``, ``_FF``
+     - sign-off parasitics of the top
+   * - ``cassiopeia_me/cassiopeia_me_func.sdc``, ``_shift``
+     - top constraints of each mode
+   * - ``MANIFEST.json``
+     - every file with its source, database, sign-off run, matching commits and sha256, and the read-backs' results
+
+The SDC files are written by the timer from the project's constraints on the
+final netlist with its SS parasitics. They are plain commands, with every port
+budget counted from the register clock pin that lies nearest the mean clock
+arrival at SS (``-reference_pin``), so they need no helper script. The kit has
+one set of RC rules, so the three SPEF files of a level are the same.
+
+The kit's SRAM is an abstract LEF and a typical Liberty without layout. The
+top's GDS therefore references an empty cell ``fakeram7_256x256`` at each of
+the twelve SRAM places, and the SRAM's own layout must be merged by that cell
+name. LVS of run T2 traced the SRAMs as their LEF pins.
+
+Each view is read back once by what consumes it:
+
+- the tile's LEF and Liberty of each corner are linked into the top's final
+  netlist, their pins held against the tile netlist's ports, and timed paths
+  must end at and leave a tile;
+- the top's LEF is linked as a block and its pins held against the top
+  netlist's ports;
+- each netlist with its SS SPEF and the handed-over ``func`` SDC is timed, and
+  its worst slacks must repeat those of the level's sign-off run within 1 ps;
+- each GDS is read by KLayout, which checks the top cell, the layers and that no
+  referenced cell is missing or empty, apart from the SRAM.
+
+``make handoff-selftest`` shows each of these checks failing on a bad input.
+On the views of R06 and T2 the timing read-backs gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup WNS at SS
+     - sign-off
+     - hold WNS at SS
+     - sign-off
+     - run
+   * - me_tile
+     - +68.2 ps
+     - +68.2 ps
+     - +32.3 ps
+     - +32.3 ps
+     - R06
+   * - cassiopeia_me
+     - +111.0 ps
+     - +111.3 ps
+     - +8.4 ps
+     - +9.0 ps
+     - T2
+
+Outline and pins
+----------------
+
+The block is 467.856 x 291.600 um (1.604:1), with its origin at the lower left
+corner. Every signal pin is a 0.024 x 0.240 um shape at the die edge. North and
+south pins are on M5 and west pins on M4, each on a track of that layer. The
+east edge has no pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 8 8 46
+
+   * - pins
+     - edge
+     - layer
+     - count
+     - position (um)
+   * - ``vin_*`` of row 0
+     - north
+     - M5
+     - 312
+     - x 2.2 to 43.5
+   * - ``vin_*`` of row 1
+     - north
+     - M5
+     - 312
+     - x 43.7 to 85.0
+   * - ``vin_*`` of row 2
+     - north
+     - M5
+     - 312
+     - x 382.8 to 424.1
+   * - ``vin_*`` of row 3
+     - north
+     - M5
+     - 312
+     - x 424.3 to 465.6
+   * - ``pass_in``
+     - north
+     - M5
+     - 640
+     - x 141.4 to 326.2
+   * - ``pass_out``
+     - south
+     - M5
+     - 640
+     - x 141.4 to 326.2, under ``pass_in`` bit for bit
+   * - ``vout_*``
+     - south
+     - M5
+     - 160
+     - x 142.3 to 326.4, one after every four ``pass_out`` bits
+   * - ``apb_*``, ``apb_clk``, ``apb_rst_n``
+     - west
+     - M4
+     - 83
+     - y 2.3 to 18.0
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - west
+     - M4
+     - 67
+     - y 18.2 to 30.9
+   * - ``pix_rst_n``, ``pix_clk``
+     - west
+     - M4
+     - 2
+     - y 145.6 and 146.0
+   * - ``VDD``, ``VSS``
+     - top
+     - M9
+     - straps
+     - full height (see the power grid)
+
+A row's inputs lie over its own SRAM column and the pin channel beside it, so
+rows 0 and 1 enter in the west quarter and rows 2 and 3 in the east quarter.
+Each pass-through bit leaves the south edge at the x where it entered the north
+edge.
+
+Keep-outs
+~~~~~~~~~
+
+The top's LEF closes M1 to M9 over the whole outline apart from the pin shapes,
+because the block's signals use M2 to M7 everywhere and M8 and M9 carry its
+grid. The chip must not route over the block. Pins are reached from outside
+the outline, in the direction of their layer (M5 vertical, M4 horizontal).
+
+Power grid and bumps
+--------------------
+
+VDD and VSS are pins on the M9 straps of the block's grid: 1.6 um wide, one
+strap of each net every 5.4 um, VDD and VSS 2.7 um apart, running from
+y = 2.151 to 289.449 um. The grid goes down through M8 (1.6 um straps every
+10.8 um), M7, M6 and M5 to the rails. Over each tile, M8 straps stand on the
+tile's landing rows and via stacks of at most four cuts reach the tile's M5
+straps.
+
+The static IR figures assume 16 um bumps on a 50 um pitch for each rail, as in
+the specification (Floorplan). VDD bumps are centred at x = 25 + 50i and
+y = 25 + 50j um, and VSS bumps half a pitch east, at x = 50 + 50i with the same
+y. Each bump feeds the M9 straps under it at points 4 um apart (648 VDD and
+624 VSS points in all). A chip bump map that differs from this changes the
+drop and must be analysed again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - worst drop
+     - limit (level's share)
+     - run
+   * - top VDD
+     - 1.23 % (8.6 mV)
+     - 2.5 %
+     - T2
+   * - top VSS
+     - 1.32 % (9.3 mV)
+     - 2.5 %
+     - T2
+   * - tile VDD
+     - 0.33 %
+     - 0.5 %
+     - R06
+
+The two levels add to 1.65 % at worst against the limit of 3 % a rail. Each
+SRAM is taken as 2.0 mW, so the top's figures are estimates.
+
+Clocks
+------
+
+``pix_clk`` and ``apb_clk`` enter on the west edge and are asynchronous to each
+other. Each has its own tree inside the block, balanced across the top's
+registers and the tiles, whose internal insertion delay the tree takes from
+their Liberty views. The chip's tree must allow for the insertion delay below,
+measured as the mean clock arrival at the block's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - setup uncertainty
+     - insertion SS
+     - insertion TT
+     - insertion FF
+     - port-register skew SS
+     - run
+   * - ``pix_clk``
+     - 842 ps
+     - 25 ps
+     - 357 ps
+     - 275 ps
+     - 229 ps
+     - 17.4 ps
+     - T2
+   * - ``apb_clk``
+     - 10 ns
+     - 300 ps
+     - 102 ps
+     - 78 ps
+     - 64 ps
+     - 2.5 ps
+     - T2
+
+Hold uncertainty is 8 ps on both clocks, and OCV is 5 % (10 % on the SRAMs,
+which have a typical view only). In shift mode both clocks run at 10 ns.
+
+The SRAM clock pins are not on the balanced tree. Each hangs on the register
+tree through a branch of its own, about 40 ps ahead of its write registers, to
+avoid hold buffers on every SRAM input (specification, Clocks and test). The
+lead at FF is 20.3 to 43.8 ps over the twelve SRAMs in the clock tree stage of
+T2's layout.
+
+The port budgets count from the mean clock arrival at the port registers.
+The minimum delay on every port is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - outside budget
+     - left inside the period
+   * - ``vin_*``
+     - north
+     - input delay 340 ps
+     - 477 ps to the north input registers
+   * - ``pass_in``
+     - north
+     - input delay 380 ps
+     - 437 ps to pass-through stage 1
+   * - ``vout_*``
+     - south
+     - output delay 420 ps
+     - 397 ps from the output registers
+   * - ``pass_out``
+     - south
+     - output delay 380 ps
+     - 437 ps from pass-through stage 2
+   * - APB, ``pix_rst_n``, scan
+     - west
+     - 4 ns in and out, on the port's own clock
+     - the rest of the APB period; in ``func`` the scan ports are bounded to 4 ns plus one pixel period
+
+Resets
+------
+
+Each clock domain has its own active-low reset, taken through a two-flop
+synchronizer of that domain. Every reset register is synchronous, so the clock
+must run while the reset is low. There is no required order between the two
+resets, and either can be asserted alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - reset
+     - minimum low time
+     - effect alone
+   * - ``pix_rst_n``
+     - 4 ``pix_clk`` cycles
+     - pixel-side configuration to all rows disabled, ``vout_*`` black, delay-buffer phase and write pointer to 0. The APB registers keep their values and are sent again once the reset ends.
+   * - ``apb_rst_n``
+     - 4 ``apb_clk`` cycles
+     - APB registers to 0, PREADY low while the synchronized reset is asserted. The pixel side keeps its set until the all-zero set arrives.
+
+With both resets, the all-zero set is sent and loaded after both have ended.
+Neither reset touches the tiles, the SRAMs, the data pipeline or the
+pass-through, whose contents are hidden by the black-out. A reset ends two
+edges of its own clock after its input rises, and the first access after that
+completes normally (specification, Resets).
+
+Scan
+----
+
+The block has full mux scan with 33 chains, one clock domain a chain, so there
+are no lockup latches. ``scan_en`` is common to both domains and also opens
+every clock gate. Shift runs at 100 MHz (10 ns) on both clocks with
+``scan_en`` high, which the ``shift`` SDC constrains.
+
+Chains 0 to 31 are pixel-domain chains. Chain c runs through chain j = c mod 4
+of tile t = c div 4 (tile t = 2r for the even tile of row r and 2r + 1 for the
+odd one). Its order is:
+
+``scan_in[c]`` -> tile chain j (418 flops) -> the top's segment of chain c
+-> ``scan_out[c]``
+
+The layout of T2 still has the top's segment in front of the tile chain. The
+chains are being restitched so that each tile chain comes first after its
+``scan_in`` port, which the closing run's layout will have. The lengths below
+are those of T2's layout (``make cassiopeia_me-scan-check``). An inverting
+chain delivers the complement of what was shifted in, because ASAP7's scan
+flop has an inverted output only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - tile
+     - tile flops
+     - top flops
+     - length
+     - inverting chains
+   * - 0 to 3
+     - row 0 even
+     - 418
+     - 646, 647, 646, 647
+     - 1064, 1065, 1064, 1065
+     - 1, 3
+   * - 4 to 7
+     - row 0 odd
+     - 418
+     - 646, 647, 647, 647
+     - 1064, 1065, 1065, 1065
+     - 5, 6, 7
+   * - 8 to 11
+     - row 1 even
+     - 418
+     - 646, 647, 646, 647
+     - 1064, 1065, 1064, 1065
+     - 9, 11
+   * - 12 to 15
+     - row 1 odd
+     - 418
+     - 646, 647, 646, 647
+     - 1064, 1065, 1064, 1065
+     - 13, 15
+   * - 16 to 19
+     - row 2 even
+     - 418
+     - 646, 647, 647, 647
+     - 1064, 1065, 1065, 1065
+     - 17, 18, 19
+   * - 20 to 23
+     - row 2 odd
+     - 418
+     - 646, 647, 647, 647
+     - 1064, 1065, 1065, 1065
+     - 21, 22, 23
+   * - 24 to 27
+     - row 3 even
+     - 418
+     - 646, 647, 646, 647
+     - 1064, 1065, 1064, 1065
+     - 25, 27
+   * - 28 to 31
+     - row 3 odd
+     - 418
+     - 646, 647, 646, 647
+     - 1064, 1065, 1064, 1065
+     - 29, 31
+   * - 32
+     - none (APB domain)
+     - 0
+     - 120
+     - 120
+     - none
+
+The longest chain has 1,065 flops, so one load takes 10.65 us at 100 MHz.
+
+Registers
+---------
+
+The APB port is APB3 with zero wait states and a 12-bit byte address. The
+register map (``ID``, ``STATUS``, ``ROW0`` to ``ROW3``), the transfer outcomes
+and the cases where requests meet are given in the interface notes
+(Cassiopeia-ME interface, APB registers). A row's configuration reaches the
+pixel side through a request and acknowledge handshake (specification,
+Configuration).
+
+Latency
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - latency in ``pix_clk`` cycles
+   * - ``vin_bg_*`` to ``vout_*``
+     - 28
+   * - ``vin_key_*`` to ``vout_*``
+     - 28 + D, with D from 0 to 500
+   * - tile inputs to tile outputs, inside the block
+     - 10
+   * - ``pass_in`` to ``pass_out``
+     - exactly 2
+   * - configuration in force from cycle e to the first non-black output of its row
+     - e + D + 31
+
+The pass-through has no reset and no enable, and no reset touches it. The
+latencies are fixed by the RTL (specification, Data flow) and do not depend on
+the layout. The tile's latency was measured as 10 clocks in all eight
+instances by the top bench.
+
+Power
+-----
+
+Power at TT on the bench's sustained workload at 842 ps, from T2's sign-off
+run. Each tile counts with the power of its own run, and each SRAM as its
+Liberty and the 2.0 mW of the specification give, so the figures are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - power (mW)
+   * - total
+     - 157.2
+   * - registers
+     - 30.8
+   * - other logic
+     - 9.4
+   * - clock network
+     - 13.6
+   * - macros (eight tiles at 4.6 mW each from R06, twelve SRAMs)
+     - 103.5
+   * - of the total, leakage
+     - 1.7
+
+Known limits
+------------
+
+- The top is not signed off. T2 failed equivalence and the RTL check on the
+  32 tile scan inputs that stitching rewires, which leaves 746 registers
+  undecided. Its DRC, hold, crossings and structure results met their limits
+  and failed only on pending rows that they had cleared, which have since been
+  removed. Each open item stands in the pending list with its figure.
+- Hold at FF is +3.75 ps in T2, on a scan input path. Our flat timing across
+  both levels, last run on the netlists of R06 and the top's first whole run,
+  missed hold by 5.1 ps at SS and 2.5 ps at FF on a ``scan_in`` endpoint. It
+  has not been run on T2's layout.
+- The SRAMs have an abstract and a typical view only. Paths through them, the
+  power and the IR drop are estimates, and the GDS holds no SRAM layout.
+- Sign-off DRC of the top ran on 282 of the die's 1,410 windows.
+- The tile's Liberty views are written from the flow's extracted parasitics of
+  the final tile, the same views that T2 timed the tiles with. The tile's
+  sign-off SPEF, handed over beside them, comes from sign-off's own extraction.
+- The IR figures hold only for the bump map above.

@@ -99,6 +99,7 @@ Other targets:
 | `make cassiopeia_me-detail` | the top through detailed placement (tile views included) |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, then our own checks |
 | `make ci-floorplan` | our floorplan and scan target check of the placed levels |
+| `make handoff` | the hand-off views of both levels in build/handoff, each read back, and their manifest (integration notes: [doc/integration.rst](doc/integration.rst)) |
 | `make help` | the flow's stage targets |
 
 `build/` holds every generated file and is never committed.
