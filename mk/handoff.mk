@@ -149,7 +149,9 @@ HANDOFF_READBACKS := $(foreach corner,$(HANDOFF_CORNERS),$(READBACK)/views_me_ti
 
 # MANIFEST
 # Every hand-off file with its source, the level's database and sign-off report, the commits whose sign-off
-# inputs match that run, its sha256 and the read-backs' results.
+# inputs match that run, its sha256 and the read-backs' results. HANDOFF_COMMIT_me_tile and
+# HANDOFF_COMMIT_cassiopeia_me name the commit of each level's run where it is known, and the manifest checks
+# that its inputs match.
 $(HANDOFF_DIR)/sources.tsv: FORCE
 	@mkdir -p $(dir $@)
 	@printf '%s\t%s\n' $(foreach pair,$(HANDOFF_COPIES),$(call copy_target,$(pair)) $(call copy_source,$(pair))) \
@@ -162,6 +164,8 @@ $(HANDOFF_DIR)/MANIFEST.json: $(HANDOFF_DIR)/sources.tsv $(HANDOFF_VIEW_FILES) $
 	python3 $(HANDOFF_SCRIPTS)/manifest.py --handoff $(HANDOFF_DIR) --sources $(HANDOFF_DIR)/sources.tsv \
 	    --level me_tile=$(abspath $(HANDOFF_TILE_SIGNOFF)/report.json) \
 	    --level cassiopeia_me=$(abspath $(HANDOFF_TOP_SIGNOFF)/report.json) \
+	    $(if $(HANDOFF_COMMIT_me_tile),--commit me_tile=$(HANDOFF_COMMIT_me_tile)) \
+	    $(if $(HANDOFF_COMMIT_cassiopeia_me),--commit cassiopeia_me=$(HANDOFF_COMMIT_cassiopeia_me)) \
 	    --readback $(HANDOFF_READBACKS) --output $@
 
 # TARGETS

@@ -31,14 +31,17 @@ def git(*words, text=True):
 
 # COMMITS OF A SIGN-OFF RUN
 # The run records the sha256 of its inputs but not its commit. The commits on this branch whose tracked inputs
-# (RTL, testbench, constraints, design file) all hash as recorded bound it; the newest unbroken stretch of
-# them is given.
-def run_commits(inputs):
+# (RTL, testbench, constraints, design file) all hash as recorded bound it, and the newest unbroken stretch of
+# them is given. A commit named for the run must be one of them.
+def run_commits(inputs, given):
     tracked = [path for path in git("ls-files", "--", *inputs).split()]
     if not tracked:
+        if given:
+            fail(f"commit {given} can't be checked: the sign-off report has no tracked input")
         return {"basis": "no tracked input in the sign-off report"}
     blob_sha = {}
     matching = []
+    stretch = []
     for revision in git("rev-list", "--first-parent", "HEAD").split():
         tree = {}
         for line in git("ls-tree", "-r", revision, "--", *tracked).splitlines():
@@ -54,22 +57,29 @@ def run_commits(inputs):
                 break
         if match:
             matching.append(revision)
-        elif matching:
-            break
+            if len(stretch) == len(matching) - 1:
+                stretch.append(revision)
+    basis = f"commits whose {len(tracked)} tracked sign-off inputs hash as the run recorded them"
+    if given:
+        revision = git("rev-parse", "--verify", "--quiet", given + "^{commit}").strip()
+        if revision not in matching:
+            fail(f"commit {given} does not hold the tracked sign-off inputs as the run recorded them")
+        return {"commit": revision[:7], "basis": f"given, and one of the {basis}"}
     if not matching:
         return {"basis": f"no commit on this branch has the {len(tracked)} tracked sign-off inputs as recorded"}
-    return {"newest": matching[0][:7], "oldest": matching[-1][:7], "count": len(matching),
-            "basis": f"commits whose {len(tracked)} tracked sign-off inputs hash as the run recorded them"}
+    return {"newest": stretch[0][:7], "oldest": stretch[-1][:7], "count": len(stretch), "basis": basis}
 
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--handoff", required=True)
 parser.add_argument("--sources", required=True, help="hand-off file and its source, a tab between them")
 parser.add_argument("--level", action="append", required=True, help="NAME=sign-off report.json")
+parser.add_argument("--commit", action="append", default=[], help="NAME=commit of that level's sign-off run")
 parser.add_argument("--readback", nargs="*", default=[], help="read-back reports")
 parser.add_argument("--output", required=True)
 args = parser.parse_args()
 root = os.getcwd()
+given_commits = dict(entry.partition("=")[::2] for entry in args.commit)
 
 # SIGN-OFF RUNS
 levels = {}
@@ -94,7 +104,7 @@ for entry in args.level:
         "database_sha256": inputs[database],
         "setup_slack_ns": report.get("figures", {}).get("setup_slack_ns"),
         "hold_slack_ns": report.get("figures", {}).get("hold_slack_ns"),
-        "commits": run_commits(inputs),
+        "commits": run_commits(inputs, given_commits.get(name)),
     }
 recorded = {}
 for entry in args.level:

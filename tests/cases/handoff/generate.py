@@ -164,10 +164,10 @@ def write_streams(folder):
 
 
 # MANIFEST
-# A level with one hand-off file, its source and two sign-off reports: one that recorded the source as it is,
-# and one that recorded other content.
+# A level with one hand-off file, its source and three sign-off reports: one that recorded the source as it is,
+# one that recorded other content, and one that recorded a committed file as no commit holds it.
 def write_manifest(folder):
-    for part in ("source", "signoff_good", "signoff_stale", "handoff/blk"):
+    for part in ("source", "signoff_good", "signoff_stale", "signoff_other_commit", "handoff/blk"):
         os.makedirs(os.path.join(folder, part), exist_ok=True)
     files = {"source/layout.def": "DESIGN blk ;\nEND DESIGN\n", "source/blk.v": "module blk ();\nendmodule\n",
              "handoff/blk/blk.v": "module blk ();\nendmodule\n"}
@@ -181,10 +181,13 @@ def write_manifest(folder):
     def digest(name):
         return hashlib.sha256(files[name].encode()).hexdigest()
 
-    for run, view_digest in (("signoff_good", digest("source/blk.v")), ("signoff_stale", "0" * 64)):
+    runs = (("signoff_good", digest("source/blk.v"), {}), ("signoff_stale", "0" * 64, {}),
+            ("signoff_other_commit", digest("source/blk.v"), {"tests/cases/handoff/block.v": "0" * 64}))
+    for run, view_digest, committed in runs:
         open(os.path.join(folder, run, ".signoff"), "w").close()
         report = {"verdict": "PASS", "figures": {}, "generated_by": MARK,
-                  "inputs": {key("source/layout.def"): digest("source/layout.def"), key("source/blk.v"): view_digest}}
+                  "inputs": {key("source/layout.def"): digest("source/layout.def"), key("source/blk.v"): view_digest,
+                             **committed}}
         with open(os.path.join(folder, run, "report.json"), "w") as out:
             json.dump(report, out, indent=2)
     with open(os.path.join(folder, "sources.tsv"), "w") as out:
