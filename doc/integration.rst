@@ -81,6 +81,10 @@ Each view is read back once by what consumes it:
   referenced cell is missing or empty, apart from the SRAM.
 
 ``make handoff-selftest`` shows each of these checks failing on a bad input.
+The manifest cannot read a run's commit from its report, so it lists the
+commits whose tracked sign-off inputs match the run. ``HANDOFF_COMMIT_me_tile``
+and ``HANDOFF_COMMIT_cassiopeia_me`` name the commit where it is known, and the
+manifest then checks it against the same inputs.
 On the views of R06 and T2 the timing read-backs gave:
 
 .. list-table::
@@ -157,7 +161,7 @@ east edge has no pins.
      - M5
      - 160
      - x 142.3 to 326.4, one after every four ``pass_out`` bits
-   * - ``apb_*``, ``apb_clk``, ``apb_rst_n``
+   * - ``apb_*`` (APB port, clock and reset)
      - west
      - M4
      - 83
@@ -235,10 +239,10 @@ Clocks
 ------
 
 ``pix_clk`` and ``apb_clk`` enter on the west edge and are asynchronous to each
-other. Each has its own tree inside the block, balanced across the top's
-registers and the tiles, whose internal insertion delay the tree takes from
-their Liberty views. The chip's tree must allow for the insertion delay below,
-measured as the mean clock arrival at the block's registers.
+other. Each has its own tree inside the block. The ``pix_clk`` tree is balanced
+across the top's registers and the tiles, whose internal insertion delay it
+takes from their Liberty views. The chip's tree must allow for the insertion
+delay below, measured as the mean clock arrival at the block's registers.
 
 .. list-table::
    :header-rows: 1
@@ -303,10 +307,15 @@ The minimum delay on every port is 0.
      - south
      - output delay 380 ps
      - 437 ps from pass-through stage 2
-   * - APB, ``pix_rst_n``, scan
+   * - ``apb_*``
      - west
-     - 4 ns in and out, on the port's own clock
-     - the rest of the APB period; in ``func`` the scan ports are bounded to 4 ns plus one pixel period
+     - 4 ns in and out, on ``apb_clk``
+     - 5.7 ns of the 10 ns period
+   * - ``pix_rst_n``, ``scan_*``
+     - west
+     - 4 ns in and out, on the clock of the chain
+     - in ``shift``, 5.975 ns of the 10 ns period on ``pix_clk``; in ``func``, a path
+       bound of 4 ns plus one pixel period
 
 Resets
 ------
