@@ -13,7 +13,9 @@ The top level is not signed off yet. Its figures come from its second whole
 sign-off run, on the layout of commit d438ee6 (we call it run T2 below), and
 will change with the closing run. The tile's figures come from its whole
 sign-off run R06, on commit 26b38a0. Both runs are described in the run
-records.
+records. The tile's sign-off was run again later on the same database and gave
+R06's figures and verdict, and the hand-off takes the netlist and SPEF of that
+run.
 
 Hand-off views
 --------------
@@ -60,8 +62,11 @@ build.
 The SDC files are written by the timer from the project's constraints on the
 final netlist with its SS parasitics. They are plain commands, with every port
 budget counted from the register clock pin that lies nearest the mean clock
-arrival at SS (``-reference_pin``), so they need no helper script. The kit has
-one set of RC rules, so the three SPEF files of a level are the same.
+arrival at SS (``-reference_pin``), so they need no helper script. The tile's
+SDC files are its own sign-off constraints, which put a ``BUFx4_ASAP7_75t_L``
+driver on every input. Its Liberty views are written from constraints without
+that driver, because the top's own cells drive the tile's pins. The kit has one
+set of RC rules, so the three SPEF files of a level are the same.
 
 The kit's SRAM is an abstract LEF and a typical Liberty without layout. The
 top's GDS therefore references an empty cell ``fakeram7_256x256`` at each of
