@@ -81,7 +81,7 @@ Each view is read back once by what consumes it:
 - the top's LEF is linked as a block and its pins held against the top
   netlist's ports;
 - each netlist with its SS SPEF and the handed-over ``func`` SDC is timed, and
-  its worst slacks must repeat those of the level's sign-off run within 1 ps;
+  its worst slacks must repeat those of the level's sign-off run within 2 ps;
 - each GDS is read by KLayout, which checks the top cell, the layers and that no
   referenced cell is missing or empty, apart from the SRAM.
 

@@ -90,7 +90,10 @@ endef
 
 # $(call handoff_timing_check,REPORT,LIBS,NETLIST,TOP,SPEF,SDC,SIGNOFF_REPORT,LEVEL,LOG): a netlist with its
 # parasitics at the slow corner in functional mode, its worst slacks beside those of the level's sign-off.
-HANDOFF_WNS_TOLERANCE_PS ?= 1.0
+# The written SDC fixes the reference register that its own session found nearest the mean clock arrival,
+# and sign-off's timer may take a neighbour of it: on the top's second whole run the two were 0.3 ps apart
+# in setup and 0.6 ps in hold, so the slacks must agree within 2 ps.
+HANDOFF_WNS_TOLERANCE_PS ?= 2.0
 define handoff_timing_check
 	@mkdir -p $(dir $(1)) $(dir $(9))
 	@rm -f $(1) $(1:.rpt=.txt)
