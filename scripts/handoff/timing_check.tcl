@@ -1,5 +1,3 @@
-# A netlist and its parasitics as handed over, timed with the handed-over SDC. Every failure to read
-# stops the session with an error, and the report is written only once every figure is in it.
 proc setting {name} {
     if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
         error "timing_check.tcl: $name is not set"
@@ -77,6 +75,8 @@ foreach {side delay} {setup max hold min} {
 }
 lappend lines "done"
 
+# REPORT
+# Written whole at the end, so that a session that stops leaves no report behind.
 set out [setting HANDOFF_REPORT]
 file mkdir [file dirname $out]
 set file [open $out.tmp w]

@@ -1,5 +1,3 @@
-# A block's LEF, and its Liberty where one is given, read the way the next level reads them: linked
-# into a design that places the block, with every pin held against the block's netlist ports.
 proc setting {name {default ""}} {
     if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
         if {$default ne ""} { return $default }
@@ -135,6 +133,7 @@ if {$sdc ne "-"} {
 }
 lappend lines "done"
 
+# REPORT
 set out [setting HANDOFF_REPORT]
 file mkdir [file dirname $out]
 set file [open $out.tmp w]
