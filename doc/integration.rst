@@ -118,7 +118,7 @@ Outline and pins
 ----------------
 
 The block is 467.856 x 291.600 um (1.604:1), with its origin at the lower left
-corner. Every signal pin is a 0.024 x 0.240 um shape at the die edge. North and
+corner. Positions below are those of T2's layout, read from the hand-off LEF. Every signal pin is a 0.024 x 0.240 um shape at the die edge. North and
 south pins are on M5 and west pins on M4, each on a track of that layer. The
 east edge has no pins.
 
@@ -205,8 +205,8 @@ Power grid and bumps
 
 VDD and VSS are pins on the M9 straps of the block's grid: 1.6 um wide, one
 strap of each net every 5.4 um, VDD and VSS 2.7 um apart, running from
-y = 2.151 to 289.449 um. The grid goes down through M8 (1.6 um straps every
-10.8 um), M7, M6 and M5 to the rails. Over each tile, M8 straps stand on the
+y = 2.151 to 289.449 um. The grid goes down through M8 (1.6 um straps, one of
+each net every 10.8 um), M7, M6 and M5 to the rails. Over each tile, M8 straps stand on the
 tile's landing rows and via stacks of at most four cuts reach the tile's M5
 straps.
 
@@ -469,8 +469,8 @@ Latency
 
 The pass-through has no reset and no enable, and no reset touches it. The
 latencies are fixed by the RTL (specification, Data flow) and do not depend on
-the layout. The tile's latency was measured as 10 clocks in all eight
-instances by the top bench.
+the layout. The tile's bench measured 10 clocks in R06, and the top bench
+checks every tile instance in T2's bench runs.
 
 Power
 -----
