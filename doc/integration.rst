@@ -80,8 +80,10 @@ Each view is read back once by what consumes it:
   must end at and leave a tile;
 - the top's LEF is linked as a block and its pins held against the top
   netlist's ports;
-- each netlist with its SS SPEF and the handed-over ``func`` SDC is timed, and
-  its worst slacks must repeat those of the level's sign-off run within 2 ps;
+- each netlist with its SS SPEF and the handed-over SDC of each mode is timed,
+  and its worst slacks must repeat those of the level's sign-off run within
+  3 ps, since the written SDC may take a different register near the mean
+  clock arrival as its reference;
 - each GDS is read by KLayout, which checks the top cell, the layers and that no
   referenced cell is missing or empty, apart from the SRAM.
 
@@ -90,26 +92,44 @@ The manifest cannot read a run's commit from its report, so it lists the
 commits whose tracked sign-off inputs match the run. ``HANDOFF_COMMIT_me_tile``
 and ``HANDOFF_COMMIT_cassiopeia_me`` name the commit where it is known, and the
 manifest then checks it against the same inputs.
-On the views of R06 and T2 the timing read-backs gave:
+
+On the views of R06 and T2 the timing read-backs (``make handoff``) gave:
 
 .. list-table::
    :header-rows: 1
 
    * - level
+     - mode
      - setup WNS at SS
      - sign-off
      - hold WNS at SS
      - sign-off
      - run
    * - me_tile
+     - func
      - +68.2 ps
      - +68.2 ps
      - +32.3 ps
      - +32.3 ps
-     - R06
+     - R06 database
+   * - me_tile
+     - shift
+     - +5,824.0 ps
+     - +5,825.7 ps
+     - +32.3 ps
+     - +32.3 ps
+     - R06 database
    * - cassiopeia_me
+     - func
      - +111.0 ps
      - +111.3 ps
+     - +8.4 ps
+     - +9.0 ps
+     - T2
+   * - cassiopeia_me
+     - shift
+     - +351.6 ps
+     - +352.2 ps
      - +8.4 ps
      - +9.0 ps
      - T2
@@ -118,9 +138,10 @@ Outline and pins
 ----------------
 
 The block is 467.856 x 291.600 um (1.604:1), with its origin at the lower left
-corner. Positions below are those of T2's layout, read from the hand-off LEF. Every signal pin is a 0.024 x 0.240 um shape at the die edge. North and
-south pins are on M5 and west pins on M4, each on a track of that layer. The
-east edge has no pins.
+corner. Positions below are those of T2's layout, read from the hand-off LEF.
+Every signal pin is a 0.024 x 0.240 um shape at the die edge. North and south
+pins are on M5 and west pins on M4, each on a track of that layer. The east
+edge has no pins.
 
 .. list-table::
    :header-rows: 1

@@ -88,18 +88,19 @@ define handoff_views_check
 	HANDOFF_SDC=$(strip $(9)) $(call run_handoff,$(HANDOFF_SCRIPTS)/views_check.tcl,$(strip $(10)))
 endef
 
-# $(call handoff_timing_check,REPORT,LIBS,NETLIST,TOP,SPEF,SDC,SIGNOFF_REPORT,LEVEL,LOG): a netlist with its
-# parasitics at the slow corner in functional mode, its worst slacks beside those of the level's sign-off.
+# $(call handoff_timing_check,REPORT,LIBS,NETLIST,TOP,SPEF,SDC,SIGNOFF_REPORT,LEVEL,LOG,MODE): a netlist with its
+# parasitics at the slow corner in one mode, its worst slacks beside those of the level's sign-off.
 # The written SDC fixes the reference register that its own session found nearest the mean clock arrival,
-# and sign-off's timer may take a neighbour of it: on the top's second whole run the two were 0.3 ps apart
-# in setup and 0.6 ps in hold, so the slacks must agree within 2 ps.
-HANDOFF_WNS_TOLERANCE_PS ?= 2.0
+# and sign-off's timer takes another register near the mean (s3_slot_level[67] against [71] in the tile).
+# Port paths then differ by the two registers' arrivals: 1.7 ps in the tile's shift setup and up to 0.6 ps
+# in the top on the views of R06 and the top's second run, so the slacks must agree within 3 ps.
+HANDOFF_WNS_TOLERANCE_PS ?= 3.0
 define handoff_timing_check
 	@mkdir -p $(dir $(1)) $(dir $(9))
 	@rm -f $(1) $(1:.rpt=.txt)
 	HANDOFF_REPORT=$(strip $(1)) HANDOFF_LIBS="$(strip $(2))" HANDOFF_NETLIST=$(strip $(3)) HANDOFF_TOP=$(strip $(4)) \
 	HANDOFF_SPEF=$(strip $(5)) HANDOFF_SDC=$(strip $(6)) $(call run_handoff,$(HANDOFF_SCRIPTS)/timing_check.tcl,$(strip $(9)))
-	python3 $(HANDOFF_SCRIPTS)/compare_timing.py --level $(strip $(8)) --report $(1) --signoff $(strip $(7)) --corner SS --mode func \
+	python3 $(HANDOFF_SCRIPTS)/compare_timing.py --level $(strip $(8)) --report $(1) --signoff $(strip $(7)) --corner SS --mode $(strip $(10)) \
 	    --tolerance-ps $(HANDOFF_WNS_TOLERANCE_PS) | tee $(1:.rpt=.txt)
 endef
 
@@ -127,17 +128,18 @@ $(READBACK)/lef_cassiopeia_me.rpt: $(TOP_OUT)/cassiopeia_me.lef $(TOP_OUT)/cassi
 	$(call handoff_views_check,$@,cassiopeia_me,$(TOP_OUT)/cassiopeia_me.v,$(KIT_LEFS) $(TOP_OUT)/cassiopeia_me.lef,-,-,-,1,-,\
 	    $(HANDOFF_DIR)/logs/lef_cassiopeia_me.log)
 
-$(READBACK)/timing_me_tile.rpt: $(TILE_OUT)/me_tile.v $(TILE_OUT)/me_tile_SS.spef $(TILE_OUT)/me_tile_func.sdc \
+# Each netlist with its slow parasitics and the written SDC of each mode.
+$(READBACK)/timing_me_tile_%.rpt: $(TILE_OUT)/me_tile.v $(TILE_OUT)/me_tile_SS.spef $(TILE_OUT)/me_tile_%.sdc \
         $(abspath $(HANDOFF_TILE_SIGNOFF)/report.json) $(HANDOFF_SCRIPTS)/timing_check.tcl $(HANDOFF_SCRIPTS)/compare_timing.py
 	$(call handoff_timing_check,$@,$(KIT_LIBS_SLOW),$(TILE_OUT)/me_tile.v,me_tile,$(TILE_OUT)/me_tile_SS.spef,\
-	    $(TILE_OUT)/me_tile_func.sdc,$(abspath $(HANDOFF_TILE_SIGNOFF)/report.json),me_tile,$(HANDOFF_DIR)/logs/timing_me_tile.log)
+	    $(TILE_OUT)/me_tile_$*.sdc,$(abspath $(HANDOFF_TILE_SIGNOFF)/report.json),me_tile,$(HANDOFF_DIR)/logs/timing_me_tile_$*.log,$*)
 
-$(READBACK)/timing_cassiopeia_me.rpt: $(TOP_OUT)/cassiopeia_me.v $(TOP_OUT)/cassiopeia_me_SS.spef $(TOP_OUT)/cassiopeia_me_func.sdc \
+$(READBACK)/timing_cassiopeia_me_%.rpt: $(TOP_OUT)/cassiopeia_me.v $(TOP_OUT)/cassiopeia_me_SS.spef $(TOP_OUT)/cassiopeia_me_%.sdc \
         $(TILE_OUT)/me_tile_SS.lib $(abspath $(HANDOFF_TOP_SIGNOFF)/report.json) $(HANDOFF_SCRIPTS)/timing_check.tcl \
         $(HANDOFF_SCRIPTS)/compare_timing.py
 	$(call handoff_timing_check,$@,$(KIT_LIBS_SLOW) $(HANDOFF_SRAM_LIB) $(TILE_OUT)/me_tile_SS.lib,$(TOP_OUT)/cassiopeia_me.v,\
-	    cassiopeia_me,$(TOP_OUT)/cassiopeia_me_SS.spef,$(TOP_OUT)/cassiopeia_me_func.sdc,\
-	    $(abspath $(HANDOFF_TOP_SIGNOFF)/report.json),cassiopeia_me,$(HANDOFF_DIR)/logs/timing_cassiopeia_me.log)
+	    cassiopeia_me,$(TOP_OUT)/cassiopeia_me_SS.spef,$(TOP_OUT)/cassiopeia_me_$*.sdc,\
+	    $(abspath $(HANDOFF_TOP_SIGNOFF)/report.json),cassiopeia_me,$(HANDOFF_DIR)/logs/timing_cassiopeia_me_$*.log,$*)
 
 $(READBACK)/gds_me_tile.rpt: $(TILE_OUT)/me_tile.gds $(HANDOFF_SCRIPTS)/gds_check.py
 	$(call handoff_gds_check,$@,$<,me_tile,$(HANDOFF_TILE_LAYERS))
@@ -147,7 +149,8 @@ $(READBACK)/gds_cassiopeia_me.rpt: $(TOP_OUT)/cassiopeia_me.gds $(TILE_OUT)/me_t
 	$(call handoff_gds_check,$@,$<,cassiopeia_me,$(HANDOFF_TOP_LAYERS),fakeram7_256x256,me_tile=$(TILE_OUT)/me_tile.gds)
 
 HANDOFF_READBACKS := $(foreach corner,$(HANDOFF_CORNERS),$(READBACK)/views_me_tile_$(corner).rpt) \
-    $(READBACK)/lef_cassiopeia_me.rpt $(READBACK)/timing_me_tile.rpt $(READBACK)/timing_cassiopeia_me.rpt \
+    $(READBACK)/lef_cassiopeia_me.rpt \
+    $(foreach mode,$(HANDOFF_MODES),$(READBACK)/timing_me_tile_$(mode).rpt $(READBACK)/timing_cassiopeia_me_$(mode).rpt) \
     $(READBACK)/gds_me_tile.rpt $(READBACK)/gds_cassiopeia_me.rpt
 
 # MANIFEST
@@ -196,6 +199,7 @@ CHECK_NETLIST ?= -
 CHECK_TOP ?= -
 CHECK_SDC ?= -
 CHECK_ABSTRACT ?=
+CHECK_MODE ?= func
 CHECK_BLOCK ?=
 .PHONY: handoff-check-views handoff-check-timing handoff-check-gds
 handoff-check-views:
@@ -203,7 +207,7 @@ handoff-check-views:
 	    $(CHECK_NETLIST),$(CHECK_TOP),$(CHECK_COUNT),$(CHECK_SDC),$(CHECK_REPORT:.rpt=.log))
 handoff-check-timing:
 	$(call handoff_timing_check,$(CHECK_REPORT),$(KIT_LIBS_SLOW) $(filter-out -,$(CHECK_LIBS)),$(CHECK_NETLIST),$(CHECK_TOP),\
-	    $(CHECK_SPEF),$(CHECK_SDC),$(CHECK_SIGNOFF),$(CHECK_LEVEL),$(CHECK_REPORT:.rpt=.log))
+	    $(CHECK_SPEF),$(CHECK_SDC),$(CHECK_SIGNOFF),$(CHECK_LEVEL),$(CHECK_REPORT:.rpt=.log),$(CHECK_MODE))
 handoff-check-gds:
 	$(call handoff_gds_check,$(CHECK_REPORT),$(CHECK_GDS),$(CHECK_TOP),$(CHECK_LAYERS),$(CHECK_ABSTRACT),$(CHECK_BLOCK))
 
