@@ -47,7 +47,7 @@ HANDOFF_COPIED := $(foreach pair,$(HANDOFF_COPIES),$(call copy_target,$(pair)))
 
 # CONSTRAINTS
 # Each mode's SDC as plain commands, written in a session on the final netlist with its slow parasitics, so
-# that the port budgets keep the reference register that sign-off's slow corner takes.
+# that the port budgets count from a register nearest the mean clock arrival at the slow corner, as sign-off's do.
 HANDOFF_TILE_SDC := $(foreach mode,$(HANDOFF_MODES),$(TILE_OUT)/me_tile_$(mode).sdc)
 HANDOFF_TOP_SDC := $(foreach mode,$(HANDOFF_MODES),$(TOP_OUT)/cassiopeia_me_$(mode).sdc)
 
