@@ -62,11 +62,12 @@ build.
 The SDC files are written by the timer from the project's constraints on the
 final netlist with its SS parasitics. They are plain commands, with every port
 budget counted from the register clock pin that lies nearest the mean clock
-arrival at SS (``-reference_pin``), so they need no helper script. The tile's
-SDC files are its own sign-off constraints, which put a ``BUFx4_ASAP7_75t_L``
-driver on every input. Its Liberty views are written from constraints without
-that driver, because the top's own cells drive the tile's pins. The kit has one
-set of RC rules, so the three SPEF files of a level are the same.
+arrival at SS (``-reference_pin``), so they read without the project's
+scripts. The tile's SDC files are its own sign-off constraints, which put a
+``BUFx4_ASAP7_75t_L`` driver on every input. Its Liberty views are written from
+constraints without that driver, because the top's own cells drive the tile's
+pins. The kit has one set of RC rules, so the three SPEF files of a level are
+the same.
 
 The kit's SRAM is an abstract LEF and a typical Liberty without layout. The
 top's GDS therefore references an empty cell ``fakeram7_256x256`` at each of
@@ -304,8 +305,8 @@ which have a typical view only). In shift mode both clocks run at 10 ns.
 The SRAM clock pins are not on the balanced tree. Each hangs on the register
 tree through a branch of its own, about 40 ps ahead of its write registers, to
 avoid hold buffers on every SRAM input (specification, Clocks and test). The
-lead at FF is 20.3 to 43.8 ps over the twelve SRAMs in the clock tree stage of
-T2's layout.
+SRAM clocks arrive 20.3 to 43.8 ps ahead of their write registers at FF in the
+clock tree stage of T2's layout.
 
 The port budgets count from the mean clock arrival at the port registers.
 The minimum delay on every port is 0.

@@ -14,9 +14,9 @@ link_design [setting HANDOFF_TOP]
 read_spef [setting HANDOFF_SPEF]
 
 # CONSTRAINTS
-# The project's SDC sets its port budgets against the mean clock arrival of the routed tree, through the
-# sign-off helper that it sources. The written SDC holds the result as plain commands, so the chip team
-# needs neither the helper nor this session's corner to read it.
+# The project's SDC sets its port budgets against the mean clock arrival of the routed tree, through
+# procedures that the sign-off command supplies. The written SDC holds the result as plain commands, so the
+# chip team can read it without them.
 set ::clock_tree_built 1
 read_sdc [setting HANDOFF_SDC_IN]
 set out [setting HANDOFF_SDC_OUT]
