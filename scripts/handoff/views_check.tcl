@@ -10,7 +10,7 @@ proc fail {text} {
     error "views_check.tcl: $text"
 }
 
-# Names on one side and not the other, as a short text.
+# Fails with the first names that only one side has.
 proc differ {what ours theirs} {
     set missing {}
     foreach name $ours {

@@ -49,7 +49,10 @@ def liberty(with_output):
 
 
 # TIMED NETLIST
-# Two kit flops with an inverter after each, and parasitics for every net.
+# Two kit flops with an inverter after each, and parasitics for every net. The slacks are those that the
+# timer gives tiny.v with tiny.spef at the slow corner.
+TINY_SETUP_NS = 0.301728
+TINY_HOLD_NS = 0.057544
 TINY_NETS = {
     "clk": ["*P clk I", "*I r1:CLK I", "*I r2:CLK I"],
     "d": ["*P d I", "*I r1:D I"],
@@ -106,7 +109,6 @@ def write_text_cases():
                      "set_input_delay 400 -clock clk [get_ports d]\nset_output_delay 450 -clock clk [get_ports q]\n"),
         "tiny.spef": spef(list(TINY_NETS)),
         "tiny_no_n2.spef": spef([net for net in TINY_NETS if net != "n2"]),
-        # The slacks that the timer gives tiny.v with tiny.spef at the slow corner.
         "tiny_signoff.json": sign_off(TINY_SETUP_NS, TINY_HOLD_NS),
         "tiny_signoff_other.json": sign_off(TINY_SETUP_NS + 0.010, TINY_HOLD_NS),
         "tiny_signoff_no_hold.json": sign_off(TINY_SETUP_NS, None),
@@ -117,9 +119,6 @@ def write_text_cases():
         with open(os.path.join(HERE, name), "w") as out:
             out.write(text)
 
-
-TINY_SETUP_NS = 0.301728
-TINY_HOLD_NS = 0.057544
 
 
 # STREAMS
