@@ -228,9 +228,9 @@ Power grid and bumps
 VDD and VSS are pins on the M9 straps of the block's grid: 1.6 um wide, one
 strap of each net every 5.4 um, VDD and VSS 2.7 um apart, running from
 y = 2.151 to 289.449 um. The grid goes down through M8 (1.6 um straps, one of
-each net every 10.8 um), M7, M6 and M5 to the rails. Over each tile, M8 straps stand on the
-tile's landing rows and via stacks of at most four cuts reach the tile's M5
-straps.
+each net every 10.8 um), M7, M6 and M5 to the rails. Over each tile, M8 straps
+stand on the tile's landing rows and via stacks of at most four cuts reach the
+tile's M5 straps.
 
 The static IR figures assume 16 um bumps on a 50 um pitch for each rail, as in
 the specification (Floorplan). VDD bumps are centred at x = 25 + 50i and
