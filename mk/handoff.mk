@@ -12,9 +12,9 @@ HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 HANDOFF_SCRIPTS := scripts/handoff
 
-TILE_OUT := $(HANDOFF_DIR)/me_tile
-TOP_OUT := $(HANDOFF_DIR)/cassiopeia_me
-READBACK := $(HANDOFF_DIR)/readback
+HANDOFF_TILE_OUT := $(HANDOFF_DIR)/me_tile
+HANDOFF_TOP_OUT := $(HANDOFF_DIR)/cassiopeia_me
+HANDOFF_READBACK := $(HANDOFF_DIR)/readback
 
 # The kit's Liberty of each corner. The SRAM has a typical view only, which stands for every corner.
 handoff_kit_libs = $(if $(filter SS,$(1)),$(KIT_LIBS_SLOW),$(if $(filter TT,$(1)),$(KIT_LIBS_TYPICAL),$(KIT_LIBS_FAST)))
@@ -24,58 +24,58 @@ HANDOFF_SRAM_LIB := $(KIT_LIB_DIR)/fakeram7_256x256.lib
 # SOURCES
 # Each hand-off file that is a copy, paired with its source.
 HANDOFF_COPIES := \
-    $(TILE_OUT)/me_tile.gds=$(HANDOFF_TILE_BUILD)/11_final.gds \
-    $(TILE_OUT)/me_tile.lef=$(HANDOFF_VIEWS)/me_tile.lef \
-    $(TILE_OUT)/me_tile.v=$(HANDOFF_TILE_SIGNOFF)/layout/final.v \
-    $(TOP_OUT)/cassiopeia_me.gds=$(HANDOFF_TOP_BUILD)/11_final.gds \
-    $(TOP_OUT)/cassiopeia_me.v=$(HANDOFF_TOP_SIGNOFF)/layout/final.v \
+    $(HANDOFF_TILE_OUT)/me_tile.gds=$(HANDOFF_TILE_BUILD)/11_final.gds \
+    $(HANDOFF_TILE_OUT)/me_tile.lef=$(HANDOFF_VIEWS)/me_tile.lef \
+    $(HANDOFF_TILE_OUT)/me_tile.v=$(HANDOFF_TILE_SIGNOFF)/layout/final.v \
+    $(HANDOFF_TOP_OUT)/cassiopeia_me.gds=$(HANDOFF_TOP_BUILD)/11_final.gds \
+    $(HANDOFF_TOP_OUT)/cassiopeia_me.v=$(HANDOFF_TOP_SIGNOFF)/layout/final.v \
     $(foreach corner,$(HANDOFF_CORNERS), \
-        $(TILE_OUT)/me_tile_$(corner).lib=$(HANDOFF_VIEWS)/me_tile_$(corner).lib \
-        $(TILE_OUT)/me_tile_$(corner).spef=$(HANDOFF_TILE_SIGNOFF)/parasitics/$(corner).spef \
-        $(TOP_OUT)/cassiopeia_me_$(corner).spef=$(HANDOFF_TOP_SIGNOFF)/parasitics/$(corner).spef)
-copy_target = $(word 1,$(subst =, ,$(1)))
-copy_source = $(abspath $(word 2,$(subst =, ,$(1))))
+        $(HANDOFF_TILE_OUT)/me_tile_$(corner).lib=$(HANDOFF_VIEWS)/me_tile_$(corner).lib \
+        $(HANDOFF_TILE_OUT)/me_tile_$(corner).spef=$(HANDOFF_TILE_SIGNOFF)/parasitics/$(corner).spef \
+        $(HANDOFF_TOP_OUT)/cassiopeia_me_$(corner).spef=$(HANDOFF_TOP_SIGNOFF)/parasitics/$(corner).spef)
+handoff_copy_target = $(word 1,$(subst =, ,$(1)))
+handoff_copy_source = $(abspath $(word 2,$(subst =, ,$(1))))
 
 define handoff_copy_rule
-$(call copy_target,$(1)): $(call copy_source,$(1))
+$(call handoff_copy_target,$(1)): $(call handoff_copy_source,$(1))
 	@mkdir -p $$(dir $$@)
 	cp --reflink=auto $$< $$@.tmp
 	mv $$@.tmp $$@
 endef
 $(foreach pair,$(HANDOFF_COPIES),$(eval $(call handoff_copy_rule,$(pair))))
-HANDOFF_COPIED := $(foreach pair,$(HANDOFF_COPIES),$(call copy_target,$(pair)))
+HANDOFF_COPIED := $(foreach pair,$(HANDOFF_COPIES),$(call handoff_copy_target,$(pair)))
 
 # CONSTRAINTS
 # Each mode's SDC as plain commands, written in a session on the final netlist with its slow parasitics, so
 # that the port budgets count from a register nearest the mean clock arrival at the slow corner, as sign-off's do.
-HANDOFF_TILE_SDC := $(foreach mode,$(HANDOFF_MODES),$(TILE_OUT)/me_tile_$(mode).sdc)
-HANDOFF_TOP_SDC := $(foreach mode,$(HANDOFF_MODES),$(TOP_OUT)/cassiopeia_me_$(mode).sdc)
+HANDOFF_TILE_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TILE_OUT)/me_tile_$(mode).sdc)
+HANDOFF_TOP_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TOP_OUT)/cassiopeia_me_$(mode).sdc)
 
-$(TILE_OUT)/me_tile_%.sdc: $(TILE_OUT)/me_tile.v $(TILE_OUT)/me_tile_SS.spef constraints/me_tile/%.sdc \
+$(HANDOFF_TILE_OUT)/me_tile_%.sdc: $(HANDOFF_TILE_OUT)/me_tile.v $(HANDOFF_TILE_OUT)/me_tile_SS.spef constraints/me_tile/%.sdc \
         constraints/me_tile/tile.sdc $(HANDOFF_SCRIPTS)/write_sdc.tcl
 	@mkdir -p $(HANDOFF_DIR)/logs
-	HANDOFF_LIBS="$(KIT_LIBS_SLOW)" HANDOFF_NETLIST=$(TILE_OUT)/me_tile.v HANDOFF_TOP=me_tile \
-	HANDOFF_SPEF=$(TILE_OUT)/me_tile_SS.spef HANDOFF_SDC_IN=constraints/me_tile/$*.sdc HANDOFF_SDC_OUT=$@ \
+	HANDOFF_LIBS="$(KIT_LIBS_SLOW)" HANDOFF_NETLIST=$(HANDOFF_TILE_OUT)/me_tile.v HANDOFF_TOP=me_tile \
+	HANDOFF_SPEF=$(HANDOFF_TILE_OUT)/me_tile_SS.spef HANDOFF_SDC_IN=constraints/me_tile/$*.sdc HANDOFF_SDC_OUT=$@ \
 	$(call run_handoff,$(HANDOFF_SCRIPTS)/write_sdc.tcl,$(HANDOFF_DIR)/logs/me_tile_$*_sdc.log)
 
-$(TOP_OUT)/cassiopeia_me_%.sdc: $(TOP_OUT)/cassiopeia_me.v $(TOP_OUT)/cassiopeia_me_SS.spef $(TILE_OUT)/me_tile_SS.lib \
+$(HANDOFF_TOP_OUT)/cassiopeia_me_%.sdc: $(HANDOFF_TOP_OUT)/cassiopeia_me.v $(HANDOFF_TOP_OUT)/cassiopeia_me_SS.spef $(HANDOFF_TILE_OUT)/me_tile_SS.lib \
         constraints/cassiopeia_me/%.sdc constraints/cassiopeia_me/top.sdc $(HANDOFF_SCRIPTS)/write_sdc.tcl
 	@mkdir -p $(HANDOFF_DIR)/logs
-	HANDOFF_LIBS="$(KIT_LIBS_SLOW) $(HANDOFF_SRAM_LIB) $(TILE_OUT)/me_tile_SS.lib" HANDOFF_NETLIST=$(TOP_OUT)/cassiopeia_me.v \
-	HANDOFF_TOP=cassiopeia_me HANDOFF_SPEF=$(TOP_OUT)/cassiopeia_me_SS.spef HANDOFF_SDC_IN=constraints/cassiopeia_me/$*.sdc \
+	HANDOFF_LIBS="$(KIT_LIBS_SLOW) $(HANDOFF_SRAM_LIB) $(HANDOFF_TILE_OUT)/me_tile_SS.lib" HANDOFF_NETLIST=$(HANDOFF_TOP_OUT)/cassiopeia_me.v \
+	HANDOFF_TOP=cassiopeia_me HANDOFF_SPEF=$(HANDOFF_TOP_OUT)/cassiopeia_me_SS.spef HANDOFF_SDC_IN=constraints/cassiopeia_me/$*.sdc \
 	HANDOFF_SDC_OUT=$@ $(call run_handoff,$(HANDOFF_SCRIPTS)/write_sdc.tcl,$(HANDOFF_DIR)/logs/cassiopeia_me_$*_sdc.log)
 
 # LEF OF THE TOP
 # The top as a block, from the DEF that its sign-off read, with every layer closed apart from the pins.
-$(TOP_OUT)/cassiopeia_me.lef: export VIEWS_CELL = cassiopeia_me
-$(TOP_OUT)/cassiopeia_me.lef: export VIEWS_DB = $(abspath $(HANDOFF_TOP_BUILD)/11_final.def)
-$(TOP_OUT)/cassiopeia_me.lef: export VIEWS_LEFS = $(KIT_LEFS) $(HANDOFF_SRAM_LEF) $(abspath $(TILE_OUT)/me_tile.lef)
-$(TOP_OUT)/cassiopeia_me.lef: export VIEWS_LEF_OUT = $@
-$(TOP_OUT)/cassiopeia_me.lef: $(abspath $(HANDOFF_TOP_BUILD)/11_final.def) $(TILE_OUT)/me_tile.lef flow/views/abstract.tcl
+$(HANDOFF_TOP_OUT)/cassiopeia_me.lef: export VIEWS_CELL = cassiopeia_me
+$(HANDOFF_TOP_OUT)/cassiopeia_me.lef: export VIEWS_DB = $(abspath $(HANDOFF_TOP_BUILD)/11_final.def)
+$(HANDOFF_TOP_OUT)/cassiopeia_me.lef: export VIEWS_LEFS = $(KIT_LEFS) $(HANDOFF_SRAM_LEF) $(abspath $(HANDOFF_TILE_OUT)/me_tile.lef)
+$(HANDOFF_TOP_OUT)/cassiopeia_me.lef: export VIEWS_LEF_OUT = $@
+$(HANDOFF_TOP_OUT)/cassiopeia_me.lef: $(abspath $(HANDOFF_TOP_BUILD)/11_final.def) $(HANDOFF_TILE_OUT)/me_tile.lef flow/views/abstract.tcl
 	@mkdir -p $(HANDOFF_DIR)/logs
 	$(call run_handoff,flow/views/abstract.tcl,$(HANDOFF_DIR)/logs/cassiopeia_me_lef.log)
 
-HANDOFF_VIEW_FILES := $(HANDOFF_COPIED) $(HANDOFF_TILE_SDC) $(HANDOFF_TOP_SDC) $(TOP_OUT)/cassiopeia_me.lef
+HANDOFF_VIEW_FILES := $(HANDOFF_COPIED) $(HANDOFF_TILE_SDC) $(HANDOFF_TOP_SDC) $(HANDOFF_TOP_OUT)/cassiopeia_me.lef
 
 # READ-BACKS
 # $(call handoff_views_check,REPORT,CELL,PORT_NETLIST,LEFS,LIBS,NETLIST,TOP,COUNT,SDC,LOG): the block's LEF and
@@ -117,41 +117,41 @@ HANDOFF_TILE_LAYERS := M1 M2 M3 M4 M5 V1 V2 V3 V4 M5.PIN BOUNDARY
 HANDOFF_TOP_LAYERS := M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8 M4.PIN M5.PIN M9.PIN BOUNDARY
 
 # The tile's LEF and Liberty at each corner, linked into the top's final netlist as the top reads them.
-$(READBACK)/views_me_tile_%.rpt: $(TILE_OUT)/me_tile.lef $(TILE_OUT)/me_tile_%.lib $(TILE_OUT)/me_tile.v \
-        $(TOP_OUT)/cassiopeia_me.v $(TOP_OUT)/cassiopeia_me_func.sdc $(HANDOFF_SCRIPTS)/views_check.tcl
-	$(call handoff_views_check,$@,me_tile,$(TILE_OUT)/me_tile.v,$(KIT_LEFS) $(HANDOFF_SRAM_LEF) $(TILE_OUT)/me_tile.lef,\
-	    $(call handoff_kit_libs,$*) $(HANDOFF_SRAM_LIB) $(TILE_OUT)/me_tile_$*.lib,$(TOP_OUT)/cassiopeia_me.v,cassiopeia_me,8,\
-	    $(TOP_OUT)/cassiopeia_me_func.sdc,$(HANDOFF_DIR)/logs/views_me_tile_$*.log)
+$(HANDOFF_READBACK)/views_me_tile_%.rpt: $(HANDOFF_TILE_OUT)/me_tile.lef $(HANDOFF_TILE_OUT)/me_tile_%.lib $(HANDOFF_TILE_OUT)/me_tile.v \
+        $(HANDOFF_TOP_OUT)/cassiopeia_me.v $(HANDOFF_TOP_OUT)/cassiopeia_me_func.sdc $(HANDOFF_SCRIPTS)/views_check.tcl
+	$(call handoff_views_check,$@,me_tile,$(HANDOFF_TILE_OUT)/me_tile.v,$(KIT_LEFS) $(HANDOFF_SRAM_LEF) $(HANDOFF_TILE_OUT)/me_tile.lef,\
+	    $(call handoff_kit_libs,$*) $(HANDOFF_SRAM_LIB) $(HANDOFF_TILE_OUT)/me_tile_$*.lib,$(HANDOFF_TOP_OUT)/cassiopeia_me.v,cassiopeia_me,8,\
+	    $(HANDOFF_TOP_OUT)/cassiopeia_me_func.sdc,$(HANDOFF_DIR)/logs/views_me_tile_$*.log)
 
 # The top's LEF, placed once in a wrapper, its pins held against the final netlist's ports.
-$(READBACK)/lef_cassiopeia_me.rpt: $(TOP_OUT)/cassiopeia_me.lef $(TOP_OUT)/cassiopeia_me.v $(HANDOFF_SCRIPTS)/views_check.tcl
-	$(call handoff_views_check,$@,cassiopeia_me,$(TOP_OUT)/cassiopeia_me.v,$(KIT_LEFS) $(TOP_OUT)/cassiopeia_me.lef,-,-,-,1,-,\
+$(HANDOFF_READBACK)/lef_cassiopeia_me.rpt: $(HANDOFF_TOP_OUT)/cassiopeia_me.lef $(HANDOFF_TOP_OUT)/cassiopeia_me.v $(HANDOFF_SCRIPTS)/views_check.tcl
+	$(call handoff_views_check,$@,cassiopeia_me,$(HANDOFF_TOP_OUT)/cassiopeia_me.v,$(KIT_LEFS) $(HANDOFF_TOP_OUT)/cassiopeia_me.lef,-,-,-,1,-,\
 	    $(HANDOFF_DIR)/logs/lef_cassiopeia_me.log)
 
 # Each netlist with its slow parasitics and the written SDC of each mode.
-$(READBACK)/timing_me_tile_%.rpt: $(TILE_OUT)/me_tile.v $(TILE_OUT)/me_tile_SS.spef $(TILE_OUT)/me_tile_%.sdc \
+$(HANDOFF_READBACK)/timing_me_tile_%.rpt: $(HANDOFF_TILE_OUT)/me_tile.v $(HANDOFF_TILE_OUT)/me_tile_SS.spef $(HANDOFF_TILE_OUT)/me_tile_%.sdc \
         $(abspath $(HANDOFF_TILE_SIGNOFF)/report.json) $(HANDOFF_SCRIPTS)/timing_check.tcl $(HANDOFF_SCRIPTS)/compare_timing.py
-	$(call handoff_timing_check,$@,$(KIT_LIBS_SLOW),$(TILE_OUT)/me_tile.v,me_tile,$(TILE_OUT)/me_tile_SS.spef,\
-	    $(TILE_OUT)/me_tile_$*.sdc,$(abspath $(HANDOFF_TILE_SIGNOFF)/report.json),me_tile,$(HANDOFF_DIR)/logs/timing_me_tile_$*.log,$*)
+	$(call handoff_timing_check,$@,$(KIT_LIBS_SLOW),$(HANDOFF_TILE_OUT)/me_tile.v,me_tile,$(HANDOFF_TILE_OUT)/me_tile_SS.spef,\
+	    $(HANDOFF_TILE_OUT)/me_tile_$*.sdc,$(abspath $(HANDOFF_TILE_SIGNOFF)/report.json),me_tile,$(HANDOFF_DIR)/logs/timing_me_tile_$*.log,$*)
 
-$(READBACK)/timing_cassiopeia_me_%.rpt: $(TOP_OUT)/cassiopeia_me.v $(TOP_OUT)/cassiopeia_me_SS.spef $(TOP_OUT)/cassiopeia_me_%.sdc \
-        $(TILE_OUT)/me_tile_SS.lib $(abspath $(HANDOFF_TOP_SIGNOFF)/report.json) $(HANDOFF_SCRIPTS)/timing_check.tcl \
+$(HANDOFF_READBACK)/timing_cassiopeia_me_%.rpt: $(HANDOFF_TOP_OUT)/cassiopeia_me.v $(HANDOFF_TOP_OUT)/cassiopeia_me_SS.spef $(HANDOFF_TOP_OUT)/cassiopeia_me_%.sdc \
+        $(HANDOFF_TILE_OUT)/me_tile_SS.lib $(abspath $(HANDOFF_TOP_SIGNOFF)/report.json) $(HANDOFF_SCRIPTS)/timing_check.tcl \
         $(HANDOFF_SCRIPTS)/compare_timing.py
-	$(call handoff_timing_check,$@,$(KIT_LIBS_SLOW) $(HANDOFF_SRAM_LIB) $(TILE_OUT)/me_tile_SS.lib,$(TOP_OUT)/cassiopeia_me.v,\
-	    cassiopeia_me,$(TOP_OUT)/cassiopeia_me_SS.spef,$(TOP_OUT)/cassiopeia_me_$*.sdc,\
+	$(call handoff_timing_check,$@,$(KIT_LIBS_SLOW) $(HANDOFF_SRAM_LIB) $(HANDOFF_TILE_OUT)/me_tile_SS.lib,$(HANDOFF_TOP_OUT)/cassiopeia_me.v,\
+	    cassiopeia_me,$(HANDOFF_TOP_OUT)/cassiopeia_me_SS.spef,$(HANDOFF_TOP_OUT)/cassiopeia_me_$*.sdc,\
 	    $(abspath $(HANDOFF_TOP_SIGNOFF)/report.json),cassiopeia_me,$(HANDOFF_DIR)/logs/timing_cassiopeia_me_$*.log,$*)
 
-$(READBACK)/gds_me_tile.rpt: $(TILE_OUT)/me_tile.gds $(HANDOFF_SCRIPTS)/gds_check.py
+$(HANDOFF_READBACK)/gds_me_tile.rpt: $(HANDOFF_TILE_OUT)/me_tile.gds $(HANDOFF_SCRIPTS)/gds_check.py
 	$(call handoff_gds_check,$@,$<,me_tile,$(HANDOFF_TILE_LAYERS))
 
 # The kit's SRAM is an abstract without layout, so its cell stays empty in the stream.
-$(READBACK)/gds_cassiopeia_me.rpt: $(TOP_OUT)/cassiopeia_me.gds $(TILE_OUT)/me_tile.gds $(HANDOFF_SCRIPTS)/gds_check.py
-	$(call handoff_gds_check,$@,$<,cassiopeia_me,$(HANDOFF_TOP_LAYERS),fakeram7_256x256,me_tile=$(TILE_OUT)/me_tile.gds)
+$(HANDOFF_READBACK)/gds_cassiopeia_me.rpt: $(HANDOFF_TOP_OUT)/cassiopeia_me.gds $(HANDOFF_TILE_OUT)/me_tile.gds $(HANDOFF_SCRIPTS)/gds_check.py
+	$(call handoff_gds_check,$@,$<,cassiopeia_me,$(HANDOFF_TOP_LAYERS),fakeram7_256x256,me_tile=$(HANDOFF_TILE_OUT)/me_tile.gds)
 
-HANDOFF_READBACKS := $(foreach corner,$(HANDOFF_CORNERS),$(READBACK)/views_me_tile_$(corner).rpt) \
-    $(READBACK)/lef_cassiopeia_me.rpt \
-    $(foreach mode,$(HANDOFF_MODES),$(READBACK)/timing_me_tile_$(mode).rpt $(READBACK)/timing_cassiopeia_me_$(mode).rpt) \
-    $(READBACK)/gds_me_tile.rpt $(READBACK)/gds_cassiopeia_me.rpt
+HANDOFF_READBACKS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_READBACK)/views_me_tile_$(corner).rpt) \
+    $(HANDOFF_READBACK)/lef_cassiopeia_me.rpt \
+    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_READBACK)/timing_me_tile_$(mode).rpt $(HANDOFF_READBACK)/timing_cassiopeia_me_$(mode).rpt) \
+    $(HANDOFF_READBACK)/gds_me_tile.rpt $(HANDOFF_READBACK)/gds_cassiopeia_me.rpt
 
 # MANIFEST
 # Every hand-off file with its source, the level's database and sign-off report, the commits whose sign-off
@@ -160,10 +160,10 @@ HANDOFF_READBACKS := $(foreach corner,$(HANDOFF_CORNERS),$(READBACK)/views_me_ti
 # that its inputs match.
 $(HANDOFF_DIR)/sources.tsv: FORCE
 	@mkdir -p $(dir $@)
-	@printf '%s\t%s\n' $(foreach pair,$(HANDOFF_COPIES),$(call copy_target,$(pair)) $(call copy_source,$(pair))) \
-	    $(foreach mode,$(HANDOFF_MODES),$(TILE_OUT)/me_tile_$(mode).sdc constraints/me_tile/$(mode).sdc \
-	        $(TOP_OUT)/cassiopeia_me_$(mode).sdc constraints/cassiopeia_me/$(mode).sdc) \
-	    $(TOP_OUT)/cassiopeia_me.lef $(abspath $(HANDOFF_TOP_BUILD)/11_final.def) > $@.new
+	@printf '%s\t%s\n' $(foreach pair,$(HANDOFF_COPIES),$(call handoff_copy_target,$(pair)) $(call handoff_copy_source,$(pair))) \
+	    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TILE_OUT)/me_tile_$(mode).sdc constraints/me_tile/$(mode).sdc \
+	        $(HANDOFF_TOP_OUT)/cassiopeia_me_$(mode).sdc constraints/cassiopeia_me/$(mode).sdc) \
+	    $(HANDOFF_TOP_OUT)/cassiopeia_me.lef $(abspath $(HANDOFF_TOP_BUILD)/11_final.def) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(HANDOFF_DIR)/MANIFEST.json: $(HANDOFF_DIR)/sources.tsv $(HANDOFF_VIEW_FILES) $(HANDOFF_SCRIPTS)/manifest.py FORCE
