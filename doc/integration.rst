@@ -367,8 +367,8 @@ resets, and either can be asserted alone.
      - APB registers to 0, PREADY low while the synchronized reset is asserted. The pixel side keeps its set until the all-zero set arrives.
 
 With both resets, the all-zero set is sent and loaded after both have ended.
-Neither reset touches the tiles, the SRAMs, the data pipeline or the
-pass-through, whose contents are hidden by the black-out. A reset ends two
+Neither reset touches the tiles, the SRAMs or the data pipeline, whose contents
+are hidden by the black-out, nor the pass-through. A reset ends two
 edges of its own clock after its input rises, and the first access after that
 completes normally (specification, Resets).
 
@@ -463,7 +463,8 @@ The longest chain has 1,065 flops, so one load takes 10.65 us at 100 MHz.
 Registers
 ---------
 
-The APB port is APB3 with zero wait states and a 12-bit byte address. The
+The APB port is APB3 with zero wait states outside reset and a 12-bit byte
+address. The
 register map (``ID``, ``STATUS``, ``ROW0`` to ``ROW3``), the transfer outcomes
 and the cases where requests meet are given in the interface notes
 (Cassiopeia-ME interface, APB registers). A row's configuration reaches the
