@@ -17,6 +17,7 @@ help:
 	@echo "make LEVEL-ci         flow through stitching, its checks and equivalence"
 	@echo "make LEVEL-equiv-final  equivalence of the routed netlist with the RTL"
 	@echo "make LEVEL-clones     fanout and slack of the copied registers on the routed level"
+	@echo "make LEVEL-hold-classes  hold cells of the routed level by the path that they delay"
 	@echo "make LEVEL-gds        the routed level as GDS, with the kit's cells merged"
 	@echo "make LEVEL-picture    layout picture of the placed level (PICTURE_STAGE=11_final: routed)"
 	@echo "make LEVEL-image      small picture of the routed level in doc/images"
@@ -121,7 +122,7 @@ endef
 stage_input = $(BUILD)/$(1)/$(word $(2),1_synth.v $(addsuffix .odb,$(STAGE_FILES)))
 
 define level_rules
-.PHONY: $(1)-synth $(addprefix $(1)-,$(filter-out synth,$(STAGES))) $(1)-gds $(1)-ci $(1)-equiv-final $(1)-clones $(1)-picture $(1)-image $(1)-clean
+.PHONY: $(1)-synth $(addprefix $(1)-,$(filter-out synth,$(STAGES))) $(1)-gds $(1)-ci $(1)-equiv-final $(1)-clones $(1)-hold-classes $(1)-picture $(1)-image $(1)-clean
 $(call synth_rules,$(1))
 $(foreach index,$(STAGE_INDEXES),$(call stage_rules,$(1),$(word $(index),$(filter-out synth,$(STAGES))),$(word $(index),$(STAGE_FILES)),$(word $(index),$(STAGE_SCRIPTS)),$(call stage_input,$(1),$(index))))
 
@@ -152,6 +153,15 @@ $(1)-clones: $(BUILD)/$(1)/11_final.odb
 	STAGE_OUT=$(BUILD)/$(1)/clones REPORT_DIR=$(BUILD)/$(1)/reports \
 	$$(call run_pnr,flow/common/clone_report.tcl,$(BUILD)/$(1)/logs/clones.log)
 	@cat $(BUILD)/$(1)/reports/clones.rpt
+
+# HOLD CELLS BY CLASS
+# The hold repair's cells of the final database (HOLD_DB names another) counted by the path that each
+# one delays. The count fails on a cell that fits no class.
+$(1)-hold-classes: $$(or $$(HOLD_DB),$(BUILD)/$(1)/11_final.odb)
+	LEVEL_CONFIG=flow/$(1)/config.tcl STAGE=hold_classes STAGE_IN=$$< \
+	STAGE_OUT=$(BUILD)/$(1)/hold_classes REPORT_DIR=$$(or $$(HOLD_REPORT_DIR),$(BUILD)/$(1)/reports) \
+	$$(call run_pnr,flow/common/hold_classes.tcl,$(BUILD)/$(1)/logs/hold_classes.log)
+	@cat $$(or $$(HOLD_REPORT_DIR),$(BUILD)/$(1)/reports)/hold_classes.rpt
 
 # GDS
 # The routed DEF streamed with the kit's layer map, each cell taken from the kit's own GDS.
