@@ -91,7 +91,8 @@ outputs are black (Y 64, Cb and Cr 512) from the second edge after
 ``pass_out`` in cycle c + 2 equals ``pass_in`` in cycle c, whatever the resets
 do. In the RTL ``scan_out`` is tied low and each tile's ``scan_in[j]`` is
 ``scan_in[4t + j]`` for tile t (row r, even tile t = 2r, odd t = 2r + 1). The
-layout puts a segment of the top's own registers in front of each tile chain.
+layout keeps that wiring and puts a segment of the top's own registers behind
+each tile chain, between the tile's ``scan_out[j]`` and ``scan_out[4t + j]``.
 
 APB registers
 -------------

@@ -371,10 +371,17 @@ Clocks and test
 - LVT is the main threshold, with SLVT on critical paths up to 28 % of cells
   at each level.
 - Full mux scan with one domain a chain, so no lockup latches. Each tile has
-  four chains. The top joins each tile chain behind a segment of its own
-  pixel-domain registers (32 chains) and has one chain for the APB domain, 33
-  in all. Clock gates are ICG cells behind a wrapper, with their test enable on
-  ``scan_en``. In shift mode every clock runs at 10 ns with ``scan_en`` high.
+  four chains. The top has 32 pixel chains and one chain for the APB domain,
+  33 in all. Pixel chain k runs from ``scan_in[k]`` into its tile chain (tile
+  k / 4, chain k mod 4), as the RTL wires it, then from the tile's
+  ``scan_out`` through a segment of the top's own pixel-domain registers to
+  ``scan_out[k]``. The top's pixel registers are shared equally among the 32
+  segments by location, a quarter of the die's width for each column of
+  tiles, so pixel chains differ in length by one at most. Each segment is
+  ordered from the tile's scan output towards its scan output port. No chain
+  ends on a synchronizer's first stage. Clock gates are ICG cells behind a wrapper,
+  with their test enable on ``scan_en``. In shift mode every clock runs at
+  10 ns with ``scan_en`` high.
 
 Inter-level budgets
 -------------------

@@ -1074,7 +1074,7 @@ def check_top(arguments, library, report):
             return False, f"not stitched: none of the {wanted} tile chains is on a top chain"
         return (joined == wanted and through == wanted and not faults,
                 f"{joined} of {wanted} tile chains joined, {through} complete chains pass through a tile")
-    report.run("tile chains", f"each of the {len(tiles)} x {tile_chains} tile chains behind one top chain", tile_joins)
+    report.run("tile chains", f"each of the {len(tiles)} x {tile_chains} tile chains on one top chain", tile_joins)
     report.run("flops on chains", "every flop on exactly one chain", lambda: check_every_flop(design, netlist, owner))
 
     def domains():

@@ -45,8 +45,8 @@ set place(seed) 1
 set place(hooks) flow/cassiopeia_me/regions.tcl
 
 # SCAN STITCHING
-# The common stage's column chains are replaced by the top's own: one segment of pixel flops in front of
-# each tile chain, and one APB chain.
+# The common stage's column chains are replaced by the top's own: one segment of pixel flops behind each
+# tile chain, and one APB chain.
 set stitch(exclude) {}
 set stitch(strip_height) 2.7
 set stitch(hooks) {flow/cassiopeia_me/scan_common.tcl flow/cassiopeia_me/scan_chains.tcl}

@@ -122,6 +122,48 @@ proc order_towards {items x_end y_end} {
     return $ordered
 }
 
+# Orders {x y inst} items from (x_start, y_start) towards (x_end, y_end): bands of the strip width across
+# that line, taken in their order along it, each run in the opposite direction to the one before. Of the
+# two ways to run the first band, the one with the shorter hops from the start point and to the end point
+# is taken.
+proc order_along {items x_start y_start x_end y_end} {
+    global strip
+    set dx [expr {double($x_end - $x_start)}]
+    set dy [expr {double($y_end - $y_start)}]
+    set length [expr {hypot($dx, $dy)}]
+    if {$length == 0} {
+        set dx 1.0
+        set dy 0.0
+        set length 1.0
+    }
+    set bands [dict create]
+    foreach item $items {
+        lassign $item x y
+        set along [expr {(($x - $x_start) * $dx + ($y - $y_start) * $dy) / $length}]
+        set across [expr {(($y - $y_start) * $dx - ($x - $x_start) * $dy) / $length}]
+        dict lappend bands [expr {int(floor($along / $strip))}] [list $across $item]
+    }
+    set best {}
+    foreach start_forward {1 0} {
+        set ordered {}
+        set forward $start_forward
+        foreach band [lsort -integer [dict keys $bands]] {
+            set row [lsort -real -index 0 [dict get $bands $band]]
+            if {!$forward} {
+                set row [lreverse $row]
+            }
+            lappend ordered {*}[lmap entry $row {lindex $entry 1}]
+            set forward [expr {!$forward}]
+        }
+        set ends [expr {abs([lindex $ordered 0 0] - $x_start) + abs([lindex $ordered 0 1] - $y_start) + \
+            abs([lindex $ordered end 0] - $x_end) + abs([lindex $ordered end 1] - $y_end)}]
+        if {![llength $best] || $ends < [lindex $best 0]} {
+            set best [list $ends $ordered]
+        }
+    }
+    return [lindex $best 1]
+}
+
 # Splits a list into equal shares, sorted on one index first.
 proc shares {items count index} {
     set items [lsort -integer -index $index $items]
@@ -131,34 +173,6 @@ proc shares {items count index} {
         lappend result [lrange $items [expr {$share * $total / $count}] [expr {($share + 1) * $total / $count - 1}]]
     }
     return $result
-}
-
-# True where the flop's output reaches a tile pin, directly or through buffers and inverters, as a feeder
-# register's does.
-proc feeds_block {inst} {
-    set nets [list [[$inst findITerm QN] getNet]]
-    for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
-        set next {}
-        foreach net $nets {
-            if {$net eq "NULL"} continue
-            foreach pin [$net getITerms] {
-                if {![$pin isInputSignal]} continue
-                set load [$pin getInst]
-                if {[[$load getMaster] isBlock]} {
-                    return 1
-                }
-                if {[buffer_like $load]} {
-                    foreach output [$load getITerms] {
-                        if {[$output isOutputSignal]} {
-                            lappend next [$output getNet]
-                        }
-                    }
-                }
-            }
-        }
-        set nets $next
-    }
-    return 0
 }
 
 # COLUMN CHAINS UNDONE
@@ -203,14 +217,16 @@ foreach inst $flops {
 }
 
 # TILES
-# Tile t's chain j runs behind scan_in[4t + j], to which the RTL wires the tile's scan_in[j].
+# The RTL drives tile t's scan_in[j] from scan_in[4t + j], and that wiring stays. Each chain runs from its
+# port through the tile chain, and the tile's scan_out[j] then feeds the chain's top segment.
 set tiles [tiles_by_index]
 set tile_length [tile_chain_lengths $stitch(tile_chains)]
 
 # PIXEL SEGMENTS
 # The pixel flops are shared out by location: four equal columns by x, one for each column of tiles,
 # each split by y between its north and south tile, and each tile's share split by x into its four
-# chains, west to east like the tile's scan inputs. A segment ends next to its tile's scan input.
+# chains, west to east like the tile's scan outputs. A segment starts next to its tile's scan output and
+# runs towards its scan output port.
 set tile_columns [shares [lmap {tile inst} $tiles {list {*}[flop_center $inst] $tile}] 4 0]
 set columns [shares [dict get $domain_flops pix_clk] 4 0]
 set segments {}
@@ -221,22 +237,29 @@ foreach column $columns tile_column $tile_columns {
         set inst [dict get $tiles $tile]
         set pins {}
         foreach chain {0 1 2 3} {
-            set iterm [$inst findITerm "scan_in\[$chain\]"]
+            set iterm [$inst findITerm "scan_out\[$chain\]"]
             if {$iterm eq "NULL"} {
-                stage_error "tile $tile has no scan_in\[$chain\]"
+                stage_error "tile $tile has no scan_out\[$chain\]"
             }
             lappend pins [list {*}[pin_center [$iterm getBBox]] $chain]
         }
         foreach strip_flops [shares $share 4 0] pin [lsort -integer -index 0 $pins] {
             lassign $pin pin_x pin_y chain
-            dict set segments [expr {4 * $tile + $chain}] [list $tile $chain [order_towards $strip_flops $pin_x $pin_y]]
+            set index [expr {4 * $tile + $chain}]
+            set port [$block findBTerm "scan_out\[$index\]"]
+            if {$port eq "NULL"} {
+                stage_error "no scan_out\[$index\]"
+            }
+            lassign [pin_center [$port getBBox]] port_x port_y
+            dict set segments $index [list $tile $chain [order_along $strip_flops $pin_x $pin_y $port_x $port_y]]
         }
     }
 }
 
 # CONNECT
-# scan_in[k] -> segment -> tile scan_in[j], tile scan_out[j] -> scan_out[k], and scan_in[32] -> APB flops
-# -> scan_out[32]. Every scan flop has only QN, so each one inverts the shifted data.
+# scan_in[k] -> tile scan_in[j] as in the RTL, tile scan_out[j] -> segment -> scan_out[k], and
+# scan_in[32] -> APB flops -> scan_out[32]. Every scan flop has only QN, so each one inverts the shifted
+# data.
 proc hop {from to} {
     expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}
 }
@@ -253,9 +276,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     if {$input eq "NULL" || $output eq "NULL"} {
         stage_error "no scan_in\[$chain\] or scan_out\[$chain\]"
     }
-    set net [port_net $input]
-    set previous [pin_center [$input getBBox]]
-    set length 0
     if {$chain < $chains - 1} {
         lassign [dict get $segments $chain] tile tile_chain ordered
         set tile_inst [dict get $tiles $tile]
@@ -265,41 +285,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         if {$port eq "" || [$port getName] ne "scan_in\[$chain\]"} {
             stage_error "[$tile_inst getName]/scan_in\[$tile_chain\] is not driven from scan_in\[$chain\]"
         }
-        set old [$tile_input getNet]
-        $tile_input disconnect
-        prune $old
-        set domain pix_clk
-    } else {
-        lassign [pin_center [$output getBBox]] output_x output_y
-        set ordered [order_towards [dict get $domain_flops apb_clk] $output_x $output_y]
-        set domain apb_clk
-    }
-
-    # No chain ends on a synchronizer's first stage. Nor does a segment end on a flop that already feeds a
-    # tile, because two tile pins on one net can't switch apart in the tile's timing model. The nearest flop
-    # that may end the chain moves to the end.
-    set last [llength $ordered]
-    while {[incr last -1] >= 0} {
-        set inst [lindex $ordered $last 2]
-        if {![is_first_stage $inst] && ![feeds_block $inst]} break
-    }
-    if {$last < 0} {
-        stage_error "chain $chain has no flop to end on"
-    }
-    set ordered [concat [lreplace $ordered $last $last] [list [lindex $ordered $last]]]
-
-    foreach item $ordered {
-        lassign $item x y inst
-        [$inst findITerm SI] connect $net
-        set net [flop_output $inst]
-        incr length [hop $previous [list $x $y]]
-        set previous [list $x $y]
-    }
-    set names [lmap item $ordered {[lindex $item 2] getName}]
-    if {$domain eq "pix_clk"} {
-        $tile_input connect $net
-        set last_hop [hop $previous [pin_center [$tile_input getBBox]]]
-        incr length $last_hop
         set net [$tile_output getNet]
         if {$net eq "NULL"} {
             set net [odb::dbNet_create $block "tile_scan_out_$chain"]
@@ -310,21 +295,46 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         set previous [pin_center [$tile_output getBBox]]
         set tile_flops [dict get $tile_length $tile_chain]
         set through "[$tile_inst getName]/scan_in\[$tile_chain\]"
-        set last_top [lindex $names end]
+        set domain pix_clk
     } else {
+        lassign [pin_center [$output getBBox]] output_x output_y
+        set ordered [order_towards [dict get $domain_flops apb_clk] $output_x $output_y]
+        set net [port_net $input]
+        set previous [pin_center [$input getBBox]]
         set tile_flops 0
         set through -
-        set last_top [lindex $names end]
+        set domain apb_clk
+    }
+
+    # No chain ends on a synchronizer's first stage. The nearest flop that may end the chain moves to the
+    # end.
+    set last [llength $ordered]
+    while {[incr last -1] >= 0} {
+        if {![is_first_stage [lindex $ordered $last 2]]} break
+    }
+    if {$last < 0} {
+        stage_error "chain $chain has no flop to end on"
+    }
+    set ordered [concat [lreplace $ordered $last $last] [list [lindex $ordered $last]]]
+
+    set length 0
+    set first_hop [hop $previous [lrange [lindex $ordered 0] 0 1]]
+    foreach item $ordered {
+        lassign $item x y inst
+        [$inst findITerm SI] connect $net
+        set net [flop_output $inst]
+        incr length [hop $previous [list $x $y]]
+        set previous [list $x $y]
     }
     $output connect $net
-    if {$domain eq "apb_clk"} {
-        set last_hop [hop $previous [pin_center [$output getBBox]]]
-    }
-    incr length [hop $previous [pin_center [$output getBBox]]]
+    set last_hop [hop $previous [pin_center [$output getBBox]]]
+    incr length $last_hop
+    set names [lmap item $ordered {[lindex $item 2] getName}]
     set total [expr {[llength $ordered] + $tile_flops}]
-    lappend rows [list $chain $domain [llength $ordered] $through $tile_flops $total [expr {$total % 2}] \
-        [expr {double($length) / $dbu}] [expr {double($last_hop) / $dbu}] $last_top]
-    lappend listing $chain $names
+    lappend rows [list $chain $domain $through $tile_flops [llength $ordered] $total [expr {$total % 2}] \
+        [expr {double($length) / $dbu}] [expr {double($first_hop) / $dbu}] [expr {double($last_hop) / $dbu}] \
+        [lindex $names 0] [lindex $names end]]
+    lappend listing $chain $through $names
 }
 
 # CHECKS
@@ -336,31 +346,34 @@ foreach inst $flops {
     }
     incr stitched
 }
-set on_chains [tcl::mathop::+ {*}[lmap row $rows {lindex $row 2}]]
+set on_chains [tcl::mathop::+ {*}[lmap row $rows {lindex $row 4}]]
 if {$on_chains != $stitched} {
     stage_error "$on_chains flops on chains against $stitched scan flops"
 }
 
 # REPORT
 # Inverting is 1 where a chain holds an odd number of flops, so scan_out shows the complement of the bit
-# shifted in, for the scan shift simulation. end_um is the last hop, from the last top flop to the tile's
-# scan input (to scan_out for the APB chain).
+# shifted in, for the scan shift simulation. first_um is the hop from the tile's scan output (the scan
+# input port for the APB chain) to the first top flop, and last_um the hop from the last one to scan_out.
 set out [open $report_dir/scan_chains.rpt w]
-puts $out [format "%-5s %-7s %9s %-36s %10s %11s %9s %9s %9s  %s" chain domain top_flops "tile input" tile_flops chain_flops inverting wire_um end_um "last top flop"]
+puts $out [format "%-5s %-7s %-36s %10s %9s %11s %9s %9s %9s %9s  %s" chain domain "tile input" tile_flops top_flops \
+    chain_flops inverting wire_um first_um last_um "first and last top flop"]
 foreach row $rows {
-    lassign $row chain domain top through tile_flops total inverting length end last
-    puts $out [format "%-5d %-7s %9d %-36s %10d %11d %9d %9.0f %9.1f  %s" $chain $domain $top $through $tile_flops $total $inverting $length $end $last]
+    lassign $row chain domain through tile_flops top total inverting length first last first_name last_name
+    puts $out [format "%-5d %-7s %-36s %10d %9d %11d %9d %9.0f %9.1f %9.1f  %s %s" $chain $domain $through $tile_flops \
+        $top $total $inverting $length $first $last $first_name $last_name]
 }
 puts $out "\nscan flops: $stitched at the top in $chains chains; each flop drives only QN, so it inverts"
 puts $out "tile chain lengths from $stitch(tile_chains)"
-foreach {chain names} $listing {
-    puts $out "\nchain $chain: scan_in\[$chain\] -> [llength $names] top flops"
+foreach {chain through names} $listing {
+    set head [expr {$through eq "-" ? "scan_in\[$chain\]" : "scan_in\[$chain\] -> $through"}]
+    puts $out "\nchain $chain: $head -> [llength $names] top flops -> scan_out\[$chain\]"
     foreach name $names {
         puts $out "  $name"
     }
 }
 close $out
-set lengths [lmap row [lrange $rows 0 end-1] {lindex $row 2}]
-puts [format "top chains: %d pixel segments of %d to %d flops, APB chain of %d flops, %.0f um of scan wire" \
-    [llength $lengths] [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths] [lindex $rows end 2] \
+set lengths [lmap row [lrange $rows 0 end-1] {lindex $row 4}]
+puts [format "top chains: %d pixel segments of %d to %d flops behind their tiles, APB chain of %d flops, %.0f um of scan wire" \
+    [llength $lengths] [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths] [lindex $rows end 4] \
     [tcl::mathop::+ {*}[lmap row $rows {lindex $row 7}]]]

@@ -19,8 +19,8 @@ foreach inst [$block getInsts] {
 }
 
 # WALK
-# Each chain is followed from its scan input, flop by flop, through the tile that it enters, to the scan
-# output that it reaches.
+# Each chain is followed from its scan input, through the tile that it enters first, flop by flop to the
+# scan output that it reaches.
 set chains [llength [get_ports $level(scan_inputs)]]
 set visited [dict create]
 set rows {}
@@ -65,8 +65,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
                 set through "[$tile_inst getName]/$pin"
                 set tile_flops [dict get $tile_length $tile_chain]
                 incr inversions $tile_flops
-                if {$last_top ne "" && [is_first_stage $last_top]} {
-                    fail "chain $chain enters its tile from a synchronizer's first stage"
+                if {$flops} {
+                    fail "chain $chain enters its tile after $flops top flops, not from scan_in\[$chain\] as in the RTL"
                 }
                 set net [[$tile_inst findITerm "scan_out\[$tile_chain\]"] getNet]
             }
@@ -83,7 +83,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     if {$domains ne $expected} {
         fail "chain $chain holds flops of {$domains}, not $expected alone"
     }
-    if {$through eq "-" && $last_top ne "" && [is_first_stage $last_top]} {
+    if {$last_top ne "" && [is_first_stage $last_top]} {
         fail "chain $chain ends on a synchronizer's first stage, [$last_top getName]"
     }
     lappend rows [list $chain [join $domains ,] $flops $through $tile_flops [expr {$flops + $tile_flops}] \

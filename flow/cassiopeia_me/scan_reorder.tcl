@@ -3,8 +3,8 @@
 # leaves of the tree, and their skew against a direct QN to SI hop needs hold buffers. Once the tree is
 # built, the top's flops of each chain segment are taken leaf net by leaf net instead. The leaf groups keep
 # the order of their mean place on the stitched chain, and the segment's last flop stays where it is, so the
-# chain enters its tile or scan output from the same flop as before. Lengths, and so the inversion of each
-# chain, are unchanged.
+# chain reaches its scan output from the same flop as before. A pixel segment is found behind its tile's
+# scan output. Lengths, and so the inversion of each chain, are unchanged.
 set block [ord::get_db_block]
 
 proc leaf_net {inst} {
@@ -49,6 +49,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
             stage_error "scan chain $chain forks or stops after [llength $flops] flops"
         }
         lassign [lindex $loads 0] kind object
+        if {$kind eq "tile" && ![llength $flops]} {
+            set tile_output [[$object getInst] findITerm [string map {scan_in scan_out} [[$object getMTerm] getName]]]
+            set net [expr {$tile_output eq "NULL" ? "NULL" : [$tile_output getNet]}]
+            continue
+        }
         if {$kind ne "flop"} break
         lappend flops $object
         set net [[$object findITerm QN] getNet]
