@@ -89,3 +89,13 @@ check. A record of each run is beside this table.
      - 67 (M6.W.2, sampled)
      - see record
      - R07-top-first-signoff.rst
+   * - R10
+     - cassiopeia_me
+     - GDS; sign-off equiv, rtl, slack and electrical pass
+     - +81.6
+     - 0
+     - +10.1
+     - 0 (4 edges over before detailed routing)
+     - 0 (router)
+     - 11,263
+     - R10-top-scan-restitch.rst

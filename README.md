@@ -23,14 +23,15 @@ recorded in [runs/](runs/).
 
 Figures come from the whole sign-off runs unless the row says otherwise. The
 tile's run (R06) is of commit 26b38a0. The top's first whole run (R07) is of
-the layout of commit 5a0163a, and its misses have fixes committed in d438ee6
-that no whole run has judged yet. Records are in [runs/](runs/).
+the layout of commit 5a0163a. R10 is the top's layout after the scan
+restitch, judged by sign-off's equiv, rtl, slack and electrical checks only.
+Records are in [runs/](runs/).
 
 | target | limit | me_tile | cassiopeia_me | run |
 | --- | --- | --- | --- | --- |
-| pixel clock at SS, 5 % OCV, 25 ps uncertainty | setup slack >= 0 at 842 ps | +68.2 ps | +92.6 ps (own block), +68.2 ps flat across both levels | R06, R07, own flat timing |
-| hold at FF, 8 ps uncertainty | >= 0 | +9.5 ps | **-0.1 ps** at FF, **-2.8 ps** at SS, one scan-input endpoint | R06, R07 |
-| shift mode at 10 ns | slack >= 0 | met (setup +5.8 ns, hold +9.5 ps) | hold miss as above | R06, R07 |
+| pixel clock at SS, 5 % OCV, 25 ps uncertainty | setup slack >= 0 at 842 ps | +68.2 ps | +81.6 ps (own block), +65.7 ps flat across both levels | R06, R10, own flat timing |
+| hold at FF, 8 ps uncertainty | >= 0 | +9.5 ps | +10.1 ps at FF, +27.0 ps at SS; +10.0 ps flat | R06, R10, own flat timing |
+| shift mode at 10 ns | slack >= 0 | met (setup +5.8 ns, hold +9.5 ps) | met (setup +336.3 ps at SS, hold +10.1 ps at FF) | R06, R10 |
 | throughput | 2 pixels a clock a row | | 2.000 (bench workload) | R07 bench |
 | tile latency | at most 15 clocks, equal in all instances | 10 clocks (RTL, synthesized and final netlists) | every instance checked by the top bench | R06, R07 |
 | tile outline | 2:1 tall at 58 % | 37.530 x 75.060 um (2.000), core sized at 58 %, 59.8 % after routing | | R06 |
@@ -40,9 +41,9 @@ that no whole run has judged yet. Records are in [runs/](runs/).
 | static IR drop | 3 % a rail in all (tile 0.5 %, top 2.5 %) | 0.33 % (VDD) | 1.31 % (VSS); 1.64 % for both levels | R06, R07, own IR sum |
 | DRC | no class beyond a stock block's | 0 | **67 markers of M6.W.2** (sampled windows) | R06, R07 |
 | LVS | pass | pass | pass | R06, R07 |
-| port registers' clock | within the sign-off skew limit | 3.3 ps | 18.6 ps of the flat mean at SS (limit 42.1 ps) | R06, own port skew |
-| scan | full scan, 4 chains a tile, 33 at the top | 4 chains of 418 flops shift | 33 chains shift (1,064 or 1,065 flops through each tile, 120 on APB) | own scan shift |
-| cells | planned 27,000 a tile, 18,000 at the top | 8,462 synthesized, 9,544 in the final netlist | 50,976 synthesized, 68,342 in the final netlist (macros aside) | R06, R07 |
+| port registers' clock | within the sign-off skew limit | 3.3 ps | 12.4 ps of the flat mean at SS (limit 42.1 ps) | R06, own port skew on R10 |
+| scan | full scan, 4 chains a tile, 33 at the top | 4 chains of 418 flops shift | 33 chains shift, each pixel chain from its port through its tile and then its top segment (1,064 or 1,065 flops, 120 on APB) | own scan shift on R10 |
+| cells | planned 27,000 a tile, 18,000 at the top | 8,462 synthesized, 9,544 in the final netlist | 50,976 synthesized, 67,724 in the final netlist (macros aside), 6,174 of them hold cells | R06, R10 |
 | power at 842 ps, TT | | 4.6 mW | 157 mW, an estimate (each SRAM taken as 2.0 mW, each tile at its own run's power) | R06, R07 |
 
 
@@ -51,17 +52,18 @@ that no whole run has judged yet. Records are in [runs/](runs/).
 - **me_tile is signed off**: its whole sign-off run gives SIGNOFF PASS (R06).
 - **cassiopeia_me is not signed off.** Its first whole run (R07) failed on
   hold (-2.8 ps), 67 sampled M6 width markers and four configuration items.
-  The second whole run, on the layout of commit d438ee6, is DRC clean, meets
-  setup (+111.3 ps at SS) and hold (+3.75 ps at FF), lists every crossing and
-  passes structure. Open are the 32 tile scan inputs that stitching rewires
-  (the sign-off configuration can name only top ports as inserted, a `tool:`
-  row), the 746 registers left undecided because of them, and the record of
-  the second run's figures. Each stands in [signoff/pending](signoff/pending).
-- Our own checks (`make signoff`): flat timing across both levels misses hold
-  on the same scan-input endpoint (-5.1 ps at SS, -2.5 ps at FF); the scan
-  shift through all 37 chains, the four-state reset simulation, the SLVT share,
-  the port-register skew, the IR sum of both levels (1.64 %) and the
-  floorplan check pass.
+  The second whole run was DRC clean, met setup and hold and listed every
+  crossing, but failed equivalence and the RTL check on the 32 tile scan
+  inputs that stitching had rewired. After the scan restitch (R10) each tile
+  scan input keeps its RTL driver, and equiv, rtl, slack and electrical pass
+  on the new layout. No whole run has judged that layout yet, and its record
+  row is open in [signoff/pending](signoff/pending).
+- Our own checks on the R10 layout: flat timing across both levels (setup
+  +65.7 ps at SS, hold +10.0 ps at FF), the port-register skew, the scan
+  shift through all 33 chains of the top and the floorplan check pass.
+- The top holds 6,174 hold cells, 3,951 of them on the north inputs, whose
+  minimum input delay of 0 counts from the mean register arrival. R10 gives
+  the count by class and the attempts to reduce it.
 - The RTL is frozen at commit c3d3242. The tile is about a third and the top
   about three times their planned sizes; the specification records why.
 - Known weaknesses are listed in the design review, the verification plan and
