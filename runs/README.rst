@@ -99,3 +99,13 @@ check. A record of each run is beside this table.
      - 0
      - 11,431
      - R08-top-second-signoff.rst
+   * - R10
+     - cassiopeia_me
+     - GDS; sign-off equiv, rtl, slack and electrical pass
+     - +81.6
+     - 0
+     - +10.1
+     - 0 (4 edges over before detailed routing)
+     - 0 (router)
+     - 11,263
+     - R10-top-scan-restitch.rst
