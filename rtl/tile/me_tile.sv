@@ -60,7 +60,7 @@ module me_tile
     logic [KEYERS-1:0][COMPONENTS-1:0][INPUT_LEVEL_WIDTH-1:0] s2_key_level;
     logic [KEYERS-1:0][ALPHA_WIDTH-1:0]                       s2_key_alpha;
     logic [KEYERS-1:0][ALPHA_WIDTH-1:0]                       s2_key_one_minus;
-    logic [COPIES-1:0][KEYERS-1:0][KEYERS-1:0]                s2_select_copy;
+    logic [KEYERS-1:0][KEYERS-1:0]                            s2_select;
     logic [COMPONENTS-1:0][INPUT_LEVEL_WIDTH-1:0]             s2_bg_level;
 
     me_tile_rank #(
@@ -75,14 +75,14 @@ module me_tile
         .s2_key_level     (s2_key_level),
         .s2_key_alpha     (s2_key_alpha),
         .s2_key_one_minus (s2_key_one_minus),
-        .s2_select_copy   (s2_select_copy),
+        .s2_select        (s2_select),
         .s2_bg_level      (s2_bg_level)
     );
 
     // S3 CROSSBAR
     logic [KEYERS-1:0][COMPONENTS-1:0][INPUT_LEVEL_WIDTH-1:0] s3_slot_level;
     logic [KEYERS-1:1][ALPHA_WIDTH-1:0]                       s3_slot_alpha;
-    logic [COPIES-1:0][PAIRS-1:0][ALPHA_WIDTH-1:0]            s3_one_minus_copy;
+    logic [PAIRS-1:0][ALPHA_WIDTH-1:0]                        s3_one_minus;
     logic [COMPONENTS-1:0][INPUT_LEVEL_WIDTH-1:0]             s3_bg_level;
 
     me_tile_crossbar #(
@@ -92,17 +92,17 @@ module me_tile
         .s2_key_level      (s2_key_level),
         .s2_key_alpha      (s2_key_alpha),
         .s2_key_one_minus  (s2_key_one_minus),
-        .s2_select_copy    (s2_select_copy),
+        .s2_select         (s2_select),
         .s2_bg_level       (s2_bg_level),
         .s3_slot_level     (s3_slot_level),
         .s3_slot_alpha     (s3_slot_alpha),
-        .s3_one_minus_copy (s3_one_minus_copy),
+        .s3_one_minus      (s3_one_minus),
         .s3_bg_level       (s3_bg_level)
     );
 
     // S4 AND S5 LEVEL 1
     logic [COMPONENTS-1:0][LEVEL_WIDTH-1:0]       s5_pair0_level;
-    logic [COPIES-1:0][ALPHA_WIDTH-1:0]           s5_pair0_one_minus_copy;
+    logic [ALPHA_WIDTH-1:0]                       s5_pair0_one_minus;
     logic [COMPONENTS-1:0][LEVEL_WIDTH-1:0]       s5_pair1_level;
     logic [ALPHA_WIDTH-1:0]                       s5_pair1_alpha;
     logic [COMPONENTS-1:0][INPUT_LEVEL_WIDTH-1:0] s5_bg_level;
@@ -113,10 +113,10 @@ module me_tile
         .pix_clk                 (pix_clk),
         .s3_slot_level           (s3_slot_level),
         .s3_slot_alpha           (s3_slot_alpha),
-        .s3_one_minus_copy       (s3_one_minus_copy),
+        .s3_one_minus            (s3_one_minus),
         .s3_bg_level             (s3_bg_level),
         .s5_pair0_level          (s5_pair0_level),
-        .s5_pair0_one_minus_copy (s5_pair0_one_minus_copy),
+        .s5_pair0_one_minus      (s5_pair0_one_minus),
         .s5_pair1_level          (s5_pair1_level),
         .s5_pair1_alpha          (s5_pair1_alpha),
         .s5_bg_level             (s5_bg_level)
@@ -124,18 +124,18 @@ module me_tile
 
     // S6 AND S7 LEVEL 2
     logic [COMPONENTS-1:0][LEVEL_WIDTH-1:0]       s7_stack_level;
-    logic [COMPONENTS-1:0][ALPHA_WIDTH-1:0]       s7_stack_one_minus_copy;
+    logic [ALPHA_WIDTH-1:0]                       s7_stack_one_minus;
     logic [COMPONENTS-1:0][INPUT_LEVEL_WIDTH-1:0] s7_bg_level;
 
     me_tile_level2 u_level2 (
         .pix_clk                 (pix_clk),
         .s5_pair0_level          (s5_pair0_level),
-        .s5_pair0_one_minus_copy (s5_pair0_one_minus_copy),
+        .s5_pair0_one_minus      (s5_pair0_one_minus),
         .s5_pair1_level          (s5_pair1_level),
         .s5_pair1_alpha          (s5_pair1_alpha),
         .s5_bg_level             (s5_bg_level),
         .s7_stack_level          (s7_stack_level),
-        .s7_stack_one_minus_copy (s7_stack_one_minus_copy),
+        .s7_stack_one_minus      (s7_stack_one_minus),
         .s7_bg_level             (s7_bg_level)
     );
 
@@ -145,7 +145,7 @@ module me_tile
     me_tile_level3 u_level3 (
         .pix_clk                 (pix_clk),
         .s7_stack_level          (s7_stack_level),
-        .s7_stack_one_minus_copy (s7_stack_one_minus_copy),
+        .s7_stack_one_minus      (s7_stack_one_minus),
         .s7_bg_level             (s7_bg_level),
         .s9_mix_level            (s9_mix_level)
     );

@@ -9,11 +9,11 @@ module me_tile_crossbar
     input  logic [KEYERS-1:0][COMPONENTS-1:0][INPUT_LEVEL_WIDTH-1:0] s2_key_level,
     input  logic [KEYERS-1:0][ALPHA_WIDTH-1:0]                       s2_key_alpha,
     input  logic [KEYERS-1:0][ALPHA_WIDTH-1:0]                       s2_key_one_minus,
-    input  logic [COPIES-1:0][KEYERS-1:0][KEYERS-1:0]                s2_select_copy,
+    input  logic [KEYERS-1:0][KEYERS-1:0]                            s2_select,
     input  logic [COMPONENTS-1:0][INPUT_LEVEL_WIDTH-1:0]             s2_bg_level,
     output logic [KEYERS-1:0][COMPONENTS-1:0][INPUT_LEVEL_WIDTH-1:0] s3_slot_level,
     output logic [KEYERS-1:1][ALPHA_WIDTH-1:0]                       s3_slot_alpha,
-    output logic [COPIES-1:0][PAIRS-1:0][ALPHA_WIDTH-1:0]            s3_one_minus_copy,    // [copy][pair]
+    output logic [PAIRS-1:0][ALPHA_WIDTH-1:0]                        s3_one_minus,
     output logic [COMPONENTS-1:0][INPUT_LEVEL_WIDTH-1:0]             s3_bg_level
 );
 
@@ -33,28 +33,24 @@ module me_tile_crossbar
             for (int key = 0; key < KEYERS; key++) begin
                 for (int component = 0; component < COMPONENTS; component++) begin
                     slot_level[slot][component] |= s2_key_level[key][component]
-                                                   & {INPUT_LEVEL_WIDTH{s2_select_copy[component][slot][key]}};
+                                                   & {INPUT_LEVEL_WIDTH{s2_select[slot][key]}};
                 end
                 if (slot > 0) begin
-                    slot_alpha[slot] |= s2_key_alpha[key] & {ALPHA_WIDTH{s2_select_copy[3][slot][key]}};
+                    slot_alpha[slot] |= s2_key_alpha[key] & {ALPHA_WIDTH{s2_select[slot][key]}};
                 end
                 if (slot % 2 == 0 && slot / 2 < PAIRS) begin
-                    front_one_minus[slot/2] |= s2_key_one_minus[key] & {ALPHA_WIDTH{s2_select_copy[3][slot][key]}};
+                    front_one_minus[slot/2] |= s2_key_one_minus[key] & {ALPHA_WIDTH{s2_select[slot][key]}};
                 end
             end
         end
     end
 
     // REGISTERS
-    // The 1 - a term of a pair front feeds four multipliers, so each copy feeds one: copy 0 to 2 the
-    // Y, Cb and Cr products and copy 3 the alpha or 1 - a product.
     always_ff @(posedge pix_clk) begin
         s3_slot_level <= slot_level;
         s3_slot_alpha <= slot_alpha;
         s3_bg_level <= s2_bg_level;
-        for (int copy = 0; copy < COPIES; copy++) begin
-            s3_one_minus_copy[copy] <= front_one_minus;
-        end
+        s3_one_minus <= front_one_minus;
     end
 
 endmodule

@@ -8,10 +8,10 @@ module me_tile_level1
     input  logic                                                     pix_clk,
     input  logic [KEYERS-1:0][COMPONENTS-1:0][INPUT_LEVEL_WIDTH-1:0] s3_slot_level,
     input  logic [KEYERS-1:1][ALPHA_WIDTH-1:0]                       s3_slot_alpha,
-    input  logic [COPIES-1:0][PAIRS-1:0][ALPHA_WIDTH-1:0]            s3_one_minus_copy,
+    input  logic [PAIRS-1:0][ALPHA_WIDTH-1:0]                        s3_one_minus,
     input  logic [COMPONENTS-1:0][INPUT_LEVEL_WIDTH-1:0]             s3_bg_level,
     output logic [COMPONENTS-1:0][LEVEL_WIDTH-1:0]                   s5_pair0_level,
-    output logic [COPIES-1:0][ALPHA_WIDTH-1:0]                       s5_pair0_one_minus_copy,
+    output logic [ALPHA_WIDTH-1:0]                                   s5_pair0_one_minus,
     output logic [COMPONENTS-1:0][LEVEL_WIDTH-1:0]                   s5_pair1_level,
     output logic [ALPHA_WIDTH-1:0]                                   s5_pair1_alpha,
     output logic [COMPONENTS-1:0][INPUT_LEVEL_WIDTH-1:0]             s5_bg_level
@@ -28,7 +28,7 @@ module me_tile_level1
 
     for (genvar component = 0; component < COMPONENTS; component++) begin : g_pair0_component
         me_over_product u_product (
-            .one_minus   (s3_one_minus_copy[component][0]),
+            .one_minus   (s3_one_minus[0]),
             .front       ({s3_slot_level[0][component], 2'b00}),
             .back        ({s3_slot_level[1][component], 2'b00}),
             .sum         (pair0_sum[component]),
@@ -42,8 +42,8 @@ module me_tile_level1
         .SUM_WIDTH (ALPHA_SUM_WIDTH),
         .SUBTRACT  (1'b1)
     ) u_pair0_one_minus_product (
-        .one_minus   (s3_one_minus_copy[3][0]),
-        .front       ({1'b0, s3_one_minus_copy[3][0]}),
+        .one_minus   (s3_one_minus[0]),
+        .front       ({1'b0, s3_one_minus[0]}),
         .back        ({1'b0, s3_slot_alpha[1]}),
         .sum         (pair0_one_minus_sum),
         .carry       (pair0_one_minus_carry),
@@ -86,12 +86,9 @@ module me_tile_level1
         .result      (pair0_one_minus)
     );
 
-    // The new 1 - a feeds the four multipliers of level 2, one copy each.
     always_ff @(posedge pix_clk) begin
         s5_pair0_level <= pair0_level;
-        for (int copy = 0; copy < COPIES; copy++) begin
-            s5_pair0_one_minus_copy[copy] <= pair0_one_minus;
-        end
+        s5_pair0_one_minus <= pair0_one_minus;
     end
 
     // PAIR 1
@@ -107,7 +104,7 @@ module me_tile_level1
 
         for (genvar component = 0; component < COMPONENTS; component++) begin : g_component
             me_over_product u_product (
-                .one_minus   (s3_one_minus_copy[component][1]),
+                .one_minus   (s3_one_minus[1]),
                 .front       ({s3_slot_level[2][component], 2'b00}),
                 .back        ({s3_slot_level[3][component], 2'b00}),
                 .sum         (pair1_sum[component]),
@@ -120,7 +117,7 @@ module me_tile_level1
             .WIDTH     (ALPHA_WIDTH + 1),
             .SUM_WIDTH (ALPHA_SUM_WIDTH)
         ) u_alpha_product (
-            .one_minus   (s3_one_minus_copy[3][1]),
+            .one_minus   (s3_one_minus[1]),
             .front       ({1'b0, s3_slot_alpha[2]}),
             .back        ({1'b0, s3_slot_alpha[3]}),
             .sum         (pair1_alpha_sum),

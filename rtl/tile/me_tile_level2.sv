@@ -4,12 +4,12 @@ module me_tile_level2
 (
     input  logic                                         pix_clk,
     input  logic [COMPONENTS-1:0][LEVEL_WIDTH-1:0]       s5_pair0_level,
-    input  logic [COPIES-1:0][ALPHA_WIDTH-1:0]           s5_pair0_one_minus_copy,
+    input  logic [ALPHA_WIDTH-1:0]                       s5_pair0_one_minus,
     input  logic [COMPONENTS-1:0][LEVEL_WIDTH-1:0]       s5_pair1_level,
     input  logic [ALPHA_WIDTH-1:0]                       s5_pair1_alpha,
     input  logic [COMPONENTS-1:0][INPUT_LEVEL_WIDTH-1:0] s5_bg_level,
     output logic [COMPONENTS-1:0][LEVEL_WIDTH-1:0]       s7_stack_level,
-    output logic [COMPONENTS-1:0][ALPHA_WIDTH-1:0]       s7_stack_one_minus_copy,
+    output logic [ALPHA_WIDTH-1:0]                       s7_stack_one_minus,
     output logic [COMPONENTS-1:0][INPUT_LEVEL_WIDTH-1:0] s7_bg_level
 );
 
@@ -24,7 +24,7 @@ module me_tile_level2
 
     for (genvar component = 0; component < COMPONENTS; component++) begin : g_component
         me_over_product u_product (
-            .one_minus   (s5_pair0_one_minus_copy[component]),
+            .one_minus   (s5_pair0_one_minus),
             .front       (s5_pair0_level[component]),
             .back        (s5_pair1_level[component]),
             .sum         (stack_sum[component]),
@@ -38,8 +38,8 @@ module me_tile_level2
         .SUM_WIDTH (ALPHA_SUM_WIDTH),
         .SUBTRACT  (1'b1)
     ) u_one_minus_product (
-        .one_minus   (s5_pair0_one_minus_copy[3]),
-        .front       ({1'b0, s5_pair0_one_minus_copy[3]}),
+        .one_minus   (s5_pair0_one_minus),
+        .front       ({1'b0, s5_pair0_one_minus}),
         .back        ({1'b0, s5_pair1_alpha}),
         .sum         (one_minus_sum),
         .carry       (one_minus_carry),
@@ -84,12 +84,9 @@ module me_tile_level2
         .result      (stack_one_minus)
     );
 
-    // The stack's 1 - a feeds the three component multipliers of level 3, one copy each.
     always_ff @(posedge pix_clk) begin
         s7_stack_level <= stack_level;
-        for (int copy = 0; copy < COMPONENTS; copy++) begin
-            s7_stack_one_minus_copy[copy] <= stack_one_minus;
-        end
+        s7_stack_one_minus <= stack_one_minus;
         s7_bg_level <= s6_bg_level;
     end
 

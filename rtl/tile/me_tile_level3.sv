@@ -4,7 +4,7 @@ module me_tile_level3
 (
     input  logic                                         pix_clk,
     input  logic [COMPONENTS-1:0][LEVEL_WIDTH-1:0]       s7_stack_level,
-    input  logic [COMPONENTS-1:0][ALPHA_WIDTH-1:0]       s7_stack_one_minus_copy,
+    input  logic [ALPHA_WIDTH-1:0]                       s7_stack_one_minus,
     input  logic [COMPONENTS-1:0][INPUT_LEVEL_WIDTH-1:0] s7_bg_level,
     output logic [COMPONENTS-1:0][LEVEL_WIDTH-1:0]       s9_mix_level
 );
@@ -17,7 +17,7 @@ module me_tile_level3
 
     for (genvar component = 0; component < COMPONENTS; component++) begin : g_component
         me_over_product u_product (
-            .one_minus   (s7_stack_one_minus_copy[component]),
+            .one_minus   (s7_stack_one_minus),
             .front       (s7_stack_level[component]),
             .back        ({s7_bg_level[component], 2'b00}),
             .sum         (mix_sum[component]),

@@ -5,7 +5,6 @@ package me_tile_pkg;
     localparam int INPUT_LEVEL_WIDTH = LEVEL_WIDTH - 2;         // before the first product, guard bits left off
     localparam int ALPHA_WIDTH = 11;                            // expanded alpha and 1 - a, 0..1024
     localparam int COMPONENTS = 3;                              // Y, Cb, Cr
-    localparam int COPIES = 4;                                  // one per multiplier of a node: Y, Cb, Cr, alpha
 
     // Widths of the over sums front * 1024 + back * (1 - a) + 512. LEVEL_SUM_WIDTH holds every value that
     // the operand widths allow. ALPHA_SUM_WIDTH holds every value for which alpha and 1 - a of a layer lie

@@ -13,7 +13,7 @@ module me_tile_rank
     output logic [KEYERS-1:0][COMPONENTS-1:0][INPUT_LEVEL_WIDTH-1:0] s2_key_level,
     output logic [KEYERS-1:0][ALPHA_WIDTH-1:0]                       s2_key_alpha,
     output logic [KEYERS-1:0][ALPHA_WIDTH-1:0]                       s2_key_one_minus,
-    output logic [COPIES-1:0][KEYERS-1:0][KEYERS-1:0]                s2_select_copy,      // [copy][slot][key]
+    output logic [KEYERS-1:0][KEYERS-1:0]                            s2_select,           // [slot][key]
     output logic [COMPONENTS-1:0][INPUT_LEVEL_WIDTH-1:0]             s2_bg_level
 );
 
@@ -92,16 +92,12 @@ module me_tile_rank
     end
 
     // REGISTERS
-    // Each select drives about 60 crossbar bits, so it is held in one copy per crossbar group:
-    // copy 0 to 2 steer Y, Cb and Cr, copy 3 steers alpha and 1 - a.
     always_ff @(posedge pix_clk) begin
         s2_key_level <= key_level;
         s2_key_alpha <= key_alpha;
         s2_key_one_minus <= key_one_minus;
         s2_bg_level <= to_levels(s1_bg_code);
-        for (int copy = 0; copy < COPIES; copy++) begin
-            s2_select_copy[copy] <= select;
-        end
+        s2_select <= select;
     end
 
 endmodule
