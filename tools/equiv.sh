@@ -46,6 +46,18 @@ for lib in $libs; do
     lib_list+=("'in/lib/$name'")
 done
 
+# START STATES
+# The tile has no reset. A register copy made in layout shares D and clock with its original, so the two
+# may power up unlike each other and agree from the first clock on. With EQUIV_SETTLE_TICKS = N the
+# comparison starts N clocks after power-up (mode settled), and registers stay free; otherwise every
+# power-up of the netlist must act as one of the RTL (mode replace).
+mode=replace
+settle_line=
+if [ -n "${EQUIV_SETTLE_TICKS:-}" ]; then
+    mode=settled
+    settle_line="settle_ticks: $EQUIV_SETTLE_TICKS"
+fi
+
 # JOB
 join() { local IFS=,; echo "$*"; }
 clock_list=()
@@ -59,7 +71,7 @@ input_paths:
 verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [$(join "${lib_list[@]}")]
-mode: replace
+mode: $mode
 golden_x: $golden_x
 coarse_cells: true
 clock: [$(join "${clock_list[@]}")]
@@ -70,12 +82,15 @@ budget_wall_s: ${EQUIV_WALL_S:-1800}
 report_json: report.json
 log_file: eqcheck.log
 EOF
+if [ -n "$settle_line" ]; then
+    echo "$settle_line" >> "$work/job.yaml"
+fi
 
 cd "$work"
 status=0
 eqcheck --config job.yaml || status=$?
 case $status in
-    0) echo "equiv: PASS $top" ;;
+    0) echo "equiv: PASS $top (mode $mode${settle_line:+, $settle_line})" ;;
     1) echo "equiv: FAIL $top is not equivalent" ;;
     2) echo "equiv: FAIL $top has no answer within the budget" ;;
     *) echo "equiv: FAIL eqcheck could not run the job (exit $status)" ;;
