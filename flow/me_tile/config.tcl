@@ -30,6 +30,9 @@ set level(landing_pitch) 10.8
 set level(landing_offset) 0.675
 
 # FLOORPLAN
+# The core is held at the outline frozen with the RTL, which the top places eight times. Sizing from
+# the synthesized area would give a smaller die now that the register copies are merged.
+set floorplan(core_size) {35.370 72.900}
 set floorplan(utilization) 0.58
 set floorplan(reserve) 0.15
 set floorplan(aspect) 2.0
