@@ -67,10 +67,10 @@ endef
 LEVELS :=
 include $(wildcard flow/*/config.mk)
 
-STAGES := synth floorplan scan power place stitch detail clock groute route final
-STAGE_FILES := 2_floorplan 3_scan 4_power 5_place 6_stitch 7_detail 8_clock 9_groute 10_route 11_final
-STAGE_SCRIPTS := floorplan scan_swap power_grid global_place scan_stitch detail_place clock_tree global_route \
-    detail_route final
+STAGES := synth floorplan scan power place stitch detail clone clock groute route final
+STAGE_FILES := 2_floorplan 3_scan 4_power 5_place 6_stitch 7_detail 7_clone 8_clock 9_groute 10_route 11_final
+STAGE_SCRIPTS := floorplan scan_swap power_grid global_place scan_stitch detail_place clone_registers clock_tree \
+    global_route detail_route final
 STAGE_INDEXES := $(shell seq $(words $(STAGE_FILES)))
 
 # SYNTHESIS

@@ -56,6 +56,11 @@ set stitch(tile_chains) build/me_tile/reports/scan_chains.rpt
 # DETAILED PLACEMENT
 set detail(max_displacement) 20
 
+# REGISTER COPIES
+# Off at the top: copies from placed timing have not been tried here, so the stage passes the placement
+# on unchanged.
+set clone(enable) 0
+
 # CLOCK TREE
 # The tree is built on the wire values of M6 (horizontal) and M5 (vertical), the middle of its layers, with
 # LVT buffers, since its cells count towards the SLVT share. The tree builder balances the tiles by the

@@ -11,6 +11,9 @@ me_tile_synth_effort := medium
 me_tile_clocks := pix_clk
 me_tile_equiv_constants := scan_en=0
 me_tile_equiv_removed := scan_out
+# The register copies of the layout share D and clock with their originals but have no reset, so the
+# final netlist is compared from the first clock after power-up on.
+me_tile-equiv-final: export EQUIV_SETTLE_TICKS := 1
 
 # SIGN-OFF POWER SOURCES
 # The tile's IR drop is fed only where the top's via stacks land on its straps. The power grid stage

@@ -57,6 +57,20 @@ set stitch(strip_height) 2.7
 # DETAILED PLACEMENT
 set detail(max_displacement) 20
 
+# REGISTER COPIES
+# Registers on paths within 30 ps of the worst placed slack, with 8 or more logic loads, are tried in
+# two copies split by the position of their loads (specification, pipeline). At 20 ps the trial left
+# out the level 1 terms of u_crossbar.s3_one_minus and s5_pair0_one_minus[4], which gain 10 to 34 ps.
+set clone(enable) 1
+set clone(margin) 30
+set clone(min_loads) 8
+set clone(clusters) 2
+set clone(places) {1.0 0.5 0.25 0.0}
+set clone(min_gain) 1.0
+set clone(exclude) {}
+set clone(max_displacement) 20
+set clone(scan_enable_fanout) 64
+
 # CLOCK TREE
 # LVT buffers only, since the tree's cells count towards the SLVT share. The skew bound leaves the
 # port registers near the mean arrival, which their budgets count from.
