@@ -80,9 +80,10 @@ set clock(root_buffer) BUFx12f_ASAP7_75t_L
 set clock(max_skew) 20
 set clock(cluster_size) 24
 set clock(setup_margin) 20
-# Hold is repaired 15 ps past its limit, because flat timing across the levels reads the tile's hold
-# 4 to 6 ps worse than the tile alone, and a margin of 10 ps left 6.3 ps at sign-off.
-set clock(hold_margin) 15
+# Hold is repaired 20 ps past its limit, so that the tile's own sign-off hold at FF stays about 6 ps or
+# more above its limit after flat timing across the levels, which reads the tile's hold 4 to 6 ps worse
+# than the tile alone. A margin of 15 ps left 9.5 ps at sign-off, and one of 10 ps left 6.3 ps.
+set clock(hold_margin) 20
 set clock(max_displacement) 20
 set clock(scan_enable_fanout) 64
 
@@ -90,7 +91,7 @@ set clock(scan_enable_fanout) 64
 # Capacity cut a layer: more on M2 and M3, where pin access and the rails take tracks.
 set groute(adjustments) {M2 0.5 M3 0.35 M4 0.2 M5 0.15}
 set groute(setup_margin) 10
-set groute(hold_margin) 15
+set groute(hold_margin) 20
 set groute(max_displacement) 10
 
 # DETAILED ROUTE
