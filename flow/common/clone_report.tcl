@@ -47,34 +47,27 @@ proc output_net {inst} {
 }
 
 # COPIES
-# Each group is a register name and its bits a copy. The flops are found with or without the _copy
-# suffix, so a variant that holds the group in one register reads the same. Database names keep
-# the escapes of the bit index.
-if {![info exists clones(groups)]} {
-    stage_error "the level lists no copied registers in clones(groups)"
+# The register copying stage names each copy ORIGINAL_cloneN. Every original with copies is reported
+# with each copy on a line of its own (copy 0 is the original).
+set groups {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(.*)_clone([0-9]+)$} [$inst getName] -> original number]} {
+        dict lappend groups $original [list $number $inst]
+    }
 }
 set out [open $report_dir/clones.rpt w]
-puts $out [format "%-30s %4s %4s %13s %13s %6s %9s  %s" register copy bits "direct loads" "logic loads" total "slack ps" "worst endpoint"]
-foreach {name bits} $clones(groups) {
-    set pattern "^[string map {. \\.} $name](?:_copy)?\\\\?\\\[(\[0-9\]+)\\\\?\\\]"
-    set copies {}
-    foreach inst [$block getInsts] {
-        if {[regexp $pattern [$inst getName] -> index]} {
-            dict lappend copies [expr {$index / $bits}] $inst
-        }
+puts $out "[dict size $groups] registers with copies"
+puts $out [format "%-48s %4s %12s %11s %9s  %s" register copy "direct loads" "logic loads" "slack ps" "worst endpoint"]
+foreach original [lsort -dictionary [dict keys $groups]] {
+    set inst [$block findInst $original]
+    if {$inst eq "NULL"} {
+        stage_error "copy of $original without its original"
     }
-    if {![dict size $copies]} {
-        stage_error "no flop of $name"
-    }
-    foreach copy [lsort -integer [dict keys $copies]] {
-        set flops [dict get $copies $copy]
-        set direct [lmap inst $flops {direct_loads [output_net $inst]}]
-        set logic [lmap inst $flops {logic_loads [output_net $inst]}]
-        set clocks [get_pins [lmap inst $flops {expr {"[$inst getName]/CLK"}}]]
-        set path [lindex [find_timing_paths -from $clocks -path_delay max -group_path_count 1] 0]
-        puts $out [format "%-30s %4d %4d %6d to %-3d %6d to %-3d %6d %9.1f  %s" $name $copy [llength $flops] \
-            [tcl::mathfunc::min {*}$direct] [tcl::mathfunc::max {*}$direct] \
-            [tcl::mathfunc::min {*}$logic] [tcl::mathfunc::max {*}$logic] [expr [join $logic +]] \
+    foreach entry [concat [list [list 0 $inst]] [lsort -integer -index 0 [dict get $groups $original]]] {
+        lassign $entry number flop
+        set net [output_net $flop]
+        set path [lindex [find_timing_paths -from [sta::find_pin "[$flop getName]/CLK"] -path_delay max -group_path_count 1] 0]
+        puts $out [format "%-48s %4d %12d %11d %9.1f  %s" $original $number [direct_loads $net] [logic_loads $net] \
             [get_property $path slack] [get_full_name [get_property $path endpoint]]]
     }
 }

@@ -97,12 +97,3 @@ set groute(max_displacement) 10
 # DETAILED ROUTE
 set route(iterations) 64
 set route(seed) 0
-
-# CLONE RECORD
-# Registers held in copies against their fanout: name and bits a copy.
-set clones(groups) {
-    u_rank.s2_select                16
-    u_crossbar.s3_one_minus         22
-    u_level1.s5_pair0_one_minus     11
-    u_level2.s7_stack_one_minus     11
-}
