@@ -771,14 +771,22 @@ def check_tile(arguments, library, report):
             max(row[2] for row in design.rows), max(row[3] for row in design.rows))
     core_area = (core[2] - core[0]) * (core[3] - core[1])
 
+    # A core held at the outline of the RTL freeze (floorplan(core_size)) must have exactly that size and
+    # still hold the area planned from the synthesized cells.
     def sizing():
         cell_area = synthesized_area(arguments.netlist, library)
         planned = cell_area * (1 + targets["reserve"]) / targets["utilization"]
         off = deviation(core_area, planned)
-        return (abs(off) <= targets["core_tolerance"],
-                f"core {core_area:.1f} um2 against {planned:.1f} um2 planned from {cell_area:.1f} um2 of synthesized cells ({100 * off:+.1f} %)")
+        text = f"core {core_area:.1f} um2 against {planned:.1f} um2 planned from {cell_area:.1f} um2 of synthesized cells ({100 * off:+.1f} %)"
+        if ("floorplan", "core_size") not in settings.values:
+            return abs(off) <= targets["core_tolerance"], text
+        held_width, held_height = (float(word) for word in settings.get_list("floorplan", "core_size"))
+        width, height = core[2] - core[0], core[3] - core[1]
+        if abs(width - held_width) > 0.001 or abs(height - held_height) > 0.001:
+            return False, f"core {width:.3f} x {height:.3f} um, not the held {held_width:.3f} x {held_height:.3f} um"
+        return off >= -targets["core_tolerance"], f"{text}, held at {held_width:.3f} x {held_height:.3f} um"
     report.run("core area", f"synthesized area x {1 + targets['reserve']:.2f} / {targets['utilization']:.2f} +/- "
-               f"{100 * targets['core_tolerance']:.0f} %", sizing)
+               f"{100 * targets['core_tolerance']:.0f} %, or at least that where the core is held", sizing)
 
     def sizing_settings():
         found = {key: float(settings.get("floorplan", key)) for key in ("utilization", "reserve", "aspect")}

@@ -230,6 +230,15 @@ def tile_cases(cases):
     cases.append(("tile_core_area", "me_tile", "tile_core_area.def", "tile.config.tcl",
                   "FAIL me_tile core area: core 20.4 um2 against 14.0 um2"))
 
+    write("tile_held.config.tcl", "\n".join(settings + ["set floorplan(core_size) {2.160 6.480}"]) + "\n")
+    write("tile_held_other.config.tcl", "\n".join(settings + ["set floorplan(core_size) {2.700 7.560}"]) + "\n")
+    write("tile_held_small.config.tcl", "\n".join(settings + ["set floorplan(core_size) {2.160 5.400}"]) + "\n")
+    cases.append(("tile_core_held", "me_tile", "tile.def", "tile_held.config.tcl", "PASS"))
+    cases.append(("tile_core_held_other", "me_tile", "tile.def", "tile_held_other.config.tcl",
+                  "FAIL me_tile core area: core 2.160 x 6.480 um, not the held 2.700 x 7.560 um"))
+    cases.append(("tile_core_held_small", "me_tile", "tile_aspect.def", "tile_held_small.config.tcl",
+                  "FAIL me_tile core area: core 11.7 um2 against 14.0 um2"))
+
     cases.append(("tile_signal_layers", "me_tile", "tile.def", "tile_layers.config.tcl",
                   "FAIL me_tile routing layers: signal M2-M6, clock M4-M5"))
     cases.append(("tile_power_grid", "me_tile", "tile.def", "tile_power.config.tcl",
