@@ -189,9 +189,10 @@ puts [format "worst slack %.1f ps, %d candidates within %.1f ps" $worst [llength
 # TRIAL
 # Each candidate is split and timed again on the same placement, with each copy at each fraction in
 # clone(places) of the way from the original to the centre of its loads, since a copy far from the
-# original lengthens the net into its D. The place with the best gain stays if the worst slack through
-# the register and its copies gains at least clone(min_gain) ps and the tile's worst slack does not
-# fall. Otherwise the split is undone.
+# original lengthens the nets into its D and scan input. The scan input net is the output of the
+# chain's previous flop, which can itself be on the worst path. The place with the best gain stays if
+# the worst slack through the register and its copies gains at least clone(min_gain) ps and the tile's
+# worst slack does not fall. Otherwise the split is undone.
 proc try_split {inst clusters fraction} {
     set split [split_register $inst $clusters $fraction]
     estimate_parasitics -placement
