@@ -88,7 +88,7 @@ stage work
 s1    input port registers; each key's data bank is clock-gated by its
       ``key_enable``, which is itself captured in an ungated register
 s2    disabled keys forced to zero, offsets off, guard bits on, alpha
-      expansion, 1 - a', six compares, ranks, one-hot slot selects in copies
+      expansion, 1 - a', six compares, ranks, one-hot slot selects
 s3    4x4 crossbar into slots 0 to 3
 s4    level 1 products in carry-save form
 s5    level 1 add, round, saturate, new alpha and its 1 - a
@@ -101,8 +101,46 @@ s10   offsets restored, saturation, output port registers
 
 The background rides in registers to s8. Each 1 - a term feeds three component
 multipliers and an alpha multiplier, and each slot select drives about 60
-crossbar bits, so both are registered in copies. The copies are listed in the
-clone record with fanout and slack before and after.
+crossbar bits. The RTL holds each of them in one register, and the layout
+duplicates those that placed timing shows to be near the worst path.
+
+Register duplication
+^^^^^^^^^^^^^^^^^^^^
+
+A flow stage between detailed placement and the clock tree copies registers
+from the placed timing at SS, with the placement's wire estimate and an ideal
+clock. The rule is:
+
+- A candidate is a register whose output pin lies on a path within 30 ps of
+  the tile's worst slack, and that has 8 or more logic loads. Logic loads are
+  the inputs on its output net and behind any buffers there. Scan inputs are
+  not counted and stay with the original.
+- The loads are split in two by position (k-means on the load positions).
+  The original keeps the group nearer to it, and the copy takes the other.
+- The copy is tried at the original's place, at a quarter, at half and at the
+  whole of the way to the centre of its loads, since a copy far from the
+  original lengthens the nets into its D and scan input. The scan input net
+  is the output of the previous flop of the chain, which can itself lie on
+  the worst path. The place with the best gain is kept if the worst slack
+  through the register and its copy rises by 1 ps or more and the tile's
+  worst slack does not fall. Otherwise the split is undone.
+- Kept copies are legalized with the rest of the placement, and buffers left
+  without loads are removed.
+
+A copy is named after its original with the suffix ``_clone1`` (for example
+``u_level1.s5_pair0_one_minus[0]$_DFF_P__clone1``). It is the same cell and
+shares D, clock, scan input and scan enable with its original. It is not a
+member of a scan chain, but it loads the same value as its original on every
+clock in either mode. Its scan enable is taken from the nearest net of the
+scan enable tree that has room, so that no net of the tree drives more than
+64 pins.
+
+The tile has no reset, so a copy may power up unlike its original and agree
+with it from the first clock on. Equivalence of the final netlist with the
+RTL therefore starts one clock after power-up, with registers matched by
+their behaviour and not one to one. A proof that gives no answer counts as a
+failure. The clone record lists the copies that the flow keeps and those it
+rejects, with their fanout and slack before and after.
 
 Top level (cassiopeia_me)
 -------------------------
@@ -402,9 +440,10 @@ pin.
 Floorplan
 ---------
 
-The tile is sized from its synthesized cell area plus 15 % for scan, tree and
-repair, at 58 % utilization and 2:1 tall. Inputs are pinned on the north edge
-and outputs on the south edge, on M5. The tile routes on M1 to M5, with its
+The tile was sized at RTL freeze from its synthesized cell area plus 15 % for
+scan, tree and repair, at 58 % utilization and 2:1 tall, and its core has
+been held at that size since. Inputs are pinned on the north edge and outputs
+on the south edge, on M5. The tile routes on M1 to M5, with its
 power pins on M5 straps.
 
 The top is about 1.6:1 wide. A north band holds the input registers of all
@@ -423,12 +462,13 @@ power grid.
 
 The sizes follow from the cell area, the SRAMs and the rules above:
 
-- Tile: 1,294.8 um2 of synthesized cells plus 15 % is 1,489 um2, which at
-  58 % needs a core of 2,567 um2. With a 1.08 um margin and the die at 2:1,
-  the tile is 37.53 x 75.06 um (2,817.0 um2), and its core 35.37 x 72.90 um
-  (2,578.5 um2, 0.4 % above the sizing, from the site and row grid). The
-  routed tile fills 59 % of its core. Its 216 north pins and 40 south pins
-  sit on M5 tracks across a 37.5 um edge.
+- Tile: 1,294.8 um2 of synthesized cells at RTL freeze plus 15 % is
+  1,489 um2, which at 58 % needs a core of 2,567 um2. With a 1.08 um margin
+  and the die at 2:1, the tile is 37.53 x 75.06 um (2,817.0 um2), and its
+  core 35.37 x 72.90 um (2,578.5 um2, 0.4 % above the sizing, from the site
+  and row grid). The merged registers brought the synthesized area down to
+  1,246.6 um2, and the routed tile fills 60 % of its core. Its 216 north
+  pins and 40 south pins sit on M5 tracks across a 37.5 um edge.
 - Tile grid: M5 straps of 0.216 um every 5.4 um for each net. The top's via
   stacks from M8 land on them in rows every 10.8 um, VDD from 0.675 um above
   the core's lower edge and VSS 5.4 um later, which gives 49 VDD and 42 VSS
@@ -491,13 +531,30 @@ true polarity brings an inverter, which accounts for about 18,000 cells. We
 correct the planned top to about 51,000 cells after synthesis. Its locked
 limit (36,000 cells, of which synthesis may hold 1.5 times) is met.
 
+The tile's register copies were later merged back into single registers
+(RTL freeze below). Synthesis of the tile then gives:
+
+=================== ====== ========= ============
+RTL                 cells  registers area (um2)
+=================== ====== ========= ============
+copies in the RTL   8,462  1,672     1,294.8
+merged (05f91b9)    8,328  1,503     1,246.6
+=================== ====== ========= ============
+
 RTL freeze
 ----------
 
-The RTL is frozen at commit c3d3242. The runs since then (the tile's whole
+The RTL was frozen at commit c3d3242. The runs after that (the tile's whole
 sign-off, the top's clock tree, routing and first whole sign-off) called for
-no RTL change: their misses lie in the layout and the sign-off configuration.
-A later RTL change needs a reason from a report, a review or a failing test.
+no RTL change. One change followed, at commit 05f91b9: the four groups of
+register copies in the tile (``u_rank.s2_select_copy``,
+``u_crossbar.s3_one_minus_copy``, ``u_level1.s5_pair0_one_minus_copy`` and
+``u_level2.s7_stack_one_minus_copy``) were merged back into single registers.
+Its reason is the clone record's before-and-after table of that time: the
+merged variant closed at +78.3 ps against +65.7 ps with 169 fewer flops. The
+layout now duplicates registers from placed timing instead (Pipeline). The
+RTL is frozen at commit 05f91b9, and a later change needs a reason from a
+report, a review or a failing test.
 
 At 58 % utilization and 2:1, the tile's die outline is 37.530 x 75.060 um
 (2,817.0 um2), with its core at 35.370 x 72.900 um.
