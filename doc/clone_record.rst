@@ -1,121 +1,150 @@
 Tile clone record
 =================
 
-The tile holds four registers in copies, each copy driving one group of the
-loads. The copies were designed into the RTL from the fanout that the
-specification names (Pipeline): each slot select drives about 60 crossbar bits,
-and each 1 - a term feeds three component multipliers and the alpha
-multiplier. They were not added from placed timing, and the flow duplicates no
-register of its own: the synthesized netlist and the final netlist both hold
-1,672 flops. The "before" figures below therefore come from a variant of the
-RTL in which each group of copies is merged back into one register that drives
-every load. That variant is not kept in the repository.
+The tile's RTL holds every register once. Registers are duplicated in layout,
+by the register copying stage between detailed placement and the clock tree,
+under the rule of the specification (Pipeline, register duplication): a
+register on a path within 30 ps of the worst placed slack at SS, with 8 or
+more logic loads, is split in two by the position of its loads, and the copy
+is kept only where the trial on the same placement gains. Each copy is named
+``ORIGINAL_clone1`` and shares D, clock, scan input and scan enable with its
+original.
 
-======================================== ====== =============================================
-register                                 copies loads of each copy
-======================================== ====== =============================================
-``u_rank.s2_select_copy``                4 x 16 0 to 2: the Y, Cb and Cr crossbar bits,
-                                                3: the alpha and 1 - a crossbar bits
-``u_crossbar.s3_one_minus_copy``         4 x 22 0 to 2: the Y, Cb and Cr products of level 1,
-                                                3: the alpha or 1 - a product
-``u_level1.s5_pair0_one_minus_copy``     4 x 11 0 to 2: the Y, Cb and Cr products of level 2,
-                                                3: the 1 - a product
-``u_level2.s7_stack_one_minus_copy``     3 x 11 0 to 2: the Y, Cb and Cr products of level 3
-======================================== ====== =============================================
+All figures below come from the build of commit 9ac8a77 in ``build/me_tile``:
 
-How it was measured
--------------------
+- Trial. ``make me_tile-clone`` (stage 7_clone, report
+  ``build/me_tile/reports/clone_trial.rpt``). The stage times the detailed
+  placement (7_detail) at SS with the placement wire estimate and an ideal
+  clock, splits each candidate, times again, and keeps or undoes the split.
+- Routed. ``make me_tile-clones`` (``build/me_tile/reports/clones.rpt``), a
+  timing session on the final database with the flow's extracted parasitics
+  at SS.
+- Sign-off. ``signoff run signoff/me_tile.toml -j 4 --record``, SIGNOFF
+  PASS, the run of record R09.
 
-- After. The routed tile of commit 26b38a0 (build/me_tile), the same database
-  that the stage table's sign-off run judged.
-- Before. The RTL variant, taken through the same flow and settings to the
-  final database (build/clone_before). Its core follows its own synthesized
-  area at the same 58 % sizing, so its die is 36.720 x 73.440 um against
-  37.530 x 75.060 um.
-- Both were measured by ``make me_tile-clones`` (``BUILD`` pointed at the
-  variant's folder for "before"), a timing session on the final database with
-  the flow's extracted parasitics, at SS in function mode. Fanout is read from
-  the final netlist. Net loads are the input pins on the flop's own output net,
-  and logic loads are the inputs reached through any buffers and inverters that
-  repair inserted. Scan inputs are counted in neither. The slack is that of the
-  worst path that starts at the copy's flops.
+Candidates at the same placement
+--------------------------------
+
+The detailed placement's worst slack is +41.9 ps, so the candidates are the
+registers whose output lies on a path at +71.9 ps or less. Nine have 8 or
+more logic loads. Loads are the logic loads of the register and, after the
+split, those of the original and of the copy. Slack is the worst through the
+register and its copy, in ps: at detailed placement, just before the trial
+(after the copies kept ahead of it), with the split, and after legalization.
+Tile is the tile's worst slack before and with the split.
+
+======================================== ===== ====== ======== ======== ======== ======== ======== ========= =============
+register                                 loads split  slack    slack    slack    tile     tile     slack     copy placed
+                                                      detail   before   split    before   split    legalized
+======================================== ===== ====== ======== ======== ======== ======== ======== ========= =============
+``u_level1.s5_pair0_one_minus[0]``       47    33/14  41.9     41.9     61.4     41.9     42.8     61.7      at original
+``u_level1.s5_pair0_one_minus[1]``       50    35/15  45.3     42.8     64.0     42.8     47.7     64.4      at original
+``u_level1.s5_pair0_one_minus[2]``       51    34/17  49.4     49.4     69.1     47.7     47.7     68.9      loads' centre
+``u_level1.s5_pair0_one_minus[8]``       51    29/22  55.1     55.1     73.1     47.7     47.7     87.8      loads' centre
+``u_crossbar.s3_one_minus[0]``           41    20/21  63.0     63.0     73.7     47.7     47.7     73.1      loads' centre
+``u_level1.s5_pair1_level[12]``          11    5/6    63.9     63.9     97.7     47.7     47.7     97.7      loads' centre
+``u_level1.s5_pair0_one_minus[4]``       48    30/18  65.0     65.0     80.3     47.7     47.7     82.4      loads' centre
+======================================== ===== ====== ======== ======== ======== ======== ======== ========= =============
+
+Two candidates were tried and rejected:
+
+======================================== ===== ====== ======== ======== ======== ======== ======== ===========================
+register                                 loads split  slack    slack    slack    tile     tile     reason
+                                                      detail   before   split    before   split
+======================================== ===== ====== ======== ======== ======== ======== ======== ===========================
+``u_level1.s5_pair0_one_minus[7]``       49    23/26  49.8     47.7     47.7     47.7     47.7     no gain at any of the
+                                                                                                  four places
+``u_level1.s5_pair1_level[38]``          11    8/3    58.1     58.3     73.8     47.7     46.8     the tile's worst slack
+                                                                                                  falls by 0.9 ps
+======================================== ===== ====== ======== ======== ======== ======== ======== ===========================
+
+The instance names carry the synthesized suffix ``$_DFF_P_``, so the first
+copy is ``u_level1.s5_pair0_one_minus[0]$_DFF_P__clone1``. The two worst
+registers gain only with the copy left at the original's place. Placed at the
+centre of its loads, the copy of bit 0 took the tile's worst slack from +41.9
+to +32.5 ps. Its scan input shares the net of the chain's previous flop, bit 1
+of the same register, and the longer wire slowed bit 1's own worst path
+(``s5_pair0_one_minus[1]`` to ``s6_stack_sum[44]``). After legalization the
+placement's worst slack is +47.5 ps against +41.9 ps before the stage, with 7
+more flops (1,510).
 
 Copies in the routed tile
 -------------------------
 
-=============================== ==== ==== ============ ============ ========== ===========================================
-register                        copy bits net loads    logic loads  slack (ps) worst endpoint
-                                          a bit        a bit
-=============================== ==== ==== ============ ============ ========== ===========================================
-``s2_select_copy``              0    16   11           11           567.0      ``s3_slot_level[8]``
-``s2_select_copy``              1    16   11           11           568.4      ``s3_slot_level[18]``
-``s2_select_copy``              2    16   11           11           577.1      ``s3_slot_level[22]``
-``s2_select_copy``              3    16   11 to 22     11 to 22     506.7      ``s3_one_minus_copy[34]``
-``s3_one_minus_copy``           0    22   10 to 11     10 to 11     94.2       ``s4_pair1_sum[14]``
-``s3_one_minus_copy``           1    22   10 to 11     10 to 11     79.3       ``s4_pair0_sum[29]``
-``s3_one_minus_copy``           2    22   10 to 11     10 to 11     68.5       ``s4_pair0_sum[44]``
-``s3_one_minus_copy``           3    22   10 to 13     10 to 13     129.5      ``s4_pair0_one_minus_round_carry``
-``s5_pair0_one_minus_copy``     0    11   2 to 13      12 to 13     100.9      ``s6_stack_sum[13]``
-``s5_pair0_one_minus_copy``     1    11   1 to 13      12 to 13     111.9      ``s6_stack_round_carry[1]``
-``s5_pair0_one_minus_copy``     2    11   1 to 14      12 to 14     86.2       ``s6_stack_sum[44]``
-``s5_pair0_one_minus_copy``     3    11   10 to 13     11 to 13     134.1      ``s6_one_minus_round_carry``
-``s7_stack_one_minus_copy``     0    11   2 to 12      10 to 12     135.3      ``s8_mix_sum[13]``
-``s7_stack_one_minus_copy``     1    11   2 to 12      10 to 12     81.6       ``s8_mix_sum[29]``
-``s7_stack_one_minus_copy``     2    11   2 to 12      10 to 12     90.3       ``s8_mix_sum[44]``
-=============================== ==== ==== ============ ============ ========== ===========================================
+The clock tree and repair stages run after the copies are made, and move the
+figures. Copy 0 is the original and copy 1 the added one. Direct loads are the
+inputs on the flop's own net, logic loads those behind any buffers that repair
+added. Scan inputs are counted in neither.
 
-Copy 3 of the slot selects carries more loads than the others, because the
-selects of slots 0 and 2 steer both the alpha and the 1 - a crossbar bits.
-Where a copy's net loads fall to 1 or 2, repair has put a buffer in front of
-part of its loads.
+======================================== ==== ====== ====== ========== ============================================
+register                                 copy direct logic  slack (ps) worst endpoint
+                                              loads  loads
+======================================== ==== ====== ====== ========== ============================================
+``u_crossbar.s3_one_minus[0]``           0    2      21     144.5      ``s4_pair0_one_minus_round_carry``
+``u_crossbar.s3_one_minus[0]``           1    20     20     93.0       ``s4_pair0_sum[29]``
+``u_level1.s5_pair0_one_minus[0]``       0    3      14     96.3       ``s6_stack_sum[14]``
+``u_level1.s5_pair0_one_minus[0]``       1    33     33     117.3      ``s6_one_minus_round_carry``
+``u_level1.s5_pair0_one_minus[1]``       0    2      15     98.8       ``s6_stack_sum[14]``
+``u_level1.s5_pair0_one_minus[1]``       1    35     35     118.5      ``s6_one_minus_round_carry``
+``u_level1.s5_pair0_one_minus[2]``       0    2      17     103.5      ``s6_stack_sum[14]``
+``u_level1.s5_pair0_one_minus[2]``       1    34     35     125.4      ``s6_one_minus_round_carry``
+``u_level1.s5_pair0_one_minus[4]``       0    3      21     131.8      ``s6_stack_sum[44]``
+``u_level1.s5_pair0_one_minus[4]``       1    30     30     127.9      ``s6_one_minus_round_carry``
+``u_level1.s5_pair0_one_minus[8]``       0    2      22     111.7      ``s6_stack_sum[44]``
+``u_level1.s5_pair0_one_minus[8]``       1    29     30     91.2       ``s6_stack_sum[14]``
+``u_level1.s5_pair1_level[12]``          0    2      5      97.6       ``s6_stack_sum[14]``
+``u_level1.s5_pair1_level[12]``          1    6      6      86.9       ``s6_stack_sum[14]``
+======================================== ==== ====== ====== ========== ============================================
 
-Before and after
-----------------
+Every copied register now has 86.9 ps or more through it, where the routed
+tile's worst path has +80.8 ps (flow) and starts elsewhere.
 
-=============================== ======== ======== ============ ============ ========== ==========
-register                        flops    flops    logic loads  logic loads  slack (ps) slack (ps)
-                                before   after    a bit before a bit after  before     after
-=============================== ======== ======== ============ ============ ========== ==========
-``s2_select``                   16       64       44 to 55     11 to 22     532.5      506.7
-``s3_one_minus``                22       88       40 to 49     10 to 13     83.7       68.5
-``s5_pair0_one_minus``          11       44       47 to 53     11 to 14     79.8       86.2
-``s7_stack_one_minus``          11       33       30 to 36     10 to 12     80.1       81.6
-=============================== ======== ======== ============ ============ ========== ==========
+Whole tile with and without the copies
+--------------------------------------
 
-=================================== ============ ============
-whole tile (flow's final report)    before       after
-=================================== ============ ============
-cells (taps and fill aside)         9,473        9,544
-cell area                           1,468.3 um2  1,522.0 um2
-worst setup slack at SS             +78.3 ps     +65.7 ps
-=================================== ============ ============
+To judge the stage on the routed tile we built the same commit once more in a
+scratch folder, with ``clone(min_gain)`` set to 1e9 so that every trial is
+undone (``make BUILD=build/try_base LEVEL_CONFIG=... me_tile-final``, the
+changed settings file not kept). Both builds share every stage up to the
+detailed placement.
 
-The copies cut the logic loads of every bit to the 10 to 22 that the RTL
-intends, where the merged registers reach 30 to 55. On this layout that buys no
-slack: the level 2 and level 3 terms gain 1.5 to 6.4 ps, while the slot selects
-lose 25.8 ps (with over 500 ps to spare) and the level 1 terms 15.2 ps. The
-merged variant's repair buffers the large nets well enough, and its tile closes
-12.6 ps better overall with 169 fewer flops. Each variant was placed once, so
-differences of this size can come from placement alone. We keep the copies as
-the specification gives them. They are not needed to meet timing at this size.
+================================= ================ ================
+figure (flow's final report)      without copies   with copies
+================================= ================ ================
+flops                             1,503            1,510
+cells (taps and fill aside)       10,331           10,405
+cell area                         1,533.1 um2      1,539.2 um2
+worst setup slack at SS           +72.9 ps         +80.8 ps
+worst hold slack                  +15.4 ps         +17.9 ps
+================================= ================ ================
+
+The routed result moves by several picoseconds with the clock tree alone.
+Earlier builds of the same netlist with a hold margin of 15 ps gave +67.5 ps
+without copies, and +60.0, +72.0 and +64.1 ps with candidate margins of 20,
+30 and 40 ps. The 7.9 ps
+gain above is therefore of the same order as that spread. We keep the stage,
+since it gains at the placement where it decides, but make no claim beyond
+that for the routed tile.
 
 Equivalence
 -----------
 
-Every copy is a register of the RTL, so a proof of the final netlist against
-the RTL covers each one.
+Every copy shares D and clock with its original, so the two agree from the
+first clock on. The tile has no reset and a copy can power up unlike its
+original, so the project's proof starts one clock after power-up, with
+registers matched by their behaviour.
 
-============================== ============================================ ===========================
+============================== ============================================ ===================================
 check                          compared                                     verdict
-============================== ============================================ ===========================
-``make me_tile-equiv-final``   final routed netlist against the RTL, with   EQUIVALENT (exit 0),
-                               scan_en = 0 and the scan outputs left out    48 compare points
-sign-off ``equiv``             final netlist against the synthesized one,   PASS, 5 of 5 items
-                               register by register
+============================== ============================================ ===================================
+``make me_tile-equiv-final``   final netlist against the RTL, scan_en = 0,  EQUIVALENT (exit 0), from the
+                               scan outputs left out, from the first clock  first clock after power-up
+sign-off ``equiv``             final netlist against the synthesized one    PASS, 5 of 5 items
 sign-off ``rtl``               final netlist against the RTL                PASS, 5 of 5 items
-============================== ============================================ ===========================
+============================== ============================================ ===================================
 
-A proof of the final netlist against the merged variant of the RTL gives no
-answer (exit 2). The tile has no reset, so the copies of a register may power
-up unequal and agree only from the first clock. The top hides the tile's
-outputs until it has refilled, so this has no effect at the ports.
+Compared from power-up, as for the other netlists, the same proof ends
+without an answer (exit 2): no relation is found between each copy and the
+RTL register. An undecided proof counts as a failure, which is why the final
+netlist is proved from the first clock. The same netlist with the D input of
+one copy moved to the next bit's net fails the proof (exit 1).
