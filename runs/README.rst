@@ -89,3 +89,13 @@ check. A record of each run is beside this table.
      - 67 (M6.W.2, sampled)
      - see record
      - R07-top-first-signoff.rst
+   * - R09
+     - me_tile
+     - sign-off, PASS
+     - +82.9
+     - 0
+     - +18.6
+     - 0
+     - 0
+     - 1,539
+     - R09-tile-placed-clones.rst
