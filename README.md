@@ -22,33 +22,36 @@ recorded in [runs/](runs/).
 ## Targets and results
 
 Figures come from the whole sign-off runs unless the row says otherwise. The
-tile's run (R06) is of commit 26b38a0. The top's first whole run (R07) is of
+tile's run (R09) is of commit 9ac8a77, with registers duplicated from placed
+timing. The top's first whole run (R07) is of
 the layout of commit 5a0163a, and its misses have fixes committed in d438ee6
 that no whole run has judged yet. Records are in [runs/](runs/).
 
 | target | limit | me_tile | cassiopeia_me | run |
 | --- | --- | --- | --- | --- |
-| pixel clock at SS, 5 % OCV, 25 ps uncertainty | setup slack >= 0 at 842 ps | +68.2 ps | +92.6 ps (own block), +68.2 ps flat across both levels | R06, R07, own flat timing |
-| hold at FF, 8 ps uncertainty | >= 0 | +9.5 ps | **-0.1 ps** at FF, **-2.8 ps** at SS, one scan-input endpoint | R06, R07 |
-| shift mode at 10 ns | slack >= 0 | met (setup +5.8 ns, hold +9.5 ps) | hold miss as above | R06, R07 |
+| pixel clock at SS, 5 % OCV, 25 ps uncertainty | setup slack >= 0 at 842 ps | +82.9 ps | +92.6 ps (own block), +68.2 ps flat across both levels | R09, R07, own flat timing (on R06) |
+| hold at FF, 8 ps uncertainty | >= 0 | +18.6 ps | **-0.1 ps** at FF, **-2.8 ps** at SS, one scan-input endpoint | R09, R07 |
+| shift mode at 10 ns | slack >= 0 | met (setup +5.8 ns, hold +18.6 ps) | hold miss as above | R09, R07 |
 | throughput | 2 pixels a clock a row | | 2.000 (bench workload) | R07 bench |
-| tile latency | at most 15 clocks, equal in all instances | 10 clocks (RTL, synthesized and final netlists) | every instance checked by the top bench | R06, R07 |
-| tile outline | 2:1 tall at 58 % | 37.530 x 75.060 um (2.000), core sized at 58 %, 59.8 % after routing | | R06 |
+| tile latency | at most 15 clocks, equal in all instances | 10 clocks (RTL, synthesized and final netlists) | every instance checked by the top bench | R09, R07 |
+| tile outline | 2:1 tall at 58 % | 37.530 x 75.060 um (2.000), core sized at 58 % at RTL freeze and held, 59.7 % after routing | | R09 |
 | top outline | about 1.6:1 | | 467.856 x 291.600 um (1.604) | R07, floorplan check |
 | plain channels between tiles | at most 12 um | | 11.72 um and 11.88 um | floorplan check |
-| SLVT share | at most 28 % of cells | 2.8 % | 5.9 % | own SLVT check on R06, R07 |
-| static IR drop | 3 % a rail in all (tile 0.5 %, top 2.5 %) | 0.33 % (VDD) | 1.31 % (VSS); 1.64 % for both levels | R06, R07, own IR sum |
-| DRC | no class beyond a stock block's | 0 | **67 markers of M6.W.2** (sampled windows) | R06, R07 |
-| LVS | pass | pass | pass | R06, R07 |
-| port registers' clock | within the sign-off skew limit | 3.3 ps | 18.6 ps of the flat mean at SS (limit 42.1 ps) | R06, own port skew |
+| SLVT share | at most 28 % of cells | 2.5 % (flow's final report) | 5.9 % | R09, own SLVT check on R07 |
+| static IR drop | 3 % a rail in all (tile 0.5 %, top 2.5 %) | 0.35 % (VDD) | 1.31 % (VSS); 1.64 % for both levels | R09, R07, own IR sum (on R06) |
+| DRC | no class beyond a stock block's | 0 | **67 markers of M6.W.2** (sampled windows) | R09, R07 |
+| LVS | pass | pass | pass | R09, R07 |
+| port registers' clock | within the sign-off skew limit | 3.5 ps | 18.6 ps of the flat mean at SS (limit 42.1 ps) | R09, own port skew (on R06) |
 | scan | full scan, 4 chains a tile, 33 at the top | 4 chains of 418 flops shift | 33 chains shift (1,064 or 1,065 flops through each tile, 120 on APB) | own scan shift |
-| cells | planned 27,000 a tile, 18,000 at the top | 8,462 synthesized, 9,544 in the final netlist | 50,976 synthesized, 68,342 in the final netlist (macros aside) | R06, R07 |
-| power at 842 ps, TT | | 4.6 mW | 157 mW, an estimate (each SRAM taken as 2.0 mW, each tile at its own run's power) | R06, R07 |
+| cells | planned 27,000 a tile, 18,000 at the top | 8,328 synthesized, 10,405 in the final netlist | 50,976 synthesized, 68,342 in the final netlist (macros aside) | R09, R07 |
+| power at 842 ps, TT | | 4.4 mW | 157 mW, an estimate (each SRAM taken as 2.0 mW, each tile at its own run's power) | R09, R07 |
 
 
 ## Status
 
-- **me_tile is signed off**: its whole sign-off run gives SIGNOFF PASS (R06).
+- **me_tile is signed off**: its whole sign-off run gives SIGNOFF PASS (R09).
+  The top has not yet been rebuilt on this tile, so the top's figures below
+  and its flat timing are of the R06 tile.
 - **cassiopeia_me is not signed off.** Its first whole run (R07) failed on
   hold (-2.8 ps), 67 sampled M6 width markers and four configuration items.
   The second whole run, on the layout of commit d438ee6, is DRC clean, meets
@@ -62,11 +65,14 @@ that no whole run has judged yet. Records are in [runs/](runs/).
   shift through all 37 chains, the four-state reset simulation, the SLVT share,
   the port-register skew, the IR sum of both levels (1.64 %) and the
   floorplan check pass.
-- The RTL is frozen at commit c3d3242. The tile is about a third and the top
+- The RTL is frozen at commit 05f91b9, after the tile's register copies were
+  merged back into single registers. The layout now duplicates registers
+  from placed timing (clone record). The tile is about a third and the top
   about three times their planned sizes; the specification records why.
 - Known weaknesses are listed in the design review, the verification plan and
-  the run records: the register copies of the tile did not improve timing on
-  this layout (clone record), S-1 cannot be shown inside the minimum reset
+  the run records: the tile's register copies gain at placement, but their
+  gain on the routed tile is within the spread of the clock tree (clone
+  record), S-1 cannot be shown inside the minimum reset
   length, and `KEYERS` = 3 is not run in the benches.
 
 
