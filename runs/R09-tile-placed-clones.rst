@@ -89,7 +89,9 @@ Also run: ``make me_tile-ci`` (equivalence of the stitched netlist passes),
 ``make ci-early LEVEL=me_tile`` (5 passed), ``make ci-floorplan
 LEVEL=me_tile`` (10 passed), ``make check-floorplan-selftest`` (31 cases),
 ``make views`` (tile LEF and Liberty at SS, TT and FF, one corner a session),
-``make me_tile-clones`` and ``make me_tile-equiv-final`` (PASS), and the
+``make me_tile-clones`` and ``make me_tile-equiv-final`` (PASS), our scan
+shift through the four chains of the final netlist (``make own-scan-shift
+SCAN_LEVELS=me_tile``, 375 and 376 flops, every bit right), and the
 function checks ``signoff run ... --only lock,design,bench,coverage,mutants``
 on the merged RTL (5 passed).
 

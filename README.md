@@ -42,7 +42,7 @@ that no whole run has judged yet. Records are in [runs/](runs/).
 | DRC | no class beyond a stock block's | 0 | **67 markers of M6.W.2** (sampled windows) | R09, R07 |
 | LVS | pass | pass | pass | R09, R07 |
 | port registers' clock | within the sign-off skew limit | 3.5 ps | 18.6 ps of the flat mean at SS (limit 42.1 ps) | R09, own port skew (on R06) |
-| scan | full scan, 4 chains a tile, 33 at the top | 4 chains of 418 flops shift | 33 chains shift (1,064 or 1,065 flops through each tile, 120 on APB) | own scan shift |
+| scan | full scan, 4 chains a tile, 33 at the top | 4 chains of 375 or 376 flops shift (R09 netlist) | 33 chains shift (1,064 or 1,065 flops through each tile, 120 on APB, R06 tile) | own scan shift |
 | cells | planned 27,000 a tile, 18,000 at the top | 8,328 synthesized, 10,405 in the final netlist | 50,976 synthesized, 68,342 in the final netlist (macros aside) | R09, R07 |
 | power at 842 ps, TT | | 4.4 mW | 157 mW, an estimate (each SRAM taken as 2.0 mW, each tile at its own run's power) | R09, R07 |
 
