@@ -59,8 +59,8 @@ set detail(max_displacement) 20
 
 # REGISTER COPIES
 # Registers on paths within 30 ps of the worst placed slack, with 8 or more logic loads, are tried in
-# two copies split by the position of their loads (specification, pipeline). At 20 ps the trial left
-# out the level 1 terms of u_crossbar.s3_one_minus and s5_pair0_one_minus[4], which gain 10 to 34 ps.
+# two copies split by the position of their loads. A margin of 20 ps left out s3_one_minus[0],
+# s5_pair1_level[12] and s5_pair0_one_minus[4], which gain 11 to 34 ps in the trial.
 set clone(enable) 1
 set clone(margin) 30
 set clone(min_loads) 8
