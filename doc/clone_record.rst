@@ -53,9 +53,9 @@ register                                 loads split  slack    slack    slack   
                                                       detail   before   split    before   split
 ======================================== ===== ====== ======== ======== ======== ======== ======== ===========================
 ``u_level1.s5_pair0_one_minus[7]``       49    23/26  49.8     47.7     47.7     47.7     47.7     no gain at any of the
-                                                                                                  four places
+                                                                                                   four places
 ``u_level1.s5_pair1_level[38]``          11    8/3    58.1     58.3     73.8     47.7     46.8     the tile's worst slack
-                                                                                                  falls by 0.9 ps
+                                                                                                   falls by 0.9 ps
 ======================================== ===== ====== ======== ======== ======== ======== ======== ===========================
 
 The instance names carry the synthesized suffix ``$_DFF_P_``, so the first
