@@ -99,6 +99,16 @@ check. A record of each run is beside this table.
      - 0
      - 11,431
      - R08-top-second-signoff.rst
+   * - R09
+     - me_tile
+     - sign-off, PASS
+     - +82.9
+     - 0
+     - +18.6
+     - 0
+     - 0
+     - 1,539
+     - R09-tile-placed-clones.rst
    * - R10
      - cassiopeia_me
      - GDS; sign-off equiv, rtl, slack and electrical pass

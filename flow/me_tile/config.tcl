@@ -30,6 +30,9 @@ set level(landing_pitch) 10.8
 set level(landing_offset) 0.675
 
 # FLOORPLAN
+# The core is held at the outline frozen with the RTL, which the top places eight times. Sizing from
+# the synthesized area would give a smaller die now that the register copies are merged.
+set floorplan(core_size) {35.370 72.900}
 set floorplan(utilization) 0.58
 set floorplan(reserve) 0.15
 set floorplan(aspect) 2.0
@@ -54,6 +57,20 @@ set stitch(strip_height) 2.7
 # DETAILED PLACEMENT
 set detail(max_displacement) 20
 
+# REGISTER COPIES
+# Registers on paths within 30 ps of the worst placed slack, with 8 or more logic loads, are tried in
+# two copies split by the position of their loads. A margin of 20 ps left out s3_one_minus[0],
+# s5_pair1_level[12] and s5_pair0_one_minus[4], which gain 11 to 34 ps in the trial.
+set clone(enable) 1
+set clone(margin) 30
+set clone(min_loads) 8
+set clone(clusters) 2
+set clone(places) {1.0 0.5 0.25 0.0}
+set clone(min_gain) 1.0
+set clone(exclude) {}
+set clone(max_displacement) 20
+set clone(scan_enable_fanout) 64
+
 # CLOCK TREE
 # LVT buffers only, since the tree's cells count towards the SLVT share. The skew bound leaves the
 # port registers near the mean arrival, which their budgets count from.
@@ -63,9 +80,10 @@ set clock(root_buffer) BUFx12f_ASAP7_75t_L
 set clock(max_skew) 20
 set clock(cluster_size) 24
 set clock(setup_margin) 20
-# Hold is repaired 15 ps past its limit, because flat timing across the levels reads the tile's hold
-# 4 to 6 ps worse than the tile alone, and a margin of 10 ps left 6.3 ps at sign-off.
-set clock(hold_margin) 15
+# Hold is repaired 20 ps past its limit, so that the tile's own sign-off hold at FF stays about 6 ps or
+# more above its limit after flat timing across the levels, which reads the tile's hold 4 to 6 ps worse
+# than the tile alone. A margin of 15 ps left 9.5 ps at sign-off, and one of 10 ps left 6.3 ps.
+set clock(hold_margin) 20
 set clock(max_displacement) 20
 set clock(scan_enable_fanout) 64
 
@@ -73,18 +91,9 @@ set clock(scan_enable_fanout) 64
 # Capacity cut a layer: more on M2 and M3, where pin access and the rails take tracks.
 set groute(adjustments) {M2 0.5 M3 0.35 M4 0.2 M5 0.15}
 set groute(setup_margin) 10
-set groute(hold_margin) 15
+set groute(hold_margin) 20
 set groute(max_displacement) 10
 
 # DETAILED ROUTE
 set route(iterations) 64
 set route(seed) 0
-
-# CLONE RECORD
-# Registers held in copies against their fanout: name and bits a copy.
-set clones(groups) {
-    u_rank.s2_select                16
-    u_crossbar.s3_one_minus         22
-    u_level1.s5_pair0_one_minus     11
-    u_level2.s7_stack_one_minus     11
-}
