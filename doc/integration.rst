@@ -9,13 +9,21 @@ Ports and registers are specified in the interface notes (Cassiopeia-ME
 interface), and the design itself in the specification (Cassiopeia-ME
 specification).
 
-The top level is not signed off yet. Its figures come from its second whole
-sign-off run, on the layout of commit d438ee6 (we call it run T2 below), and
-will change with the closing run. The tile's figures come from its whole
-sign-off run R06, on commit 26b38a0. Both runs are described in the run
-records. The tile's sign-off was run again later on the same database and gave
-R06's figures and verdict, and the hand-off takes the netlist and SPEF of that
-run.
+The figures below are of the closing run (R11), which built both levels from
+commit bbdf14e with ``make signoff`` on a clean checkout. Pin positions, scan
+chains, hold cells and clock arrivals are read from that build's final
+databases and flow reports. Timing, power, throughput and cell area come from a
+sign-off run on the same final layout with the bench, size, placement,
+routing, power, slack, constrained and exceptions checks only, which we call
+the closing run's record run (R11). Static IR drop, DRC, LVS and the crossings
+are still those of the top's second whole sign-off run (R08, layout of commit
+d438ee6). The closing run's whole sign-off gives their final figures and the
+top's verdict.
+
+The tile's figures come from its whole sign-off run R09, on commit 9ac8a77.
+The closing build's tile is byte-identical to that build (the same sha256 of
+the final DEF). The hand-off takes the netlist and SPEF of each level from the
+closing run's whole sign-off. The runs are described in the run records.
 
 Hand-off views
 --------------
@@ -72,7 +80,7 @@ the same.
 The kit's SRAM is an abstract LEF and a typical Liberty without layout. The
 top's GDS therefore references an empty cell ``fakeram7_256x256`` at each of
 the twelve SRAM places, and the SRAM's own layout must be merged by that cell
-name. LVS of run T2 traced the SRAMs as their LEF pins.
+name. LVS of R08 traced the SRAMs as their LEF pins.
 
 Each view is read back once by what consumes it:
 
@@ -94,7 +102,8 @@ commits whose tracked sign-off inputs match the run. ``HANDOFF_COMMIT_me_tile``
 and ``HANDOFF_COMMIT_cassiopeia_me`` name the commit where it is known, and the
 manifest then checks it against the same inputs.
 
-On the views of R06 and T2 the timing read-backs (``make handoff``) gave:
+The timing read-backs (``make handoff``) were last run on the views of R06
+and R08, and gave:
 
 .. list-table::
    :header-rows: 1
@@ -126,21 +135,27 @@ On the views of R06 and T2 the timing read-backs (``make handoff``) gave:
      - +111.3 ps
      - +8.4 ps
      - +9.0 ps
-     - T2
+     - R08
    * - cassiopeia_me
      - shift
      - +351.6 ps
      - +352.2 ps
      - +8.4 ps
      - +9.0 ps
-     - T2
+     - R08
+
+They have not been run on the views of the closing run, since the hand-off
+needs the netlists and SPEF of its whole sign-off. The hand-off of the closing
+run's whole sign-off gives the final figures.
 
 Outline and pins
 ----------------
 
 The block is 467.856 x 291.600 um (1.604:1), with its origin at the lower left
-corner. Positions below are those of T2's layout, read from the hand-off LEF.
-Every signal pin is a 0.024 x 0.240 um shape at the die edge. North and south
+corner. In the closing run's record run (R11) it holds 67,275 standard cells
+of its own (11,242.7 um2), taps and fill aside. Positions below are read from
+the final DEF of the closing run (R11), and are the same as in R08. Every
+signal pin is a 0.024 x 0.240 um shape at the die edge. North and south
 pins are on M5 and west pins on M4, each on a track of that layer. The east
 edge has no pins.
 
@@ -225,9 +240,9 @@ the outline, in the direction of their layer (M5 vertical, M4 horizontal).
 Power grid and bumps
 --------------------
 
-VDD and VSS are pins on the M9 straps of the block's grid: 1.6 um wide, one
-strap of each net every 5.4 um, VDD and VSS 2.7 um apart, running from
-y = 2.151 to 289.449 um. The grid goes down through M8 (1.6 um straps, one of
+In the closing run's layout (R11), VDD and VSS are pins on the M9 straps of
+the block's grid: 1.6 um wide, one strap of each net every 5.4 um, VDD and VSS
+2.7 um apart, running from y = 2.151 to 289.449 um. The grid goes down through M8 (1.6 um straps, one of
 each net every 10.8 um), M7, M6 and M5 to the rails. Over each tile, M8 straps
 stand on the tile's landing rows and via stacks of at most four cuts reach the
 tile's M5 straps.
@@ -249,18 +264,24 @@ drop and must be analysed again.
    * - top VDD
      - 1.23 % (8.6 mV)
      - 2.5 %
-     - T2
+     - R08
    * - top VSS
      - 1.32 % (9.3 mV)
      - 2.5 %
-     - T2
+     - R08
    * - tile VDD
-     - 0.33 %
+     - 0.35 %
      - 0.5 %
-     - R06
+     - R09
+   * - tile VSS
+     - 0.24 %
+     - 0.5 %
+     - R09
 
-The two levels add to 1.65 % at worst against the limit of 3 % a rail. Each
-SRAM is taken as 2.0 mW, so the top's figures are estimates.
+The two levels add to 1.58 % on VDD and 1.56 % on VSS (R08 and R09) against
+the limit of 3 % a rail. Each SRAM is taken as 2.0 mW, so the top's figures are estimates. The
+top's figures are of the R08 layout, and the closing run's whole sign-off gives
+the final figures.
 
 Clocks
 ------
@@ -269,7 +290,11 @@ Clocks
 other. Each has its own tree inside the block. The ``pix_clk`` tree is balanced
 across the top's registers and the tiles, whose internal insertion delay it
 takes from their Liberty views. The chip's tree must allow for the insertion
-delay below, measured as the mean clock arrival at the block's registers.
+delay below, measured as the mean clock arrival at the block's registers. We
+measured it in a timing session on the closing run's final database (R11) with
+the record run's parasitics and the functional constraints, derates included. The port-register
+skew comes from the clock check of a whole sign-off run, so it is still that
+of R08, and the closing run's whole sign-off gives the final figure.
 
 .. list-table::
    :header-rows: 1
@@ -285,28 +310,47 @@ delay below, measured as the mean clock arrival at the block's registers.
    * - ``pix_clk``
      - 842 ps
      - 25 ps
-     - 357 ps
-     - 275 ps
+     - 381 ps
+     - 284 ps
      - 229 ps
      - 17.4 ps
-     - T2
+     - insertion R11, skew R08
    * - ``apb_clk``
      - 10 ns
      - 300 ps
-     - 102 ps
-     - 78 ps
-     - 64 ps
+     - 132 ps
+     - 97 ps
+     - 77 ps
      - 2.5 ps
-     - T2
+     - insertion R11, skew R08
 
 Hold uncertainty is 8 ps on both clocks, and OCV is 5 % (10 % on the SRAMs,
-which have a typical view only). In shift mode both clocks run at 10 ns.
+which have a typical view only). In shift mode both clocks run at 10 ns. The
+closing run's record run (R11) timed the block with the tiles' Liberty views
+and gave these worst slacks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup at SS
+     - hold at SS
+     - hold at FF
+   * - ``func``
+     - +63.3 ps
+     - +12.0 ps
+     - +5.3 ps
+   * - ``shift``
+     - +344.9 ps
+     - +12.0 ps
+     - +5.3 ps
 
 The SRAM clock pins are not on the balanced tree. Each hangs on the register
 tree through a branch of its own, about 40 ps ahead of its write registers, to
 avoid hold buffers on every SRAM input (specification, Clocks and test). The
-SRAM clocks arrive 20.3 to 43.8 ps ahead of their write registers at FF in the
-clock tree stage of T2's layout.
+SRAM clocks arrive 37.8 to 47.5 ps ahead of their write registers at FF in the
+clock tree stage of the closing run's layout (R11), and 31.8 to 54.0 ps ahead
+after global routing.
 
 The port budgets count from the mean clock arrival at the port registers.
 The minimum delay on every port is 0.
@@ -343,6 +387,34 @@ The minimum delay on every port is 0.
      - 4 ns in and out, on the clock of the chain
      - in ``shift``, 5.975 ns of the 10 ns period on ``pix_clk``; in ``func``, a path
        bound of 4 ns plus one pixel period
+
+The minimum input delay of 0 counts from the mean clock arrival, which the
+hold check takes early, while the capturing register is taken late. Most hold
+cells of the top are therefore on the input ports. The closing run's layout
+(R11) holds 5,768 hold cells, sorted by the path that each one delays (``make
+cassiopeia_me-hold-classes``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - hold cells
+   * - ``pass_in`` to pass-through stage 1
+     - 1,061
+   * - ``vin_bg_*`` to the north input registers
+     - 251
+   * - ``vin_key_*`` to the north input registers
+     - 2,231
+   * - scan hops between the top's registers
+     - 1,041
+   * - out of a tile
+     - 93
+   * - into an SRAM
+     - 38
+   * - other paths
+     - 1,053
+   * - total
+     - 5,768
 
 Resets
 ------
@@ -384,15 +456,13 @@ Chains 0 to 31 are pixel-domain chains. Chain c runs through chain j = c mod 4
 of tile t = c div 4 (tile t = 2r for the even tile of row r and 2r + 1 for the
 odd one). Its order is:
 
-``scan_in[c]`` -> tile chain j (418 flops) -> the top's segment of chain c
--> ``scan_out[c]``
+``scan_in[c]`` -> tile chain j (375 or 376 flops) -> the top's segment of
+chain c -> ``scan_out[c]``
 
-The layout of T2 still has the top's segment in front of the tile chain. The
-chains are being restitched so that each tile chain comes first after its
-``scan_in`` port, which the closing run's layout will have. The lengths below
-are those of T2's layout (``make cassiopeia_me-scan-check``). An inverting
-chain delivers the complement of what was shifted in, because ASAP7's scan
-flop has an inverted output only.
+The closing run's layout (R11) has this order. The lengths below are those of
+its final database (``make cassiopeia_me-scan-check``), with the tile chains of
+R09. An inverting chain delivers the complement of what was shifted in,
+because ASAP7's scan flop has an inverted output only.
 
 .. list-table::
    :header-rows: 1
@@ -405,52 +475,52 @@ flop has an inverted output only.
      - inverting chains
    * - 0 to 3
      - row 0 even
-     - 418
+     - 375, 376, 376, 376
      - 646, 647, 646, 647
-     - 1064, 1065, 1064, 1065
-     - 1, 3
+     - 1,021, 1,023, 1,022, 1,023
+     - 0, 1, 3
    * - 4 to 7
      - row 0 odd
-     - 418
+     - 375, 376, 376, 376
      - 646, 647, 647, 647
-     - 1064, 1065, 1065, 1065
-     - 5, 6, 7
+     - 1,021, 1,023, 1,023, 1,023
+     - 4, 5, 6, 7
    * - 8 to 11
      - row 1 even
-     - 418
+     - 375, 376, 376, 376
      - 646, 647, 646, 647
-     - 1064, 1065, 1064, 1065
-     - 9, 11
+     - 1,021, 1,023, 1,022, 1,023
+     - 8, 9, 11
    * - 12 to 15
      - row 1 odd
-     - 418
+     - 375, 376, 376, 376
      - 646, 647, 646, 647
-     - 1064, 1065, 1064, 1065
-     - 13, 15
+     - 1,021, 1,023, 1,022, 1,023
+     - 12, 13, 15
    * - 16 to 19
      - row 2 even
-     - 418
+     - 375, 376, 376, 376
      - 646, 647, 647, 647
-     - 1064, 1065, 1065, 1065
-     - 17, 18, 19
+     - 1,021, 1,023, 1,023, 1,023
+     - 16, 17, 18, 19
    * - 20 to 23
      - row 2 odd
-     - 418
+     - 375, 376, 376, 376
      - 646, 647, 647, 647
-     - 1064, 1065, 1065, 1065
-     - 21, 22, 23
+     - 1,021, 1,023, 1,023, 1,023
+     - 20, 21, 22, 23
    * - 24 to 27
      - row 3 even
-     - 418
+     - 375, 376, 376, 376
      - 646, 647, 646, 647
-     - 1064, 1065, 1064, 1065
-     - 25, 27
+     - 1,021, 1,023, 1,022, 1,023
+     - 24, 25, 27
    * - 28 to 31
      - row 3 odd
-     - 418
+     - 375, 376, 376, 376
      - 646, 647, 646, 647
-     - 1064, 1065, 1064, 1065
-     - 29, 31
+     - 1,021, 1,023, 1,022, 1,023
+     - 28, 29, 31
    * - 32
      - none (APB domain)
      - 0
@@ -458,7 +528,7 @@ flop has an inverted output only.
      - 120
      - none
 
-The longest chain has 1,065 flops, so one load takes 10.65 us at 100 MHz.
+The longest chain has 1,023 flops, so one load takes 10.23 us at 100 MHz.
 
 Registers
 ---------
@@ -492,16 +562,19 @@ Latency
 
 The pass-through has no reset and no enable, and no reset touches it. The
 latencies are fixed by the RTL (specification, Data flow) and do not depend on
-the layout. The tile's bench measured 10 clocks in R06, and the top bench
-checks every tile instance in T2's bench runs.
+the layout. The tile's bench measured 10 clocks on the RTL, the synthesized
+and the final netlist in R09. The top bench checks every tile instance, and
+its sustained workload moved 2.000 pixels a clock in every row in the closing
+run's record run (R11).
 
 Power
 -----
 
-Power at TT on the bench's sustained workload at 842 ps, from T2's sign-off
-run. Each tile counts with the power of its own run, and each SRAM as its
-Liberty and the 2.0 mW of the specification give, so the figures are
-estimates.
+Power at TT on the bench's sustained workload at 842 ps, from the closing
+run's record run (R11). Each SRAM counts as its Liberty and the 2.0 mW of the
+specification give, so the figures are estimates. The tiles' Liberty views
+carry no power, so the figures leave out the eight tiles. R09 gives 4.37 mW
+for one tile on the tile bench's own workload, about 35 mW for eight.
 
 .. list-table::
    :header-rows: 1
@@ -509,34 +582,35 @@ estimates.
    * - part
      - power (mW)
    * - total
-     - 157.2
+     - 119.7
    * - registers
-     - 30.8
+     - 30.6
    * - other logic
-     - 9.4
+     - 9.5
    * - clock network
-     - 13.6
-   * - macros (eight tiles at 4.6 mW each from R06, twelve SRAMs)
-     - 103.5
+     - 13.3
+   * - macros (twelve SRAMs, 42.3 mW from their Liberty and 2.0 mW each)
+     - 66.3
    * - of the total, leakage
      - 1.7
 
 Known limits
 ------------
 
-- The top is not signed off. T2 failed equivalence and the RTL check on the
-  32 tile scan inputs that stitching rewires, which leaves 746 registers
-  undecided. Its DRC, hold, crossings and structure results met their limits
-  and failed only on pending rows that they had cleared, which have since been
-  removed. Each open item stands in the pending list with its figure.
-- Hold at FF is +3.75 ps in T2, on a scan input path. Our flat timing across
-  both levels, last run on the netlists of R06 and the top's first whole run,
-  missed hold by 5.1 ps at SS and 2.5 ps at FF on a ``scan_in`` endpoint. It
-  has not been run on T2's layout.
+- The top's verdict is that of the closing run's whole sign-off. Its record
+  run (R11) made only the bench, size, placement, routing, power, slack,
+  constrained and exceptions checks. Equivalence, the RTL check, DRC, LVS,
+  static IR drop, crossings and the clock checks of this layout come from the
+  whole run, whose figures replace those above that are still marked R08.
+- Our flat timing across both levels was last run on the layout of R10 with
+  the R06 tile (setup +65.7 ps at SS, hold +10.0 ps at FF). It reads the
+  netlists and parasitics of a whole sign-off run, so it has not been run on
+  the closing run's layout yet.
 - The SRAMs have an abstract and a typical view only. Paths through them, the
   power and the IR drop are estimates, and the GDS holds no SRAM layout.
-- Sign-off DRC of the top ran on 282 of the die's 1,410 windows.
+- Sign-off DRC of the top in R08 ran on 282 of the die's 1,410 windows.
 - The tile's Liberty views are written from the flow's extracted parasitics of
-  the final tile, the same views that T2 timed the tiles with. The tile's
-  sign-off SPEF, handed over beside them, comes from sign-off's own extraction.
+  the final tile, the same views that the closing run's record run (R11)
+  timed the tiles with. The tile's sign-off SPEF, handed over beside them,
+  comes from sign-off's own extraction.
 - The IR figures hold only for the bump map above.
