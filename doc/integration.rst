@@ -21,8 +21,8 @@ d438ee6). The closing run's whole sign-off gives their final figures and the
 top's verdict.
 
 The tile's figures come from its whole sign-off run R09, on commit 9ac8a77.
-The closing build's tile is byte-identical to that build (the same sha256 of
-the final DEF). The hand-off takes the netlist and SPEF of each level from the
+The closing build's tile is byte-identical to R09's (the same sha256 of the
+final DEF). The hand-off takes the netlist and SPEF of each level from the
 closing run's whole sign-off. The runs are described in the run records.
 
 Hand-off views
@@ -80,7 +80,8 @@ the same.
 The kit's SRAM is an abstract LEF and a typical Liberty without layout. The
 top's GDS therefore references an empty cell ``fakeram7_256x256`` at each of
 the twelve SRAM places, and the SRAM's own layout must be merged by that cell
-name. LVS of R08 traced the SRAMs as their LEF pins.
+name. LVS of R08 traced the SRAMs as their LEF pins, and the closing run's
+whole sign-off gives the final result.
 
 Each view is read back once by what consumes it:
 
@@ -240,12 +241,12 @@ the outline, in the direction of their layer (M5 vertical, M4 horizontal).
 Power grid and bumps
 --------------------
 
-In the closing run's layout (R11), VDD and VSS are pins on the M9 straps of
-the block's grid: 1.6 um wide, one strap of each net every 5.4 um, VDD and VSS
-2.7 um apart, running from y = 2.151 to 289.449 um. The grid goes down through M8 (1.6 um straps, one of
-each net every 10.8 um), M7, M6 and M5 to the rails. Over each tile, M8 straps
-stand on the tile's landing rows and via stacks of at most four cuts reach the
-tile's M5 straps.
+In the closing run's layout (R11), VDD and VSS are pins on the M9 straps of the
+block's grid: 1.6 um wide, one strap of each net every 5.4 um, VDD and VSS 2.7
+um apart, running from y = 2.151 to 289.449 um. The grid goes down through M8
+(1.6 um straps, one of each net every 10.8 um), M7, M6 and M5 to the rails.
+Over each tile, M8 straps stand on the tile's landing rows and via stacks of at
+most four cuts reach the tile's M5 straps.
 
 The static IR figures assume 16 um bumps on a 50 um pitch for each rail, as in
 the specification (Floorplan). VDD bumps are centred at x = 25 + 50i and
@@ -278,10 +279,10 @@ drop and must be analysed again.
      - 0.5 %
      - R09
 
-The two levels add to 1.58 % on VDD and 1.56 % on VSS (R08 and R09) against
-the limit of 3 % a rail. Each SRAM is taken as 2.0 mW, so the top's figures are estimates. The
-top's figures are of the R08 layout, and the closing run's whole sign-off gives
-the final figures.
+The two levels add to 1.58 % on VDD and 1.56 % on VSS (R08 and R09) against the
+limit of 3 % a rail. Each SRAM is taken as 2.0 mW, so the top's figures are
+estimates. The top's figures are of the R08 layout, and the closing run's whole
+sign-off gives the final figures.
 
 Clocks
 ------
@@ -292,9 +293,10 @@ across the top's registers and the tiles, whose internal insertion delay it
 takes from their Liberty views. The chip's tree must allow for the insertion
 delay below, measured as the mean clock arrival at the block's registers. We
 measured it in a timing session on the closing run's final database (R11) with
-the record run's parasitics and the functional constraints, derates included. The port-register
-skew comes from the clock check of a whole sign-off run, so it is still that
-of R08, and the closing run's whole sign-off gives the final figure.
+the record run's parasitics and the functional constraints, derates included.
+The port-register skew comes from the clock check of a whole sign-off run, so
+it is still that of R08, and the closing run's whole sign-off gives the final
+figure.
 
 .. list-table::
    :header-rows: 1
@@ -608,7 +610,8 @@ Known limits
   the closing run's layout yet.
 - The SRAMs have an abstract and a typical view only. Paths through them, the
   power and the IR drop are estimates, and the GDS holds no SRAM layout.
-- Sign-off DRC of the top in R08 ran on 282 of the die's 1,410 windows.
+- Sign-off DRC of the top in R08 ran on 282 of the die's 1,410 windows. The
+  closing run's whole sign-off gives the final figures.
 - The tile's Liberty views are written from the flow's extracted parasitics of
   the final tile, the same views that the closing run's record run (R11)
   timed the tiles with. The tile's sign-off SPEF, handed over beside them,
