@@ -104,7 +104,10 @@ set groute(setup_margin) 10
 # scan input path 6 ps worse than the flow's own.
 set groute(hold_margin) 15
 set groute(max_displacement) 10
-set groute(hooks) {flow/cassiopeia_me/clock_common.tcl flow/cassiopeia_me/clock_report.tcl}
+# Slew and capacitance are repaired to 10 % inside their limits, since extraction after routing put three
+# pins of a scan enable net 4 ps over the 320 ps limit at SS where the estimate had them under it.
+set groute(slew_margin) 10
+set groute(hooks) {flow/cassiopeia_me/slew_margin.tcl flow/cassiopeia_me/clock_common.tcl flow/cassiopeia_me/clock_report.tcl}
 
 # DETAILED ROUTE
 set route(iterations) 64
