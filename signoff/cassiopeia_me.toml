@@ -56,6 +56,15 @@ scheme = "synchroniser"
 from = ["u_control.u_config_apb.request", "u_control.u_config_pixel.ack", "u_control.u_config_pixel.not_loaded"]
 reason = "the configuration handshake's request and acknowledge and the pixel side's not-loaded flag, each through a two-flop synchronizer of the receiving clock"
 
+# In function mode the scan enable is held low, so every scan multiplexer inside the tiles deselects
+# scan_in, and equivalence with scan_en = 0 shows that no register's next state reads it.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["g_row[*].u_tile_even.scan_in", "g_row[*].u_tile_odd.scan_in"]
+modes = ["func"]
+reason = "scan inputs feed the tiles' scan chains only; with scan_en held low in function mode the tiles' scan multiplexers ignore them"
+
 [[crossing]]
 scheme = "reset"
 from = ["pix_rst_n"]
