@@ -104,7 +104,7 @@ define stage_rules
 $(1)-$(2): $(BUILD)/$(1)/$(3).odb
 
 $(BUILD)/$(1)/keys/$(3).key: $(5) flow/common/$(4).tcl flow/common/setup.tcl flow/common/kit.tcl \
-        $$(wildcard constraints/$(1)/*.sdc) tools/tools.mk FORCE
+        $$(wildcard flow/$(1)/*.tcl) $$(wildcard constraints/$(1)/*.sdc) tools/tools.mk $$(wildcard tools/*.tcl) FORCE
 	$$(call update_key,$$@,$$(filter-out FORCE,$$^),$(KIT_LIBS_SLOW) $(KIT_LEFS) $(KIT_DONT_USE) $(TOOL_VERSIONS),tclsh flow/common/settings.tcl flow/$(1)/config.tcl $(2))
 
 $(BUILD)/$(1)/$(3).odb: export LEVEL_CONFIG = flow/$(1)/config.tcl
