@@ -119,3 +119,13 @@ check. A record of each run is beside this table.
      - 0 (router)
      - 11,263
      - R10-top-scan-restitch.rst
+   * - R11
+     - both
+     - sign-off; tile PASS, top crossings and electrical fail
+     - +63.3
+     - 0
+     - +5.3
+     - 0
+     - not reached
+     - 11,243
+     - R11-closing-first.rst
