@@ -9,21 +9,25 @@ Ports and registers are specified in the interface notes (Cassiopeia-ME
 interface), and the design itself in the specification (Cassiopeia-ME
 specification).
 
-The figures below are of the closing run (R11), which built both levels from
-commit bbdf14e with ``make signoff`` on a clean checkout. Pin positions, scan
-chains, hold cells and clock arrivals are read from that build's final
-databases and flow reports. Timing, power, throughput and cell area come from a
-sign-off run on the same final layout with the bench, size, placement,
-routing, power, slack, constrained and exceptions checks only, which we call
-the closing run's record run (R11). Static IR drop, DRC, LVS and the crossings
-are still those of the top's second whole sign-off run (R08, layout of commit
-d438ee6). The closing run's whole sign-off gives their final figures and the
-top's verdict.
+The figures below are of the closing run (R12). It ran ``make signoff`` from
+commit 0957c96 in the build folder of the first closing attempt (R11, commit
+bbdf14e), with the crossing entry and the scan enable repair that R11 called
+for. Pin positions, scan chains, hold cells and clock arrivals are read from
+that build's final databases and flow reports. Timing, power, throughput and
+cell area come from a sign-off run on the same final layout with the bench,
+size, placement, routing, power, slack, constrained, exceptions and electrical
+checks only, which we call the closing run's record run (R12). DRC comes from
+the closing run's whole sign-off of the top (R12). Static IR drop, LVS and the
+port-register skew are still those of the top's second whole sign-off run
+(R08, layout of commit d438ee6), since the closing run's whole sign-off had not
+reported them when these notes were written. That run gives their final
+figures and the top's verdict.
 
-The tile's figures come from its whole sign-off run R09, on commit 9ac8a77.
-The closing build's tile is byte-identical to R09's (the same sha256 of the
-final DEF). The hand-off takes the netlist and SPEF of each level from the
-closing run's whole sign-off. The runs are described in the run records.
+The tile's figures come from its sign-off in the closing run (R12), which
+passed. The closing build's tile is byte-identical to the one that R09 signed
+off on commit 9ac8a77 (the same sha256 of the final DEF), so its figures are
+also those of R09. The hand-off takes the netlist and SPEF of each level from
+the closing run's whole sign-off. The runs are described in the run records.
 
 Hand-off views
 --------------
@@ -103,8 +107,8 @@ commits whose tracked sign-off inputs match the run. ``HANDOFF_COMMIT_me_tile``
 and ``HANDOFF_COMMIT_cassiopeia_me`` name the commit where it is known, and the
 manifest then checks it against the same inputs.
 
-The timing read-backs (``make handoff``) were last run on the views of R06
-and R08, and gave:
+The timing read-backs (``make handoff``) were last run on the views of R08,
+the tile's rows on its R06 database, and gave:
 
 .. list-table::
    :header-rows: 1
@@ -145,17 +149,17 @@ and R08, and gave:
      - +9.0 ps
      - R08
 
-They have not been run on the views of the closing run, since the hand-off
-needs the netlists and SPEF of its whole sign-off. The hand-off of the closing
-run's whole sign-off gives the final figures.
+These are figures of R08, not of the closing run. ``make handoff`` on the
+closing run (R12) reads the netlists and SPEF of its whole sign-off and gives
+new ones.
 
 Outline and pins
 ----------------
 
 The block is 467.856 x 291.600 um (1.604:1), with its origin at the lower left
-corner. In the closing run's record run (R11) it holds 67,275 standard cells
-of its own (11,242.7 um2), taps and fill aside. Positions below are read from
-the final DEF of the closing run (R11), and are the same as in R08. Every
+corner. In the closing run's record run (R12) it holds 67,275 standard cells
+of its own (11,245.3 um2), taps and fill aside. Positions below are read from
+the final DEF of the closing run (R12), and are the same as in R08. Every
 signal pin is a 0.024 x 0.240 um shape at the die edge. North and south
 pins are on M5 and west pins on M4, each on a track of that layer. The east
 edge has no pins.
@@ -241,7 +245,7 @@ the outline, in the direction of their layer (M5 vertical, M4 horizontal).
 Power grid and bumps
 --------------------
 
-In the closing run's layout (R11), VDD and VSS are pins on the M9 straps of the
+In the closing run's layout (R12), VDD and VSS are pins on the M9 straps of the
 block's grid: 1.6 um wide, one strap of each net every 5.4 um, VDD and VSS 2.7
 um apart, running from y = 2.151 to 289.449 um. The grid goes down through M8
 (1.6 um straps, one of each net every 10.8 um), M7, M6 and M5 to the rails.
@@ -273,13 +277,13 @@ drop and must be analysed again.
    * - tile VDD
      - 0.35 %
      - 0.5 %
-     - R09
+     - R12
    * - tile VSS
      - 0.24 %
      - 0.5 %
-     - R09
+     - R12
 
-The two levels add to 1.58 % on VDD and 1.56 % on VSS (R08 and R09) against the
+The two levels add to 1.58 % on VDD and 1.56 % on VSS (R08 and R12) against the
 limit of 3 % a rail. Each SRAM is taken as 2.0 mW, so the top's figures are
 estimates. The top's figures are of the R08 layout, and the closing run's whole
 sign-off gives the final figures.
@@ -292,7 +296,7 @@ other. Each has its own tree inside the block. The ``pix_clk`` tree is balanced
 across the top's registers and the tiles, whose internal insertion delay it
 takes from their Liberty views. The chip's tree must allow for the insertion
 delay below, measured as the mean clock arrival at the block's registers. We
-measured it in a timing session on the closing run's final database (R11) with
+measured it in a timing session on the closing run's final database (R12) with
 the record run's parasitics and the functional constraints, derates included.
 The port-register skew comes from the clock check of a whole sign-off run, so
 it is still that of R08, and the closing run's whole sign-off gives the final
@@ -313,10 +317,10 @@ figure.
      - 842 ps
      - 25 ps
      - 381 ps
-     - 284 ps
-     - 229 ps
+     - 283 ps
+     - 228 ps
      - 17.4 ps
-     - insertion R11, skew R08
+     - insertion R12, skew R08
    * - ``apb_clk``
      - 10 ns
      - 300 ps
@@ -324,11 +328,11 @@ figure.
      - 97 ps
      - 77 ps
      - 2.5 ps
-     - insertion R11, skew R08
+     - insertion R12, skew R08
 
 Hold uncertainty is 8 ps on both clocks, and OCV is 5 % (10 % on the SRAMs,
 which have a typical view only). In shift mode both clocks run at 10 ns. The
-closing run's record run (R11) timed the block with the tiles' Liberty views
+closing run's record run (R12) timed the block with the tiles' Liberty views
 and gave these worst slacks:
 
 .. list-table::
@@ -339,19 +343,19 @@ and gave these worst slacks:
      - hold at SS
      - hold at FF
    * - ``func``
-     - +63.3 ps
-     - +12.0 ps
+     - +68.8 ps
+     - +12.1 ps
      - +5.3 ps
    * - ``shift``
-     - +344.9 ps
-     - +12.0 ps
+     - +338.7 ps
+     - +12.1 ps
      - +5.3 ps
 
 The SRAM clock pins are not on the balanced tree. Each hangs on the register
 tree through a branch of its own, about 40 ps ahead of its write registers, to
 avoid hold buffers on every SRAM input (specification, Clocks and test). The
 SRAM clocks arrive 37.8 to 47.5 ps ahead of their write registers at FF in the
-clock tree stage of the closing run's layout (R11), and 31.8 to 54.0 ps ahead
+clock tree stage of the closing run's layout (R12), and 31.8 to 54.0 ps ahead
 after global routing.
 
 The port budgets count from the mean clock arrival at the port registers.
@@ -393,7 +397,7 @@ The minimum delay on every port is 0.
 The minimum input delay of 0 counts from the mean clock arrival, which the
 hold check takes early, while the capturing register is taken late. Most hold
 cells of the top are therefore on the input ports. The closing run's layout
-(R11) holds 5,768 hold cells, sorted by the path that each one delays (``make
+(R12) holds 5,768 hold cells, sorted by the path that each one delays (``make
 cassiopeia_me-hold-classes``):
 
 .. list-table::
@@ -461,9 +465,8 @@ odd one). Its order is:
 ``scan_in[c]`` -> tile chain j (375 or 376 flops) -> the top's segment of
 chain c -> ``scan_out[c]``
 
-The closing run's layout (R11) has this order. The lengths below are those of
-its final database (``make cassiopeia_me-scan-check``), with the tile chains of
-R09. An inverting chain delivers the complement of what was shifted in,
+The closing run's layout (R12) has this order. The lengths below, tile chains
+included, are those of its final database (``make cassiopeia_me-scan-check``). An inverting chain delivers the complement of what was shifted in,
 because ASAP7's scan flop has an inverted output only.
 
 .. list-table::
@@ -564,19 +567,19 @@ Latency
 
 The pass-through has no reset and no enable, and no reset touches it. The
 latencies are fixed by the RTL (specification, Data flow) and do not depend on
-the layout. The tile's bench measured 10 clocks on the RTL, the synthesized
-and the final netlist in R09. The top bench checks every tile instance, and
-its sustained workload moved 2.000 pixels a clock in every row in the closing
-run's record run (R11).
+the layout. In the closing run (R12), the tile's bench measured 10 clocks on
+the RTL and passed on the synthesized and the final netlist, as in R09. The top
+bench checks every tile instance, and its sustained workload moved 2.000
+pixels a clock in every row in the closing run's record run (R12).
 
 Power
 -----
 
 Power at TT on the bench's sustained workload at 842 ps, from the closing
-run's record run (R11). Each SRAM counts as its Liberty and the 2.0 mW of the
+run's record run (R12). Each SRAM counts as its Liberty and the 2.0 mW of the
 specification give, so the figures are estimates. The tiles' Liberty views
-carry no power, so the figures leave out the eight tiles. R09 gives 4.37 mW
-for one tile on the tile bench's own workload, about 35 mW for eight.
+carry no power, so each tile counts as the 4.37 mW of its own sign-off in the
+closing run (R12), on the tile bench's own workload.
 
 .. list-table::
    :header-rows: 1
@@ -584,36 +587,40 @@ for one tile on the tile bench's own workload, about 35 mW for eight.
    * - part
      - power (mW)
    * - total
-     - 119.7
+     - 154.6
    * - registers
      - 30.6
    * - other logic
      - 9.5
    * - clock network
      - 13.3
-   * - macros (twelve SRAMs, 42.3 mW from their Liberty and 2.0 mW each)
+   * - twelve SRAMs (42.3 mW from their Liberty and 2.0 mW each)
      - 66.3
-   * - of the total, leakage
+   * - eight tiles (4.37 mW each)
+     - 34.9
+   * - of the total, leakage outside the tiles
      - 1.7
 
 Known limits
 ------------
 
 - The top's verdict is that of the closing run's whole sign-off. Its record
-  run (R11) made only the bench, size, placement, routing, power, slack,
-  constrained and exceptions checks. Equivalence, the RTL check, DRC, LVS,
-  static IR drop, crossings and the clock checks of this layout come from the
-  whole run, whose figures replace those above that are still marked R08.
+  run (R12) made only the bench, size, placement, routing, power, slack,
+  constrained, exceptions and electrical checks. Static IR drop, LVS and the
+  clock checks of this layout come from the whole run, whose figures replace
+  those above that are still marked R08.
 - Our flat timing across both levels was last run on the layout of R10 with
-  the R06 tile (setup +65.7 ps at SS, hold +10.0 ps at FF). It reads the
-  netlists and parasitics of a whole sign-off run, so it has not been run on
-  the closing run's layout yet.
+  the R06 tile (setup +65.7 ps at SS, hold +10.0 ps at FF). ``make signoff``
+  runs it on the netlists and parasitics of both levels' whole sign-off, and
+  its results on the closing run's layout are not given here.
 - The SRAMs have an abstract and a typical view only. Paths through them, the
   power and the IR drop are estimates, and the GDS holds no SRAM layout.
-- Sign-off DRC of the top in R08 ran on 282 of the die's 1,410 windows. The
-  closing run's whole sign-off gives the final figures.
+- Sign-off DRC of the top in the closing run (R12) ran on 282 of the die's
+  1,410 windows and passed, with no marker outside the 12 rules that stock
+  blocks break too (153,328 markers, not judged). The SRAMs were checked as their
+  LEF pins.
 - The tile's Liberty views are written from the flow's extracted parasitics of
-  the final tile, the same views that the closing run's record run (R11)
+  the final tile, the same views that the closing run's record run (R12)
   timed the tiles with. The tile's sign-off SPEF, handed over beside them,
   comes from sign-off's own extraction.
 - The IR figures hold only for the bump map above.
