@@ -16,12 +16,10 @@ for. Pin positions, scan chains, hold cells and clock arrivals are read from
 that build's final databases and flow reports. Timing, power, throughput and
 cell area come from a sign-off run on the same final layout with the bench,
 size, placement, routing, power, slack, constrained, exceptions and electrical
-checks only, which we call the closing run's record run (R12). DRC comes from
-the closing run's whole sign-off of the top (R12). Static IR drop, LVS and the
-port-register skew are still those of the top's second whole sign-off run
-(R08, layout of commit d438ee6), since the closing run's whole sign-off had not
-reported them when these notes were written. That run gives their final
-figures and the top's verdict.
+checks only, which we call the closing run's record run (R12). Static IR drop,
+DRC, LVS and the port-register skew come from the closing run's whole sign-off
+of the top (R12), which ended in SIGNOFF PASS with 30 checks passed (frozen,
+antenna, rebuilt and faults do not apply).
 
 The tile's figures come from its sign-off in the closing run (R12), which
 passed. The closing build's tile is byte-identical to the one that R09 signed
@@ -84,8 +82,8 @@ the same.
 The kit's SRAM is an abstract LEF and a typical Liberty without layout. The
 top's GDS therefore references an empty cell ``fakeram7_256x256`` at each of
 the twelve SRAM places, and the SRAM's own layout must be merged by that cell
-name. LVS of R08 traced the SRAMs as their LEF pins, and the closing run's
-whole sign-off gives the final result.
+name. LVS of the closing run (R12) traced the SRAMs and the tiles as their
+pins, and passed with no short and no open among 74,447 nets.
 
 Each view is read back once by what consumes it:
 
@@ -267,13 +265,13 @@ drop and must be analysed again.
      - limit (level's share)
      - run
    * - top VDD
-     - 1.23 % (8.6 mV)
+     - 1.17 % (8.2 mV)
      - 2.5 %
-     - R08
+     - R12
    * - top VSS
      - 1.32 % (9.3 mV)
      - 2.5 %
-     - R08
+     - R12
    * - tile VDD
      - 0.35 %
      - 0.5 %
@@ -283,10 +281,9 @@ drop and must be analysed again.
      - 0.5 %
      - R12
 
-The two levels add to 1.58 % on VDD and 1.56 % on VSS (R08 and R12) against the
-limit of 3 % a rail. Each SRAM is taken as 2.0 mW, so the top's figures are
-estimates. The top's figures are of the R08 layout, and the closing run's whole
-sign-off gives the final figures.
+The two levels add to 1.52 % on VDD and 1.56 % on VSS in the closing run
+(R12), against the limit of 3 % a rail. Each SRAM is taken as 2.0 mW, so the
+top's figures are estimates.
 
 Clocks
 ------
@@ -298,9 +295,8 @@ takes from their Liberty views. The chip's tree must allow for the insertion
 delay below, measured as the mean clock arrival at the block's registers. We
 measured it in a timing session on the closing run's final database (R12) with
 the record run's parasitics and the functional constraints, derates included.
-The port-register skew comes from the clock check of a whole sign-off run, so
-it is still that of R08, and the closing run's whole sign-off gives the final
-figure.
+The port-register skew is the worst of the clock check in the closing run's
+whole sign-off (R12).
 
 .. list-table::
    :header-rows: 1
@@ -319,16 +315,16 @@ figure.
      - 381 ps
      - 283 ps
      - 228 ps
-     - 17.4 ps
-     - insertion R12, skew R08
+     - 24.8 ps
+     - R12
    * - ``apb_clk``
      - 10 ns
      - 300 ps
      - 132 ps
      - 97 ps
      - 77 ps
-     - 2.5 ps
-     - insertion R12, skew R08
+     - 2.9 ps
+     - R12
 
 Hold uncertainty is 8 ps on both clocks, and OCV is 5 % (10 % on the SRAMs,
 which have a typical view only). In shift mode both clocks run at 10 ns. The
@@ -604,21 +600,21 @@ closing run (R12), on the tile bench's own workload.
 Known limits
 ------------
 
-- The top's verdict is that of the closing run's whole sign-off. Its record
-  run (R12) made only the bench, size, placement, routing, power, slack,
-  constrained, exceptions and electrical checks. Static IR drop, LVS and the
-  clock checks of this layout come from the whole run, whose figures replace
-  those above that are still marked R08.
+- The closing run's whole sign-off of the top (R12) passed, and its record
+  check found every figure of the record run within its tolerance. The
+  crossing of the tiles' scan inputs in function mode is listed with a reason
+  and not verified.
 - Our flat timing across both levels was last run on the layout of R10 with
   the R06 tile (setup +65.7 ps at SS, hold +10.0 ps at FF). ``make signoff``
-  runs it on the netlists and parasitics of both levels' whole sign-off, and
-  its results on the closing run's layout are not given here.
+  runs it after both levels' whole sign-off, on their netlists and
+  parasitics, and it had not finished on the closing run's layout when these
+  figures were taken.
 - The SRAMs have an abstract and a typical view only. Paths through them, the
   power and the IR drop are estimates, and the GDS holds no SRAM layout.
 - Sign-off DRC of the top in the closing run (R12) ran on 282 of the die's
   1,410 windows and passed, with no marker outside the 12 rules that stock
-  blocks break too (153,328 markers, not judged). The SRAMs were checked as their
-  LEF pins.
+  blocks break too (153,328 markers, not judged). The SRAMs were checked as
+  their LEF pins.
 - The tile's Liberty views are written from the flow's extracted parasitics of
   the final tile, the same views that the closing run's record run (R12)
   timed the tiles with. The tile's sign-off SPEF, handed over beside them,
