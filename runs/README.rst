@@ -129,3 +129,13 @@ check. A record of each run is beside this table.
      - not reached
      - 11,243
      - R11-closing-first.rst
+   * - R12
+     - both
+     - sign-off, PASS at both levels (release bars)
+     - +68.8
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 11,245
+     - R12-closing.rst
