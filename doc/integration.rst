@@ -105,8 +105,8 @@ commits whose tracked sign-off inputs match the run. ``HANDOFF_COMMIT_me_tile``
 and ``HANDOFF_COMMIT_cassiopeia_me`` name the commit where it is known, and the
 manifest then checks it against the same inputs.
 
-The timing read-backs (``make handoff``) were last run on the views of R08,
-the tile's rows on its R06 database, and gave:
+The timing read-backs of ``make handoff`` on the closing run (R12), with the
+manifest's commits set to 0957c96, gave:
 
 .. list-table::
    :header-rows: 1
@@ -117,39 +117,32 @@ the tile's rows on its R06 database, and gave:
      - sign-off
      - hold WNS at SS
      - sign-off
-     - run
    * - me_tile
      - func
-     - +68.2 ps
-     - +68.2 ps
-     - +32.3 ps
-     - +32.3 ps
-     - R06 database
+     - +82.9 ps
+     - +82.9 ps
+     - +44.5 ps
+     - +44.5 ps
    * - me_tile
      - shift
-     - +5,824.0 ps
-     - +5,825.7 ps
-     - +32.3 ps
-     - +32.3 ps
-     - R06 database
+     - +5,756.6 ps
+     - +5,756.6 ps
+     - +44.5 ps
+     - +44.5 ps
    * - cassiopeia_me
      - func
-     - +111.0 ps
-     - +111.3 ps
-     - +8.4 ps
-     - +9.0 ps
-     - R08
+     - +69.0 ps
+     - +68.8 ps
+     - +12.9 ps
+     - +12.1 ps
    * - cassiopeia_me
      - shift
-     - +351.6 ps
-     - +352.2 ps
-     - +8.4 ps
-     - +9.0 ps
-     - R08
+     - +338.6 ps
+     - +338.7 ps
+     - +12.9 ps
+     - +12.1 ps
 
-These are figures of R08, not of the closing run. ``make handoff`` on the
-closing run (R12) reads the netlists and SPEF of its whole sign-off and gives
-new ones.
+All ten read-backs passed, and the manifest lists 19 files.
 
 Outline and pins
 ----------------
@@ -604,11 +597,11 @@ Known limits
   check found every figure of the record run within its tolerance. The
   crossing of the tiles' scan inputs in function mode is listed with a reason
   and not verified.
-- Our flat timing across both levels was last run on the layout of R10 with
-  the R06 tile (setup +65.7 ps at SS, hold +10.0 ps at FF). ``make signoff``
-  runs it after both levels' whole sign-off, on their netlists and
-  parasitics, and it had not finished on the closing run's layout when these
-  figures were taken.
+- Our flat timing across both levels in the closing run (R12), on both
+  levels' final netlists and sign-off parasitics, gives setup +69.0 ps at SS
+  and hold +5.8 ps at FF (+11.8 ps at SS). The worst hold path is a
+  pass-through input (``pass_in[328]``), which the sign-off of the top alone
+  reads at +5.3 ps.
 - The SRAMs have an abstract and a typical view only. Paths through them, the
   power and the IR drop are estimates, and the GDS holds no SRAM layout.
 - Sign-off DRC of the top in the closing run (R12) ran on 282 of the die's

@@ -135,11 +135,11 @@ netlist.
 
 ``make sim-gate-latency`` runs it, on the sign-off outputs
 ``build/signoff/LEVEL/layout/final.v`` unless ``GATE_TOP_NETLIST`` and
-``GATE_TILE_NETLIST`` name others. The figures below come from ``make
-sim-gate-latency SIM_THREADS=3`` with those two variables set to the final
-netlists of the last sign-off runs of both levels (the top's second whole run
-and the tile's R06). The target prints their SHA-256 sums, which begin with
-``3707b8c84662`` (top) and ``4f0973f5b97b`` (tile). The run takes about 3 s.
+``GATE_TILE_NETLIST`` name others. The figures below come from the closing
+run (R12), whose ``make signoff`` ran it on the final netlists of both
+levels' sign-off runs. The target prints their SHA-256 sums, which begin with
+``c688699a5197`` (top) and ``e93832382102`` (tile). The run takes a few
+seconds.
 
 =========================== ======= ======== ========
 instance                    latency model    cycles
