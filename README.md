@@ -65,7 +65,11 @@ source say so. Records are in [runs/](runs/).
 - The first closing attempt (R11) failed the top's crossings (the 32 scan
   inputs that now enter the tiles straight from their ports) and electrical
   checks (three pins of one scan enable net 4 ps over the slew limit). R11
-  gives the causes and fixes.
+  gives the causes and fixes. The closing run then resumed in the same build
+  folder, which R11 had begun empty: the synthesized netlists, whose inputs
+  had not changed, were kept, and every place-and-route stage of both levels
+  ran again. The crossing of the scan inputs into the tiles is listed as
+  static with its reason, which the sign-off command does not verify.
 - The top holds 5,768 hold cells, 3,543 of them on the north inputs, whose
   minimum input delay of 0 counts from the mean register arrival. R10 and
   R12 give the count by class; three attempts to reduce the input class are
@@ -84,7 +88,7 @@ source say so. Records are in [runs/](runs/).
 
 ## Release 1.0
 
-Release 1.0 is commit 0957c96, the design and flow that the closing run
+Release 1.0 is commit 0957c96 (tag 1.0), the design and flow that the closing run
 (R12) built from a clean checkout. Its verdicts, with the release bars:
 
 | level | verdict | run |
