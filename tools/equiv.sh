@@ -85,6 +85,11 @@ EOF
 if [ -n "$settle_line" ]; then
     echo "$settle_line" >> "$work/job.yaml"
 fi
+# With several clocks the checker asks for the control rule off; glitches and crossings are then left to
+# the sign-off crossing check.
+if [ ${#clock_list[@]} -gt 1 ]; then
+    echo "control_rule: off" >> "$work/job.yaml"
+fi
 
 cd "$work"
 status=0

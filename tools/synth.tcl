@@ -24,11 +24,16 @@ foreach pattern [setting SYNTH_DONT_USE] {
 set_tie_cells -high [setting SYNTH_TIE_HIGH] -low [setting SYNTH_TIE_LOW] -per_port
 
 # DESIGN
-# Registers keep their RTL names and polarity, so that the RTL equivalence check and the stage table can
-# pair flops by name. This costs some area against the free policy.
+# Registers keep their RTL names, so that the RTL equivalence check and the stage table can pair flops by
+# name. Register polarity is a setting of each level: with SYNTH_SAME_POLARITY = 1 every register stores
+# its RTL value, and a level that wants a complemented register names it in its RTL.
 set_register_policy keep
 set_keep_registers
-set_design_rules -same_polarity
+switch -- [setting SYNTH_SAME_POLARITY] {
+    1 { set_design_rules -same_polarity }
+    0 {}
+    default { error "synth.tcl: SYNTH_SAME_POLARITY must be 0 or 1" }
+}
 foreach module [optional SYNTH_BLACKBOXES] {
     read_rtl -blackbox $module
 }
