@@ -5,6 +5,9 @@ cassiopeia_me_rtl = $(filter %_pkg.sv,$(sort $(wildcard rtl/top/*.sv))) $(filter
     rtl/lib/me_clock_gate.sv rtl/lib/me_sync2.sv
 cassiopeia_me_sdc := constraints/cassiopeia_me/func.sdc
 cassiopeia_me_synth_effort := medium
+# Every register stores its RTL value: the sign-off RTL check pairs registers by name and does not pair a
+# complemented one, so the complemented registers are named in the RTL (suffix _n).
+cassiopeia_me_same_polarity := 1
 
 # The tile is a hardened block and the SRAM a kit macro: both come in by their Liberty views.
 cassiopeia_me_macro_libs = $(KIT_LIB_DIR)/fakeram7_256x256.lib $(BUILD)/views/me_tile_SS.lib

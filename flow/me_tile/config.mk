@@ -5,6 +5,8 @@ me_tile_top := me_tile
 me_tile_rtl = $(filter %_pkg.sv,$(sort $(wildcard rtl/tile/*.sv))) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/tile/*.sv))) rtl/lib/me_clock_gate.sv
 me_tile_sdc := constraints/me_tile/func.sdc
 me_tile_synth_effort := medium
+# Every register stores its RTL value (released netlist, pairing by name).
+me_tile_same_polarity := 1
 
 # EQUIVALENCE
 # Scan is compared in functional mode: the enable held low and the stitched outputs left out.
