@@ -53,6 +53,7 @@ module cassiopeia_me
         .apb_rst_n,
         .pix_clk,
         .pix_rst_n,
+        .scan_en,
         .apb_psel,
         .apb_penable,
         .apb_pwrite,
@@ -98,6 +99,7 @@ module cassiopeia_me
     for (genvar r = 0; r < 4; r++) begin : g_row
         logic                           row_clk;
         key_pair_t [KEYERS-1:0]         n0_key;
+        key_pair_t [KEYERS-1:0]         n0_older;
         background_pair_t               n0_background;
         key_pair_t [KEYERS-1:0]         delay_key;
         background_pair_t               delay_background;
@@ -117,6 +119,10 @@ module cassiopeia_me
             .KEYERS (KEYERS)
         ) u_north (
             .row_clk,
+            .pix_clk,
+            .scan_en,
+            .row_enable    (cfg_row_enable[r]),
+            .phase,
             .vin_bg_y0     (vin_bg_y0[10*r +: 10]),
             .vin_bg_y1     (vin_bg_y1[10*r +: 10]),
             .vin_bg_cb     (vin_bg_cb[10*r +: 10]),
@@ -130,6 +136,7 @@ module cassiopeia_me
             .vin_key_p0    (vin_key_p0[r*KEYERS*4 +: KEYERS*4]),
             .vin_key_p1    (vin_key_p1[r*KEYERS*4 +: KEYERS*4]),
             .n0_key,
+            .n0_older,
             .n0_background
         );
 
@@ -144,6 +151,7 @@ module cassiopeia_me
             .write_pointer,
             .delay         (cfg_delay[9*r +: 9]),
             .n0_key,
+            .n0_older,
             .delay_key
         );
 

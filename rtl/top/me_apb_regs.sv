@@ -4,6 +4,7 @@ module me_apb_regs #(
 ) (
     input  logic                        apb_clk,
     input  logic                        apb_reset,
+    input  logic                        scan_en,
     input  logic                        apb_psel,
     input  logic                        apb_penable,
     input  logic                        apb_pwrite,
@@ -66,16 +67,35 @@ module me_apb_regs #(
     assign control_write = complete && apb_pwrite && write_allowed;
 
     // ROW REGISTERS
-    always_ff @(posedge apb_clk) begin
-        if (apb_reset) begin
-            row_enable <= '0;
-            key_enable <= '0;
-            delay <= '0;
-        end else if (control_write) begin
-            row_enable[row_index] <= apb_pwdata[0];
-            key_enable[row_index] <= apb_pwdata[KEYERS:1];
-            delay[row_index] <= write_delay;
+    // Each row's fields sit behind a clock gate that opens for the reset and for a write to that row.
+    for (genvar row = 0; row < 4; row++) begin : g_row
+        logic               write_clk;
+        logic               stored_row_enable;
+        logic [KEYERS-1:0]  stored_key_enable;
+        logic [8:0]         stored_delay;
+
+        me_clock_gate u_write_gate (
+            .clk         (apb_clk),
+            .enable      (apb_reset || (control_write && row_index == 2'(row))),
+            .test_enable (scan_en),
+            .gated_clk   (write_clk)
+        );
+
+        always_ff @(posedge write_clk) begin
+            if (apb_reset) begin
+                stored_row_enable <= 1'b0;
+                stored_key_enable <= '0;
+                stored_delay <= '0;
+            end else begin
+                stored_row_enable <= apb_pwdata[0];
+                stored_key_enable <= apb_pwdata[KEYERS:1];
+                stored_delay <= write_delay;
+            end
         end
+
+        assign row_enable[row] = stored_row_enable;
+        assign key_enable[row] = stored_key_enable;
+        assign delay[row] = stored_delay;
     end
 
     // READ DATA

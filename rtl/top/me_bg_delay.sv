@@ -7,17 +7,22 @@ module me_bg_delay
     output background_pair_t    delay_background
 );
 
-    localparam int STAGES = 6;
+    localparam int PAIRS = 3;
 
-    background_pair_t stage [STAGES];
+    // Stage 2i is stored complemented and stage 2i + 1 true, so that each register takes the inverted
+    // output of the one before it.
+    background_pair_t even_stage_n [PAIRS];
+    background_pair_t odd_stage [PAIRS];
 
     always_ff @(posedge row_clk) begin
-        stage[0] <= n0_background;
-        for (int index = 1; index < STAGES; index++) begin
-            stage[index] <= stage[index-1];
+        even_stage_n[0] <= ~n0_background;
+        odd_stage[0] <= ~even_stage_n[0];
+        for (int pair = 1; pair < PAIRS; pair++) begin
+            even_stage_n[pair] <= ~odd_stage[pair-1];
+            odd_stage[pair] <= ~even_stage_n[pair];
         end
     end
 
-    assign delay_background = stage[STAGES-1];
+    assign delay_background = odd_stage[PAIRS-1];
 
 endmodule

@@ -11,29 +11,38 @@ module me_chroma_filter (
 );
 
     // TAPS
-    logic [9:0] tap1;
+    // Taps 1 and 3 are stored complemented, so that each tap takes the inverted output of the one before.
+    logic [9:0] tap1_n;
     logic [9:0] tap2;
+    logic [9:0] tap3_n;
+    logic [9:0] tap1;
     logic [9:0] tap3;
 
     always_ff @(posedge row_clk) begin
-        tap1 <= chroma;
-        tap2 <= tap1;
-        tap3 <= tap2;
+        tap1_n <= ~chroma;
+        tap2 <= ~tap1_n;
+        tap3_n <= ~tap2;
     end
+
+    assign tap1 = ~tap1_n;
+    assign tap3 = ~tap3_n;
 
     // INTERPOLATION
     // The sum is split over the two cycles before the output. The inner pair c[n] + c[n+1] is added
     // while c[n+1] is at the input, and the outer taps follow when c[n+2] arrives, with c[n-1] in tap 3.
     // -c[n-1] + 9 c[n] + 9 c[n+1] - c[n+2] + 8 spans -2038..18422 and fits a signed 16-bit sum, of
     // which the register keeps the arithmetic shift by 4.
+    // The inner sum is stored complemented, as the outer sum reads it in true form.
+    logic [10:0]        inner_sum_n;
     logic [10:0]        inner_sum;
     logic signed [15:0] filter_sum;
     logic signed [11:0] interpolated;
 
+    assign inner_sum = ~inner_sum_n;
     assign filter_sum = (16'(inner_sum) << 3) + 16'(inner_sum) - 16'(tap3) - 16'(chroma) + 16'd8;
 
     always_ff @(posedge row_clk) begin
-        inner_sum <= 11'(tap1) + 11'(chroma);
+        inner_sum_n <= ~(11'(tap1) + 11'(chroma));
         interpolated <= 12'(filter_sum >>> 4);
     end
 

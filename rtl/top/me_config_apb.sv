@@ -4,6 +4,7 @@ module me_config_apb #(
 ) (
     input  logic                        apb_clk,
     input  logic                        apb_reset,
+    input  logic                        scan_en,
     input  logic [3:0]                  row_enable,
     input  logic [3:0][KEYERS-1:0]      key_enable,
     input  logic [3:0][8:0]             delay,
@@ -62,13 +63,20 @@ module me_config_apb #(
 
     // HOLDING REGISTERS
     // Loaded only as the request rises and stable until the acknowledge is seen, so the pixel side can
-    // sample them directly once its synchronized request is high.
-    always_ff @(posedge apb_clk) begin
-        if (start) begin
-            holding_row_enable <= row_enable;
-            holding_key_enable <= key_enable;
-            holding_delay <= delay;
-        end
+    // sample them directly once its synchronized request is high. Their clock runs only at that load.
+    logic holding_clk;
+
+    me_clock_gate u_holding_gate (
+        .clk         (apb_clk),
+        .enable      (start),
+        .test_enable (scan_en),
+        .gated_clk   (holding_clk)
+    );
+
+    always_ff @(posedge holding_clk) begin
+        holding_row_enable <= row_enable;
+        holding_key_enable <= key_enable;
+        holding_delay <= delay;
     end
 
     // STATUS

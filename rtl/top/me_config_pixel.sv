@@ -4,6 +4,7 @@ module me_config_pixel #(
 ) (
     input  logic                        pix_clk,
     input  logic                        pix_reset,
+    input  logic                        scan_en,
     input  logic                        request,            // APB domain
     input  logic [3:0]                  holding_row_enable, // APB domain, stable while request is high
     input  logic [3:0][KEYERS-1:0]      holding_key_enable,
@@ -42,18 +43,35 @@ module me_config_pixel #(
     end
 
     // CONFIGURATION REGISTERS
-    always_ff @(posedge pix_clk) begin
+    // Their clock runs only for the reset and for a load.
+    logic configuration_clk;
+
+    me_clock_gate u_configuration_gate (
+        .clk         (pix_clk),
+        .enable      (pix_reset || load),
+        .test_enable (scan_en),
+        .gated_clk   (configuration_clk)
+    );
+
+    always_ff @(posedge configuration_clk) begin
         if (pix_reset) begin
             cfg_row_enable <= '0;
             cfg_key_enable <= '0;
             cfg_delay <= '0;
+        end else begin
+            cfg_row_enable <= holding_row_enable;
+            cfg_key_enable <= holding_key_enable;
+            cfg_delay <= holding_delay;
+        end
+    end
+
+    // HANDSHAKE AND RESTART FLAGS
+    always_ff @(posedge pix_clk) begin
+        if (pix_reset) begin
             cfg_restart <= '0;
             ack <= 1'b0;
             not_loaded <= 1'b1;
         end else if (load) begin
-            cfg_row_enable <= holding_row_enable;
-            cfg_key_enable <= holding_key_enable;
-            cfg_delay <= holding_delay;
             cfg_restart <= restart_next;
             ack <= 1'b1;
             not_loaded <= 1'b0;

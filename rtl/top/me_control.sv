@@ -6,6 +6,7 @@ module me_control #(
     input  logic                    apb_rst_n,
     input  logic                    pix_clk,
     input  logic                    pix_rst_n,
+    input  logic                    scan_en,
     input  logic                    apb_psel,
     input  logic                    apb_penable,
     input  logic                    apb_pwrite,
@@ -56,6 +57,7 @@ module me_control #(
     ) u_apb_regs (
         .apb_clk,
         .apb_reset,
+        .scan_en,
         .apb_psel,
         .apb_penable,
         .apb_pwrite,
@@ -85,6 +87,7 @@ module me_control #(
     ) u_config_apb (
         .apb_clk,
         .apb_reset,
+        .scan_en,
         .row_enable,
         .key_enable,
         .delay,
@@ -104,6 +107,7 @@ module me_control #(
     ) u_config_pixel (
         .pix_clk,
         .pix_reset,
+        .scan_en,
         .request,
         .holding_row_enable,
         .holding_key_enable,

@@ -18,21 +18,29 @@ module me_decimator
     end
 
     // EVEN AND ODD TAPS
-    logic [11:0] even_tap1;
+    // Taps 1 and 3 are stored complemented, so that each tap takes the inverted output of the one before.
+    logic [11:0] even_tap1_n;
     logic [11:0] even_tap2;
-    logic [11:0] even_tap3;
-    logic [11:0] odd_tap1;
+    logic [11:0] even_tap3_n;
+    logic [11:0] odd_tap1_n;
     logic [11:0] odd_tap2;
+    logic [11:0] odd_tap3_n;
+    logic [11:0] even_tap1;
+    logic [11:0] even_tap3;
     logic [11:0] odd_tap3;
 
     always_ff @(posedge pix_clk) begin
-        even_tap1 <= south_even;
-        even_tap2 <= even_tap1;
-        even_tap3 <= even_tap2;
-        odd_tap1 <= south_odd;
-        odd_tap2 <= odd_tap1;
-        odd_tap3 <= odd_tap2;
+        even_tap1_n <= ~south_even;
+        even_tap2 <= ~even_tap1_n;
+        even_tap3_n <= ~even_tap2;
+        odd_tap1_n <= ~south_odd;
+        odd_tap2 <= ~odd_tap1_n;
+        odd_tap3_n <= ~odd_tap2;
     end
+
+    assign even_tap1 = ~even_tap1_n;
+    assign even_tap3 = ~even_tap3_n;
+    assign odd_tap3 = ~odd_tap3_n;
 
     // PREDICTION
     // The sum -E[n-1] + 9 E[n] + 9 E[n+1] - E[n+2] + 32 is built up over three cycles, taking each

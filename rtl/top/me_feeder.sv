@@ -20,18 +20,40 @@ module me_feeder
     output logic [9:0]                      bg_cr
 );
 
+    // FEEDER REGISTERS
+    // Stored complemented, so that the tile pins take the registers' inverted outputs.
+    logic [KEYERS*10-1:0]   key_y_n;
+    logic [KEYERS*10-1:0]   key_cb_n;
+    logic [KEYERS*10-1:0]   key_cr_n;
+    logic [KEYERS*10-1:0]   key_alpha_n;
+    logic [KEYERS*4-1:0]    key_priority_n;
+    logic [KEYERS-1:0]      key_enable_n;
+    logic [9:0]             bg_y_n;
+    logic [9:0]             bg_cb_n;
+    logic [9:0]             bg_cr_n;
+
     always_ff @(posedge row_clk) begin
-        key_enable <= key_enable_config;
+        key_enable_n <= ~key_enable_config;
         for (int key = 0; key < KEYERS; key++) begin
-            key_y[key*10 +: 10] <= ODD ? upsampled_key[key].y1 : upsampled_key[key].y0;
-            key_cb[key*10 +: 10] <= ODD ? upsampled_key[key].cb1 : upsampled_key[key].cb0;
-            key_cr[key*10 +: 10] <= ODD ? upsampled_key[key].cr1 : upsampled_key[key].cr0;
-            key_alpha[key*10 +: 10] <= ODD ? upsampled_key[key].a1 : upsampled_key[key].a0;
-            key_priority[key*4 +: 4] <= ODD ? upsampled_key[key].p1 : upsampled_key[key].p0;
+            key_y_n[key*10 +: 10] <= ~(ODD ? upsampled_key[key].y1 : upsampled_key[key].y0);
+            key_cb_n[key*10 +: 10] <= ~(ODD ? upsampled_key[key].cb1 : upsampled_key[key].cb0);
+            key_cr_n[key*10 +: 10] <= ~(ODD ? upsampled_key[key].cr1 : upsampled_key[key].cr0);
+            key_alpha_n[key*10 +: 10] <= ~(ODD ? upsampled_key[key].a1 : upsampled_key[key].a0);
+            key_priority_n[key*4 +: 4] <= ~(ODD ? upsampled_key[key].p1 : upsampled_key[key].p0);
         end
-        bg_y <= ODD ? upsampled_background.y1 : upsampled_background.y0;
-        bg_cb <= ODD ? upsampled_background.cb1 : upsampled_background.cb0;
-        bg_cr <= ODD ? upsampled_background.cr1 : upsampled_background.cr0;
+        bg_y_n <= ~(ODD ? upsampled_background.y1 : upsampled_background.y0);
+        bg_cb_n <= ~(ODD ? upsampled_background.cb1 : upsampled_background.cb0);
+        bg_cr_n <= ~(ODD ? upsampled_background.cr1 : upsampled_background.cr0);
     end
+
+    assign key_y = ~key_y_n;
+    assign key_cb = ~key_cb_n;
+    assign key_cr = ~key_cr_n;
+    assign key_alpha = ~key_alpha_n;
+    assign key_priority = ~key_priority_n;
+    assign key_enable = ~key_enable_n;
+    assign bg_y = ~bg_y_n;
+    assign bg_cb = ~bg_cb_n;
+    assign bg_cr = ~bg_cr_n;
 
 endmodule

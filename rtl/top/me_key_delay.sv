@@ -12,19 +12,13 @@ module me_key_delay
     input  logic [7:0]                  write_pointer,
     input  logic [8:0]                  delay,
     input  key_pair_t [KEYERS-1:0]      n0_key,
+    input  key_pair_t [KEYERS-1:0]      n0_older,
     output key_pair_t [KEYERS-1:0]      delay_key
 );
 
     localparam int SAMPLE_BITS = $bits(key_pair_t) * KEYERS;
     localparam int WORD_BITS = 2 * SAMPLE_BITS;
     localparam int SPARE_BITS = SRAM_BANKS * SRAM_WIDTH - WORD_BITS;
-
-    // WRITE WORD
-    key_pair_t [KEYERS-1:0] n0_previous;
-
-    always_ff @(posedge row_clk) begin
-        n0_previous <= n0_key;
-    end
 
     // SRAM ADDRESS
     // The address is registered in the cycle before its use, on the free-running clock so that it is
@@ -45,8 +39,9 @@ module me_key_delay
     logic [SRAM_BANKS*SRAM_WIDTH-1:0] write_word;
     logic [SRAM_BANKS*SRAM_WIDTH-1:0] read_word;
 
-    // The older sample is the first element of a word, in its low half.
-    assign write_word = {{SPARE_BITS{1'b0}}, n0_key, n0_previous};
+    // The older sample is the first element of a word, in its low half. Both are stored complemented, as
+    // the north registers give them in that form.
+    assign write_word = {{SPARE_BITS{1'b0}}, ~n0_key, ~n0_older};
 
     for (genvar bank = 0; bank < SRAM_BANKS; bank++) begin : g_bank
         me_sram_256x256 u_sram (
@@ -63,7 +58,7 @@ module me_key_delay
     // Read data is valid only in the phase-1 cycle after the read, so the capture bank loads on that
     // cycle's closing edge alone.
     logic                   capture_clk;
-    logic [WORD_BITS-1:0]   captured_word;
+    logic [WORD_BITS-1:0]   captured_word_n;
 
     me_clock_gate u_capture_gate (
         .clk         (pix_clk),
@@ -73,27 +68,39 @@ module me_key_delay
     );
 
     always_ff @(posedge capture_clk) begin
-        captured_word <= read_word[WORD_BITS-1:0];
+        captured_word_n <= read_word[WORD_BITS-1:0];
     end
 
     // SPLIT AND PARITY
     // The split register takes the first element in the phase-0 cycle after the capture and the second
-    // in the phase-1 cycle. An odd D takes one more register.
+    // in the phase-1 cycle. An odd D takes one more register, whose clock runs only while D is odd.
     key_pair_t [KEYERS-1:0] split_key;
-    key_pair_t [KEYERS-1:0] parity_key;
+    key_pair_t [KEYERS-1:0] parity_key_n;
+    logic                   parity_clk;
 
     always_ff @(posedge row_clk) begin
         if (phase) begin
-            split_key <= captured_word[WORD_BITS-1:SAMPLE_BITS];
+            split_key <= ~captured_word_n[WORD_BITS-1:SAMPLE_BITS];
         end else begin
-            split_key <= captured_word[SAMPLE_BITS-1:0];
+            split_key <= ~captured_word_n[SAMPLE_BITS-1:0];
         end
-        parity_key <= split_key;
-        if (delay[0]) begin
-            delay_key <= parity_key;
-        end else begin
-            delay_key <= split_key;
-        end
+    end
+
+    me_clock_gate u_parity_gate (
+        .clk         (pix_clk),
+        .enable      (row_enable & delay[0]),
+        .test_enable (scan_en),
+        .gated_clk   (parity_clk)
+    );
+
+    always_ff @(posedge parity_clk) begin
+        parity_key_n <= ~split_key;
+    end
+
+    // Written as AND-OR so that synthesis inverts only the split register's output, where a multiplexer
+    // took an inverter on each input and one behind it.
+    always_ff @(posedge row_clk) begin
+        delay_key <= ({$bits(delay_key){delay[0]}} & ~parity_key_n) | ({$bits(delay_key){!delay[0]}} & split_key);
     end
 
 endmodule

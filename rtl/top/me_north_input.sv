@@ -1,10 +1,14 @@
-// North input registers (n0) of one row, on the row's gated clock.
+// North input registers (n0) of one row.
 module me_north_input
     import me_top_pkg::*;
 #(
     parameter int KEYERS = 4
 ) (
     input  logic                        row_clk,
+    input  logic                        pix_clk,
+    input  logic                        scan_en,
+    input  logic                        row_enable,
+    input  logic                        phase,
     input  logic [9:0]                  vin_bg_y0,
     input  logic [9:0]                  vin_bg_y1,
     input  logic [9:0]                  vin_bg_cb,
@@ -18,6 +22,7 @@ module me_north_input
     input  logic [KEYERS*4-1:0]         vin_key_p0,
     input  logic [KEYERS*4-1:0]         vin_key_p1,
     output key_pair_t [KEYERS-1:0]      n0_key,
+    output key_pair_t [KEYERS-1:0]      n0_older,           // n0_key of the cycle before, in phase-1 cycles
     output background_pair_t            n0_background
 );
 
@@ -38,6 +43,32 @@ module me_north_input
             n0_key[key].cr <= vin_key_cr[key*10 +: 10];
             n0_key[key].p0 <= vin_key_p0[key*4 +: 4];
             n0_key[key].p1 <= vin_key_p1[key*4 +: 4];
+        end
+    end
+
+    // OLDER SAMPLE
+    // The delay buffer writes a word of two samples in each phase-1 cycle. The older one is taken from the
+    // ports at the close of the phase-1 cycle before, so that this register feeds the SRAM directly from
+    // its inverted output, as n0_key does, and its clock runs in every other cycle.
+    logic older_clk;
+
+    me_clock_gate u_older_gate (
+        .clk         (pix_clk),
+        .enable      (row_enable & phase),
+        .test_enable (scan_en),
+        .gated_clk   (older_clk)
+    );
+
+    for (genvar key = 0; key < KEYERS; key++) begin : g_older
+        always_ff @(posedge older_clk) begin
+            n0_older[key].y0 <= vin_key_y0[key*10 +: 10];
+            n0_older[key].y1 <= vin_key_y1[key*10 +: 10];
+            n0_older[key].a0 <= vin_key_a0[key*10 +: 10];
+            n0_older[key].a1 <= vin_key_a1[key*10 +: 10];
+            n0_older[key].cb <= vin_key_cb[key*10 +: 10];
+            n0_older[key].cr <= vin_key_cr[key*10 +: 10];
+            n0_older[key].p0 <= vin_key_p0[key*4 +: 4];
+            n0_older[key].p1 <= vin_key_p1[key*4 +: 4];
         end
     end
 

@@ -19,19 +19,30 @@ module me_row_output
 
     // LUMA
     // Luma is rounded ahead of the south register and waits there for the chroma decimators,
-    // which take five clocks from the tile outputs to their last register.
-    localparam int LUMA_STAGES = 5;
-
-    logic [9:0] y0_stage [LUMA_STAGES];
-    logic [9:0] y1_stage [LUMA_STAGES];
+    // which take five clocks from the tile outputs to their last register. Stages 1 and 3 are stored
+    // complemented, so that each register takes the inverted output of the one before it.
+    logic [9:0] y0_stage0;
+    logic [9:0] y0_stage1_n;
+    logic [9:0] y0_stage2;
+    logic [9:0] y0_stage3_n;
+    logic [9:0] y0_stage4;
+    logic [9:0] y1_stage0;
+    logic [9:0] y1_stage1_n;
+    logic [9:0] y1_stage2;
+    logic [9:0] y1_stage3_n;
+    logic [9:0] y1_stage4;
 
     always_ff @(posedge pix_clk) begin
-        y0_stage[0] <= round_code(even_mix_y);
-        y1_stage[0] <= round_code(odd_mix_y);
-        for (int stage = 1; stage < LUMA_STAGES; stage++) begin
-            y0_stage[stage] <= y0_stage[stage-1];
-            y1_stage[stage] <= y1_stage[stage-1];
-        end
+        y0_stage0 <= round_code(even_mix_y);
+        y0_stage1_n <= ~y0_stage0;
+        y0_stage2 <= ~y0_stage1_n;
+        y0_stage3_n <= ~y0_stage2;
+        y0_stage4 <= ~y0_stage3_n;
+        y1_stage0 <= round_code(odd_mix_y);
+        y1_stage1_n <= ~y1_stage0;
+        y1_stage2 <= ~y1_stage1_n;
+        y1_stage3_n <= ~y1_stage2;
+        y1_stage4 <= ~y1_stage3_n;
     end
 
     // CHROMA
@@ -53,18 +64,29 @@ module me_row_output
     );
 
     // OUTPUT REGISTERS
+    // Stored complemented, so that the ports take the registers' inverted outputs.
+    logic [9:0] vout_y0_n;
+    logic [9:0] vout_y1_n;
+    logic [9:0] vout_cb_n;
+    logic [9:0] vout_cr_n;
+
     always_ff @(posedge pix_clk) begin
         if (pix_reset || blank) begin
-            vout_y0 <= BLACK_Y;
-            vout_y1 <= BLACK_Y;
-            vout_cb <= BLACK_C;
-            vout_cr <= BLACK_C;
+            vout_y0_n <= ~BLACK_Y;
+            vout_y1_n <= ~BLACK_Y;
+            vout_cb_n <= ~BLACK_C;
+            vout_cr_n <= ~BLACK_C;
         end else begin
-            vout_y0 <= y0_stage[LUMA_STAGES-1];
-            vout_y1 <= y1_stage[LUMA_STAGES-1];
-            vout_cb <= cb;
-            vout_cr <= cr;
+            vout_y0_n <= ~y0_stage4;
+            vout_y1_n <= ~y1_stage4;
+            vout_cb_n <= ~cb;
+            vout_cr_n <= ~cr;
         end
     end
+
+    assign vout_y0 = ~vout_y0_n;
+    assign vout_y1 = ~vout_y1_n;
+    assign vout_cb = ~vout_cb_n;
+    assign vout_cr = ~vout_cr_n;
 
 endmodule
