@@ -14,3 +14,7 @@ endef
 # Macros and top-level parameters, as words for run_sim's PLUSARGS.
 sim_defines = $(addprefix -D,$(1))
 sim_parameters = $(addprefix -G,$(1))
+
+# Words for run_sim's PLUSARGS that elaborate a second top beside the bench (a module that calls
+# $dumpvars) and let its value trace hold unpacked arrays, one variable an element.
+sim_trace_top = --top $(1) +vcd_arrays
