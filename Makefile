@@ -22,6 +22,8 @@ help:
 	@echo "make LEVEL-picture    layout picture of the placed level (PICTURE_STAGE=11_final: routed)"
 	@echo "make LEVEL-image      small picture of the routed level in doc/images"
 	@echo "make me_tile-power-sources  the tile's landing points as sign-off power sources"
+	@echo "make cassiopeia_me-activity  load and clock activity of the top's register banks in the bench's workload run"
+	@echo "make cassiopeia_me-activity-selftest  the activity script on its test cases"
 	@echo "make LEVEL-clean      removes the level's build folders"
 
 include tools/tools.mk

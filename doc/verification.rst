@@ -226,6 +226,18 @@ Notes on the runs at 3:
 - The sign-off checks (gatesim, coverage, mutants) and synthesis were not run
   at 3, and no netlist at 3 exists.
 
+Register activity
+-----------------
+
+``make cassiopeia_me-activity`` traces the top's own registers over the
+measuring window of the top bench's ``test=workload`` run and lists each bank
+of 32 bits or more with the share of its domain's cycles in which its clock
+rises and in which its value changes (``build/activity/cassiopeia_me.rpt``).
+Banks and their clocks are read from the RTL, and a bank that cannot be
+matched to a clock in the trace fails the target. ``make
+cassiopeia_me-activity-selftest`` runs the script on its cases
+(tests/cases/activity).
+
 What is not covered
 -------------------
 
