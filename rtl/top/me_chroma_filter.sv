@@ -32,17 +32,21 @@ module me_chroma_filter (
     // while c[n+1] is at the input, and the outer taps follow when c[n+2] arrives, with c[n-1] in tap 3.
     // -c[n-1] + 9 c[n] + 9 c[n+1] - c[n+2] + 8 spans -2038..18422 and fits a signed 16-bit sum, of
     // which the register keeps the arithmetic shift by 4.
-    // The inner sum is stored complemented, as the outer sum reads it in true form.
+    // The sums take each operand in the form that its register gives: the input and the inner sum
+    // complemented, the taps true. The inner sum is stored complemented, as the outer sum reads it in true
+    // form. With ~c = 1023 - c, ~(t + c) = ~c - t + 1024 in 11 bits and -c + 8 = ~c - 1015.
+    logic [9:0]         chroma_n;
     logic [10:0]        inner_sum_n;
     logic [10:0]        inner_sum;
     logic signed [15:0] filter_sum;
     logic signed [11:0] interpolated;
 
+    assign chroma_n = ~chroma;
     assign inner_sum = ~inner_sum_n;
-    assign filter_sum = (16'(inner_sum) << 3) + 16'(inner_sum) - 16'(tap3) - 16'(chroma) + 16'd8;
+    assign filter_sum = (16'(inner_sum) << 3) + 16'(inner_sum) - 16'(tap3) + 16'(chroma_n) - 16'd1015;
 
     always_ff @(posedge row_clk) begin
-        inner_sum_n <= ~(11'(tap1) + 11'(chroma));
+        inner_sum_n <= 11'(chroma_n) - 11'(tap1) + 11'd1024;
         interpolated <= 12'(filter_sum >>> 4);
     end
 

@@ -46,6 +46,10 @@ module me_decimator
     // The sum -E[n-1] + 9 E[n] + 9 E[n+1] - E[n+2] + 32 is built up over three cycles, taking each
     // even sample as it reaches the south register: 9 E[n] - E[n-1] + 32 with E[n-1] in tap 1, then
     // 9 E[n+1], then - E[n+2]. The whole sum spans -8158..73742 and fits a signed 18-bit word.
+    // The first sum is stored complemented. With ~E = 4095 - E its complement is 9 ~E[n] + E[n-1] - 36888,
+    // which takes both operands in the form that their registers give.
+    logic [11:0]        south_even_n;
+    logic signed [16:0] first_sum_n;
     logic signed [16:0] first_sum;
     logic signed [17:0] second_sum;
     logic signed [17:0] prediction_sum;
@@ -53,10 +57,12 @@ module me_decimator
     logic [9:0]         prediction;
 
     always_ff @(posedge pix_clk) begin
-        first_sum <= (17'(south_even) << 3) + 17'(south_even) - 17'(even_tap1) + 17'd32;
+        first_sum_n <= (17'(south_even_n) << 3) + 17'(south_even_n) + 17'(even_tap1) - 17'd36888;
         second_sum <= 18'(first_sum) + (18'(south_even) << 3) + 18'(south_even);
     end
 
+    assign south_even_n = ~south_even;
+    assign first_sum = ~first_sum_n;
     assign prediction_sum = second_sum - 18'(south_even);
     assign prediction_shifted = 12'(prediction_sum >>> 6);
 

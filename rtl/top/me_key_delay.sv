@@ -24,14 +24,15 @@ module me_key_delay
     // The address is registered in the cycle before its use, on the free-running clock so that it is
     // known from the first enabled cycle. The read address of a phase-0 cycle is then (write pointer
     // - 1 - D / 2) with the pointer advanced, taken with the D of the cycle before. D only changes at a
-    // load, and every read that an unblanked output depends on comes later.
-    logic [7:0] sram_address;
+    // load, and every read that an unblanked output depends on comes later. The register stores the
+    // complement, so that the SRAM pins take its inverted output.
+    logic [7:0] sram_address_n;
 
     always_ff @(posedge pix_clk) begin
         if (phase) begin
-            sram_address <= write_pointer - delay[8:1];
+            sram_address_n <= ~(write_pointer - delay[8:1]);
         end else begin
-            sram_address <= write_pointer;
+            sram_address_n <= ~write_pointer;
         end
     end
 
@@ -48,7 +49,7 @@ module me_key_delay
             .clk        (pix_clk),
             .select     (row_enable),
             .write      (phase),
-            .address    (sram_address),
+            .address    (~sram_address_n),
             .write_data (write_word[bank*SRAM_WIDTH +: SRAM_WIDTH]),
             .read_data  (read_word[bank*SRAM_WIDTH +: SRAM_WIDTH])
         );
