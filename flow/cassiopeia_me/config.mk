@@ -4,7 +4,7 @@ cassiopeia_me_top := cassiopeia_me
 cassiopeia_me_rtl = $(filter %_pkg.sv,$(sort $(wildcard rtl/top/*.sv))) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/top/*.sv))) \
     rtl/lib/me_clock_gate.sv rtl/lib/me_sync2.sv
 cassiopeia_me_sdc := constraints/cassiopeia_me/func.sdc
-cassiopeia_me_synth_effort := medium
+cassiopeia_me_synth_effort := max
 # Every register stores its RTL value: the sign-off RTL check pairs registers by name and does not pair a
 # complemented one, so the complemented registers are named in the RTL (suffix _n).
 cassiopeia_me_same_polarity := 1
