@@ -73,7 +73,7 @@ set clock(root_buffer) BUFx12f_ASAP7_75t_L
 set clock(max_skew) 25
 set clock(cluster_size) 24
 set clock(setup_margin) 15
-set clock(hold_margin) 10
+set clock(hold_margin) 4
 set clock(max_displacement) 20
 # Repair has built the scan enable's tree with up to 86 loads a net at the top. The bound only has to catch
 # a net that got no tree at all.
@@ -81,7 +81,7 @@ set clock(scan_enable_fanout) 96
 set clock(sram_master) fakeram7_256x256
 set clock(sram_clock_pin) clk
 set clock(sram_count) 12
-set clock(sram_lead) 40
+set clock(sram_lead) 50
 set clock(sram_buffer) BUFx6f_ASAP7_75t_L
 set clock(sram_buffer_offset) 2.0
 set clock(sram_branch_guess) 20
@@ -100,9 +100,12 @@ set clock(hooks) {flow/cassiopeia_me/clock_common.tcl flow/cassiopeia_me/clock_r
 # little beyond their straps, which the router sees as blockages.
 set groute(adjustments) {M2 0.45 M3 0.15 M4 0.15 M5 0.05 M6 0.05 M7 0.05}
 set groute(setup_margin) 10
-# Hold is repaired 15 ps past its limit on the routed estimate, because sign-off's extraction read a long
-# scan input path 6 ps worse than the flow's own.
-set groute(hold_margin) 15
+# Hold is repaired 6 ps past its limit on the routed estimate, and 15 ps on the input ports, because
+# sign-off's extraction read a long scan input path 6 ps worse than the flow's own. Register hops without
+# logic between them would take a hold cell each at a margin of 15 ps.
+set groute(hold_margin) 6
+set groute(port_hold_margin) 9
+set groute(hold_hooks) flow/cassiopeia_me/port_hold_margin.tcl
 set groute(max_displacement) 10
 # Slew and capacitance are repaired to 10 % inside their limits, since extraction after routing put three
 # pins of a scan enable net 4 ps over the 320 ps limit at SS where the estimate had them under it.

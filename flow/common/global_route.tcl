@@ -19,7 +19,17 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $groute(setup_margin)
+# A level can tighten the hold of some paths for this repair alone, in groute(hold_hooks). The constraints
+# are read again behind it.
+if {[info exists groute(hold_hooks)]} {
+    foreach hook $groute(hold_hooks) {
+        source $hook
+    }
+}
 repair_timing -hold -hold_margin $groute(hold_margin)
+if {[info exists groute(hold_hooks)]} {
+    read_constraints
+}
 run_hooks groute
 detailed_placement -max_displacement $groute(max_displacement)
 optimize_mirroring
