@@ -123,8 +123,8 @@ proc port_group {name} {
 }
 
 # CLASSES
-# The first rule that matches a hold cell's driver and loads takes it: SRAM, tile, input port, scan hop,
-# other. The detail column tells the paths of one class apart.
+# The first rule that matches a hold cell's driver and loads takes it: SRAM, tile, input port, output
+# port, scan hop, other. The detail column tells the paths of one class apart.
 proc classify {driver loads} {
     set load_kinds [lsort -unique [lmap load $loads {lindex $load 0}]]
     set load_pins [lsort -unique [lmap load $loads {lindex $load 2}]]
@@ -150,6 +150,10 @@ proc classify {driver loads} {
         return [list "input port" "[port_group $driver_name], $into"]
     }
     if {"port" in $load_kinds} {
+        if {$driver_kind eq "flop" && $load_kinds eq "port"} {
+            set ports [lsort -unique [lmap load $loads {port_group [lindex $load 1]}]]
+            return [list "output port" "[join $ports {, }], from a register"]
+        }
         return {}
     }
     if {$driver_kind eq "flop" && $load_kinds eq "flop" && $load_pins eq "SI"} {
@@ -203,7 +207,7 @@ foreach inst [$block getInsts] {
 }
 
 # REPORT
-set classes {{scan hop} tile {input port} SRAM other}
+set classes {{scan hop} tile {input port} {output port} SRAM other}
 set out [open $report_dir/hold_classes.rpt w]
 puts $out "hold cells of $stage_in by the path that they delay"
 puts $out [format "%-12s %7s" class cells]
