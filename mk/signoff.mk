@@ -6,7 +6,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_LEVELS := me_tile cassiopeia_me
 SIGNOFF_BUILD := me_tile-gds views cassiopeia_me-gds cassiopeia_me-scan-check
 OWN_CHECKS := own-flat-timing own-port-skew own-clock-slew own-scan-shift own-four-state own-slvt own-ir-sum \
-    sim-gate-latency
+    own-tile-release sim-gate-latency
 
 # LIMITS
 # The specification's: SLVT at most 28 % of the cells at each level (Clocks and test), and static IR
@@ -162,6 +162,12 @@ own-slvt:
 IR_REPORTS ?= $(foreach level,$(SIGNOFF_LEVELS),$(level)=$(SIGNOFF_OUT)/$(level)/report.json)
 own-ir-sum:
 	python3 $(OWN_SCRIPTS)/ir_sum.py --report $(IR_REPORTS) --limit-pct $(IR_LIMIT_PCT)
+
+# TILE OF RELEASE 1.0
+# The tile is released: its synthesized netlist, final DEF and final GDS (write times aside) must hash as
+# in release 1.0.
+own-tile-release:
+	python3 $(OWN_SCRIPTS)/release_hashes.py --expect runs/me_tile-release-1.0.hashes --label "tile of release 1.0"
 
 # SELF-TEST
 # Each case of tests/cases/signoff/cases.tsv runs a check on a generated input and must print its line
