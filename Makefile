@@ -24,6 +24,7 @@ help:
 	@echo "make me_tile-power-sources  the tile's landing points as sign-off power sources"
 	@echo "make cassiopeia_me-activity  load and clock activity of the top's register banks in the bench's workload run"
 	@echo "make cassiopeia_me-activity-selftest  the activity script on its test cases"
+	@echo "make LEVEL-inverters  inverters of the synthesized level by cause (inverters-selftest: its cases)"
 	@echo "make LEVEL-clean      removes the level's build folders"
 
 include tools/tools.mk

@@ -74,3 +74,22 @@ check-floorplan-selftest:
 	done < $(FLOORPLAN_CASES)/cases.tsv; \
 	echo "floorplan check cases: $$cases run, $$failed failed"; \
 	[ $$cases -gt 0 ] && [ $$failed -eq 0 ]
+
+# INVERTERS BY CAUSE
+# The inverters of a level's synthesized netlist, sorted by what they sit between, with the largest groups
+# of each class by driving register. The count fails only on a netlist that can't be read.
+INVERTER_DETAIL ?= 12
+%-inverters: $(BUILD)/%/1_synth.v
+	python3 scripts/inverter_causes.py $< --top $* --detail $(INVERTER_DETAIL)
+
+# Bad inputs must stop the count, and a small good netlist must pass.
+INVERTER_CASES := tests/cases/inverters
+inverters-selftest:
+	@status=0; \
+	python3 scripts/inverter_causes.py $(INVERTER_CASES)/good.v --top pipe || status=1; \
+	for case in not_verilog no_cells; do \
+	    if python3 scripts/inverter_causes.py $(INVERTER_CASES)/$$case.v > /dev/null 2>&1; then \
+	        echo "FAIL inverter count: $$case was read"; status=1; \
+	    else echo "ok   inverter count: $$case stops the count"; fi; \
+	done; \
+	exit $$status

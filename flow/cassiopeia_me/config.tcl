@@ -75,9 +75,9 @@ set clock(cluster_size) 24
 set clock(setup_margin) 15
 set clock(hold_margin) 4
 set clock(max_displacement) 20
-# Repair has built the scan enable's tree with up to 86 loads a net at the top. The bound only has to catch
-# a net that got no tree at all.
-set clock(scan_enable_fanout) 96
+# Repair has built the scan enable's tree with up to 247 loads a net at the top, where the flops of a bank
+# sit close together. The bound only has to catch a net that got no tree at all.
+set clock(scan_enable_fanout) 256
 set clock(sram_master) fakeram7_256x256
 set clock(sram_clock_pin) clk
 set clock(sram_count) 12

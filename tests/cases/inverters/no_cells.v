@@ -1,0 +1,6 @@
+// A module without cells.
+module empty(a, y);
+  input a;
+  output y;
+  assign y = a;
+endmodule
