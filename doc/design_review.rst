@@ -92,6 +92,71 @@ Findings on the plan
      - top hold at FF after the clock tree, with the hold-buffer count in the
        run record
 
+Findings on the plan of release 1.1
+-----------------------------------
+
+Release 1.1 takes cells and power out of the top and leaves the tile as
+released. Its plan was reviewed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-9
+     - ``n0_key`` feeds the SRAM word and ``n0_previous``, and ``delay_key``
+       chooses between ``split_key`` and ``parity_key``, one register apart.
+       With single-output flops each bit needs an inverter on one of the two
+       branches, 2 x 272 x 4 = 2,176 in all.
+     - medium
+     - The older sample of each SRAM word is taken from the ports by a second
+       north register (``n0_older``), so both halves of the word come from
+       north registers' inverted outputs. The choice of ``delay_key`` keeps
+       one inverter a bit. Inverters are counted by cause, against a bound of
+       3,000.
+     - ``make cassiopeia_me-inverters`` on the release 1.1 synthesis (R14):
+       4,673 inverters, 1,088 of them at ``delay_key``'s choice; the bound
+       is missed and the rest is listed by cause in R14
+   * - DR-10
+     - Both levels run one synthesis script, and every stage key hashes it.
+       Dropping ``-same_polarity`` there resynthesizes the tile, so its
+       netlist, clone record, stage table and views change.
+     - high
+     - Register polarity is a setting of each level
+       (``LEVEL_same_polarity``), and the tile keeps the same-polarity rule.
+     - own check ``own-tile-release``: the tile's netlist, final DEF and GDS
+       (write times aside) hash as in release 1.0, in R14 and in the closing
+       run R15
+   * - DR-11
+     - Removing inverters shortens register paths by a few ps at FF, which
+       eats into the SRAM clock lead (34.3 ps at its smallest in R10) and the
+       scan hops.
+     - medium
+     - The SRAM clock lead is rechecked against the new clock-to-output and
+       raised to 50 ps; hold cells are counted by class before and after.
+     - ``make cassiopeia_me-hold-classes`` and the SRAM lead at FF on the 1.1
+       layout (R14, R15)
+   * - DR-12
+     - ``synth_cells`` falls by about 30 % and ``power_mw`` by a few %, beyond
+       the record's 2 %, and the sign-off command refuses ``--record`` with
+       ``--release``.
+     - high
+     - A ``--record`` run on the 1.1 layout comes first, then the clean
+       ``make signoff`` with the release bars.
+     - R15
+   * - DR-13
+     - Stitching takes each scan input from the previous flop's inverted
+       output whatever its D stores, so a chain's inversion still follows its
+       flop count. Changing the chain reports for complemented registers
+       would fail a correct netlist.
+     - medium
+     - The chains, their reports and the scan shift check stay as they are.
+     - ``own-scan-shift`` through all 33 chains of the 1.1 top in R15
+
 Findings of the second review
 -----------------------------
 

@@ -184,7 +184,9 @@ are tied to zero.
 - A free-running phase bit, common to all rows, is 0 after the pixel reset and
   toggles every clock. In a phase-1 cycle the row writes the word made of the
   previous and the current ``n0`` values at the write pointer, which then
-  advances. In a phase-0 cycle it reads.
+  advances. In a phase-0 cycle it reads. The previous value comes from a
+  second north register (``n0_older``), which takes the ports only at the
+  close of each phase-1 cycle, so its clock runs in every other cycle.
 - The write pointer is 8 bits, common to all rows, 0 after the pixel reset.
   In a phase-0 cycle the read address is (write pointer - 1 - floor(D / 2))
   mod 256.
@@ -193,7 +195,8 @@ are tied to zero.
   two clocks (first element, then second) into a split register.
 - A parity register holds the split register one more clock. The delay output
   takes the split register for even D and the parity register for odd D. The
-  total is then D + 6 clocks from ``n0`` for every D.
+  total is then D + 6 clocks from ``n0`` for every D. The parity register's
+  clock runs only while D is odd.
 - The ring holds 256 words (512 clocks). At D = 500 a word is read 501 clocks
   after it is written, and overwritten 11 clocks after that read.
 - The background passes through six plain registers, the delay buffer's latency
@@ -420,6 +423,28 @@ Clocks and test
   ends on a synchronizer's first stage. Clock gates are ICG cells behind a wrapper,
   with their test enable on ``scan_en``. In shift mode every clock runs at
   10 ns with ``scan_en`` high.
+- Every register bank of the top that loads in fewer than every cycle sits
+  behind a clock gate: each row's data path (row enable), the capture bank
+  (phase-1 cycles), ``n0_older`` (phase-1 cycles), the parity register (odd
+  D), each row's APB fields (reset or a write to that row), the holding
+  registers (snapshot) and the pixel-side configuration registers (reset or
+  load).
+
+Register polarity
+-----------------
+
+ASAP7's flip-flops have an inverted output only. A register whose name ends
+in ``_n`` stores the complement of its value. The top uses this so that a
+register takes the inverted output of the register before it, and an SRAM
+pin, a tile pin or an output port takes a register's inverted output, with no
+inverter between them. Where one register feeds two readers that want it in
+unlike forms an inverter remains: ``delay_key`` chooses between
+``split_key`` and ``parity_key``, which are one register apart, the filters
+add each sample to the one before it, and the clamps compare a value with its
+window and then choose between them. The tile keeps every register in its RTL
+value, as released. Scan stitching takes each scan input from the previous
+flop's output whatever its D stores, so a chain's inversion follows its flop
+count alone.
 
 Inter-level budgets
 -------------------
