@@ -71,7 +71,7 @@ set clock(wire_layer) {M6 M5}
 set clock(buffers) {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock(root_buffer) BUFx12f_ASAP7_75t_L
 set clock(max_skew) 25
-set clock(cluster_size) 24
+set clock(cluster_size) 40
 set clock(setup_margin) 15
 set clock(hold_margin) 4
 set clock(max_displacement) 20

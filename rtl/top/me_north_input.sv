@@ -22,7 +22,7 @@ module me_north_input
     input  logic [KEYERS*4-1:0]         vin_key_p0,
     input  logic [KEYERS*4-1:0]         vin_key_p1,
     output key_pair_t [KEYERS-1:0]      n0_key,
-    output key_pair_t [KEYERS-1:0]      n0_older,           // n0_key of the cycle before, in phase-1 cycles
+    output key_pair_t [KEYERS-1:0]      n0_older,           // the sample before n0_key, in phase-1 cycles
     output background_pair_t            n0_background
 );
 
@@ -33,8 +33,30 @@ module me_north_input
         n0_background.cr <= vin_bg_cr;
     end
 
+    // KEY SAMPLES
+    // The delay buffer writes a word of two samples in each phase-1 cycle, and the keys go nowhere else.
+    // n0_key takes the ports at the close of each phase-0 cycle and n0_older at the close of each phase-1
+    // cycle, so that in a phase-1 cycle they hold the current and the previous sample. Each clock runs in
+    // every other cycle, and both feed the SRAM directly from their inverted outputs.
+    logic key_clk;
+    logic older_clk;
+
+    me_clock_gate u_key_gate (
+        .clk         (pix_clk),
+        .enable      (row_enable & !phase),
+        .test_enable (scan_en),
+        .gated_clk   (key_clk)
+    );
+
+    me_clock_gate u_older_gate (
+        .clk         (pix_clk),
+        .enable      (row_enable & phase),
+        .test_enable (scan_en),
+        .gated_clk   (older_clk)
+    );
+
     for (genvar key = 0; key < KEYERS; key++) begin : g_key
-        always_ff @(posedge row_clk) begin
+        always_ff @(posedge key_clk) begin
             n0_key[key].y0 <= vin_key_y0[key*10 +: 10];
             n0_key[key].y1 <= vin_key_y1[key*10 +: 10];
             n0_key[key].a0 <= vin_key_a0[key*10 +: 10];
@@ -45,19 +67,6 @@ module me_north_input
             n0_key[key].p1 <= vin_key_p1[key*4 +: 4];
         end
     end
-
-    // OLDER SAMPLE
-    // The delay buffer writes a word of two samples in each phase-1 cycle. The older one is taken from the
-    // ports at the close of the phase-1 cycle before, so that this register feeds the SRAM directly from
-    // its inverted output, as n0_key does, and its clock runs in every other cycle.
-    logic older_clk;
-
-    me_clock_gate u_older_gate (
-        .clk         (pix_clk),
-        .enable      (row_enable & phase),
-        .test_enable (scan_en),
-        .gated_clk   (older_clk)
-    );
 
     for (genvar key = 0; key < KEYERS; key++) begin : g_older
         always_ff @(posedge older_clk) begin
