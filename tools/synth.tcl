@@ -46,7 +46,9 @@ foreach sdc [setting SYNTH_SDC] {
 }
 
 # BUILD
-synthesize -effort [setting SYNTH_EFFORT] -stages $out_dir/stages
+# SYNTH_TRIES builds so many times from other seeds and keeps the best by synthesis's own estimate.
+set tries [optional SYNTH_TRIES]
+synthesize -effort [setting SYNTH_EFFORT] {*}[expr {$tries eq "" ? {} : [list -tries $tries]}] -stages $out_dir/stages
 
 # RESULTS
 write_netlist $out_dir/netlist.v
