@@ -5,6 +5,8 @@ cassiopeia_me_rtl = $(filter %_pkg.sv,$(sort $(wildcard rtl/top/*.sv))) $(filter
     rtl/lib/me_clock_gate.sv rtl/lib/me_sync2.sv
 cassiopeia_me_sdc := constraints/cassiopeia_me/func.sdc
 cassiopeia_me_synth_effort := max
+# Four builds from other seeds, the best by synthesis's estimate: builds of one text differ by about 1 %.
+cassiopeia_me_synth_tries := 4
 # Every register stores its RTL value: the sign-off RTL check pairs registers by name and does not pair a
 # complemented one, so the complemented registers are named in the RTL (suffix _n).
 cassiopeia_me_same_polarity := 1
