@@ -401,10 +401,11 @@ Clocks and test
   eight tiles. ``apb_clk`` (10 ns) is asynchronous to it. Only the handshake,
   the status synchronizers and the reset synchronizers cross.
 - The SRAM clock pins are taken off the tree builder and hung on the register
-  tree about 40 ps ahead of their write registers. Their hold requirement
-  (50 ps plus 8 ps uncertainty) against a 40 ps clock-to-output at FF would
-  otherwise need two to five hold buffers on each of about 2,300 inputs. The
-  read path gains the same 40 ps.
+  tree about 50 ps ahead of their write registers. Their hold requirement
+  (50 ps plus 8 ps uncertainty) against a clock-to-output of about 30 ps at FF
+  would otherwise need two to five hold buffers on each of about 2,300
+  inputs. The read path gains the same 50 ps. The lead was 40 ps while an
+  inverter stood between each write register and its SRAM pin.
 - The top tree is balanced to the tiles' internal insertion delay, taken from
   their Liberty views.
 - Setup uncertainty is 25 ps on ``pix_clk`` and 300 ps on ``apb_clk``, hold
@@ -583,6 +584,12 @@ true polarity brings an inverter, which accounts for about 18,000 cells. We
 correct the planned top to about 51,000 cells after synthesis. Its locked
 limit (36,000 cells, of which synthesis may hold 1.5 times) is met.
 
+In release 1.1 the top's RTL stores a complement where that spares an
+inverter (Register polarity), the older sample of each SRAM word comes from
+its own north register, and synthesis runs at its highest effort with four
+builds. The top then synthesizes to 35,889 cells (20,811 registers, 4,621
+inverters), against 51,178 in release 1.0 (runs R13 and R14).
+
 The tile's register copies were later merged back into single registers
 (RTL freeze below). Synthesis of the tile then gives:
 
@@ -607,6 +614,13 @@ merged variant closed at +78.3 ps against +65.7 ps with 169 fewer flops. The
 layout now duplicates registers from placed timing instead (Pipeline). The
 RTL is frozen at commit 05f91b9, and a later change needs a reason from a
 report, a review or a failing test.
+
+Release 1.1 changed the top's RTL after the freeze, for the reason of the
+synthesis report of release 1.0 (run R13): 19,911 of its 51,158 cells were
+inverters behind registers kept in their RTL polarity. The registers that
+store a complement, the second north register and the clock gates of the
+banks that load in fewer than every cycle are the whole change, and the bench
+and the model are unchanged. The tile's RTL is unchanged.
 
 At 58 % utilization and 2:1, the tile's die outline is 37.530 x 75.060 um
 (2,817.0 um2), with its core at 35.370 x 72.900 um.

@@ -238,6 +238,29 @@ matched to a clock in the trace fails the target. ``make
 cassiopeia_me-activity-selftest`` runs the script on its cases
 (tests/cases/activity).
 
+Release 1.1 checks
+------------------
+
+Release 1.1 changed the top's RTL (registers that store a complement, a
+second north register and more clock gates) under the locked bench and model,
+so every bench run and sign-off function check judges it as it judged
+release 1.0. Three checks of our own were added:
+
+- ``make own-tile-release``, one of the checks of ``make signoff``: the
+  tile's synthesized netlist, final DEF and final GDS (write times set to
+  zero) must hash as in release 1.0 (runs/me_tile-release-1.0.hashes). Its
+  cases in tests/cases/signoff fail a moved DEF, a cut GDS, a missing file and
+  an unparsed line, and pass a GDS that differs in its write time only.
+- ``make cassiopeia_me-inverters`` counts the inverters of the synthesized
+  top by what they sit between (register to register, register to macro,
+  register to mux, port, other). It fails only on a netlist that it can't
+  read; ``make inverters-selftest`` shows that on two bad inputs.
+- ``make cassiopeia_me-equiv-final`` now proves the top's final netlist
+  equal to the RTL too: the job reads the SRAM's and tile's views and turns
+  the control rule off for two clocks. It proved release 1.1's final netlist
+  equal (R14), and, in the trial, a netlist whose registers store
+  complements (R13), where the sign-off RTL check fails.
+
 What is not covered
 -------------------
 
@@ -251,3 +274,6 @@ What is not covered
 - The odd tile's chroma reaches the output only through the decimator's
   residual, so a fault that shifts it by less than the rounding can stay
   hidden.
+- The register activity list takes a change of value as a load. It marks
+  many banks whose data simply repeats in the workload, and it cannot tell
+  an enabled load that keeps its value from an idle cycle.
