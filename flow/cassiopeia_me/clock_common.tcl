@@ -32,10 +32,6 @@ proc mean_arrival {pins property} {
     return [expr {$sum / max(1, [llength $pins])}]
 }
 
-proc earliest_arrival {pins property} {
-    tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin $property}]
-}
-
 # Clock arrival at an SRAM, read at the output of the cell that drives its clock pin, a few microns away,
 # because the timer's arrival property at a macro's clock pin also counts data arrivals.
 proc sram_clock_arrival {inst property} {
@@ -49,9 +45,8 @@ proc sram_clock_arrival {inst property} {
 }
 
 # LEAD OF EACH SRAM CLOCK
-# Late arrivals are those of the slow corner and early ones those of the fast corner. The late lead is the
-# mean arrival at the write registers less the arrival at the SRAM, the early lead the earliest write
-# register's, which sets the SRAM's hold.
+# Late arrivals are those of the slow corner and early ones those of the fast corner. The lead is the mean
+# arrival at the write registers less the arrival at the SRAM.
 proc report_sram_clocks {file} {
     set out [open $file w]
     puts $out [format "%-44s %9s %9s %9s %9s %9s %9s  %s" SRAM "writers" "reg late" "sram late" "lead late" \
@@ -62,7 +57,7 @@ proc report_sram_clocks {file} {
         set writers [sram_write_clock_pins $inst]
         set clock_pin [get_pins $name/$::clock(sram_clock_pin)]
         set register_late [mean_arrival $writers arrival_max_rise]
-        set register_early [earliest_arrival $writers arrival_min_rise]
+        set register_early [mean_arrival $writers arrival_min_rise]
         set sram_late [sram_clock_arrival $inst arrival_max_rise]
         set sram_early [sram_clock_arrival $inst arrival_min_rise]
         set lead_late [expr {$register_late - $sram_late}]

@@ -65,9 +65,8 @@ set clone(enable) 0
 # The tree is built on the wire values of M6 (horizontal) and M5 (vertical), the middle of its layers, with
 # LVT buffers, since its cells count towards the SLVT share. The tree builder balances the tiles by the
 # insertion delay of their Liberty views. The SRAM clock pins are hung on the free-running tree after it is
-# built, each through a branch of its own, 50 ps ahead of the earliest of their write registers at the fast
-# corner, because their 50 ps hold would otherwise need hold cells on every switching input. The write
-# registers drive the SRAM pins without an inverter between them.
+# built, each through a branch of its own, about 40 ps ahead of their write registers at the fast corner,
+# because their 50 ps hold would otherwise need hold cells on every switching input.
 set clock(wire_layer) {M6 M5}
 set clock(buffers) {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock(root_buffer) BUFx12f_ASAP7_75t_L

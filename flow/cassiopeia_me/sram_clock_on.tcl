@@ -138,8 +138,7 @@ foreach inst [sram_instances] {
     if {![llength $writers]} {
         stage_error "$name has no write registers"
     }
-    # The write registers drive the SRAM pins directly, so the earliest of them sets the SRAM's hold.
-    set target [expr {[earliest_arrival $writers arrival_min_rise] - $clock(sram_lead)}]
+    set target [expr {[mean_arrival $writers arrival_min_rise] - $clock(sram_lead)}]
 
     # The pins face the channel, on the macro's west edge unless it is mirrored.
     set iterm [$inst findITerm $clock(sram_clock_pin)]
