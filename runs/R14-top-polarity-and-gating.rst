@@ -99,6 +99,7 @@ same RTL, margins 4 / 6 ps             4,480  645   812   2,917  25    8,884
 older sample from ports, margins 4 / 6
 and 15 on ports, SRAM lead 50 ps       5,868  755   64    3,467  2     10,156
 same netlist, leaves of up to 40 sinks 4,656  441   119   1,771  42    7,029
+kept: n0_key gated, four tries, 40     5,782  587   0     3,080  51    9,500
 ====================================== ====== ===== ===== ====== ===== ======
 
 - Margins: the flow repairs hold 6 ps past its limit on the register hops
@@ -119,5 +120,42 @@ same netlist, leaves of up to 40 sinks 4,656  441   119   1,771  42    7,029
   against 210.8 ps), so the class grows with the choice of reference
   register, about 16 ps a port path, not with the design.
 
-The target of no more hold cells than release 1.0 is missed; the closing
-layout's figures are in R15.
+The counts move by a thousand or more between netlists of nearly the same
+text (7,029 and 9,500 for the last two rows, whose RTL differs by one clock
+gate a row), because every hop without logic sits close to its limit and the
+clock tree and placement change with the netlist. In the kept layout the
+input ports take 5,782 (4,071 on ``vin_key_*``, where each port now feeds
+``n0_key`` and ``n0_older``), the other paths 3,080 and the scan hops 587.
+The target of no more hold cells than release 1.0 is missed after the three
+attempts above; the row ``release-1.1:hold_cells`` in signoff/pending gives
+the best figure and its causes.
+
+A fourth attempt took the SRAM lead from the earliest write register rather
+than from their mean, after sign-off found the SRAM inputs of the earliest
+writers 1.8 ps short of hold at FF in the layout with leaves of 24. Its
+layout kept only 2.6 ps of setup in the flow on a decimator adder, so it was
+not kept; the kept layout, with the mean-based lead, passed sign-off hold
+(+1.6 ps at FF, on a port path; the SRAM inputs above it).
+
+Kept layout
+-----------
+
+The kept layout is the one that the closing run (R15) rebuilds from a clean
+checkout. Sign-off on it, with ``--record`` for the figures that moved
+(``--only size,placement,routing,power,slack``, and power again once the
+tile's whole run on the same build had passed)::
+
+    PASS  size         2 of 2 items passed, 79 s
+    PASS  placement    4 of 4 items passed, 231 s
+    PASS  slack        36 of 36 items passed, 2185 s
+    PASS  routing      6 of 6 items passed, 2777 s
+    figures: synth_cells=35869 ... cell_area_um2=11001 wire_length_um=1.0717e+06 ... setup_slack_ns=0.034962 hold_slack_ns=0.001567
+
+The sign-off logic and function checks on the same layout (``--only
+crossings,structure,equiv,rtl,mutants,coverage,gatesim,design,bench,clocks,electrical``)
+all passed; the RTL check pairs every register of the ``_n`` RTL, and our
+own proof (``make cassiopeia_me-equiv-final``) found the final netlist equal
+to the RTL. The flow left global routing with one gcell edge over its
+adjusted capacity, and detailed routing with no marker. The layout holds
+59,525 standard cells (11,000.6 um2) of its own, 7,750 fewer than release
+1.0.

@@ -139,3 +139,23 @@ check. A record of each run is beside this table.
      - 0
      - 11,245
      - R12-closing.rst
+   * - R13
+     - cassiopeia_me
+     - trial: synthesis free to store complements, to GDS; sign-off rtl fails
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - R13-polarity-trial.rst
+   * - R14
+     - cassiopeia_me
+     - GDS of each step; sign-off slack, power and the logic checks on the kept layout
+     - +35.0
+     - 0
+     - +1.6
+     - 0 (1 edge over before detailed routing)
+     - 0 (router)
+     - 11,001
+     - R14-top-polarity-and-gating.rst
