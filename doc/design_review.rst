@@ -118,9 +118,10 @@ released. Its plan was reviewed in the same way.
        north registers' inverted outputs. The choice of ``delay_key`` keeps
        one inverter a bit. Inverters are counted by cause, against a bound of
        3,000.
-     - ``make cassiopeia_me-inverters`` on the release 1.1 synthesis (R14):
-       4,673 inverters, 1,088 of them at ``delay_key``'s choice; the bound
-       is missed and the rest is listed by cause in R14
+     - ``make cassiopeia_me-inverters`` on the release 1.1 synthesis (R14,
+       R15): 4,621 inverters, 1,088 of them at ``delay_key``'s choice; the
+       bound is missed, the rest is listed by cause in R14 and the miss
+       stands in signoff/pending
    * - DR-10
      - Both levels run one synthesis script, and every stage key hashes it.
        Dropping ``-same_polarity`` there resynthesizes the tile, so its
@@ -129,8 +130,8 @@ released. Its plan was reviewed in the same way.
      - Register polarity is a setting of each level
        (``LEVEL_same_polarity``), and the tile keeps the same-polarity rule.
      - own check ``own-tile-release``: the tile's netlist, final DEF and GDS
-       (write times aside) hash as in release 1.0, in R14 and in the closing
-       run R15
+       (write times aside) hash as in release 1.0, in every build of R14 and
+       in the closing run R15
    * - DR-11
      - Removing inverters shortens register paths by a few ps at FF, which
        eats into the SRAM clock lead (34.3 ps at its smallest in R10) and the
@@ -139,7 +140,9 @@ released. Its plan was reviewed in the same way.
      - The SRAM clock lead is rechecked against the new clock-to-output and
        raised to 50 ps; hold cells are counted by class before and after.
      - ``make cassiopeia_me-hold-classes`` and the SRAM lead at FF on the 1.1
-       layout (R14, R15)
+       layout (R14, R15): the lead is 39.0 to 53.3 ps after the clock tree, no
+       hold cell sits on an SRAM input, and 9,500 hold cells against 5,768,
+       a miss listed in signoff/pending
    * - DR-12
      - ``synth_cells`` falls by about 30 % and ``power_mw`` by a few %, beyond
        the record's 2 %, and the sign-off command refuses ``--record`` with
@@ -147,7 +150,8 @@ released. Its plan was reviewed in the same way.
      - high
      - A ``--record`` run on the 1.1 layout comes first, then the clean
        ``make signoff`` with the release bars.
-     - R15
+     - the record runs on the 1.1 layout (R14), then the clean closing run
+       (R15), whose record check held all 17 figures
    * - DR-13
      - Stitching takes each scan input from the previous flop's inverted
        output whatever its D stores, so a chain's inversion still follows its
@@ -155,7 +159,8 @@ released. Its plan was reviewed in the same way.
        would fail a correct netlist.
      - medium
      - The chains, their reports and the scan shift check stay as they are.
-     - ``own-scan-shift`` through all 33 chains of the 1.1 top in R15
+     - ``own-scan-shift`` through all 33 chains of the 1.1 top in R15, each
+       chain's length and inversion as in R12
 
 Findings of the second review
 -----------------------------

@@ -9,23 +9,22 @@ Ports and registers are specified in the interface notes (Cassiopeia-ME
 interface), and the design itself in the specification (Cassiopeia-ME
 specification).
 
-The figures below are of the closing run (R12). It ran ``make signoff`` from
-commit 0957c96 in the build folder of the first closing attempt (R11, commit
-bbdf14e), with the crossing entry and the scan enable repair that R11 called
-for. Pin positions, scan chains, hold cells and clock arrivals are read from
-that build's final databases and flow reports. Timing, power, throughput and
-cell area come from a sign-off run on the same final layout with the bench,
-size, placement, routing, power, slack, constrained, exceptions and electrical
-checks only, which we call the closing run's record run (R12). Static IR drop,
-DRC, LVS and the port-register skew come from the closing run's whole sign-off
-of the top (R12), which ended in SIGNOFF PASS with 30 checks passed (frozen,
-antenna, rebuilt and faults do not apply).
+The figures below are of release 1.1 (commit 163b16b) and its closing run
+(R15). It ran ``make signoff`` with the release bars from a clean checkout
+with an empty build folder, built both levels from RTL to GDS, and ended in
+SIGNOFF PASS at both levels (the top with 30 checks passed; frozen, antenna,
+rebuilt and faults do not apply) and with every own check passing. Pin
+positions, scan chains, hold cells and clock arrivals are read from its final
+databases and flow reports, and timing, static IR drop, DRC, LVS and the
+port-register skew from its whole sign-off of the top. Power comes from the
+sign-off power check on the same layout, run with ``--record`` before the
+closing run (R14); the closing run rebuilt that layout byte for byte (the same
+netlist and final DEF) and its record check held every figure.
 
-The tile's figures come from its sign-off in the closing run (R12), which
-passed. The closing build's tile is byte-identical to the one that R09 signed
-off on commit 9ac8a77 (the same sha256 of the final DEF), so its figures are
-also those of R09. The hand-off takes the netlist and SPEF of each level from
-the closing run's whole sign-off. The runs are described in the run records.
+The tile is the one of release 1.0: its synthesized netlist, final DEF and
+GDS (write times aside) hash as in R12, and its figures are those of R09 and
+R12. The hand-off takes the netlist and SPEF of each level from the closing
+run's whole sign-off. The runs are described in the run records.
 
 Hand-off views
 --------------
@@ -82,8 +81,8 @@ the same.
 The kit's SRAM is an abstract LEF and a typical Liberty without layout. The
 top's GDS therefore references an empty cell ``fakeram7_256x256`` at each of
 the twelve SRAM places, and the SRAM's own layout must be merged by that cell
-name. LVS of the closing run (R12) traced the SRAMs and the tiles as their
-pins, and passed with no short and no open among 74,447 nets.
+name. LVS of the closing run (R15) traced the SRAMs and the tiles as their
+pins, and passed with no short and no open among 66,839 nets.
 
 Each view is read back once by what consumes it:
 
@@ -105,8 +104,8 @@ commits whose tracked sign-off inputs match the run. ``HANDOFF_COMMIT_me_tile``
 and ``HANDOFF_COMMIT_cassiopeia_me`` name the commit where it is known, and the
 manifest then checks it against the same inputs.
 
-The timing read-backs of ``make handoff`` on the closing run (R12), with the
-manifest's commits set to 0957c96, gave:
+The timing read-backs of ``make handoff`` on release 1.1's closing run (R15)
+gave:
 
 .. list-table::
    :header-rows: 1
@@ -131,26 +130,34 @@ manifest's commits set to 0957c96, gave:
      - +44.5 ps
    * - cassiopeia_me
      - func
-     - +69.0 ps
-     - +68.8 ps
-     - +12.9 ps
-     - +12.1 ps
+     - +30.2 ps
+     - +35.0 ps
+     - +5.6 ps
+     - +5.6 ps
    * - cassiopeia_me
      - shift
-     - +338.6 ps
-     - +338.7 ps
-     - +12.9 ps
-     - +12.1 ps
+     - +331.1 ps
+     - +331.1 ps
+     - +5.6 ps
+     - +5.6 ps
 
-All ten read-backs passed, and the manifest lists 19 files.
+Nine of the ten read-backs passed, and the manifest lists 19 files. The top's
+function-mode setup fails the read-back's 3.0 ps bound: our session reads the
+path from ``g_row[3].u_output.u_cb_decimator.south_even[2]`` to
+``prediction[7]`` at +30.2 ps, where the sign-off timer reads the same path at
++35.7 ps and its worst at +35.0 ps. The path runs through a carry chain of
+full adders and three hold cells; our flat timing reads it at +30.2 ps as
+well, so the two timers differ by 5.5 ps on it. Both readings meet the
+clock. In release 1.0 (R12) all ten read-backs passed, within 0.8 ps.
 
 Outline and pins
 ----------------
 
 The block is 467.856 x 291.600 um (1.604:1), with its origin at the lower left
-corner. In the closing run's record run (R12) it holds 67,275 standard cells
-of its own (11,245.3 um2), taps and fill aside. Positions below are read from
-the final DEF of the closing run (R12), and are the same as in R08. Every
+corner. In release 1.1's closing run (R15) it holds 59,525 standard cells of
+its own (11,000.6 um2), taps and fill aside, against 67,275 (11,245.3 um2) in
+release 1.0. Positions below are read from the final DEF of the closing run
+(R15), and are the same as in R08. Every
 signal pin is a 0.024 x 0.240 um shape at the die edge. North and south
 pins are on M5 and west pins on M4, each on a track of that layer. The east
 edge has no pins.
@@ -236,7 +243,7 @@ the outline, in the direction of their layer (M5 vertical, M4 horizontal).
 Power grid and bumps
 --------------------
 
-In the closing run's layout (R12), VDD and VSS are pins on the M9 straps of the
+In the closing run's layout (R15), VDD and VSS are pins on the M9 straps of the
 block's grid: 1.6 um wide, one strap of each net every 5.4 um, VDD and VSS 2.7
 um apart, running from y = 2.151 to 289.449 um. The grid goes down through M8
 (1.6 um straps, one of each net every 10.8 um), M7, M6 and M5 to the rails.
@@ -260,22 +267,22 @@ drop and must be analysed again.
    * - top VDD
      - 1.17 % (8.2 mV)
      - 2.5 %
-     - R12
+     - R15
    * - top VSS
-     - 1.32 % (9.3 mV)
+     - 1.12 % (7.8 mV)
      - 2.5 %
-     - R12
+     - R15
    * - tile VDD
      - 0.35 %
      - 0.5 %
-     - R12
+     - R15
    * - tile VSS
      - 0.24 %
      - 0.5 %
-     - R12
+     - R15
 
-The two levels add to 1.52 % on VDD and 1.56 % on VSS in the closing run
-(R12), against the limit of 3 % a rail. Each SRAM is taken as 2.0 mW, so the
+The two levels add to 1.52 % on VDD and 1.35 % on VSS in the closing run
+(R15), against the limit of 3 % a rail. Each SRAM is taken as 2.0 mW, so the
 top's figures are estimates.
 
 Clocks
@@ -285,11 +292,14 @@ Clocks
 other. Each has its own tree inside the block. The ``pix_clk`` tree is balanced
 across the top's registers and the tiles, whose internal insertion delay it
 takes from their Liberty views. The chip's tree must allow for the insertion
-delay below, measured as the mean clock arrival at the block's registers. We
-measured it in a timing session on the closing run's final database (R12) with
-the record run's parasitics and the functional constraints, derates included.
+delay below, measured as the mean clock arrival at the block's registers,
+midway between early and late. We measured it in a timing session on release
+1.1's final database (R15) with the flow's extracted parasitics and the
+functional constraints, derates included. Release 1.0's tree (R12) was 9 to 15
+ps shorter at ``pix_clk``: release 1.1 builds clock leaves of up to 40 sinks
+and has eight more clock gates.
 The port-register skew is the worst of the clock check in the closing run's
-whole sign-off (R12).
+whole sign-off (R15).
 
 .. list-table::
    :header-rows: 1
@@ -305,24 +315,24 @@ whole sign-off (R12).
    * - ``pix_clk``
      - 842 ps
      - 25 ps
-     - 381 ps
-     - 283 ps
-     - 228 ps
-     - 24.8 ps
-     - R12
+     - 390 ps
+     - 297 ps
+     - 243 ps
+     - 26.3 ps
+     - R15
    * - ``apb_clk``
      - 10 ns
      - 300 ps
-     - 132 ps
-     - 97 ps
-     - 77 ps
-     - 2.9 ps
-     - R12
+     - 149 ps
+     - 109 ps
+     - 87 ps
+     - 4.1 ps
+     - R15
 
 Hold uncertainty is 8 ps on both clocks, and OCV is 5 % (10 % on the SRAMs,
 which have a typical view only). In shift mode both clocks run at 10 ns. The
-closing run's record run (R12) timed the block with the tiles' Liberty views
-and gave these worst slacks:
+closing run's whole sign-off (R15) timed the block with the tiles' Liberty
+views and gave these worst slacks:
 
 .. list-table::
    :header-rows: 1
@@ -332,20 +342,25 @@ and gave these worst slacks:
      - hold at SS
      - hold at FF
    * - ``func``
-     - +68.8 ps
-     - +12.1 ps
-     - +5.3 ps
+     - +35.0 ps
+     - +5.6 ps
+     - +1.6 ps
    * - ``shift``
-     - +338.7 ps
-     - +12.1 ps
-     - +5.3 ps
+     - +331.1 ps
+     - +5.6 ps
+     - +1.6 ps
+
+The worst hold path in both modes is an input port, ``vin_key_p0[20]`` to
+``g_row[1].u_north.n0_key[128]``.
 
 The SRAM clock pins are not on the balanced tree. Each hangs on the register
-tree through a branch of its own, about 40 ps ahead of its write registers, to
-avoid hold buffers on every SRAM input (specification, Clocks and test). The
-SRAM clocks arrive 37.8 to 47.5 ps ahead of their write registers at FF in the
-clock tree stage of the closing run's layout (R12), and 31.8 to 54.0 ps ahead
-after global routing.
+tree through a branch of its own, about 50 ps ahead of its write registers, to
+avoid hold buffers on every SRAM input (specification, Clocks and test). In
+release 1.1 the write registers drive the SRAM pins without an inverter, so
+the lead grew from 40 ps. The SRAM clocks arrive 39.0 to 53.3 ps ahead of the
+mean of their write registers at FF in the clock tree stage of the closing
+run's layout (R15), and 44.9 to 76.2 ps ahead after global routing. No hold
+cell sits on an SRAM input.
 
 The port budgets count from the mean clock arrival at the port registers.
 The minimum delay on every port is 0.
@@ -385,31 +400,45 @@ The minimum delay on every port is 0.
 
 The minimum input delay of 0 counts from the mean clock arrival, which the
 hold check takes early, while the capturing register is taken late. Most hold
-cells of the top are therefore on the input ports. The closing run's layout
-(R12) holds 5,768 hold cells, sorted by the path that each one delays (``make
-cassiopeia_me-hold-classes``):
+cells of the top are therefore on the input ports. Release 1.1's closing
+layout (R15) holds 9,500 hold cells, sorted by the path that each one delays
+(``make cassiopeia_me-hold-classes``), against 5,768 in release 1.0 (R12).
+Register hops without an inverter between them, and each key input port
+feeding two north registers, account for the growth (run record R14):
 
 .. list-table::
    :header-rows: 1
 
    * - path
-     - hold cells
+     - 1.0 (R12)
+     - 1.1 (R15)
    * - ``pass_in`` to pass-through stage 1
      - 1,061
+     - 1,206
    * - ``vin_bg_*`` to the north input registers
      - 251
+     - 493
    * - ``vin_key_*`` to the north input registers
      - 2,231
+     - 4,071
+   * - ``apb_*`` to the APB registers
+     - 0
+     - 12
    * - scan hops between the top's registers
      - 1,041
+     - 587
    * - out of a tile
      - 93
+     - 51
    * - into an SRAM
      - 38
+     - 0
    * - other paths
      - 1,053
+     - 3,080
    * - total
      - 5,768
+     - 9,500
 
 Resets
 ------
@@ -454,7 +483,7 @@ odd one). Its order is:
 ``scan_in[c]`` -> tile chain j (375 or 376 flops) -> the top's segment of
 chain c -> ``scan_out[c]``
 
-The closing run's layout (R12) has this order. The lengths below, tile chains
+The closing run's layout (R15) has this order, as in R12. The lengths below, tile chains
 included, are those of its final database (``make cassiopeia_me-scan-check``). An inverting chain delivers the complement of what was shifted in,
 because ASAP7's scan flop has an inverted output only.
 
@@ -556,60 +585,75 @@ Latency
 
 The pass-through has no reset and no enable, and no reset touches it. The
 latencies are fixed by the RTL (specification, Data flow) and do not depend on
-the layout. In the closing run (R12), the tile's bench measured 10 clocks on
-the RTL and passed on the synthesized and the final netlist, as in R09. The top
-bench checks every tile instance, and its sustained workload moved 2.000
-pixels a clock in every row in the closing run's record run (R12).
+the layout. In the closing run (R15), the tile's bench measured 10 clocks on
+the RTL and passed on the synthesized and the final netlist, as in R09, and
+the latency check measured 10 clocks in each of the eight tile instances of
+the top's final netlist. The top bench checks every tile instance, and its
+sustained workload moved 2.000 pixels a clock in every row (R15).
 
 Power
 -----
 
-Power at TT on the bench's sustained workload at 842 ps, from the closing
-run's record run (R12). Each SRAM counts as its Liberty and the 2.0 mW of the
-specification give, so the figures are estimates. The tiles' Liberty views
-carry no power, so each tile counts as the 4.37 mW of its own sign-off in the
-closing run (R12), on the tile bench's own workload.
+Power at TT on the bench's sustained workload at 842 ps, from the sign-off
+power check on release 1.1's closing layout (R14, with ``--record``; the
+closing run R15 rebuilt the same layout). Each SRAM counts as its Liberty and
+the 2.0 mW of the specification give, so the figures are estimates. The
+tiles' Liberty views carry no power, so each tile counts as the 4.37 mW of its
+own sign-off, on the tile bench's own workload.
 
 .. list-table::
    :header-rows: 1
 
    * - part
-     - power (mW)
+     - 1.0 (R12, mW)
+     - 1.1 (mW)
    * - total
      - 154.6
+     - 152.2
    * - registers
      - 30.6
+     - 28.4
    * - other logic
      - 9.5
+     - 10.0
    * - clock network
      - 13.3
-   * - twelve SRAMs (42.3 mW from their Liberty and 2.0 mW each)
+     - 12.4
+   * - the top's own cells (the three above)
+     - 53.4
+     - 50.8
+   * - twelve SRAMs (their Liberty and 2.0 mW each)
      - 66.3
+     - 66.5
    * - eight tiles (4.37 mW each)
      - 34.9
+     - 34.9
    * - of the total, leakage outside the tiles
+     - 1.7
      - 1.7
 
 Known limits
 ------------
 
-- The closing run's whole sign-off of the top (R12) passed, and its record
-  check found every figure of the record run within its tolerance. The
-  crossing of the tiles' scan inputs in function mode is listed with a reason
-  and not verified.
-- Our flat timing across both levels in the closing run (R12), on both
-  levels' final netlists and sign-off parasitics, gives setup +69.0 ps at SS
-  and hold +5.8 ps at FF (+11.8 ps at SS). The worst hold path is a
-  pass-through input (``pass_in[328]``), which the sign-off of the top alone
-  reads at +5.3 ps.
+- The closing run's whole sign-off of the top (R15) passed, and its record
+  check found every figure within its tolerance of the record taken on the
+  same layout (R14). The crossing of the tiles' scan inputs in function mode
+  is listed with a reason and not verified.
+- Our flat timing across both levels in the closing run (R15), on both
+  levels' final netlists and sign-off parasitics, gives setup +30.2 ps at SS
+  and hold +1.8 ps at FF (+6.5 ps at SS). The worst hold path is the key
+  input ``vin_key_p0[20]``, which the sign-off of the top alone reads at
+  +1.6 ps; hold at the input ports is the block's smallest margin.
+- The top's function-mode setup reads 5.5 ps worse in our timer than in the
+  sign-off timer on one decimator path (hand-off views, above).
 - The SRAMs have an abstract and a typical view only. Paths through them, the
   power and the IR drop are estimates, and the GDS holds no SRAM layout.
-- Sign-off DRC of the top in the closing run (R12) ran on 282 of the die's
+- Sign-off DRC of the top in the closing run (R15) ran on 282 of the die's
   1,410 windows and passed, with no marker outside the 12 rules that stock
-  blocks break too (153,328 markers, not judged). The SRAMs were checked as
+  blocks break too (154,987 markers, not judged). The SRAMs were checked as
   their LEF pins.
 - The tile's Liberty views are written from the flow's extracted parasitics of
-  the final tile, the same views that the closing run's record run (R12)
-  timed the tiles with. The tile's sign-off SPEF, handed over beside them,
+  the final tile, the same views that the closing run (R15) timed the tiles
+  with. The tile's sign-off SPEF, handed over beside them,
   comes from sign-off's own extraction.
 - The IR figures hold only for the bump map above.

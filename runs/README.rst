@@ -159,3 +159,13 @@ check. A record of each run is beside this table.
      - 0 (router)
      - 11,001
      - R14-top-polarity-and-gating.rst
+   * - R15
+     - both
+     - sign-off, PASS at both levels (release bars), release 1.1
+     - +35.0
+     - 0
+     - +1.6
+     - 0 (1 edge over before detailed routing)
+     - 0
+     - 11,001
+     - R15-release-1.1-closing.rst

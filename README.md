@@ -21,74 +21,94 @@ recorded in [runs/](runs/).
 
 ## Targets and results
 
-Both levels are signed off. The figures come from the closing run (R12),
-`make signoff SIGNOFF_FLAGS=--release` of commit 0957c96 in a clean checkout,
-which built both levels from RTL to GDS, ran the sign-off command on each
-with its release bars, and then ran our own checks. Rows that name another
-source say so. Records are in [runs/](runs/).
+Both levels are signed off. The figures come from the closing run of release
+1.1 (R15), `make signoff SIGNOFF_FLAGS=--release` of commit 163b16b in a clean
+checkout with an empty build folder, which built both levels from RTL to GDS,
+ran the sign-off command on each with its release bars, and then ran our own
+checks. Rows that name another source say so. Records are in [runs/](runs/).
 
 | target | limit | me_tile | cassiopeia_me | run |
 | --- | --- | --- | --- | --- |
-| pixel clock at SS, 5 % OCV, 25 ps uncertainty | setup slack >= 0 at 842 ps | +82.9 ps | +68.8 ps (own block), +69.0 ps flat across both levels | R12, own flat timing |
-| hold at FF, 8 ps uncertainty | >= 0 | +18.6 ps | +5.3 ps at FF, +12.1 ps at SS; +5.8 ps at FF, +11.8 ps at SS flat | R12, own flat timing |
-| shift mode at 10 ns | slack >= 0 | met (setup +5.76 ns, hold +18.6 ps) | met (setup +338.7 ps at SS, hold +5.3 ps at FF) | R12 |
-| throughput | 2 pixels a clock a row | | 2.000 (bench workload) | R12 bench |
-| tile latency | at most 15 clocks, equal in all instances | 10 clocks (RTL, synthesized and final netlists) | 10 clocks in each of the eight instances, measured at their ports on the final top netlist linked with the tile's | R12, `make sim-gate-latency` |
-| tile outline | 2:1 tall at 58 % | 37.530 x 75.060 um (2.000), core held at the RTL freeze's 58 % outline, 60.5 % after routing | | R12 |
-| top outline | about 1.6:1 | | 467.856 x 291.600 um (1.604) | R12, floorplan check |
+| pixel clock at SS, 5 % OCV, 25 ps uncertainty | setup slack >= 0 at 842 ps | +82.9 ps | +35.0 ps (own block), +30.2 ps flat across both levels | R15, own flat timing |
+| hold at FF, 8 ps uncertainty | >= 0 | +18.6 ps | +1.6 ps at FF, +5.6 ps at SS; +1.8 ps at FF, +6.5 ps at SS flat | R15, own flat timing |
+| shift mode at 10 ns | slack >= 0 | met (setup +5.76 ns, hold +18.6 ps) | met (setup +331.1 ps at SS, hold +1.6 ps at FF) | R15 |
+| throughput | 2 pixels a clock a row | | 2.000 (bench workload) | R15 bench |
+| tile latency | at most 15 clocks, equal in all instances | 10 clocks (RTL, synthesized and final netlists) | 10 clocks in each of the eight instances, measured at their ports on the final top netlist linked with the tile's | R15, `make sim-gate-latency` |
+| tile outline | 2:1 tall at 58 % | 37.530 x 75.060 um (2.000), core held at the RTL freeze's 58 % outline, 60.5 % after routing | | R15 |
+| top outline | about 1.6:1 | | 467.856 x 291.600 um (1.604) | R15, floorplan check |
 | plain channels between tiles | at most 12 um | | 11.72 um and 11.88 um | floorplan check |
-| SLVT share | at most 28 % of cells | 2.5 % | 8.0 % | own SLVT check on R12 |
-| static IR drop | 3 % a rail in all (tile 0.5 %, top 2.5 %) | 0.35 % (VDD), 0.24 % (VSS) | 1.32 % (VSS), 1.17 % (VDD); 1.67 % for both levels | R12, own IR sum |
-| DRC | no class beyond a stock block's | 0 | 0 (sampled windows) | R12 |
-| LVS | pass | pass | pass | R12 |
-| port registers' clock | within the sign-off skew limit | 3.5 ps | 24.8 ps of the mean at SS (limit 42.1 ps); flat timing 25.6 ps | R12, own port skew |
-| scan | full scan, 4 chains a tile, 33 at the top | 4 chains of 375 or 376 flops shift | 33 chains shift, each pixel chain from its port through its tile and then its top segment (1,021 to 1,023 flops, 120 on APB) | own scan shift on R12 |
-| cells | planned 27,000 a tile, 18,000 at the top | 8,328 synthesized, 10,405 in the final netlist | 51,158 synthesized, 67,275 placed (macros aside), 5,768 of them hold cells | R12 |
-| power at 842 ps, TT | | 4.37 mW | 154.6 mW, an estimate (each SRAM taken as its Liberty and 2.0 mW, each tile at its own run's power) | R12 |
+| SLVT share | at most 28 % of cells | 2.5 % | 9.5 % | own SLVT check on R15 |
+| static IR drop | 3 % a rail in all (tile 0.5 %, top 2.5 %) | 0.35 % (VDD), 0.24 % (VSS) | 1.17 % (VDD), 1.12 % (VSS); 1.52 % for both levels | R15, own IR sum |
+| DRC | no class beyond a stock block's | 0 | 0 (sampled windows) | R15 |
+| LVS | pass | pass | pass | R15 |
+| port registers' clock | within the sign-off skew limit | 3.5 ps | 26.3 ps of the mean at SS (limit 42.1 ps) | R15 |
+| scan | full scan, 4 chains a tile, 33 at the top | 4 chains of 375 or 376 flops shift | 33 chains shift, each pixel chain from its port through its tile and then its top segment (1,021 to 1,023 flops, 120 on APB) | own scan shift on R15 |
+| cells | planned 27,000 a tile, 18,000 at the top | 8,328 synthesized, 10,405 in the final netlist | 35,869 synthesized, 59,525 placed (macros aside), 9,500 of them hold cells | R15 |
+| power at 842 ps, TT | | 4.37 mW | 152.2 mW, an estimate (each SRAM taken as its Liberty and 2.0 mW, each tile at its own run's power); 50.8 mW of it the top's own cells | R14 record, R15 |
 
 ## Status
 
-- **me_tile is signed off**: SIGNOFF PASS in the closing run (R12), with
-  the release bars. Its layout is byte for byte the one that R09 signed off.
-- **cassiopeia_me is signed off**: SIGNOFF PASS in the closing run (R12),
-  with the release bars. Its figures in runs/signoff.csv come from a run of
-  its own on the same layout with `--record` (the sign-off command refuses
-  `--record` together with `--release`), and the closing run's record check
-  holds them within 2 %.
-- Our own checks (`make signoff`): every one passes on the closing run's netlists and
-  parasitics: flat timing across both levels (setup +69.0 ps at SS, hold
-  +5.8 ps at FF), port-register skew (25.6 ps against 42.1 ps), clock-path
-  slew, the scan shift through the tile's 4 and the top's 33 chains, the
-  four-state reset simulation, the SLVT share, the IR sum of both levels
-  (1.67 %), the latency of each of the eight tile instances on the final
-  netlist (10 clocks, as the model) and the floorplan and scan check.
-- The first closing attempt (R11) failed the top's crossings (the 32 scan
-  inputs that now enter the tiles straight from their ports) and electrical
-  checks (three pins of one scan enable net 4 ps over the slew limit). R11
-  gives the causes and fixes. The closing run then resumed in the same build
-  folder, which R11 had begun empty: the synthesized netlists, whose inputs
-  had not changed, were kept, and every place-and-route stage of both levels
-  ran again. The crossing of the scan inputs into the tiles is listed as
-  static with its reason, which the sign-off command does not verify.
-- The top holds 5,768 hold cells, 3,543 of them on the north inputs, whose
-  minimum input delay of 0 counts from the mean register arrival. R10 and
-  R12 give the count by class; three attempts to reduce the input class are
-  in R10.
-- The RTL is frozen at commit 05f91b9, after the tile's register copies were
-  merged back into single registers. The layout now duplicates registers
-  from placed timing (clone record). The tile is about a third and the top
-  about three times their planned sizes; the specification records why.
+- **Release 1.1 is signed off** at both levels: SIGNOFF PASS in its closing
+  run (R15) with the release bars, and every own check passes. The tile is
+  the released one, by hash.
+- **Three targets of release 1.1 are missed** and stand in signoff/pending as
+  rows of the project's own, with their best figures and causes: inverters
+  after synthesis (4,621 against at most 3,000), the top's own power (50.8 mW,
+  4.8 % below release 1.0 against the 10 % asked) and the hold cells (9,500
+  against no more than 5,768). The attempts are in R13 and R14.
+- The hand-off's timing read-back of the top in function mode reads setup
+  5.5 ps worse than sign-off on one decimator path, over its 3.0 ps bound;
+  nine of the ten read-backs pass (R15).
+- The top's smallest margin is hold at its key inputs (+1.6 ps at FF at
+  sign-off): every register hop without an inverter sits near its hold limit,
+  and the flow repairs the inputs 15 ps and the hops 6 ps past it (R14).
+- The crossing of the scan inputs into the tiles is listed as static with
+  its reason, which the sign-off command does not verify.
 - Known weaknesses are listed in the design review, the verification plan and
   the run records: the tile's register copies gain at placement, but their
   gain on the routed tile is within the spread of the clock tree (clone
   record); S-1 cannot be shown inside the minimum reset length; at
   `KEYERS` = 3 the benches pass, but the top does not pass `KEYERS` to its
   tiles and keeps three SRAMs a row (verification plan); power is an
-  estimate, with the SRAMs from their Liberty and a fixed figure.
+  estimate, with the SRAMs from their Liberty and a fixed figure; the
+  register activity list counts a change of value as a load.
+
+## Release 1.1
+
+Release 1.1 is commit 163b16b. It takes cells and power out of the top and
+leaves the tile as released: the top's RTL names each register that stores
+its complement (suffix `_n`), the older sample of each SRAM word comes from a
+second north register, and every bank that loads in fewer than every cycle is
+behind a clock gate (specification, Register polarity and Clocks and test).
+Its closing run (R15) built it from a clean checkout with an empty build
+folder:
+
+| level | verdict | run |
+| --- | --- | --- |
+| me_tile | SIGNOFF PASS, 28 checks passed | R15, `make signoff SIGNOFF_FLAGS=--release` |
+| cassiopeia_me | SIGNOFF PASS, 30 checks passed | R15, same run |
+| own checks | all pass | R15, same run |
+
+Before and after, against release 1.0 (commit 0957c96, closing run R12):
+
+| figure | release 1.0 | release 1.1 | target |
+| --- | --- | --- | --- |
+| top `synth_cells` (sign-off report) | 51,158 | 35,869 | at most 36,000: met |
+| inverters after synthesis at the top | 19,956 | 4,621 | at most 3,000: missed, listed by cause in R14 |
+| top's own power at TT, bench workload | 53.4 mW | 50.8 mW (-4.8 %) | at least 10 % lower: missed |
+| hold cells at the top | 5,768 | 9,500 | no more: missed, by class in R14 |
+| tile | SIGNOFF PASS | the same netlist, DEF and GDS by hash | met |
+| every target of the requirements, both levels | SIGNOFF PASS | SIGNOFF PASS from one clean `make signoff` | met |
+| top placed cells, macros aside | 67,275 | 59,525 | |
+| top power in all | 154.6 mW | 152.2 mW | |
+
+The register polarity trial is R13, the RTL, clock gating and hold work R14,
+the closing run R15, and the review findings of this release DR-9 to DR-13 in
+the design review.
 
 ## Release 1.0
 
-Release 1.0 is commit 0957c96 (tag 1.0), the design and flow that the closing run
+Release 1.0 is commit 0957c96, the design and flow that its closing run
 (R12) built from a clean checkout. Its verdicts, with the release bars:
 
 | level | verdict | run |
@@ -97,13 +117,7 @@ Release 1.0 is commit 0957c96 (tag 1.0), the design and flow that the closing ru
 | cassiopeia_me | SIGNOFF PASS, 30 checks passed | R12, same run |
 | own checks | all pass | R12, same run |
 
-Closed: every check of the sign-off command at both levels, our own checks,
-the hand-off views and their read-back (`make handoff`), the integration
-notes, the latency of every tile on the final netlist and the benches at
-`KEYERS` = 3. Open: nothing in signoff/pending. The weaknesses above stay
-listed.
-
-Hand-off items:
+Hand-off items of both releases:
 
 | item | where |
 | --- | --- |
@@ -133,7 +147,9 @@ The test command is `bash .ci/run`. It runs the sign-off command's function
 checks on both levels (lock, design, bench, coverage, mutants), the tile flow
 through global placement with its checks and equivalence of that netlist, the
 early sign-off of both levels, and our floorplan and scan check with its
-self-test. It ends with one `N passed, N failed` line.
+self-test, the self-tests of our own checks, the hand-off read-backs, the
+inverter count and the activity script. It ends with one `N passed, N failed`
+line.
 
 Other targets:
 
@@ -144,6 +160,9 @@ Other targets:
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, then our own checks |
 | `make ci-floorplan` | our floorplan and scan target check of the placed levels |
 | `make handoff` | the hand-off views of both levels in build/handoff, each read back, and their manifest (integration notes: [doc/integration.rst](doc/integration.rst)) |
+| `make own-tile-release` | the tile's netlist, final DEF and GDS against the hashes of release 1.0 |
+| `make cassiopeia_me-inverters` | the top's inverters after synthesis by cause |
+| `make cassiopeia_me-activity` | clock and load activity of the top's register banks on the bench workload |
 | `make help` | the flow's stage targets |
 
 `build/` holds every generated file and is never committed.
