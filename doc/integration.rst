@@ -297,7 +297,7 @@ midway between early and late. We measured it in a timing session on release
 1.1's final database (R15) with the flow's extracted parasitics and the
 functional constraints, derates included. Release 1.0's tree (R12) was 9 to 15
 ps shorter at ``pix_clk``: release 1.1 builds clock leaves of up to 40 sinks
-and has eight more clock gates.
+and has 26 clock gates where release 1.0 had 8.
 The port-register skew is the worst of the clock check in the closing run's
 whole sign-off (R15).
 
