@@ -284,6 +284,171 @@ def release_cases():
           f"{digests[1]} def {folder}/release_layout.def\n{digests[2]} gds {folder}/release_layout.gds\n")
     write("release_unparsed.hashes", f"# {HEADER}\n{digests[0]} netlist\n")
 
+
+# SPARE CELL LAYOUTS
+# A level of plain cells around one or two spare groups, each group with the tie net, clock leaf and scan
+# chain link that the flow gives it, and copies with one fault each. Instance names with escaped brackets
+# and nets whose connections and routing run over several lines are there for the check's DEF reader.
+SPARE_INPUTS = {"INVx2": ["A"], "BUFx2": ["A"], "BUFx4": ["A"], "HB2xp67": ["A"], "HB4xp67": ["A"],
+                "NAND2x1": ["A", "B"], "NOR2x1": ["A", "B"], "AND2x2": ["A", "B"], "OR2x2": ["A", "B"],
+                "XOR2x1": ["A", "B"], "AOI21x1": ["A1", "A2", "B"], "OAI21x1": ["A1", "A2", "B"],
+                "AO22x1": ["A1", "A2", "B1", "B2"]}
+PLAIN_MASTERS = ["INVx1", "NAND2x1", "BUFx2", "AO22x1", "SDFHx1", "OR2x2"]
+
+
+def spare_roles(level):
+    path = os.path.join(FOLDER, "..", "..", "..", "flow", level, "spares.tsv")
+    lines = [line.rstrip("\n").split("\t") for line in open(path) if line.strip() and not line.startswith("#")]
+    return [(role, master) for role, master in lines]
+
+
+def connections(pins, per_line=4):
+    words = [f"( {instance} {pin} )" for instance, pin in pins]
+    lines = [" ".join(words[index:index + per_line]) for index in range(0, len(words), per_line)]
+    return "\n      ".join(lines)
+
+
+def routed_net(name, pins, use="SIGNAL"):
+    return (f"    - {name} {connections(pins)} + USE {use}\n"
+            "      + ROUTED M2 ( 16200 20115 ) ( 18900 * )\n"
+            "      NEW M3 ( 18900 20115 ) ( * 20655 )\n"
+            "      NEW M2 ( 18900 20655 ) VIA23 ;\n")
+
+
+def spare_layout(level="me_tile", groups=((16.2, 19.98),), cells=1000, area=(2.0, 2.0, 38.0, 38.0), die=(80, 40),
+                 spares=True, drop_role=None, master=None, status=None, untied=None, clock="leaf", si_open=None,
+                 far_cell=False, moved=None, used_output=None, truncate=False, several=False):
+    roles = spare_roles(level)
+    components = []
+    nets = []
+
+    def place(name, master_name, x, y, state="PLACED", source=""):
+        components.append(f"    - {name} {master_name}_ASAP7_75t_L{source} + {state} ( {round(x * 1000)} "
+                          f"{round(y * 1000)} ) N ;")
+
+    # PLAIN CELLS
+    # The clock buffer, the scan output buffer, a tie cell and the chain's first flop count among them.
+    place("clkbuf_1_0_pix_clk", "BUFx4", 20.0, 22.0)
+    place("output12", "BUFx2", 30.0, 2.16)
+    place("tie_high_0", "TIEHIx1", 10.0, 10.0)
+    place("u_core.s1_sum\\[0\\]$_DFF_P_", "SDFHx1", 14.0, 18.9)
+    plain = cells - 4
+    columns = 30
+    rows = -(-plain // columns)
+    x0, y0, x1, y1 = area
+    for index in range(plain):
+        column, row = index % columns, index // columns
+        x = x0 + column * (x1 - x0) / columns
+        y = y0 + round(row * (y1 - y0) / rows / 0.27) * 0.27
+        master_name = PLAIN_MASTERS[index % len(PLAIN_MASTERS)]
+        name = f"u_core.g_lane\\[{index % 4}\\].s2_mix\\[{index}\\]$_DFF_P_" if master_name == "SDFHx1" else f"_{index}_"
+        if far_cell and index == plain - 1:
+            x, y = 70.0, 20.25
+        place(name, master_name, x, y)
+    # Fill, tap and decap cells, which are not counted.
+    for index in range(6):
+        place(f"FILLER_{index}", "FILLER" if index % 2 else "FILLERxp5", 40.0 + index, 2.16, source=" + SOURCE DIST")
+    place("TAP_0", "TAPCELL", 1.08, 1.08, state="FIXED", source="\n      + SOURCE DIST\n     ")
+    place("DECAP_0", "DECAPx2", 45.0, 2.16, source=" + SOURCE DIST")
+
+    # SPARE GROUPS
+    clock_pins = [("clkbuf_1_0_pix_clk", "Y")]
+    scan_pins = [("PIN", "scan_en")]
+    # Several faults at once: an enable net without a driver, a clock from a gate and a padded group number.
+    if several:
+        nets.append("    - spare_0_enable ( spare_0_flop0 SE ) + USE SIGNAL ;\n")
+        nets.append("    - gated_clock ( _3_ Y ) ( spare_0_flop1 CLK ) + USE CLOCK ;\n")
+        components.append(f"    - spare_00_buf BUFx2_ASAP7_75t_L + FIXED ( {round((groups[0][0] + 6.48) * 1000)} "
+                          f"{round(groups[0][1] * 1000)} ) N ;")
+    chain_from = ("u_core.s1_sum\\[0\\]$_DFF_P_", "QN")
+    for group, (gx, gy) in enumerate(groups if spares else ()):
+        tie = f"spare_{group}_tie"
+        tie_pins = [(tie, "L")]
+        flops = []
+        for slot, (role, master_name) in enumerate(roles):
+            name = f"spare_{group}_{role}"
+            if role == drop_role:
+                continue
+            kit_name = (master or {}).get(role, master_name)
+            x = gx + (slot % 5) * 1.62
+            y = gy + (slot // 5) * 0.27
+            if moved == role:
+                x += 20.0
+            state = (status or {}).get(role, "FIXED")
+            components.append(f"    - {name} {kit_name} + {state} ( {round(x * 1000)} {round(y * 1000)} ) N ;")
+            cell = master_name.split("_")[0]
+            if cell == "SDFHx1":
+                flops.append(name)
+                tie_pins.append((name, "D"))
+                continue
+            if cell == "TIELOx1":
+                continue
+            for pin in SPARE_INPUTS[cell]:
+                if untied != (role, pin):
+                    tie_pins.append((name, pin))
+            if role == used_output:
+                nets.append(f"    - {name}_y ( {name} Y ) ( _0_ A ) + USE SIGNAL ;\n")
+            elif slot % 3 == 0:
+                nets.append(f"    - {name}_y ( {name} Y ) + USE SIGNAL ;\n")
+        if drop_role != "tie":
+            nets.append(routed_net(f"spare_{group}_low", tie_pins))
+        for index, flop in enumerate(flops):
+            if (clock, index) not in (("port", 1), ("none", 0)) and not (several and index == 1):
+                clock_pins.append((flop, "CLK"))
+            if not (several and index == 0):
+                scan_pins.append((flop, "SE"))
+            link = f"spare_{group}_chain_{index}"
+            loads = [] if si_open == flop.split("_")[-1] else [(flop, "SI")]
+            nets.append(f"    - {link} {connections([chain_from] + loads)} + USE SIGNAL ;\n")
+            chain_from = (flop, "QN")
+    nets.append(f"    - scan_out_link {connections([chain_from, ('output12', 'A')])} + USE SIGNAL ;\n")
+    pix_clk = [("PIN", "pix_clk"), ("clkbuf_1_0_pix_clk", "A")]
+    if clock == "port" and spares:
+        pix_clk.append(("spare_0_flop1", "CLK"))
+    nets.append(routed_net("pix_clk", pix_clk, use="CLOCK"))
+    nets.append(routed_net("clknet_1_0_pix_clk", clock_pins, use="CLOCK"))
+    nets.append(routed_net("scan_en", scan_pins))
+    nets.append("    - scan_out[0] ( output12 Y ) ( PIN scan_out[0] ) + USE SIGNAL ;\n")
+    nets.append(routed_net("_0001_", [("_1_", "Y"), ("_2_", "A"), ("_6_", "A")]))
+
+    ports = [("pix_clk", "INPUT"), ("scan_en", "INPUT"), ("scan_out[0]", "OUTPUT")]
+    pins = [f"    - {port} + NET {port} + DIRECTION {direction} + USE SIGNAL\n"
+            f"      + PORT\n        + LAYER M4 ( -12 -12 ) ( 12 12 )\n        + PLACED ( {1000 + 2000 * index} 0 ) N ;"
+            for index, (port, direction) in enumerate(ports)]
+    lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', f"DESIGN {level} ;",
+             "UNITS DISTANCE MICRONS 1000 ;", f"DIEAREA ( 0 0 ) ( {die[0] * 1000} {die[1] * 1000} ) ;",
+             f"COMPONENTS {len(components)} ;", *components, "END COMPONENTS",
+             f"PINS {len(pins)} ;", *pins, "END PINS", "SPECIALNETS 1 ;",
+             "    - VDD ( * VDD ) + USE POWER\n      + ROUTED M1 18 + SHAPE FOLLOWPIN ( 1080 1080 ) ( 79000 * ) ;",
+             "END SPECIALNETS", f"NETS {len(nets)} ;", "".join(nets).rstrip("\n"), "END NETS", "END DESIGN"]
+    text = "\n".join(lines) + "\n"
+    if truncate:
+        text = text[:text.index("    - scan_en (")]
+    return f"# {HEADER}\n" + text
+
+
+def spare_cases():
+    write("spare_good.def", spare_layout())
+    write("spare_top_good.def", spare_layout("cassiopeia_me", groups=((12.0, 19.98), (56.0, 19.98)), cells=2000,
+                                             area=(2.0, 2.0, 78.0, 38.0)))
+    write("spare_none.def", spare_layout(spares=False))
+    write("spare_missing_role.def", spare_layout(drop_role="nand2"))
+    write("spare_wrong_master.def", spare_layout(master={"nand2": "NAND2x2_ASAP7_75t_L"}))
+    write("spare_placed.def", spare_layout(status={"buf": "PLACED"}))
+    write("spare_untied.def", spare_layout(untied=("aoi21", "B")))
+    write("spare_clock_none.def", spare_layout(clock="none"))
+    write("spare_clock_port.def", spare_layout(clock="port"))
+    write("spare_off_chain.def", spare_layout(si_open="flop1"))
+    write("spare_output_used.def", spare_layout(used_output="buf"))
+    write("spare_few.def", spare_layout(cells=1600))
+    write("spare_many.def", spare_layout(cells=700))
+    write("spare_far.def", spare_layout(far_cell=True))
+    write("spare_spread.def", spare_layout(moved="xor2"))
+    write("spare_truncated.def", spare_layout(truncate=True))
+    write("spare_several.def", spare_layout(several=True))
+    write("spare_groups_unparsed.tsv", f"# {HEADER}\ninv0 INVx2_ASAP7_75t_L\n")
+
+
 if __name__ == "__main__":
     ir_cases()
     slvt_cases()
@@ -291,3 +456,4 @@ if __name__ == "__main__":
     scan_cases()
     four_state_cases()
     release_cases()
+    spare_cases()
