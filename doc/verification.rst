@@ -261,6 +261,57 @@ release 1.0. Three checks of our own were added:
   equal (R14), and, in the trial, a netlist whose registers store
   complements (R13), where the sign-off RTL check fails.
 
+Spare cells
+-----------
+
+The layout flow places groups of spare cells at both levels for metal-only
+changes. Each level's group is listed in ``flow/LEVEL/spares.tsv`` (one role
+and master a line), which the flow and the check both read. The tile's group
+has 15 cells and the top's 16, since the top also keeps a second delay cell.
+``make own-spare-cells`` checks each level's final DEF against its list with
+``scripts/signoff/spare_cells.py``, which reads the DEF and the LEFs itself.
+Each finding prints a ``FAIL spare cells LEVEL:`` line, and the group table
+(lower left corner and size in um, cells) goes to
+``build/own_signoff/spares/LEVEL.rpt`` for the integration notes. The DEF of
+each level is a make variable (``SPARE_DEF_me_tile``,
+``SPARE_DEF_cassiopeia_me``), and so is the tile's abstract
+(``SPARE_TILE_LEF``).
+
+A level passes when all of these hold:
+
+- Every instance named ``spare_<group>_<role>`` has a role of the list, with
+  the group number in decimal without leading zeros, and every group has
+  every role on the listed master.
+- Every spare instance is FIXED, and each group fits in a 15 um square.
+- The group's tie cell drives one net that reaches every input of its gates
+  and delay cells and the D pin of both flops. No gate output reaches another
+  pin.
+- Each spare flop has its clock on a net driven by a buffer or inverter (a
+  clock tree leaf, neither a port nor a gate), SE and SI on nets with a
+  driver, and QN reaching at least one other pin, through buffers if need be.
+- The spare cells number 1 % to 2 % of the level's standard cells.
+- Every standard cell's centre lies within 30 um of the nearest point of some
+  group's box.
+
+Standard cells are the components whose LEF class is CORE, tie cells
+included, spare cells aside. Fill, decap and tap cells (CORE SPACER and CORE
+WELLTAP) and the macros are not counted, and the check prints each count.
+The 15 um square is twice the length of the top's group laid out in a
+single row (7.5 um) and half the reach.
+
+The release 1.1 layouts predate the spare cells. On R15's final DEFs the
+check fails at both levels with ``no spare cells``, among 10,405 standard
+cells in the tile and 59,525 at the top. It read the top's DEF (250 MB) in
+3.9 s, and a copy of it with 60 groups added in 5.6 s.
+
+Its cases in tests/cases/signoff pass one group of the tile and two of the
+top. The others fail, each with the line of its fault: no spare cells, a
+missing role, a wrong master, a cell that is only PLACED, an untied input, a
+used output, a flop clock on no net, on the port or from a gate, an enable
+without a driver, SI open, too few and too many cells, a cell out of reach,
+a spread group, a padded group number, a cut DEF, a missing DEF, an unparsed
+list and a LEF without cells.
+
 What is not covered
 -------------------
 
