@@ -47,8 +47,11 @@ foreach sdc [setting SYNTH_SDC] {
 
 # BUILD
 # SYNTH_TRIES builds so many times from other seeds and keeps the best by synthesis's own estimate.
+# SYNTH_GOAL (balanced by default) names what counts most beside the constraints.
 set tries [optional SYNTH_TRIES]
-synthesize -effort [setting SYNTH_EFFORT] {*}[expr {$tries eq "" ? {} : [list -tries $tries]}] -stages $out_dir/stages
+set goal [optional SYNTH_GOAL]
+synthesize -effort [setting SYNTH_EFFORT] {*}[expr {$goal eq "" ? {} : [list -goal $goal]}] \
+    {*}[expr {$tries eq "" ? {} : [list -tries $tries]}] -stages $out_dir/stages
 
 # RESULTS
 write_netlist $out_dir/netlist.v
