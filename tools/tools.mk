@@ -56,3 +56,11 @@ HANDOFF_THREADS := 2
 define run_handoff
 	$(PNR_TOOL) -exit -no_init -no_splash -threads $(HANDOFF_THREADS) $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 endef
+
+# OPEN TIMER
+# $(call run_open_timer,SCRIPT,LOG): a session in the open timer that the sign-off command runs.
+OPEN_TIMER := openroad
+OPEN_TIMER_THREADS := 4
+define run_open_timer
+	$(OPEN_TIMER) -exit -no_init -no_splash -threads $(OPEN_TIMER_THREADS) $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
+endef
