@@ -25,6 +25,7 @@ help:
 	@echo "make cassiopeia_me-activity  load and clock activity of the top's register banks in the bench's workload run"
 	@echo "make cassiopeia_me-activity-selftest  the activity script on its test cases"
 	@echo "make LEVEL-inverters  inverters of the synthesized level by cause (inverters-selftest: its cases)"
+	@echo "make timer-compare    one path of the top in the read-back's timer and sign-off's, arc by arc (HANDOFF_DIR: the views)"
 	@echo "make LEVEL-clean      removes the level's build folders"
 
 include tools/tools.mk

@@ -284,6 +284,96 @@ def release_cases():
           f"{digests[1]} def {folder}/release_layout.def\n{digests[2]} gds {folder}/release_layout.gds\n")
     write("release_unparsed.hashes", f"# {HEADER}\n{digests[0]} netlist\n")
 
+
+# TIMER COMPARISON REPORTS
+# One short register path as the session writes it: the timer's path report with and without derates and
+# each cell arc's table delay. The second timer adds 4.5 ps beyond the table to one arc.
+def timer_path(extra=0.0, renamed=None):
+    launch = [("port", "pix_clk", "in", "^", 10.0, 30.0, 7.2),
+              ("wire", "clkbuf_0_pix_clk/A", "BUFx12f_ASAP7_75t_L", "^", 4.0, 33.0, None),
+              ("cell", "clkbuf_0_pix_clk/Y", "BUFx12f_ASAP7_75t_L", "^", 25.0, 25.8, 17.0),
+              ("wire", "u_output.south_even$_DFF_P_/CLK", "SDFHx1_ASAP7_75t_L", "^", 1.5, 26.0, None)]
+    data = [("cell", "u_output.south_even$_DFF_P_/QN", "SDFHx1_ASAP7_75t_L", "v", 80.0, 56.0, 3.6),
+            ("wire", "_000001_/A1", "OA331x1_ASAP7_75t_L", "v", 0.2, 56.1, None),
+            ("cell", "_000001_/Y", "OA331x1_ASAP7_75t_L", "v", 47.0 + extra, 19.2, 0.6),
+            ("wire", "hold1/A", "HB2xp67_ASAP7_75t_L", "v", 0.1, 19.2, None),
+            ("cell", "hold1/Y", "HB2xp67_ASAP7_75t_L", "v", 38.0, 17.6, 0.6),
+            ("wire", "u_output.prediction$_DFF_P_/D", "SDFHx1_ASAP7_75t_L", "v", 0.1, 17.6, None)]
+    capture = [("port", "pix_clk", "in", "^", 9.0, 29.5, 6.7),
+               ("wire", "clkbuf_0_pix_clk/A", "BUFx12f_ASAP7_75t_L", "^", 3.5, 31.0, None),
+               ("cell", "clkbuf_0_pix_clk/Y", "BUFx12f_ASAP7_75t_L", "^", 24.0, 25.4, 16.8),
+               ("wire", "u_output.prediction$_DFF_P_/CLK", "SDFHx1_ASAP7_75t_L", "^", 1.2, 25.5, None)]
+    if renamed:
+        data[2] = (data[2][0], renamed) + data[2][2:]
+    return {"launch": launch, "data": data, "capture": capture}
+
+
+def timer_checks(path, late, early):
+    lines = ["Startpoint: u_output.south_even$_DFF_P_", "            (rising edge-triggered flip-flop clocked by pix_clk)",
+             "Endpoint: u_output.prediction$_DFF_P_", "          (rising edge-triggered flip-flop clocked by pix_clk)",
+             "Path Group: pix_clk", "Path Type: max", "",
+             "Fanout       Cap      Slew     Delay      Time   Description", "-" * 85]
+
+    def points(arcs, derate, time):
+        for kind, pin, cell, edge, delay, slew, load in arcs:
+            delay *= derate
+            time += delay
+            if load is None:
+                lines.append(f"{'':16}{slew:10.4f}{delay:10.4f}{time:10.4f} {edge} {pin} ({cell})")
+            else:
+                lines.append(f"{1:6d}{load:10.4f}{slew:10.4f}{delay:10.4f}{time:10.4f} {edge} {pin} ({cell})")
+        return time
+
+    lines.append(f"{'':20}{0.0:10.4f}{0.0:10.4f}   clock pix_clk (rise edge)")
+    lines.append(f"{'':20}{0.0:10.4f}{0.0:10.4f}   clock source latency")
+    arrival = points(path["data"], late, points(path["launch"], late, 0.0))
+    lines.append(f"{'':36}{arrival:10.4f}   data arrival time")
+    lines.append("")
+    lines.append(f"{'':20}{842.0:10.4f}{842.0:10.4f}   clock pix_clk (rise edge)")
+    lines.append(f"{'':20}{0.0:10.4f}{842.0:10.4f}   clock source latency")
+    required = points(path["capture"], early, 842.0)
+    crpr = (late - early) * 10.0
+    for delay, text in ((-25.0, "clock uncertainty"), (crpr, "clock reconvergence pessimism"),
+                        (-16.9, "library setup time")):
+        required += delay
+        lines.append(f"{'':20}{delay:10.4f}{required:10.4f}   {text}")
+    lines += [f"{'':36}{required:10.4f}   data required time", "-" * 85,
+              f"{'':36}{required:10.4f}   data required time", f"{'':36}{-arrival:10.4f}   data arrival time", "-" * 85,
+              f"{'':36}{required - arrival:10.4f}   slack (MET)"]
+    return lines, required - arrival
+
+
+def timer_report(timer, path, end=True, unparsed=False):
+    derated, slack = timer_checks(path, 1.05, 0.95)
+    underated, _ = timer_checks(path, 1.0, 1.0)
+    if unparsed:
+        derated.insert(20, "   0.2 _000001_/A1 ??")
+    lines = [f"timer {timer}", "units ps fF", "netlist cassiopeia_me.v", "spef cassiopeia_me_SS.spef",
+             "sdc cassiopeia_me_func.sdc", "from u_output.south_even$_DFF_P_", "to u_output.prediction$_DFF_P_/D",
+             "data_start u_output.south_even$_DFF_P_/QN", f"slack_ps {slack:.4f}", "== path derated"] + derated
+    for side, arcs in (("max", path["launch"] + path["data"]), ("min", path["capture"])):
+        for before, after in zip(arcs, arcs[1:]):
+            if after[0] != "cell":
+                continue
+            table = 47.0 if after[1] == path["data"][2][1] else after[4]
+            lines += [f"== dcalc {side} {before[1]} {after[1]}", f"Cell: {after[2]}",
+                      f"{before[1].split('/')[-1]} {before[3]} -> {after[1].split('/')[-1]} {after[3]}",
+                      f"Table value = {table:.4f}", f"Delay = {table:.4f}", f"Slew = {after[5]:.4f}"]
+    lines += ["== path underated"] + underated
+    if end:
+        lines.append("done")
+    return "\n".join(lines) + "\n"
+
+
+def timer_cases():
+    write("timer_signoff.rpt", timer_report("signoff", timer_path()))
+    write("timer_readback.rpt", timer_report("readback", timer_path(extra=4.5)))
+    cut = timer_report("readback", timer_path(extra=4.5)).splitlines()
+    write("timer_truncated.rpt", "\n".join(cut[:len(cut) // 2]) + "\n")
+    write("timer_other_pins.rpt", timer_report("readback", timer_path(extra=4.5, renamed="_000002_/Y")))
+    write("timer_unparsed.rpt", timer_report("readback", timer_path(extra=4.5), unparsed=True))
+
+
 if __name__ == "__main__":
     ir_cases()
     slvt_cases()
@@ -291,3 +381,4 @@ if __name__ == "__main__":
     scan_cases()
     four_state_cases()
     release_cases()
+    timer_cases()

@@ -160,6 +160,7 @@ Other targets:
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, then our own checks |
 | `make ci-floorplan` | our floorplan and scan target check of the placed levels |
 | `make handoff` | the hand-off views of both levels in build/handoff, each read back, and their manifest (integration notes: [doc/integration.rst](doc/integration.rst)) |
+| `make timer-compare` | one setup path of the top timed on the hand-off views by the read-back's timer and by sign-off's, compared arc by arc (`HANDOFF_DIR` points at a build's views) |
 | `make own-tile-release` | the tile's netlist, final DEF and GDS against the hashes of release 1.0 |
 | `make cassiopeia_me-inverters` | the top's inverters after synthesis by cause |
 | `make cassiopeia_me-activity` | clock and load activity of the top's register banks on the bench workload |
