@@ -66,7 +66,8 @@ endef
 
 # LEVELS
 # Each level's flow/LEVEL/config.mk adds its name to LEVELS and sets LEVEL_top, LEVEL_rtl,
-# LEVEL_sdc, LEVEL_synth_effort, LEVEL_same_polarity and the equivalence settings, may set LEVEL_synth_tries, and may set LEVEL_macro_libs
+# LEVEL_sdc, LEVEL_synth_effort, LEVEL_same_polarity and the equivalence settings, may set LEVEL_synth_tries and
+# LEVEL_synth_goal, and may set LEVEL_macro_libs
 # (Liberty of macros and hardened blocks), LEVEL_macro_gds (their GDS, for the stream) and
 # LEVEL_blackboxes. Its stage settings are in flow/LEVEL/config.tcl.
 LEVELS :=
@@ -83,7 +84,7 @@ define synth_rules
 $(1)-synth: $(BUILD)/$(1)/1_synth.v
 
 $(BUILD)/$(1)/keys/1_synth.key: $$($(1)_rtl) $$($(1)_macro_libs) $$(wildcard constraints/$(1)/*.sdc) tools/synth.tcl tools/tools.mk FORCE
-	$$(call update_key,$$@,$$(filter-out FORCE,$$^),$$($(1)_top) $$($(1)_rtl) $$($(1)_sdc) $$($(1)_synth_effort) $$($(1)_synth_tries) $$($(1)_same_polarity) $$($(1)_blackboxes) $(KIT_LIBS_SLOW) $(KIT_DONT_USE) $(TOOL_VERSIONS),true)
+	$$(call update_key,$$@,$$(filter-out FORCE,$$^),$$($(1)_top) $$($(1)_rtl) $$($(1)_sdc) $$($(1)_synth_effort) $$($(1)_synth_tries)$$(if $$($(1)_synth_goal), goal $$($(1)_synth_goal)) $$($(1)_same_polarity) $$($(1)_blackboxes) $(KIT_LIBS_SLOW) $(KIT_DONT_USE) $(TOOL_VERSIONS),true)
 
 $(BUILD)/$(1)/1_synth.v: export SYNTH_TOP = $$($(1)_top)
 $(BUILD)/$(1)/1_synth.v: export SYNTH_FILES = $$($(1)_rtl)
@@ -91,6 +92,7 @@ $(BUILD)/$(1)/1_synth.v: export SYNTH_SDC = $$($(1)_sdc)
 $(BUILD)/$(1)/1_synth.v: export SYNTH_EFFORT = $$($(1)_synth_effort)
 $(BUILD)/$(1)/1_synth.v: export SYNTH_SAME_POLARITY = $$($(1)_same_polarity)
 $(BUILD)/$(1)/1_synth.v: export SYNTH_TRIES = $$($(1)_synth_tries)
+$(BUILD)/$(1)/1_synth.v: export SYNTH_GOAL = $$($(1)_synth_goal)
 $(BUILD)/$(1)/1_synth.v: export SYNTH_LIBS = $(KIT_LIBS_SLOW)
 $(BUILD)/$(1)/1_synth.v: export SYNTH_MACRO_LIBS = $$($(1)_macro_libs)
 $(BUILD)/$(1)/1_synth.v: export SYNTH_BLACKBOXES = $$($(1)_blackboxes)
@@ -110,7 +112,8 @@ define stage_rules
 $(1)-$(2): $(BUILD)/$(1)/$(3).odb
 
 $(BUILD)/$(1)/keys/$(3).key: $(5) flow/common/$(4).tcl flow/common/setup.tcl flow/common/kit.tcl \
-        $$(wildcard flow/$(1)/*.tcl) $$(wildcard constraints/$(1)/*.sdc) tools/tools.mk $$(wildcard tools/*.tcl) FORCE
+        $$(wildcard flow/$(1)/*.tcl) $$(wildcard constraints/$(1)/*.sdc) tools/tools.mk $$(wildcard tools/*.tcl) \
+        $$(if $$(filter stitch,$(2)),flow/common/spare_cells.tcl $$(wildcard flow/$(1)/spares.tsv)) FORCE
 	$$(call update_key,$$@,$$(filter-out FORCE,$$^),$(KIT_LIBS_SLOW) $(KIT_LEFS) $(KIT_DONT_USE) $(TOOL_VERSIONS),tclsh flow/common/settings.tcl flow/$(1)/config.tcl $(2))
 
 $(BUILD)/$(1)/$(3).odb: export LEVEL_CONFIG = flow/$(1)/config.tcl

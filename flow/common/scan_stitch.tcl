@@ -32,6 +32,11 @@ proc is_tie {master} {
     return 1
 }
 
+# SPARE CELLS
+if {[info exists spare(groups)]} {
+    source flow/common/spare_cells.tcl
+}
+
 # SCAN FLOPS AND PORTS
 set flops {}
 foreach inst [$block getInsts] {

@@ -54,6 +54,18 @@ set place(seed) 1
 set stitch(exclude) {}
 set stitch(strip_height) 2.7
 
+# SPARE CELLS
+# Ten groups on a grid of two columns and five rows over the core, placed ahead of stitching.
+set spare(groups) flow/me_tile/spares.tsv
+set spare(clock) pix_clk
+set spare(pitch) {17.7 14.6}
+set spare(reach) 30
+set spare(reach_margin) 3
+set spare(sample) 3
+set spare(fill_pitch) 6
+set spare(search) 10
+set spare(macro_halo) 1.0
+
 # DETAILED PLACEMENT
 set detail(max_displacement) 20
 
