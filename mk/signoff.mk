@@ -6,7 +6,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_LEVELS := me_tile cassiopeia_me
 SIGNOFF_BUILD := me_tile-gds views cassiopeia_me-gds cassiopeia_me-scan-check
 OWN_CHECKS := own-flat-timing own-port-skew own-clock-slew own-scan-shift own-four-state own-slvt own-ir-sum \
-    own-tile-release sim-gate-latency
+    own-spare-cells sim-gate-latency
 
 # LIMITS
 # The specification's: SLVT at most 28 % of the cells at each level (Clocks and test), and static IR
@@ -164,10 +164,26 @@ own-ir-sum:
 	python3 $(OWN_SCRIPTS)/ir_sum.py --report $(IR_REPORTS) --limit-pct $(IR_LIMIT_PCT)
 
 # TILE OF RELEASE 1.0
-# The tile is released: its synthesized netlist, final DEF and final GDS (write times aside) must hash as
-# in release 1.0.
+# Release 1.1 kept the tile of release 1.0, and this check held it there. Release 1.2 places the tile again
+# with its spare cells, so the check is no longer part of make signoff.
 own-tile-release:
 	python3 $(OWN_SCRIPTS)/release_hashes.py --expect runs/me_tile-release-1.0.hashes --label "tile of release 1.0"
+
+# RELEASE HASHES
+# make release-hashes writes each level's synthesized netlist, final DEF and final GDS (write times aside)
+# as hashes, for a later metal-only release to compare against. RELEASE names the release.
+RELEASE ?= 1.2
+RELEASE_COMMIT ?= $(shell git rev-parse --short HEAD)
+.PHONY: release-hashes
+release-hashes:
+	@for level in $(SIGNOFF_LEVELS); do \
+	    python3 $(OWN_SCRIPTS)/release_hashes.py --write --label "$$level of release $(RELEASE)" \
+	        --expect runs/$$level-release-$(RELEASE).hashes --path netlist=$(BUILD)/$$level/1_synth.v \
+	        --path def=$(BUILD)/$$level/11_final.def --path gds=$(BUILD)/$$level/11_final.gds \
+	        --comment "The $$level of release $(RELEASE) (commit $(RELEASE_COMMIT)): SHA-256 of the synthesized netlist and of" \
+	        --comment "the final DEF, and of the final GDS with its write times set to zero (scripts/gds_hash.py)." \
+	        --comment "Written by make release-hashes." || exit 1; \
+	done
 
 # SELF-TEST
 # Each case of tests/cases/signoff/cases.tsv runs a check on a generated input and must print its line

@@ -7,6 +7,10 @@ cassiopeia_me_sdc := constraints/cassiopeia_me/func.sdc
 cassiopeia_me_synth_effort := max
 # Four builds from other seeds, the best by synthesis's estimate: builds of one text differ by about 1 %.
 cassiopeia_me_synth_tries := 4
+# Builds aimed at area rate as well as the balanced ones by synthesis's estimate, meet the clock with more
+# to spare (4 ps against 1 ps) and hold about 130 fewer cells, which keeps the top under its cell limit of
+# 36,000 whatever the draw of the tile's views.
+cassiopeia_me_synth_goal := area
 # Every register stores its RTL value: the sign-off RTL check pairs registers by name and does not pair a
 # complemented one, so the complemented registers are named in the RTL (suffix _n).
 cassiopeia_me_same_polarity := 1

@@ -53,6 +53,20 @@ set stitch(hooks) {flow/cassiopeia_me/scan_common.tcl flow/cassiopeia_me/scan_ch
 set stitch(first_stages) {*_sync?meta*}
 set stitch(tile_chains) build/me_tile/reports/scan_chains.rpt
 
+# SPARE CELLS
+# A grid of 40 um leaves every point of an open area within 28.3 um of a group. Points over macros move
+# to the nearest free place within 20 um, and placed cells still farther than 24 um from a group get
+# one beside them, because legalization can move a cell by a few microns.
+set spare(groups) flow/cassiopeia_me/spares.tsv
+set spare(clock) pix_clk
+set spare(pitch) {}
+set spare(reach) 30
+set spare(reach_margin) 3
+set spare(sample) 3
+set spare(fill_pitch) 6
+set spare(search) 20
+set spare(macro_halo) 2.0
+
 # DETAILED PLACEMENT
 set detail(max_displacement) 20
 
@@ -78,10 +92,25 @@ set clock(max_displacement) 20
 # Repair has built the scan enable's tree with up to 247 loads a net at the top, where the flops of a bank
 # sit close together. The bound only has to catch a net that got no tree at all.
 set clock(scan_enable_fanout) 256
+# Port registers ahead of the mean: the key banks' clock gates and the north stage's leaves are hung on
+# earlier tree nets (port_clock_tap.tcl). A lead of 20 ps at the fast corner is about 32 ps at the slow
+# one, inside the clock check's limit of 5 % of the period (42.1 ps) for registers on port paths.
+set clock(port_lead) 20
+set clock(port_tap_gates) {*u_north.u_*_gate.u_icg}
+set clock(port_tap_registers) {u_pass.north_stage*}
+set clock(port_tap_share) 0.75
+set clock(port_tap_buffer) BUFx6f_ASAP7_75t_L
+set clock(port_tap_reach) 120
+set clock(port_tap_distance_price) 0.05
+set clock(port_tap_trials) 8
+set clock(port_tap_tolerance) 3
 set clock(sram_master) fakeram7_256x256
 set clock(sram_clock_pin) clk
 set clock(sram_count) 12
-set clock(sram_lead) 50
+# The lead counts from each SRAM's earliest write register, since the key banks now run ahead of the
+# address register.
+set clock(sram_lead) 45
+set clock(sram_lead_from) earliest
 set clock(sram_buffer) BUFx6f_ASAP7_75t_L
 set clock(sram_buffer_offset) 2.0
 set clock(sram_branch_guess) 20
@@ -91,7 +120,7 @@ set clock(sram_distance_price) 0.02
 set clock(sram_trials) 20
 set clock(sram_tolerance) 3
 set clock(pre_tree_hooks) flow/cassiopeia_me/sram_clock_off.tcl
-set clock(tree_hooks) {flow/cassiopeia_me/clock_common.tcl flow/cassiopeia_me/sram_clock_on.tcl
+set clock(tree_hooks) {flow/cassiopeia_me/clock_common.tcl flow/cassiopeia_me/port_clock_tap.tcl flow/cassiopeia_me/sram_clock_on.tcl
     flow/cassiopeia_me/scan_common.tcl flow/cassiopeia_me/scan_reorder.tcl}
 set clock(hooks) {flow/cassiopeia_me/clock_common.tcl flow/cassiopeia_me/clock_report.tcl}
 

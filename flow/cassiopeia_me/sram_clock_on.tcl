@@ -2,36 +2,7 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# FREE-RUNNING TREE
-# Nets of the pix_clk tree ahead of any clock gate, found from the port through buffers and inverters, with
-# the driver of each and whether it carries the clock inverted.
-set clock_net [[$block findBTerm [get_full_name [get_ports pix_clk]]] getNet]
-set tree_nets {}
-set front [list $clock_net 0]
-while {[llength $front]} {
-    set front [lassign $front net inverted]
-    foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] ne "INPUT"} continue
-        set inst [$iterm getInst]
-        set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
-        if {$cell eq ""} continue
-        set buffer [get_property $cell is_buffer]
-        if {!$buffer && ![get_property $cell is_inverter]} continue
-        foreach output [$inst getITerms] {
-            if {[$output getIoType] ne "OUTPUT" || [$output getNet] eq "NULL"} continue
-            set child [$output getNet]
-            set child_inverted [expr {$buffer ? $inverted : !$inverted}]
-            if {!$child_inverted} {
-                lappend tree_nets [list $child [get_pins [$inst getName]/[[$output getMTerm] getName]] \
-                    {*}[$inst getLocation]]
-            }
-            lappend front $child $child_inverted
-        }
-    }
-}
-if {![llength $tree_nets]} {
-    stage_error "the pix_clk tree has no buffers"
-}
+set tree_nets [free_running_tree_nets]
 puts "clock tree: [llength $tree_nets] nets of the free-running pix_clk tree"
 
 # SRAM BRANCHES
@@ -138,7 +109,7 @@ foreach inst [sram_instances] {
     if {![llength $writers]} {
         stage_error "$name has no write registers"
     }
-    set target [expr {[mean_arrival $writers arrival_min_rise] - $clock(sram_lead)}]
+    set target [expr {[writer_reference $writers] - $clock(sram_lead)}]
 
     # The pins face the channel, on the macro's west edge unless it is mirrored.
     set iterm [$inst findITerm $clock(sram_clock_pin)]

@@ -4,7 +4,8 @@
 The expected file has one line a view: HASH KIND PATH, with KIND netlist, def or gds, and # for comments.
 A GDS is hashed with its write times set to zero (scripts/gds_hash.py), the others as they are.
 --path KIND=PATH reads another file for a kind. Exit 1 on a missing file or a hash that differs, 2 on an
-expected file that can't be read.
+expected file that can't be read. With --write, the files named by --path are hashed into the expected file
+instead, under the --comment lines.
 """
 
 import argparse
@@ -18,11 +19,36 @@ from gds_hash import masked_hash  # noqa: E402
 KINDS = ("netlist", "def", "gds")
 
 
+def digest_of(kind, path):
+    if kind == "gds":
+        return masked_hash(path)
+    return hashlib.sha256(open(path, "rb").read()).hexdigest()
+
+
+def write(args, paths):
+    if sorted(paths) != sorted(KINDS):
+        print(f"FAIL {args.label}: --write needs a --path for each of {', '.join(KINDS)}")
+        return 2
+    lines = [f"# {line}" for line in args.comment]
+    for kind in KINDS:
+        try:
+            lines.append(f"{digest_of(kind, paths[kind])} {kind} {paths[kind]}")
+        except (OSError, ValueError) as error:
+            print(f"FAIL {args.label}: {kind} {paths[kind]}: {error}")
+            return 1
+    with open(args.expect, "w") as out:
+        out.write("\n".join(lines) + "\n")
+    print(f"{args.label}: wrote {args.expect}")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--expect", required=True)
     parser.add_argument("--label", default="release hashes")
     parser.add_argument("--path", action="append", default=[])
+    parser.add_argument("--write", action="store_true")
+    parser.add_argument("--comment", action="append", default=[])
     args = parser.parse_args()
 
     overrides = {}
@@ -32,6 +58,9 @@ def main():
             print(f"FAIL {args.label}: bad --path {item}")
             return 2
         overrides[kind] = path
+
+    if args.write:
+        return write(args, overrides)
 
     try:
         lines = open(args.expect).read().splitlines()
@@ -55,10 +84,7 @@ def main():
     for digest, kind, path in expected:
         path = overrides.get(kind, path)
         try:
-            if kind == "gds":
-                actual = masked_hash(path)
-            else:
-                actual = hashlib.sha256(open(path, "rb").read()).hexdigest()
+            actual = digest_of(kind, path)
         except (OSError, ValueError) as error:
             print(f"FAIL {args.label}: {kind} {path}: {error}")
             failed = True
