@@ -54,21 +54,31 @@ set stitch(first_stages) {*_sync?meta*}
 set stitch(tile_chains) build/me_tile/reports/scan_chains.rpt
 
 # SPARE CELLS
-# A grid of 40 um leaves every point of an open area within 28.3 um of a group. Points over macros move
-# to the nearest free place within 20 um, and placed cells still farther than 24 um from a group get
-# one beside them, because legalization can move a cell by a few microns.
+# No regular grid: most of the top is open rows without cells, so groups go to the candidate places of a
+# 6 um grid that bring the most points of the free rows, every 2 um, and of the pins within 28.5 um. A
+# point between samples is then at most 1.4 um farther, inside the 30 um asked for. Only placed cells, or
+# only the channels and bands, left repair buffers beyond reach (R16).
 set spare(groups) flow/cassiopeia_me/spares.tsv
 set spare(clock) pix_clk
 set spare(pitch) {}
 set spare(reach) 30
-set spare(reach_margin) 3
-set spare(sample) 3
+set spare(reach_margin) 1.5
+set spare(sample) 2
 set spare(fill_pitch) 6
 set spare(search) 20
 set spare(macro_halo) 2.0
+set spare(open_rows) 1
 
 # DETAILED PLACEMENT
 set detail(max_displacement) 20
+# The north inputs' port buffers are delay cells, and each key input gets one more ahead of its two sinks:
+# about 60 ps at the fast corner, the hold that the north ports need (port_delay.tcl). Without the second
+# cell, the repair left a decimator hop 5.2 ps short of hold (R16).
+set detail(hooks) flow/cassiopeia_me/port_delay.tcl
+set port_delay(buffer) HB4xp67_ASAP7_75t_L
+set port_delay(buffered) {vin_* pass_in*}
+set port_delay(ports) {vin_key_*}
+set port_delay(cells) {HB4xp67_ASAP7_75t_L}
 
 # REGISTER COPIES
 # Off at the top: copies from placed timing have not been tried here, so the stage passes the placement
@@ -92,11 +102,15 @@ set clock(max_displacement) 20
 # Repair has built the scan enable's tree with up to 247 loads a net at the top, where the flops of a bank
 # sit close together. The bound only has to catch a net that got no tree at all.
 set clock(scan_enable_fanout) 256
-# Port registers ahead of the mean: the key banks' clock gates and the north stage's leaves are hung on
-# earlier tree nets (port_clock_tap.tcl). A lead of 20 ps at the fast corner is about 32 ps at the slow
-# one, inside the clock check's limit of 5 % of the period (42.1 ps) for registers on port paths.
-set clock(port_lead) 20
-set clock(port_tap_gates) {*u_north.u_*_gate.u_icg}
+# Taps on earlier tree nets (port_clock_tap.tcl). The leaves of the pass-through's north stage lead the mean
+# arrival by 15 ps at the fast corner, which comes out up to 1.7 times as long at the slow one, so a floor
+# keeps them within 36 ps there, inside the clock check's 42.1 ps (5 % of the period) for registers on port
+# paths. The parity banks lead by 10 ps, so that the hop from split_key, which has no logic, needs no hold
+# cell. The key banks, which the tree builder leaves up to 20 ps after the mean, are brought to it and no
+# further: their SRAMs follow them, and taken 20 ps ahead they moved the SRAMs' read registers too (R16).
+set clock(port_lead) 15
+set clock(port_lead_late_max) 36
+set clock(port_tap_gates) {*u_delay.u_parity_gate.u_icg 10 *u_north.u_*_gate.u_icg 0}
 set clock(port_tap_registers) {u_pass.north_stage*}
 set clock(port_tap_share) 0.75
 set clock(port_tap_buffer) BUFx6f_ASAP7_75t_L
@@ -107,15 +121,15 @@ set clock(port_tap_tolerance) 3
 set clock(sram_master) fakeram7_256x256
 set clock(sram_clock_pin) clk
 set clock(sram_count) 12
-# The lead counts from each SRAM's earliest write register, since the key banks now run ahead of the
-# address register.
-set clock(sram_lead) 45
-set clock(sram_lead_from) earliest
+# The lead counts from the mean of each SRAM's write registers (sram_lead_from earliest counts it from the
+# earliest one).
+set clock(sram_lead) 50
+set clock(sram_lead_from) mean
 set clock(sram_buffer) BUFx6f_ASAP7_75t_L
 set clock(sram_buffer_offset) 2.0
 set clock(sram_branch_guess) 20
 set clock(sram_wire_guess) 0.1
-set clock(sram_reach) 250
+set clock(sram_reach) 300
 set clock(sram_distance_price) 0.02
 set clock(sram_trials) 20
 set clock(sram_tolerance) 3
@@ -129,11 +143,12 @@ set clock(hooks) {flow/cassiopeia_me/clock_common.tcl flow/cassiopeia_me/clock_r
 # little beyond their straps, which the router sees as blockages.
 set groute(adjustments) {M2 0.45 M3 0.15 M4 0.15 M5 0.05 M6 0.05 M7 0.05}
 set groute(setup_margin) 10
-# Hold is repaired 6 ps past its limit on the routed estimate, and 15 ps on the input ports, because
-# sign-off's extraction read a long scan input path 6 ps worse than the flow's own. Register hops without
-# logic between them would take a hold cell each at a margin of 15 ps.
-set groute(hold_margin) 6
-set groute(port_hold_margin) 9
+# Hold is repaired 8 ps past its limit on the routed estimate, and 11 ps on the input ports. Sign-off read
+# an SRAM input 3.2 ps above its limit at FF where the flow had repaired it 6 ps past (R16), and the top
+# leaves release 1.2 with about 5 ps of hold for the metal-only release. A margin of 9 ps on the hops and
+# 18 ps on the ports put five delay cells on a key input and missed setup there by 6.8 ps at SS.
+set groute(hold_margin) 8
+set groute(port_hold_margin) 3
 set groute(hold_hooks) flow/cassiopeia_me/port_hold_margin.tcl
 set groute(max_displacement) 10
 # Slew and capacitance are repaired to 10 % inside their limits, since extraction after routing put three

@@ -1,9 +1,9 @@
-# PORT REGISTER TAPS
-# The input port budgets count from the mean clock arrival, while the tree builder leaves the key banks behind
-# their clock gates and the pass-through's north stage at or after it, so every port bit took hold cells. Each
-# key bank's clock gate, and each leaf of the north stage, is hung on an earlier net of the free-running tree
-# through a feed buffer, so that its registers arrive clock(port_lead) ps ahead of the mean at the fast
-# corner, the mean taken with the moved banks in it. Arrivals are the early ones of the fast corner.
+# CLOCK TAPS
+# The input port budgets count from the mean clock arrival, and the tree builder leaves the port registers at
+# or after it, so every port bit took hold cells. The clock pins of chosen clock gates, and the inputs of the
+# leaf buffers whose registers are mostly the chosen port registers, are hung on earlier nets of the
+# free-running tree through a feed buffer, so that their registers arrive a set lead ahead of the mean at the
+# fast corner, the mean taken with the moved banks in it. Arrivals are the early ones of the fast corner.
 estimate_parasitics -placement
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -16,23 +16,44 @@ proc plain_name {object} {
     string map {\\ {}} [$object getName]
 }
 
+# Mean arrival over the pins that have one: a register that the clock does not reach reads as infinite.
+proc arrival_mean {pins property} {
+    set values {}
+    foreach pin $pins {
+        set value [get_property $pin $property]
+        if {[string is double -strict $value] && abs($value) < 1e6} {
+            lappend values $value
+        }
+    }
+    if {![llength $values]} {
+        stage_error "no clock arrival at [llength $pins] register clock pins"
+    }
+    expr {[tcl::mathop::+ 0.0 {*}$values] / [llength $values]}
+}
+
 proc early_mean {pins} {
-    expr {[tcl::mathop::+ 0.0 {*}[lmap pin $pins {get_property $pin arrival_min_rise}]] / max(1, [llength $pins])}
+    arrival_mean $pins arrival_min_rise
 }
 
 proc late_mean {pins} {
-    expr {[tcl::mathop::+ 0.0 {*}[lmap pin $pins {get_property $pin arrival_max_rise}]] / max(1, [llength $pins])}
+    arrival_mean $pins arrival_max_rise
 }
 
 # TAP POINTS
-# {name input_iterm output_net}: the clock pin of each key bank's gate, and the input of each leaf buffer whose
-# registers are mostly the north stage's.
+# {name input_iterm output_net lead}: the clock pin of each chosen gate with its own lead, and the input of each
+# leaf buffer whose registers are mostly the chosen port registers, at clock(port_lead).
 set taps {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] findMTerm GCLK] eq "NULL"} continue
     set name [plain_name $inst]
-    if {![string match $clock(port_tap_gates) $name]} continue
-    lappend taps [list $name [$inst findITerm CLK] [[$inst findITerm GCLK] getNet]]
+    set lead ""
+    foreach {pattern gate_lead} $clock(port_tap_gates) {
+        if {[string match $pattern $name]} {
+            set lead $gate_lead
+        }
+    }
+    if {$lead eq ""} continue
+    lappend taps [list $name [$inst findITerm CLK] [[$inst findITerm GCLK] getNet] $lead]
 }
 set leaves {}
 foreach inst [$block getInsts] {
@@ -50,7 +71,7 @@ dict for {net count} $leaves {
     }
     if {$driver eq "" || [[$driver getMaster] findMTerm GCLK] ne "NULL"} continue
     set inputs [lmap pin [$driver getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
-    lappend taps [list [plain_name $driver] [lindex $inputs 0] $net]
+    lappend taps [list [plain_name $driver] [lindex $inputs 0] $net $clock(port_lead)]
 }
 if {![llength $taps]} {
     stage_error "no clock gate matches $clock(port_tap_gates) and no leaf $clock(port_tap_registers)"
@@ -65,15 +86,20 @@ set mean [early_mean $all_registers]
 set mean_late [late_mean $all_registers]
 set moved 0
 set moved_sum 0.0
+set lead_sum 0.0
 set banks {}
 foreach tap $taps {
     set registers [registers_behind [lindex $tap 2]]
     lappend banks $registers
     incr moved [llength $registers]
     set moved_sum [expr {$moved_sum + [llength $registers] * [early_mean $registers]}]
+    set lead_sum [expr {$lead_sum + [llength $registers] * [lindex $tap 3]}]
 }
-set mean_after [expr {($mean - $moved_sum / $total - $moved * $clock(port_lead) / $total) / (1.0 - double($moved) / $total)}]
+set mean_after [expr {($mean - $moved_sum / $total - $lead_sum / $total) / (1.0 - double($moved) / $total)}]
 set target [expr {$mean_after - $clock(port_lead)}]
+# The clock check bounds the port registers' distance from the mean at the slow corner too, where a move
+# comes out about 1.7 times as long. No bank goes later than this floor on its late arrivals.
+set late_floor [expr {$mean_late - 1.7 * ($mean - $mean_after) - $clock(port_lead_late_max)}]
 puts [format "port taps: %d taps, %d of %d registers, mean early arrival %.1f ps now, %.1f ps after, target %.1f ps" \
     [llength $taps] $moved $total $mean $mean_after $target]
 
@@ -131,7 +157,8 @@ set out [open $report_dir/${stage}_port_taps.rpt w]
 puts $out [format "%-52s %6s %9s %9s %9s %9s %9s" tap registers "before" "after" "late" "distance" "trials"]
 set index 0
 foreach tap $taps registers $banks {
-    lassign $tap name input output
+    lassign $tap name input output lead
+    set target [expr {$mean_after - $lead}]
     set before [early_mean $registers]
     set late_before [late_mean $registers]
     if {$before - $target < $clock(port_tap_tolerance)} {
@@ -140,12 +167,18 @@ foreach tap $taps registers $banks {
     }
     set old_net [$input getNet]
     set pin_arrival [get_property [get_pins $name/[[$input getMTerm] getName]] arrival_min_rise]
+    if {![string is double -strict $pin_arrival] || abs($pin_arrival) > 1e6} {
+        puts "port taps: $name has no clock arrival at its input ($pin_arrival), left as it is"
+        continue
+    }
     set wanted [expr {$pin_arrival - ($before - $target)}]
     set location [[$input getInst] getLocation]
     set candidates {}
     foreach candidate $tree_nets {
         lassign $candidate net driver x y
-        if {$net eq $old_net} continue
+        if {$net eq $old_net || $net eq $output} continue
+        set arrival [get_property $driver arrival_min_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
         set distance [expr {double(abs($x - [lindex $location 0]) + abs($y - [lindex $location 1])) / $dbu}]
         if {$distance <= $clock(port_tap_reach)} {
             lappend candidates [list $net $driver $distance $x $y]
@@ -182,14 +215,21 @@ foreach tap $taps registers $banks {
         $feed setPlacementStatus PLACED
         estimate_parasitics -placement
         set arrival [get_property [get_pins $name/[[$input getMTerm] getName]] arrival_min_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+            puts "port taps: $name gets no clock from [get_full_name $driver], which is left out"
+            continue
+        }
         lappend samples [list $distance [expr {$arrival - [get_property $driver arrival_min_rise]}]]
         fit_feed_delay
         set mean_now [early_mean $registers]
         set error [expr {abs($mean_now - $target) + $clock(port_tap_distance_price) * $distance}]
+        if {[late_mean $registers] < $late_floor} {
+            set error [expr {$error + 1000.0}]
+        }
         if {$best eq "" || $error < [lindex $best 0]} {
             set best [list $error $net $x $y $distance]
         }
-        if {abs($mean_now - $target) <= $clock(port_tap_tolerance)} break
+        if {$error <= $clock(port_tap_tolerance) + $clock(port_tap_distance_price) * $distance} break
     }
     lassign $best error net x y distance
     if {[$feed_input getNet] ne $net} {

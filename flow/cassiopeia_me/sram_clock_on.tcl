@@ -7,8 +7,9 @@ puts "clock tree: [llength $tree_nets] nets of the free-running pix_clk tree"
 
 # SRAM BRANCHES
 # The SRAMs' write registers sit behind the row clock gates, whose leaves are far from the free-running
-# tree, so each SRAM gets a branch of two buffers: a feed buffer beside the driver of a free-running tree
-# net, which adds next to no load to that net, and a drive buffer in the pin channel beside the SRAM's
+# tree, so each SRAM gets a branch of three buffers: a feed buffer beside the driver of a free-running tree
+# net, which adds next to no load to that net, a repeater halfway, which halves the long link's wire
+# delay for the SRAMs far from the early nets, and a drive buffer in the pin channel beside the SRAM's
 # clock pin. The tree net is the one whose arrival, plus the branch's own delay, comes nearest to the mean
 # arrival at the SRAM's write registers less the lead, with a small price on distance. Arrivals are the
 # early ones of the fast corner, where the SRAM's hold is at stake.
@@ -83,11 +84,13 @@ proc hang_sram {branch} {
         }
         $input connect $net
         $feed setLocation $driver_x $driver_y
+        $mid setLocation [expr {($driver_x + $x) / 2}] [expr {($driver_y + $y) / 2}]
         estimate_parasitics -placement
         set arrival [sram_clock_arrival $inst arrival_min_rise]
         lappend ::branch_samples [list $distance [expr {$arrival - [get_property $driver arrival_min_rise]}]]
         fit_branch_delay
-        set error [expr {abs($arrival - $target) + $::clock(sram_distance_price) * $distance}]
+        # A late SRAM clock eats into hold at its inputs, an early one only into the read path's setup.
+        set error [expr {2 * max(0, $arrival - $target) + max(0, $target - $arrival) + $::clock(sram_distance_price) * $distance}]
         if {$best eq "" || $error < [lindex $best 0]} {
             set best [list $error $net $driver_x $driver_y]
         }
@@ -98,6 +101,7 @@ proc hang_sram {branch} {
         $input disconnect
         $input connect $net
         $feed setLocation $driver_x $driver_y
+        $mid setLocation [expr {($driver_x + $x) / 2}] [expr {($driver_y + $y) / 2}]
     }
 }
 
@@ -122,17 +126,21 @@ foreach inst [sram_instances] {
         set x [expr {[$macro_box xMax] + $offset}]
     }
     set drive [new_clock_buffer sram_clock_drive_$index $x $y]
+    set mid [new_clock_buffer sram_clock_mid_$index $x $y]
     set feed [new_clock_buffer sram_clock_feed_$index $x $y]
     set branch [odb::dbNet_create $block sram_clock_$index]
     set link [odb::dbNet_create $block sram_clock_link_$index]
-    foreach net [list $branch $link] {
+    set mid_link [odb::dbNet_create $block sram_clock_mid_$index]
+    foreach net [list $branch $link $mid_link] {
         $net setSigType CLOCK
     }
     [$drive findITerm Y] connect $branch
     $iterm connect $branch
     [$feed findITerm Y] connect $link
-    [$drive findITerm A] connect $link
-    lappend branches [dict create inst $inst target $target x $x y $y feed $feed drive $drive]
+    [$mid findITerm A] connect $link
+    [$mid findITerm Y] connect $mid_link
+    [$drive findITerm A] connect $mid_link
+    lappend branches [dict create inst $inst target $target x $x y $y feed $feed mid $mid drive $drive]
     incr index
 }
 
@@ -150,6 +158,7 @@ foreach branch $branches {
 foreach branch $branches {
     dict with branch {}
     $feed setDoNotTouch 1
+    $mid setDoNotTouch 1
     $drive setDoNotTouch 1
     set net [[$feed findITerm A] getNet]
     puts [format "clock tree: %s on %s: arrival %.1f ps against %.1f ps" [$inst getName] [$net getName] \

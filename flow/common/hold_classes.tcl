@@ -10,7 +10,8 @@ proc fail {text} {
 }
 
 # CELL KINDS
-# Hold repair names each cell it inserts hold followed by a number. A macro whose master is the level's
+# Hold repair names each cell it inserts hold followed by a number, and the top's own delay cells behind its
+# key ports are named hold_port followed by a number. A macro whose master is the level's
 # SRAM counts as an SRAM, and every other macro as a tile.
 set sram_master [expr {[info exists clock(sram_master)] ? $clock(sram_master) : ""}]
 set kinds [dict create]
@@ -173,7 +174,7 @@ set counts [dict create]
 set details [dict create]
 set hold_cells 0
 foreach inst [$block getInsts] {
-    if {![regexp {^hold\d+$} [$inst getName]]} continue
+    if {![regexp {^hold(_port_)?\d+$} [$inst getName]]} continue
     incr hold_cells
     set name [$inst getName]
     if {[master_kind [$inst getMaster]] ne "repeater"} {
