@@ -162,6 +162,84 @@ released. Its plan was reviewed in the same way.
      - ``own-scan-shift`` through all 33 chains of the 1.1 top in R15, each
        chain's length and inversion as in R12
 
+Findings on the plan of release 1.2
+-----------------------------------
+
+Release 1.2 plans the top's clock tree for hold and setup and places spare
+cells at both levels, since the release after it changes metal only. Its plan
+was reviewed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-14
+     - A spare flop on no chain fails the floorplan and scan check and breaks
+       full scan, a flop with its clock pin tied is an unclocked register for
+       the timing checks, and a spare flop put to use later would load a
+       balanced leaf of up to 40 sinks.
+     - high
+     - Spare flops are placed before the tree, take ``pix_clk`` from the port
+       with D tied low, so the tree builder makes each a sink of its nearest
+       leaf, and stitching puts them on the chains like any other flop.
+     - ``own-scan-shift`` through every chain with its new length, the scan
+       check, and ``own-spare-cells`` (each spare flop's clock on a buffer's
+       net, SI and QN on the chain) in the closing run (R17); the spare
+       flops' leaves in the clock tree report
+   * - DR-15
+     - The metal-only release may add no cell but spares, and hold is the
+       top's thinnest margin (+1.6 ps at FF on a key input in R15). A rerouted
+       net moves more than that, and the planned groups lacked the delay
+       cells that the hold repair uses.
+     - high
+     - Each group holds the level's hold repair cell (BUFx4 in the tile,
+       HB2xp67 at the top), and the top aims at +5 ps of hold at FF.
+     - hold at FF of the 1.2 top by sign-off (R17); the group contents in the
+       specification (Spare cells) and the integration notes
+   * - DR-16
+     - The key port registers are the SRAM write registers behind the rows'
+       clock gates. Taken earlier, they move the SRAM clocks, and tapping them
+       one by one spreads each SRAM's writers apart.
+     - high
+     - Tried in R16: with the key banks 20 ps ahead, the SRAMs followed and
+       their read registers needed 569 hold cells, and taking the read banks
+       along moved 827 cells to the next hop. The key banks therefore stay
+       with their SRAMs, and the key inputs get their hold delay ahead of the
+       fanout instead (delay-cell port buffers and one delay cell a port
+       bit). The pass-through's north leaves, whose next hop has hold to spare,
+       are tapped ahead of the mean.
+     - SRAM lead at FF for every SRAM and the hold classes before and after,
+       in R16 and the integration notes
+   * - DR-17
+     - The hand-off read-back and our flat timing use the same timer and read
+       the decimator path at +30.2 ps, where sign-off reads +35.7 ps (R15).
+       Mending a view or the read-back session to agree would hide a real
+       difference, and a setup target judged by sign-off alone would take the
+       kinder figure.
+     - medium
+     - The path was compared arc by arc in both timers (``make
+       timer-compare``). The router's timer delays an OA331 arc whose two
+       inputs share a net by 4.5 ps beyond its table, and the slews that this
+       adds make up the rest: 5.49 ps in all. With that delay off, the two
+       agree within 0.01 ps. The read-back's bound stays, and the setup target
+       is judged by both timers.
+     - the comparison in runs/timer-compare-R15.txt; setup by sign-off and by
+       our flat timing in the README (R17)
+   * - DR-18
+     - The tile is placed again with its spare cells, so its record rows move
+       beyond the record's 2 %, and a release run would fail the tile's record
+       check.
+     - medium
+     - A ``--record`` run on the tile's 1.2 layout, then on the top's, before
+       the clean release run.
+     - both record runs (R16), then the clean ``make signoff`` with the
+       release bars (R17)
+
 Findings of the second review
 -----------------------------
 

@@ -401,11 +401,28 @@ Clocks and test
   eight tiles. ``apb_clk`` (10 ns) is asynchronous to it. Only the handshake,
   the status synchronizers and the reset synchronizers cross.
 - The SRAM clock pins are taken off the tree builder and hung on the register
-  tree about 50 ps ahead of their write registers. Their hold requirement
-  (50 ps plus 8 ps uncertainty) against a clock-to-output of about 30 ps at FF
-  would otherwise need two to five hold buffers on each of about 2,300
-  inputs. The read path gains the same 50 ps. The lead was 40 ps while an
-  inverter stood between each write register and its SRAM pin.
+  tree about 50 ps ahead of the mean of their write registers. Their hold
+  requirement (50 ps plus 8 ps uncertainty) against a clock-to-output of about
+  30 ps at FF would otherwise need two to five hold buffers on each of about
+  2,300 inputs. The read path gains the same 50 ps. The lead was 40 ps while
+  an inverter stood between each write register and its SRAM pin. Each SRAM's
+  branch is a feed buffer beside a free-running tree net, a repeater halfway
+  and a drive buffer beside the clock pin, so that the SRAMs far from the
+  clock pin still reach their lead.
+- The port budgets count from the mean clock arrival, so every north input
+  needs about 50 ps of hold delay at FF. The port buffers of the north inputs
+  (``vin_*``, ``pass_in``) are delay cells, which their 400 ps of setup to
+  spare allow, and each key input, which feeds both ``n0_key`` and
+  ``n0_older``, has one more delay cell behind its port buffer, ahead of the
+  fanout. The hold repair only tops up what is left at each register.
+- The leaves of pass-through stage 1 are hung on earlier nets of the
+  free-running tree, 15 ps ahead of the mean arrival at FF and at most 36 ps
+  ahead at SS, inside the clock check's 5 % of the period for registers on
+  port paths. Their hop to stage 2 crosses the tile array and has hold to
+  spare. The parity banks' clock gates lead the mean by 10 ps, so that the hop
+  from ``split_key``, which has no logic, needs no hold cell. The key banks
+  stay with their SRAMs: taken earlier, they move the SRAM clocks, and with
+  them the read registers and the hop after those.
 - The top tree is balanced to the tiles' internal insertion delay, taken from
   their Liberty views.
 - Setup uncertainty is 25 ps on ``pix_clk`` and 300 ps on ``apb_clk``, hold
@@ -430,6 +447,50 @@ Clocks and test
   D), each row's APB fields (reset or a write to that row), the holding
   registers (snapshot) and the pixel-side configuration registers (reset or
   load).
+
+Spare cells
+-----------
+
+Release 1.2 is the last release whose base layers change, so both levels
+carry spare cells for a metal-only change. A spare group holds LVT gates with
+their inputs tied low and their outputs open, two scan flip-flops of the
+design's kind, and a tie cell:
+
+=================== ================================= ==========================
+role                cell                              note
+=================== ================================= ==========================
+inv0, inv1          INVx2                             the top has inv0 alone
+buf                 BUFx2
+nand2, nor2         NAND2x1, NOR2x1
+and2, or2           AND2x2, OR2x2
+xor2                XOR2x1
+aoi21, oai21        AOI21x1, OAI21x1
+mux                 AO22x1                            the kit has no mux cell
+delay0              BUFx4 (tile), HB2xp67 (top)       the level's hold repair cell
+flop0, flop1        SDFHx1                            D tied low, on the chains
+tie                 TIELOx1                           drives every tied input
+=================== ================================= ==========================
+
+The groups are listed in flow/me_tile/spares.tsv (15 cells) and
+flow/cassiopeia_me/spares.tsv (14 cells, one inverter, which also serves as
+the mux's select), each in two rows of about 3.5 um.
+Instances are named ``spare_<group>_<role>``. The groups are fixed after
+global placement, before stitching and the clock tree:
+
+- The tile has ten groups on a grid of two columns and five rows over its
+  core.
+- The top's groups sit on the nodes of a 6 um grid, each where it brings the
+  most points of the free rows within reach, since a regular grid of groups
+  over the top's core, mostly open rows around twenty macros, took about a
+  third more groups. Every free row point, every 2 um, and every pin lies
+  within 28.5 um of a group, so every cell that legalizing or repair can
+  place lies within 30 um.
+- Spare cells are 1 % to 2 % of each level's standard cells.
+- The spare flops take ``pix_clk`` from the port, so the tree builder makes
+  each a sink of its nearest leaf, and using one later changes no leaf's
+  load. Stitching puts them on the chains like any other flop.
+- The gates and the tie cell are dont-touch. The flops are not, since a
+  dont-touch flop stops the tree builder.
 
 Register polarity
 -----------------

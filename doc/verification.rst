@@ -246,11 +246,16 @@ second north register and more clock gates) under the locked bench and model,
 so every bench run and sign-off function check judges it as it judged
 release 1.0. Three checks of our own were added:
 
-- ``make own-tile-release``, one of the checks of ``make signoff``: the
-  tile's synthesized netlist, final DEF and final GDS (write times set to
-  zero) must hash as in release 1.0 (runs/me_tile-release-1.0.hashes). Its
-  cases in tests/cases/signoff fail a moved DEF, a cut GDS, a missing file and
-  an unparsed line, and pass a GDS that differs in its write time only.
+- ``make own-tile-release``, one of the checks of ``make signoff`` in
+  release 1.1: the tile's synthesized netlist, final DEF and final GDS (write
+  times set to zero) must hash as in release 1.0
+  (runs/me_tile-release-1.0.hashes). Its cases in tests/cases/signoff fail a
+  moved DEF, a cut GDS, a missing file and an unparsed line, and pass a GDS
+  that differs in its write time only. Release 1.2 places the tile again with
+  its spare cells, so this check is retired from ``make signoff``. The target
+  and its cases stay, and ``make release-hashes`` writes each level's hashes
+  of a release (runs/LEVEL-release-1.2.hashes) for the metal-only release to
+  compare against.
 - ``make cassiopeia_me-inverters`` counts the inverters of the synthesized
   top by what they sit between (register to register, register to macro,
   register to mux, port, other). It fails only on a netlist that it can't
@@ -267,7 +272,9 @@ Spare cells
 The layout flow places groups of spare cells at both levels for metal-only
 changes. Each level's group is listed in ``flow/LEVEL/spares.tsv`` (one role
 and master a line), which the flow and the check both read. The tile's group
-has 15 cells and the top's 16, since the top also keeps a second delay cell.
+has 15 cells and the top's 14: the lists differ in their delay cell (BUFx4 in
+the tile, as its hold repair uses, HB2xp67 at the top), and the top keeps one
+inverter, so that its spare cells stay under 2 % of its standard cells.
 ``make own-spare-cells`` checks each level's final DEF against its list with
 ``scripts/signoff/spare_cells.py``, which reads the DEF and the LEFs itself.
 Each finding prints a ``FAIL spare cells LEVEL:`` line, and the group table
@@ -296,8 +303,9 @@ A level passes when all of these hold:
 Standard cells are the components whose LEF class is CORE, tie cells
 included, spare cells aside. Fill, decap and tap cells (CORE SPACER and CORE
 WELLTAP) and the macros are not counted, and the check prints each count.
-The 15 um square is twice the length of the top's group laid out in a
-single row (7.5 um) and half the reach.
+The 15 um square is twice the length of a group laid out in a single row
+(7.5 um) and half the reach. The flow lays each group out in two rows of
+about 3.8 um.
 
 The release 1.1 layouts predate the spare cells. On R15's final DEFs the
 check fails at both levels with ``no spare cells``, among 10,405 standard
