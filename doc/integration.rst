@@ -480,12 +480,15 @@ Chains 0 to 31 are pixel-domain chains. Chain c runs through chain j = c mod 4
 of tile t = c div 4 (tile t = 2r for the even tile of row r and 2r + 1 for the
 odd one). Its order is:
 
-``scan_in[c]`` -> tile chain j (375 or 376 flops) -> the top's segment of
+``scan_in[c]`` -> tile chain j (380 or 381 flops) -> the top's segment of
 chain c -> ``scan_out[c]``
 
-The closing run's layout (R15) has this order, as in R12. The lengths below, tile chains
-included, are those of its final database (``make cassiopeia_me-scan-check``). An inverting chain delivers the complement of what was shifted in,
-because ASAP7's scan flop has an inverted output only.
+The closing run's layout (R17) has this order, as in R12 and R15. The spare
+flops are on the chains: 20 in each tile (five a chain) and 160 at the top.
+The lengths below, tile chains included, are those of its final database
+(``make cassiopeia_me-scan-check``). An inverting chain delivers the
+complement of what was shifted in, because ASAP7's scan flop has an inverted
+output only.
 
 .. list-table::
    :header-rows: 1
@@ -498,51 +501,51 @@ because ASAP7's scan flop has an inverted output only.
      - inverting chains
    * - 0 to 3
      - row 0 even
-     - 375, 376, 376, 376
-     - 646, 647, 646, 647
-     - 1,021, 1,023, 1,022, 1,023
+     - 380, 381, 381, 381
+     - 651, 652, 651, 652
+     - 1,031, 1,033, 1,032, 1,033
      - 0, 1, 3
    * - 4 to 7
      - row 0 odd
-     - 375, 376, 376, 376
-     - 646, 647, 647, 647
-     - 1,021, 1,023, 1,023, 1,023
+     - 380, 381, 381, 381
+     - 651, 652, 652, 652
+     - 1,031, 1,033, 1,033, 1,033
      - 4, 5, 6, 7
    * - 8 to 11
      - row 1 even
-     - 375, 376, 376, 376
-     - 646, 647, 646, 647
-     - 1,021, 1,023, 1,022, 1,023
+     - 380, 381, 381, 381
+     - 651, 652, 651, 652
+     - 1,031, 1,033, 1,032, 1,033
      - 8, 9, 11
    * - 12 to 15
      - row 1 odd
-     - 375, 376, 376, 376
-     - 646, 647, 646, 647
-     - 1,021, 1,023, 1,022, 1,023
+     - 380, 381, 381, 381
+     - 651, 652, 651, 652
+     - 1,031, 1,033, 1,032, 1,033
      - 12, 13, 15
    * - 16 to 19
      - row 2 even
-     - 375, 376, 376, 376
-     - 646, 647, 647, 647
-     - 1,021, 1,023, 1,023, 1,023
+     - 380, 381, 381, 381
+     - 651, 652, 652, 652
+     - 1,031, 1,033, 1,033, 1,033
      - 16, 17, 18, 19
    * - 20 to 23
      - row 2 odd
-     - 375, 376, 376, 376
-     - 646, 647, 647, 647
-     - 1,021, 1,023, 1,023, 1,023
+     - 380, 381, 381, 381
+     - 651, 652, 652, 652
+     - 1,031, 1,033, 1,033, 1,033
      - 20, 21, 22, 23
    * - 24 to 27
      - row 3 even
-     - 375, 376, 376, 376
-     - 646, 647, 646, 647
-     - 1,021, 1,023, 1,022, 1,023
+     - 380, 381, 381, 381
+     - 651, 652, 651, 652
+     - 1,031, 1,033, 1,032, 1,033
      - 24, 25, 27
    * - 28 to 31
      - row 3 odd
-     - 375, 376, 376, 376
-     - 646, 647, 646, 647
-     - 1,021, 1,023, 1,022, 1,023
+     - 380, 381, 381, 381
+     - 651, 652, 651, 652
+     - 1,031, 1,033, 1,032, 1,033
      - 28, 29, 31
    * - 32
      - none (APB domain)
@@ -551,7 +554,74 @@ because ASAP7's scan flop has an inverted output only.
      - 120
      - none
 
-The longest chain has 1,023 flops, so one load takes 10.23 us at 100 MHz.
+The longest chain has 1,033 flops, so one load takes 10.33 us at 100 MHz.
+
+Spare cells
+-----------
+
+Both levels carry spare groups for a metal-only change (specification, Spare
+cells). Each group is two rows of cells, its inputs tied low by the group's
+own tie cell and its gate outputs open. Its two scan flops take ``pix_clk``
+from their nearest leaf, with D tied low, and sit on the scan chains above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - group
+     - groups
+     - spare cells
+     - share of the standard cells
+     - farthest cell from a group
+   * - ``me_tile``
+     - INVx2 x2, BUFx2, NAND2x1, NOR2x1, AND2x2, OR2x2, XOR2x1, AOI21x1,
+       OAI21x1, AO22x1 (a mux with an inverter), BUFx4, SDFHx1 x2, TIELOx1
+     - 10
+     - 150 a tile, 1,200 in the eight tiles
+     - 1.45 % (10,370 cells)
+     - 9.7 um
+   * - ``cassiopeia_me``
+     - the tile's group with one INVx2 and HB2xp67 for BUFx4 (14 cells)
+     - 80
+     - 1,120
+     - 1.94 % (57,633 cells)
+     - 28.5 um
+
+Instances are named ``spare_<group>_<role>``, with the roles of
+flow/LEVEL/spares.tsv. The groups' lower left corners in um, from ``make
+own-spare-cells`` on the closing run's layout (R17); each group is 3.78 um
+wide (the tile's 3.996 um) and 0.54 um tall. Tile:
+
+::
+
+    0 (  7.884,   8.100)     1 ( 25.596,   8.100)     2 (  7.884,  22.680)     3 ( 25.596,  22.680)
+    4 (  7.884,  37.260)     5 ( 25.596,  37.260)     6 (  7.884,  51.840)     7 ( 25.596,  51.840)
+    8 (  7.884,  66.420)     9 ( 25.596,  66.420)
+
+Top:
+
+::
+
+    0 (106.110, 125.820)     1 (352.674, 125.820)     2 (358.074, 215.730)     3 (106.110, 215.730)
+    4 (190.080,  53.730)     5 (286.092,  47.790)     6 (298.080, 239.760)     7 (166.104, 245.700)
+    8 (112.104,  77.760)     9 (424.062, 155.790)    10 (352.674, 173.610)    11 ( 40.068, 167.670)
+   12 (112.104, 167.670)    13 (238.086, 239.760)    14 ( 40.068, 113.670)    15 ( 40.068, 269.730)
+   16 (424.062, 263.790)    17 (238.086,  41.850)    18 (340.092,  71.820)    19 (424.062, 101.790)
+   20 (142.074,  35.640)    21 (418.122, 209.790)    22 (112.104, 263.790)    23 (352.080, 263.790)
+   24 ( 45.900, 215.730)    25 ( 22.086,  16.740)    26 (328.104,  17.820)    27 (202.068, 257.850)
+   28 (190.080,   5.670)    29 (184.086, 143.640)    30 (268.110, 281.610)    31 (280.098, 143.640)
+   32 (268.110,   5.670)    33 ( 94.068,  23.760)    34 (232.092, 161.730)    35 (376.110,  29.700)
+   36 (166.104, 281.610)    37 (381.996, 287.820)    38 (376.650,  83.700)    39 (429.948,  16.740)
+   40 (316.062, 269.730)    41 (184.086, 203.850)    42 (232.092,  95.850)    43 (220.104, 275.670)
+   44 (283.068, 191.700)    45 ( 88.074, 275.670)    46 (436.104, 287.820)    47 (135.324, 125.820)
+   48 (142.074,   2.160)    49 (180.954,  95.850)    50 (135.324, 215.730)    51 (  2.268, 287.820)
+   52 (283.068,  95.850)    53 (214.110,   5.670)    54 ( 37.530,  59.670)    55 (230.202, 215.730)
+   56 (328.698, 125.820)    57 (328.698, 215.730)    58 (418.122,  71.820)    59 ( 58.104,  11.610)
+   60 ( 94.068,  77.760)    61 ( 88.074, 215.730)    62 (238.086, 149.040)    63 (304.074,  29.700)
+   64 (376.650, 173.610)    65 (376.110,   5.670)    66 (280.098, 245.700)    67 (364.068, 245.700)
+   68 (461.808,  16.740)    69 ( 88.074, 173.610)    70 (135.324,  71.820)    71 (184.086, 149.850)
+   72 (352.674, 149.850)    73 (136.080, 269.730)    74 (184.086, 209.790)    75 ( 37.530, 179.820)
+   76 (346.086,  59.670)    77 (418.122, 203.850)    78 (100.062, 269.730)    79 (118.098, 197.640)
 
 Registers
 ---------

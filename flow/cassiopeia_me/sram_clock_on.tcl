@@ -130,7 +130,7 @@ foreach inst [sram_instances] {
     set feed [new_clock_buffer sram_clock_feed_$index $x $y]
     set branch [odb::dbNet_create $block sram_clock_$index]
     set link [odb::dbNet_create $block sram_clock_link_$index]
-    set mid_link [odb::dbNet_create $block sram_clock_mid_$index]
+    set mid_link [odb::dbNet_create $block sram_clock_mid_link_$index]
     foreach net [list $branch $link $mid_link] {
         $net setSigType CLOCK
     }
