@@ -103,13 +103,15 @@ set clock(max_displacement) 20
 # sit close together. The bound only has to catch a net that got no tree at all.
 set clock(scan_enable_fanout) 256
 # Taps on earlier tree nets (port_clock_tap.tcl). The leaves of the pass-through's north stage lead the mean
-# arrival by 15 ps at the fast corner, which comes out up to 1.7 times as long at the slow one, so a floor
-# keeps them within 36 ps there, inside the clock check's 42.1 ps (5 % of the period) for registers on port
-# paths. The parity banks lead by 10 ps, so that the hop from split_key, which has no logic, needs no hold
+# arrival by 12 ps at the fast corner, which comes out up to 1.7 times as long at the slow one, so a floor
+# keeps their late arrival within 18 ps of the mean there. The feed buffers load the tree, which moves the
+# mean about 10 ps later at SS after the taps, and the clock check judges the midway between early and late
+# arrivals, which read 43.8 ps from the mean at SS where the flow had the late arrivals 36.3 ps ahead (R16),
+# over its 42.1 ps (5 % of the period) for registers on port paths. The parity banks lead by 10 ps, so that the hop from split_key, which has no logic, needs no hold
 # cell. The key banks, which the tree builder leaves up to 20 ps after the mean, are brought to it and no
 # further: their SRAMs follow them, and taken 20 ps ahead they moved the SRAMs' read registers too (R16).
-set clock(port_lead) 15
-set clock(port_lead_late_max) 36
+set clock(port_lead) 12
+set clock(port_lead_late_max) 18
 set clock(port_tap_gates) {*u_delay.u_parity_gate.u_icg 10 *u_north.u_*_gate.u_icg 0}
 set clock(port_tap_registers) {u_pass.north_stage*}
 set clock(port_tap_share) 0.75

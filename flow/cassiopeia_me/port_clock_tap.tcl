@@ -223,13 +223,23 @@ foreach tap $taps registers $banks {
         fit_feed_delay
         set mean_now [early_mean $registers]
         set error [expr {abs($mean_now - $target) + $clock(port_tap_distance_price) * $distance}]
-        if {[late_mean $registers] < $late_floor} {
-            set error [expr {$error + 1000.0}]
-        }
+        # A net that takes the bank past the slow corner's floor is never kept.
+        if {[late_mean $registers] < $late_floor} continue
         if {$best eq "" || $error < [lindex $best 0]} {
             set best [list $error $net $x $y $distance]
         }
         if {$error <= $clock(port_tap_tolerance) + $clock(port_tap_distance_price) * $distance} break
+    }
+    # Where every net tried went past the floor, the tap stays where the tree builder put it.
+    if {$best eq ""} {
+        $input disconnect
+        $input connect $old_net
+        odb::dbInst_destroy $feed
+        odb::dbNet_destroy $link
+        estimate_parasitics -placement
+        puts $out [format "%-52s %6d %9.1f %9s %9.1f %9s %9d" $name [llength $registers] $before - $late_before - \
+            [expr {$trial + 1}]]
+        continue
     }
     lassign $best error net x y distance
     if {[$feed_input getNet] ne $net} {
