@@ -9,22 +9,24 @@ Ports and registers are specified in the interface notes (Cassiopeia-ME
 interface), and the design itself in the specification (Cassiopeia-ME
 specification).
 
-The figures below are of release 1.1 (commit 163b16b) and its closing run
-(R15). It ran ``make signoff`` with the release bars from a clean checkout
-with an empty build folder, built both levels from RTL to GDS, and ended in
-SIGNOFF PASS at both levels (the top with 30 checks passed; frozen, antenna,
-rebuilt and faults do not apply) and with every own check passing. Pin
-positions, scan chains, hold cells and clock arrivals are read from its final
-databases and flow reports, and timing, static IR drop, DRC, LVS and the
-port-register skew from its whole sign-off of the top. Power comes from the
-sign-off power check on the same layout, run with ``--record`` before the
-closing run (R14); the closing run rebuilt that layout byte for byte (the same
-netlist and final DEF) and its record check held every figure.
+Release 1.2 is not signed off: its closing run (R17) passed the tile and
+failed the top's hold at FF by 0.8 ps on one key input (run record R17).
+Release 1.1 (commit 163b16b, R15) stays the signed-off block, and the
+sections below that cite R15 describe it. The figures that cite R16 or R17 are
+of release 1.2's layouts.
 
-The tile is the one of release 1.0: its synthesized netlist, final DEF and
-GDS (write times aside) hash as in R12, and its figures are those of R09 and
-R12. The hand-off takes the netlist and SPEF of each level from the closing
-run's whole sign-off. The runs are described in the run records.
+Every figure names the run that made it. R17 ran ``make signoff`` with the
+release bars from a clean checkout with an empty build folder and rebuilt
+release 1.2's layouts byte for byte. Pin positions, scan chains, spare groups
+and hold cells of release 1.2 are read from its final databases and flow
+reports, and its power from the sign-off power check with ``--record`` on the
+layout that preceded the released one by a change of the pass-through's
+clock taps (R16).
+
+Release 1.2 places the tile again, with its spare cells, and the tile's
+figures are those of its 1.2 runs (R16, R17). The hand-off takes the netlist
+and SPEF of each level from the closing run's whole sign-off. The runs are
+described in the run records.
 
 Hand-off views
 --------------
@@ -399,12 +401,15 @@ The minimum delay on every port is 0.
        bound of 4 ns plus one pixel period
 
 The minimum input delay of 0 counts from the mean clock arrival, which the
-hold check takes early, while the capturing register is taken late. Most hold
-cells of the top are therefore on the input ports. Release 1.1's closing
-layout (R15) holds 9,500 hold cells, sorted by the path that each one delays
-(``make cassiopeia_me-hold-classes``), against 5,768 in release 1.0 (R12).
-Register hops without an inverter between them, and each key input port
-feeding two north registers, account for the growth (run record R14):
+hold check takes early, while the capturing register is taken late, so every
+north input needs about 50 ps of hold delay at FF. In release 1.2 the north
+inputs' port buffers are delay cells (HB4xp67), each key input has one more
+delay cell ahead of its two registers, the key banks' clock gates are hung so
+that their registers arrive no later than the mean, the parity banks 10 ps
+and the pass-through's north stage 12 ps ahead of it. Release 1.2's closing
+layout (R17) holds 6,403 hold cells, sorted by the path that each one delays
+(``make cassiopeia_me-hold-classes``; the delay cells behind the key ports
+count among them):
 
 .. list-table::
    :header-rows: 1
@@ -412,33 +417,50 @@ feeding two north registers, account for the growth (run record R14):
    * - path
      - 1.0 (R12)
      - 1.1 (R15)
+     - 1.2 (R17)
    * - ``pass_in`` to pass-through stage 1
      - 1,061
      - 1,206
+     - 484
    * - ``vin_bg_*`` to the north input registers
      - 251
      - 493
+     - 279
    * - ``vin_key_*`` to the north input registers
      - 2,231
      - 4,071
-   * - ``apb_*`` to the APB registers
+     - 1,906 (1,088 of them ahead of the fanout)
+   * - ``apb_*`` and ``scan_in`` to their registers
      - 0
      - 12
+     - 1
    * - scan hops between the top's registers
      - 1,041
      - 587
+     - 565
    * - out of a tile
      - 93
      - 51
+     - 6
    * - into an SRAM
      - 38
      - 0
+     - 480
    * - other paths
      - 1,053
      - 3,080
+     - 2,682
    * - total
      - 5,768
      - 9,500
+     - 6,403
+
+Of the other paths in release 1.2, 1,546 cells lie between a gate and a
+register, mostly the AND-OR into ``delay_key`` from the split and parity
+banks, which run on differently gated branches, and 1,049 between two
+registers. The SRAM inputs take cells where an SRAM far from the west clock
+pin cannot be hung early enough. The target of release 1.2, at most 4,000, is
+missed (signoff/pending, run record R16).
 
 Resets
 ------
@@ -665,11 +687,12 @@ Power
 -----
 
 Power at TT on the bench's sustained workload at 842 ps, from the sign-off
-power check on release 1.1's closing layout (R14, with ``--record``; the
-closing run R15 rebuilt the same layout). Each SRAM counts as its Liberty and
-the 2.0 mW of the specification give, so the figures are estimates. The
-tiles' Liberty views carry no power, so each tile counts as the 4.37 mW of its
-own sign-off, on the tile bench's own workload.
+power check on each release's closing layout (1.2: the record run of R16,
+which R17 rebuilt byte for byte). Each SRAM counts as its Liberty and the
+2.0 mW of the specification give, so the figures are estimates. The tiles'
+Liberty views carry no power, so each tile counts as the power of its own
+sign-off, on the tile bench's own workload (4.37 mW in 1.0 and 1.1, 4.43 mW
+with the spare cells in 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -677,30 +700,36 @@ own sign-off, on the tile bench's own workload.
    * - part
      - 1.0 (R12, mW)
      - 1.1 (mW)
-   * - total
-     - 154.6
-     - 152.2
+     - 1.2 (mW)
    * - registers
      - 30.6
      - 28.4
-   * - other logic
+     - 28.5
+   * - other logic, port buffers and hold cells
      - 9.5
      - 10.0
+     - 9.6
    * - clock network
      - 13.3
      - 12.4
+     - 13.6
    * - the top's own cells (the three above)
      - 53.4
      - 50.8
+     - 51.8
    * - twelve SRAMs (their Liberty and 2.0 mW each)
      - 66.3
      - 66.5
-   * - eight tiles (4.37 mW each)
+     - 66.5
+   * - eight tiles
      - 34.9
      - 34.9
-   * - of the total, leakage outside the tiles
-     - 1.7
-     - 1.7
+     - 35.4
+
+The clock network grew in release 1.2 by the taps' feed buffers, the SRAM
+branches' repeaters and the 160 spare flops, which are sinks of the tree,
+while the 3,500 hold cells that it removed drew about 0.3 mW in all. The top's
+own power misses the 48.1 mW of releases 1.1 and 1.2 (signoff/pending).
 
 Known limits
 ------------

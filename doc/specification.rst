@@ -416,13 +416,15 @@ Clocks and test
   ``n0_older``, has one more delay cell behind its port buffer, ahead of the
   fanout. The hold repair only tops up what is left at each register.
 - The leaves of pass-through stage 1 are hung on earlier nets of the
-  free-running tree, 15 ps ahead of the mean arrival at FF and at most 36 ps
-  ahead at SS, inside the clock check's 5 % of the period for registers on
-  port paths. Their hop to stage 2 crosses the tile array and has hold to
+  free-running tree, 12 ps ahead of the mean arrival at FF with their late
+  arrivals at most 18 ps ahead of it at SS, inside the clock check's 5 % of
+  the period for registers on port paths, which judges the midway between
+  early and late arrivals after the taps have loaded the tree. Their hop to stage 2 crosses the tile array and has hold to
   spare. The parity banks' clock gates lead the mean by 10 ps, so that the hop
-  from ``split_key``, which has no logic, needs no hold cell. The key banks
-  stay with their SRAMs: taken earlier, they move the SRAM clocks, and with
-  them the read registers and the hop after those.
+  from ``split_key``, which has no logic, needs no hold cell. The key banks'
+  gates are hung so that their registers arrive no later than the mean, and
+  no earlier: their SRAMs follow them, and taken earlier they move the SRAMs'
+  read registers and the hop after those.
 - The top tree is balanced to the tiles' internal insertion delay, taken from
   their Liberty views.
 - Setup uncertainty is 25 ps on ``pix_clk`` and 300 ps on ``apb_clk``, hold

@@ -110,7 +110,71 @@ A7 A5 with a skew bound of 45 ps             2,461 533   1,019 2,860 125   0    
   the distance from the clock pin itself is the delay, so it was taken out.
 - The hold margin: 9 ps on the hops and 18 ps on the ports put five delay
   cells on a key input and missed setup there by 6.8 ps at SS in the flow.
-  The kept setting is 8 ps on the hops and 11 ps on the ports.
+- The key banks: the tree builder leaves them anywhere from 15 ps after the
+  mean to 30 ps before it, from one placement to the next (every change of
+  the spare groups moved it). With A5's settings on the kept spare groups the
+  key banks came out early and a key input missed setup by 13.8 ps at SS in
+  the flow: its port buffer, its delay cell and the repair's cells all sat
+  on a path that the early bank had shortened. Without the delay cell behind
+  the key ports, the repair left a decimator hop 5.2 ps short of hold, on the
+  path whose setup binds.
+
+The plan as first kept: delay-cell port buffers on the north inputs and one
+delay cell ahead of each key port's fanout, the key banks brought to the mean
+arrival and no further (lead 0), the parity banks 10 ps ahead, the
+pass-through's north leaves 15 ps ahead at FF (within 36 ps at SS), SRAM
+branches with a repeater halfway, and hold margins of 8 ps on hops and 11 ps
+on ports. On that layout the flow read setup +87.1 ps and hold +5.6 ps, and
+the hold cells by class are:
+
+============================================ ===== ===== ===== ===== ===== ===== ======
+layout                                       ports scan  SRAM  other tile  out   total
+============================================ ===== ===== ===== ===== ===== ===== ======
+first kept (record run below)                2,200 546   509   2,721 1     0     5,977
+============================================ ===== ===== ===== ===== ===== ===== ======
+
+Of the ports, 1,088 are the delay cells ahead of the key ports' fanout and
+684 the repair's at the key registers; ``pass_in`` takes 123 (1,206 in R15)
+and ``vin_bg_*`` 304 (493). Of the rest, 1,601 lie between a gate and a
+register, mostly the AND-OR into ``delay_key``, 1,025 between two registers
+and 509 at the inputs of the SRAMs whose branch could not reach its lead.
+
+Our flat timing on that layout, with the record run's extraction: setup
++68.3 ps at SS, on a path inside a tile (``u_crossbar.s3_slot_level`` to
+``s4_pair1_sum``, the tile's own worst), and hold +4.9 ps at FF, on the scan
+hop from ``split_key[34]`` to ``captured_word_n[103]``.
+
+Record runs
+-----------
+
+The tile's 1.2 layout was recorded first, by its whole sign-off with
+``--record`` (SIGNOFF PASS, 27 checks; setup +68.4 ps, hold +16.4 ps, cell
+area 1,554.1 um2, 4.43 mW), and its whole sign-off then ran again on the same
+build, so that the top's power counts it. The top's record run (``--record
+--only size,placement,routing,power,slack,clocks,electrical``, 97 minutes)
+on the first kept layout::
+
+    PASS  size         2 of 2 items passed, 53 s
+    PASS  placement    4 of 4 items passed, 136 s
+    PASS  power        4 of 4 items passed, 874 s
+    PASS  electrical   13 of 13 items passed, 1781 s
+    PASS  slack        36 of 36 items passed, 1782 s
+    FAIL  clocks       15 of 16 items passed, 5306 s
+            fail port_skew/func/SS/pix_clk: 0.043779 ns (at most 0.0421), u_pass.north_stage[89]$_DFF_P_/CLK at 0.3038, mean 0.3476; 20 of 3776 port registers over
+    figures: synth_cells=35942 ... cell_area_um2=11037 wire_length_um=1.0794e+06 power_mw=153.75 period_ns=0.842 setup_slack_ns=0.086207 hold_slack_ns=0.004877
+
+Its figures went to runs/signoff.csv: sign-off setup +86.2 ps at SS and hold
++4.9 ps at FF. The clock check failed on 20 registers of the pass-through's
+north stage, 43.8 ps ahead of the mean at SS against 42.1 ps: the flow held
+their late arrivals 36 ps ahead of the mean it measured before the taps, but
+the feed buffers load the tree and move the mean about 10 ps later, and the
+check judges the midway between early and late arrivals. The north leaves
+now lead by 12 ps at FF with their late arrivals within 18 ps of the mean at
+SS, and a tap whose every trial passes that floor stays where the tree
+builder put it. That is the released layout: the flow reads setup +83.3 ps
+and hold +2.4 ps on it, with 6,403 hold cells, and its leads at SS are 19.6
+ps at most. Its figures lie within the record's tolerances (2 % and, for a
+slack, 2 % of the period), which the closing run's record check judges (R17).
 
 The hold cell target of 4,000 is missed after these attempts. Most of what
 is left is the delay path's register hops in each row (``captured_word_n``,

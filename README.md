@@ -48,6 +48,9 @@ checks. Rows that name another source say so. Records are in [runs/](runs/).
 
 ## Status
 
+- **Release 1.2 is not signed off**: its closing run (R17) passed the tile
+  and failed the top's hold at FF by 0.8 ps on one key input. Release 1.1
+  remains the signed-off block (see Release 1.2 below).
 - **Release 1.1 is signed off** at both levels: SIGNOFF PASS in its closing
   run (R15) with the release bars, and every own check passes. The tile is
   the released one, by hash.
@@ -72,6 +75,48 @@ checks. Rows that name another source say so. Records are in [runs/](runs/).
   tiles and keeps three SRAMs a row (verification plan); power is an
   estimate, with the SRAMs from their Liberty and a fixed figure; the
   register activity list counts a change of value as a load.
+
+## Release 1.2
+
+Release 1.2 plans the top's clock tree for hold and setup and places spare
+cells at both levels, since the release after it is a metal-only change on
+its base layers (specification, Clocks and test and Spare cells). The RTL of
+both levels is that of release 1.1; the tile is placed again with its spare
+cells. **Release 1.2 is not signed off.** Its closing run (R17), `make
+signoff SIGNOFF_FLAGS=--release` of commit 376a897 in a clean checkout with
+an empty build folder, gave:
+
+| level | verdict | run |
+| --- | --- | --- |
+| me_tile | SIGNOFF PASS, 28 checks passed | R17 |
+| cassiopeia_me | slack FAIL: hold at FF -0.8 ps on one endpoint (`vin_key_a1[89]` to `g_row[2].u_north.n0_key[39]`, whose delay cell a repair had sized down to a fast buffer); 15 other checks had passed when the record was written, the rest had not reported | R17 |
+| own checks | not reported when the record was written | R17 |
+
+Release 1.1 (commit 163b16b) therefore stays the signed-off block, and the
+table under Targets and results is still its closing run's. The fix (holding
+the key ports' delay cells against the repairs) and a new closing run are
+open.
+
+Figures of release 1.2's layouts, against releases 1.0 (commit 0957c96, R12)
+and 1.1 (R15):
+
+| figure | 1.0 | 1.1 | 1.2 | target of 1.2 |
+| --- | --- | --- | --- | --- |
+| hold cells at the top | 5,768 | 9,500 | 6,403 in R17's layout (ports 2,670, of them 1,088 delay cells ahead of the key ports' fanout; register hops 2,682; scan hops 565; SRAM inputs 480); 5,977 at best (R16) | at most 4,000: missed |
+| top setup at SS, function mode | +68.8 ps | +35.0 ps | +86.2 ps by sign-off and +68.3 ps by our flat timing (a path inside a tile) on R16's record layout | at least +60 ps in both: met there |
+| top hold at FF | +5.3 ps | +1.6 ps | +4.9 ps on R16's record layout; -0.8 ps in R17 | at least +5 ps: missed |
+| top's own power at TT, bench workload | 53.4 mW | 50.8 mW | 51.8 mW (registers 28.5, clock network 13.6), R16 | at most 48.1 mW: missed |
+| `pix_clk` insertion delay at SS / TT / FF, mean of the registers by sign-off | | 393.9 / 300.5 / 247.5 ps | 347.6 / 266.3 / 220.4 ps on R16's record layout | reported |
+| spare cells | none | none | tile 10 groups, 150 cells (1.45 %); top 80 groups, 1,120 cells (1.94 %); every cell within 28.5 um of a group; spare flops on leaves and chains (R17 layout) | met in the layout, not signed off |
+| hand-off read-backs | 10 of 10 | 9 of 10 | not run on R17; the cause of 1.1's miss is recorded (runs/timer-compare-R15.txt) | the cause: recorded |
+| every target of the requirements, both levels | SIGNOFF PASS | SIGNOFF PASS | tile SIGNOFF PASS, top slack FAIL (R17) | SIGNOFF PASS from one clean `make signoff`: missed |
+| top `synth_cells` | 51,158 | 35,869 | 35,942 (synthesis for area) | at most 36,000 |
+
+The missed targets stand in signoff/pending as rows of the project's own,
+with their best figures and causes. The clock plan and spare cell trials and
+the record runs are R16, the timer comparison behind 1.1's read-back miss is
+runs/timer-compare-R15.txt, the closing run R17, and the review findings of
+this release DR-14 to DR-18 in the design review.
 
 ## Release 1.1
 
@@ -161,7 +206,9 @@ Other targets:
 | `make ci-floorplan` | our floorplan and scan target check of the placed levels |
 | `make handoff` | the hand-off views of both levels in build/handoff, each read back, and their manifest (integration notes: [doc/integration.rst](doc/integration.rst)) |
 | `make timer-compare` | one setup path of the top timed on the hand-off views by the read-back's timer and by sign-off's, compared arc by arc (`HANDOFF_DIR` points at a build's views) |
-| `make own-tile-release` | the tile's netlist, final DEF and GDS against the hashes of release 1.0 |
+| `make own-tile-release` | the tile's netlist, final DEF and GDS against the hashes of release 1.0 (a check of release 1.1, no longer in `make signoff`) |
+| `make own-spare-cells` | each level's spare groups in its final DEF: contents, places, tie net, flop clock and chain, 1 to 2 % of the cells, every cell within 30 um |
+| `make release-hashes` | writes each level's netlist, final DEF and GDS hashes of a release into runs/ |
 | `make cassiopeia_me-inverters` | the top's inverters after synthesis by cause |
 | `make cassiopeia_me-activity` | clock and load activity of the top's register banks on the bench workload |
 | `make help` | the flow's stage targets |
