@@ -169,3 +169,23 @@ check. A record of each run is beside this table.
      - 0
      - 11,001
      - R15-release-1.1-closing.rst
+   * - R16
+     - both
+     - sign-off with --record (tile whole, top size to electrical), release 1.2 trials
+     - +86.2
+     - 0
+     - +4.9
+     - n/a
+     - n/a
+     - 11,037
+     - R16-release-1.2-clock-and-spares.rst
+   * - R17
+     - both
+     - sign-off with the release bars: tile PASS, top slack FAIL (hold), release 1.2
+     - n/a
+     - n/a
+     - -0.8
+     - n/a
+     - n/a
+     - n/a
+     - R17-release-1.2-closing.rst
