@@ -26,6 +26,7 @@ help:
 	@echo "make cassiopeia_me-activity-selftest  the activity script on its test cases"
 	@echo "make LEVEL-inverters  inverters of the synthesized level by cause (inverters-selftest: its cases)"
 	@echo "make timer-compare    one path of the top in the read-back's timer and sign-off's, arc by arc (HANDOFF_DIR: the views)"
+	@echo "make flow-compare     every endpoint's slack in the flow's final session against sign-off's (flow-compare-selftest: its cases)"
 	@echo "make LEVEL-clean      removes the level's build folders"
 
 include tools/tools.mk

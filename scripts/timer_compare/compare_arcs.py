@@ -9,7 +9,8 @@ SECTIONS = ("launch", "data", "capture")
 SUMMARY_LINES = {
     "clock uncertainty": "uncertainty",
     "clock reconvergence pessimism": "crpr",
-    "library setup time": "setup",
+    "library setup time": "check",
+    "library hold time": "check",
 }
 
 
@@ -34,6 +35,9 @@ def read_path(lines, start, data_start, where):
         words = line.split()
         label = f"{where} line {start + offset}"
         if not words or line.startswith(("Startpoint:", "Endpoint:", "Path Group:", "Path Type:", "Fanout", "---")):
+            continue
+        # The timer's warnings land in the captured report, for example on two clocks without a common period.
+        if re.match(r"\[WARNING [A-Z]+-\d+\] ", line):
             continue
         if words[0].startswith("("):
             continue
@@ -73,7 +77,7 @@ def read_path(lines, start, data_start, where):
             previous = {"pin": pin, "edge": edge, "slew": slew}
         else:
             raise Unreadable(f"{label}: unparsed: {line.strip()}")
-    for key in ("arrival", "required", "slack", "setup"):
+    for key in ("arrival", "required", "slack", "check"):
         if key not in path["summary"]:
             raise Unreadable(f"{where}: no '{key}' line in the path")
     path["summary"].setdefault("uncertainty", 0.0)
@@ -127,6 +131,9 @@ def read_report(name):
     for key in ("timer", "units", "from", "to", "data_start", "slack_ps"):
         if key not in report:
             raise Unreadable(f"{name}: no '{key}' line")
+    report.setdefault("delay", "max")
+    if report["delay"] not in ("max", "min"):
+        raise Unreadable(f"{name}: delay '{report['delay']}', where max or min is read")
     if report["units"] != "ps fF":
         raise Unreadable(f"{name}: units '{report['units']}', where ps fF are read")
     for words, index, body in blocks:
@@ -161,7 +168,8 @@ def attach(report):
         arc["table"] = None
         if arc["kind"] != "cell":
             continue
-        side = "min" if arc["section"] == "capture" else "max"
+        late = (arc["section"] == "capture") == (report["delay"] == "min")
+        side = "max" if late else "min"
         if (side, arc["from"], arc["to"]) not in report["dcalc"]:
             raise Unreadable(f"{report['name']}: no {side} delay calculation for the arc {arc['from']} to {arc['to']}")
         entries = report["dcalc"][(side, arc["from"], arc["to"])]
@@ -196,25 +204,28 @@ def plain(value, digits=2):
 def compare(reference, other, threshold):
     names = (reference["timer"], other["timer"])
     first, second = reference["derated"], other["derated"]
-    print(f"timer comparison: {reference['from']} to {reference['to']}")
+    hold = reference["delay"] == "min"
+    print(f"timer comparison: {reference['from']} to {reference['to']}, {'hold' if hold else 'setup'} path")
     print(f"slack: {names[0]} {signed(first['summary']['slack'])} ps, {names[1]} {signed(second['summary']['slack'])} ps")
     print()
 
-    # Shares of the slack difference. Late launch arcs and data arcs take slack, capture arcs and the
-    # pessimism removed give it.
+    # Shares of the slack difference. On a setup path launch and data arcs take slack, and capture arcs
+    # and the pessimism removed give it. On a hold path every share changes sign.
     shares = {}
     for name in SECTIONS:
         change = sum(two["delay"] - one["delay"] for one, two in zip(first["arcs"], second["arcs"]) if one["section"] == name)
         shares[name] = change if name == "capture" else -change
     for key in ("crpr", "uncertainty"):
         shares[key] = second["summary"][key] - first["summary"][key]
-    shares["setup"] = second["summary"]["setup"] - first["summary"]["setup"]
+    shares["check"] = second["summary"]["check"] - first["summary"]["check"]
+    if hold:
+        shares = {key: -value for key, value in shares.items()}
     total = sum(shares.values())
     difference = second["summary"]["slack"] - first["summary"]["slack"]
     print(f"slack of {names[1]} less that of {names[0]}, by part (ps):")
     for key, text in (("launch", "launch clock path"), ("data", "data path"), ("capture", "capture clock path"),
                       ("crpr", "clock reconvergence pessimism"), ("uncertainty", "clock uncertainty"),
-                      ("setup", "library setup time")):
+                      ("check", f"library {'hold' if hold else 'setup'} time")):
         print(f"  {text:<32}{signed(shares[key]):>9}")
     print(f"  {'sum':<32}{total:+9.4f}   (slack difference {difference:+.4f})")
     print()
@@ -281,6 +292,9 @@ def main():
         other = read_report(options.other)
     except Unreadable as error:
         print(f"FAIL timer comparison: {error}")
+        return 1
+    if reference["delay"] != other["delay"]:
+        print(f"FAIL timer comparison: a {reference['delay']} path against a {other['delay']} path")
         return 1
     mismatch = same_pins(reference, other)
     if mismatch:

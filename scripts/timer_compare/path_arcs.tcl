@@ -32,9 +32,18 @@ if {[info exists ::env(COMPARE_HOOK)] && [string trim $::env(COMPARE_HOOK)] ne "
 }
 set_cmd_units -time ps -capacitance fF
 
+# A setup path (max) unless COMPARE_DELAY asks for the hold path (min).
+set delay max
+if {[info exists ::env(COMPARE_DELAY)] && [string trim $::env(COMPARE_DELAY)] ne ""} {
+    set delay [string trim $::env(COMPARE_DELAY)]
+}
+if {$delay ni {max min}} {
+    error "path_arcs.tcl: COMPARE_DELAY is $delay, where max or min is read"
+}
+
 set lines {}
 lappend lines "timer [setting COMPARE_TIMER]" "units ps fF" "netlist [setting COMPARE_NETLIST]" \
-    "spef [setting COMPARE_SPEF]" "sdc [setting COMPARE_SDC]"
+    "spef [setting COMPARE_SPEF]" "sdc [setting COMPARE_SDC]" "delay $delay"
 
 # PATH
 set start [get_cells -quiet [setting COMPARE_FROM]]
@@ -42,9 +51,9 @@ set finish [get_pins -quiet [setting COMPARE_TO]]
 if {$start eq "" || $finish eq ""} {
     error "path_arcs.tcl: no register [setting COMPARE_FROM] or no pin [setting COMPARE_TO]"
 }
-set ends [find_timing_paths -from $start -to $finish -path_delay max]
+set ends [find_timing_paths -from $start -to $finish -path_delay $delay]
 if {[llength $ends] != 1} {
-    error "path_arcs.tcl: [llength $ends] setup paths from [setting COMPARE_FROM] to [setting COMPARE_TO]"
+    error "path_arcs.tcl: [llength $ends] $delay paths from [setting COMPARE_FROM] to [setting COMPARE_TO]"
 }
 set end [lindex $ends 0]
 set first [lindex [get_property $end points] 0]
@@ -63,7 +72,7 @@ foreach pin [lreverse [[$end target_clk_path] pins]] {
 
 proc path_text {} {
     with_output_to_variable text {
-        report_checks -from $::start -to $::finish -path_delay max -format full_clock_expanded \
+        report_checks -from $::start -to $::finish -path_delay $::delay -format full_clock_expanded \
             -fields {slew cap input_pins fanout} -digits 4
     }
     return $text
@@ -72,8 +81,9 @@ lappend lines "== path derated" [string trimright [path_text]]
 
 # CELL ARCS
 # Each cell arc of the launch clock and data path at its late delay, and of the capture clock path at its
-# early one, as the delay calculator reads it from the Liberty tables.
-foreach {side names} [list max $launch min $capture] {
+# early one, as the delay calculator reads it from the Liberty tables. A hold path takes the other two.
+set other [expr {$delay eq "max" ? "min" : "max"}]
+foreach {side names} [list $delay $launch $other $capture] {
     foreach from [lrange $names 0 end-1] to [lrange $names 1 end] {
         set from_cell [string range $from 0 [expr {[string last / $from] - 1}]]
         set to_cell [string range $to 0 [expr {[string last / $to] - 1}]]
