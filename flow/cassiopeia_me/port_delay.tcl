@@ -24,9 +24,11 @@ proc port_buffer {port} {
 }
 
 set swapped 0
+set held {}
 foreach port [get_ports $port_delay(buffered)] {
     set inst [$block findInst [get_full_name [port_buffer $port]]]
     $inst swapMaster $delay_master
+    lappend held $inst port_buffer
     incr swapped
 }
 
@@ -38,4 +40,21 @@ foreach port [get_ports $port_delay(ports)] {
         incr count
     }
 }
+# The tool appends a number to each name that it is given.
+foreach inst [$block getInsts] {
+    if {[string match hold_port_* [$inst getName]]} {
+        lappend held $inst key_delay
+    }
+}
 puts "port delay: $swapped port buffers made $port_delay(buffer), $count delay cells behind [llength [get_ports $port_delay(ports)]] key ports"
+
+# HELD AGAINST REPAIRS
+# The next stage's repairs sized 468 of the 1,088 key delay cells down to fast buffers, for the slew of
+# their long nets to the rows (R17), and took their hold delay with them. The delay cells are now held, and
+# the repair here buffers each long net behind its delay cell instead, so that the delay cell drives a
+# short net into a buffer that drives the wire.
+source flow/cassiopeia_me/planned_cells.tcl
+write_planned_cells $report_dir/planned_delay_cells.tsv $held
+estimate_parasitics -placement
+repair_design
+check_planned_drive [dict keys $held] $report_dir/planned_delay_drive.rpt

@@ -155,15 +155,16 @@ foreach branch $branches {
         hang_sram $branch
     }
 }
+source flow/cassiopeia_me/planned_cells.tcl
+set held {}
 foreach branch $branches {
     dict with branch {}
-    $feed setDoNotTouch 1
-    $mid setDoNotTouch 1
-    $drive setDoNotTouch 1
+    lappend held $feed sram_feed $mid sram_repeater $drive sram_drive
     set net [[$feed findITerm A] getNet]
     puts [format "clock tree: %s on %s: arrival %.1f ps against %.1f ps" [$inst getName] [$net getName] \
         [sram_clock_arrival $inst arrival_min_rise] $target]
 }
+write_planned_cells $report_dir/planned_sram_clock_cells.tsv $held
 puts [format "clock tree: branch delay %.1f ps plus %.3f ps/um, fitted to %d trials" {*}$branch_fit \
     [llength $branch_samples]]
 
