@@ -230,7 +230,12 @@ foreach tap $taps registers $banks {
         }
         if {$error <= $clock(port_tap_tolerance) + $clock(port_tap_distance_price) * $distance} break
     }
-    # Where every net tried went past the floor, the tap stays where the tree builder put it.
+    # Where every net tried went past the floor, or none came nearer to the target than the tree builder's
+    # own net, the tap stays where the tree builder put it. Without the second test three pass leaves took
+    # a net that put them 13 to 19 ps later than before, 30 ps after the slow corner's mean (R18).
+    if {$best ne "" && [lindex $best 0] >= abs($before - $target)} {
+        set best ""
+    }
     if {$best eq ""} {
         $input disconnect
         $input connect $old_net
@@ -259,6 +264,19 @@ foreach net [lsort -unique $old_nets] {
     drop_unloaded_clock $net
 }
 estimate_parasitics -placement
+
+# PLANNED CELLS
+source flow/cassiopeia_me/planned_cells.tcl
+set feeds {}
+foreach inst [$block getInsts] {
+    if {[string match port_tap_feed_* [$inst getName]]} {
+        lappend feeds $inst tap_feed
+    }
+}
+write_planned_cells $report_dir/planned_tap_cells.tsv $feeds
+
+# Banks and their leads, for the window check once the stage has repaired (port_tap_check.tcl).
+set ::port_tap_banks [lmap tap $taps {list [lindex $tap 0] [[lindex $tap 2] getName] [lindex $tap 3]}]
 
 # RESULT
 # The sign-off clock check holds port registers within its skew limit of the mean at every corner, so the
