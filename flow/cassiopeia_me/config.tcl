@@ -98,6 +98,10 @@ set clock(max_skew) 25
 set clock(cluster_size) 40
 set clock(setup_margin) 15
 set clock(hold_margin) 4
+# The hold repairs leave every path at least 65 ps of setup at SS: the release asks 60 ps at sign-off, and
+# the flow read register hops 2 to 17 ps worse than sign-off on R17. Without this floor two delay cells at
+# a decimator register cost it 80 ps, and the flow's setup came to +38.1 ps (R18, first layout).
+set clock(hold_setup_floor) 65
 set clock(max_displacement) 20
 # Repair has built the scan enable's tree with up to 247 loads a net at the top, where the flops of a bank
 # sit close together. The bound only has to catch a net that got no tree at all.
@@ -138,13 +142,21 @@ set clock(sram_tolerance) 3
 set clock(pre_tree_hooks) flow/cassiopeia_me/sram_clock_off.tcl
 set clock(tree_hooks) {flow/cassiopeia_me/clock_common.tcl flow/cassiopeia_me/port_clock_tap.tcl flow/cassiopeia_me/sram_clock_on.tcl
     flow/cassiopeia_me/scan_common.tcl flow/cassiopeia_me/scan_reorder.tcl}
-set clock(hooks) {flow/cassiopeia_me/clock_common.tcl flow/cassiopeia_me/clock_report.tcl}
+# Each bank's lead at the fast corner may fall 20 ps short of its plan or run 10 ps past it: two pass
+# leaves stayed 15 to 18 ps short in R17, because every net tried took them past the slow corner's floor,
+# and the port hold repair makes up a short lead. At the slow corner a bank stays within 30 ps of the mean,
+# 12 ps inside the sign-off bound on port registers.
+set clock(port_tap_window) {20 10}
+set clock(port_tap_window_slow) 30
+set clock(hooks) {flow/cassiopeia_me/clock_common.tcl flow/cassiopeia_me/clock_report.tcl flow/cassiopeia_me/port_tap_check.tcl}
 
 # GLOBAL ROUTE
 # Capacity cut a layer: most on M2 and M3, where pin access and the rails take tracks. The upper layers lose
 # little beyond their straps, which the router sees as blockages.
 set groute(adjustments) {M2 0.45 M3 0.15 M4 0.15 M5 0.05 M6 0.05 M7 0.05}
-set groute(setup_margin) 10
+# Setup is repaired to 65 ps at SS on the routed estimate, for the 60 ps that the release asks at sign-off.
+set groute(setup_margin) 65
+set groute(hold_setup_floor) 65
 # Hold is repaired 8 ps past its limit on the routed estimate, and 11 ps on the input ports. Sign-off read
 # an SRAM input 3.2 ps above its limit at FF where the flow had repaired it 6 ps past (R16), and the top
 # leaves release 1.2 with about 5 ps of hold for the metal-only release. A margin of 9 ps on the hops and
@@ -161,6 +173,14 @@ set groute(hooks) {flow/cassiopeia_me/slew_margin.tcl flow/cassiopeia_me/clock_c
 # DETAILED ROUTE
 set route(iterations) 64
 set route(seed) 0
+
+# FINAL
+# The planned cells are checked against the lists that the detailed placement and clock stages wrote.
+# Legalization may move a cell up to 20, 20 and 10 um in the stages from the one that placed it, 50 um in
+# all; in R18 port buffers moved up to 29 um.
+set final(hooks) flow/cassiopeia_me/planned_check.tcl
+set planned(lists) {planned_delay_cells.tsv planned_tap_cells.tsv planned_sram_clock_cells.tsv}
+set planned(max_move) 50
 
 # DROP ESTIMATE
 # Figures for the flow's own static drop analysis of the placed top. The tile's is the plan's estimate

@@ -34,7 +34,7 @@ read_constraints
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $clock(setup_margin)
-repair_timing -hold -hold_margin $clock(hold_margin)
+repair_timing -hold -hold_margin $clock(hold_margin) {*}[setup_floor clock]
 run_hooks clock
 
 # LEGALIZATION

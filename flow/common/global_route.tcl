@@ -26,7 +26,8 @@ if {[info exists groute(hold_hooks)]} {
         source $hook
     }
 }
-repair_timing -hold -hold_margin $groute(hold_margin)
+# A level can keep the hold repair off paths with less setup slack than groute(hold_setup_floor).
+repair_timing -hold -hold_margin $groute(hold_margin) {*}[setup_floor groute]
 if {[info exists groute(hold_hooks)]} {
     read_constraints
 }

@@ -42,3 +42,27 @@ set kit(rcx_rules) $::env(PLATFORM_DIR)/rcx_patterns.rules
 proc set_kit_rc {} {
     source $::env(PLATFORM_DIR)/setRC.tcl
 }
+
+# The technology LEF gives the cuts no resistance, so extraction left the vias out while the estimates
+# took them from the kit's RC script. Sign-off's extraction sets them, and the flow's final timing read
+# the SRAM inputs 6 ps better than sign-off at the fast corner without them (R17). The script's values
+# are in kilohms, the database's in ohms.
+proc set_kit_via_resistance {} {
+    set in [open $::env(PLATFORM_DIR)/setRC.tcl]
+    set count 0
+    foreach line [split [read $in] \n] {
+        if {[regexp {set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> name kilohms]} {
+            set layer [[ord::get_db_tech] findLayer $name]
+            if {$layer eq "NULL"} {
+                stage_error "the kit's RC script names a via layer $name that the technology lacks"
+            }
+            $layer setResistance [expr {$kilohms * 1000.0}]
+            incr count
+        }
+    }
+    close $in
+    if {!$count} {
+        stage_error "the kit's RC script sets no via resistance"
+    }
+    return $count
+}

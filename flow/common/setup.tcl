@@ -294,6 +294,15 @@ proc report_design_figures {} {
     }
 }
 
+# Setup slack that a stage's hold repair must leave, where the level sets STAGE(hold_setup_floor).
+proc setup_floor {settings} {
+    upvar #0 $settings group
+    if {[info exists group(hold_setup_floor)]} {
+        return [list -setup_margin $group(hold_setup_floor)]
+    }
+    return {}
+}
+
 # Wire parasitics of the stage report. A stage script sets ::wires to global_routing or extracted once
 # it has those wires; extracted parasitics are also written as the stage's SPEF.
 proc stage_parasitics {} {
@@ -311,6 +320,7 @@ proc stage_parasitics {} {
             return "global route estimate"
         }
         extracted {
+            set_kit_via_resistance
             extract_parasitics -ext_model_file $::kit(rcx_rules)
             write_spef $::stage_out.spef
             read_spef $::stage_out.spef
