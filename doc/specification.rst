@@ -415,6 +415,16 @@ Clocks and test
   spare allow, and each key input, which feeds both ``n0_key`` and
   ``n0_older``, has one more delay cell behind its port buffer, ahead of the
   fanout. The hold repair only tops up what is left at each register.
+- The cells that the clock plan places (the north port buffers, the key
+  inputs' delay cells, the taps' feed buffers and the SRAM branches'
+  buffers) are held against the repairs once placed. A delay cell whose net
+  is long drives a short net into a buffer that the electrical repair puts
+  behind it, so that no held cell breaks a slew or capacitance limit. The
+  final stage checks that every one still has its planned master and lies
+  within 50 um of its planned place.
+- Each tapped bank's lead at FF stays within 20 ps short of its planned lead
+  and 10 ps past it, and its late arrival at SS within 30 ps of the mean, or
+  the clock stage stops.
 - The leaves of pass-through stage 1 are hung on earlier nets of the
   free-running tree, 12 ps ahead of the mean arrival at FF with their late
   arrivals at most 18 ps ahead of it at SS, inside the clock check's 5 % of

@@ -320,6 +320,38 @@ without a driver, SI open, too few and too many cells, a cell out of reach,
 a spread group, a padded group number, a cut DEF, a missing DEF, an unparsed
 list and a LEF without cells.
 
+Planned cells and the flow's timing
+-----------------------------------
+
+The top's clock plan places cells for delay and for the clock, and the
+repairs that follow must not undo them (R17, R18). Four checks of the layout
+flow and one comparison cover this:
+
+- The detailed placement stage holds the north port buffers and the key
+  inputs' delay cells, lets the electrical repair buffer their long nets,
+  and then stops if any held cell's net still breaks a slew or capacitance
+  limit, naming the cells. On R17's placement, without that repair, it
+  stopped on 96 cells (R18).
+- The detailed placement and clock stages write each planned cell's name,
+  master and place to ``planned_*.tsv`` in the level's reports. The final
+  stage stops on a cell that is gone, has another master, is no longer held
+  or lies more than 50 um from its planned place.
+  ``make planned-check-build PLANNED_FROM=DIR`` runs the same check on an
+  earlier build's databases: on R17 it failed on 504 changed masters and 52
+  removed cells (R18).
+- The clock stage stops when a tapped bank's lead at FF falls outside its
+  window or its late arrival at SS lies more than 30 ps from the mean. The
+  first layout of R18 stopped there on three pass leaves.
+- ``make flow-compare`` times every endpoint of the top's final database in a
+  session set up as the final stage's report, joins the list with sign-off's
+  per-endpoint slacks of a run, and prints the flow's slack less sign-off's
+  for hold at FF and setup at SS by class (input ports, SRAM inputs, scan
+  hops, register hops, output ports). It fails on a missing or truncated
+  list, an unparsed line, an endpoint that one side lacks or an empty class,
+  and ``make flow-compare-selftest`` (in CI) shows nine cases.
+- ``make timer-compare TIMER_COMPARE_DELAY=min`` lines up a hold path arc by
+  arc in the two timers, as it does a setup path by default.
+
 What is not covered
 -------------------
 

@@ -189,3 +189,13 @@ check. A record of each run is beside this table.
      - n/a
      - n/a
      - R17-release-1.2-closing.rst
+   * - R18
+     - cassiopeia_me
+     - sign-off with --record (size, placement, routing, power, slack), planned cells held
+     - +78.0
+     - 0
+     - +6.6
+     - n/a
+     - n/a
+     - 10,972
+     - R18-release-1.2-planned-cells.rst

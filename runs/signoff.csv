@@ -1,19 +1,19 @@
 name,figure,value
 cassiopeia_me,bench_cycles,3492
 cassiopeia_me,bench_pixels_per_clock_per_row,2
-cassiopeia_me,cell_area_um2,11036.8
+cassiopeia_me,cell_area_um2,10971.5
 cassiopeia_me,core_area_um2,133165
 cassiopeia_me,die_area_um2,136427
 cassiopeia_me,excepted_endpoints,326
 cassiopeia_me,exceptions,15
-cassiopeia_me,hold_slack_ns,0.004877
+cassiopeia_me,hold_slack_ns,0.006592
 cassiopeia_me,max_delays_ns,5.684
 cassiopeia_me,period_ns,0.842
-cassiopeia_me,power_mw,153.753
-cassiopeia_me,setup_slack_ns,0.086207
+cassiopeia_me,power_mw,153.481
+cassiopeia_me,setup_slack_ns,0.07803
 cassiopeia_me,synth_cells,35942
 cassiopeia_me,timed_endpoints,92918
-cassiopeia_me,wire_length_um,1.07936e+06
+cassiopeia_me,wire_length_um,1.07974e+06
 me_tile,bench_cycles,5000
 me_tile,bench_latency_cycles,10
 me_tile,bench_pixels_per_clock,1

@@ -157,10 +157,11 @@ set groute(adjustments) {M2 0.45 M3 0.15 M4 0.15 M5 0.05 M6 0.05 M7 0.05}
 # Setup is repaired to 65 ps at SS on the routed estimate, for the 60 ps that the release asks at sign-off.
 set groute(setup_margin) 65
 set groute(hold_setup_floor) 65
-# Hold is repaired 8 ps past its limit on the routed estimate, and 11 ps on the input ports. Sign-off read
-# an SRAM input 3.2 ps above its limit at FF where the flow had repaired it 6 ps past (R16), and the top
-# leaves release 1.2 with about 5 ps of hold for the metal-only release. A margin of 9 ps on the hops and
-# 18 ps on the ports put five delay cells on a key input and missed setup there by 6.8 ps at SS.
+# Hold is repaired 8 ps past its limit on the routed estimate, and 11 ps on the input ports. The release
+# asks 5 ps at sign-off. On R17's layout the flow read the hop classes within -2.1 to +6.5 ps of sign-off,
+# the SRAM inputs the most optimistic for want of via resistance in its extraction, which the final stage
+# now sets; the input ports read 4.3 ps worse in the flow than at sign-off. A margin of 9 ps on the hops and
+# 18 ps on the ports put five delay cells on a key input and missed setup there by 6.8 ps at SS (R16).
 set groute(hold_margin) 8
 set groute(port_hold_margin) 3
 set groute(hold_hooks) flow/cassiopeia_me/port_hold_margin.tcl
