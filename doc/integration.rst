@@ -9,24 +9,21 @@ Ports and registers are specified in the interface notes (Cassiopeia-ME
 interface), and the design itself in the specification (Cassiopeia-ME
 specification).
 
-Release 1.2 is not signed off: its closing run (R17) passed the tile and
-failed the top's hold at FF by 0.8 ps on one key input (run record R17).
-Release 1.1 (commit 163b16b, R15) stays the signed-off block, and the
-sections below that cite R15 describe it. The figures that cite R16 or R17 are
-of release 1.2's layouts.
+Release 1.2 (commit e09360e) is the signed-off block: its closing run (R19)
+gave SIGNOFF PASS at both levels with the release bars. Sections that cite
+R15 describe release 1.1 and were not measured again on release 1.2, and say
+so where a figure matters.
 
-Every figure names the run that made it. R17 ran ``make signoff`` with the
-release bars from a clean checkout with an empty build folder and rebuilt
-release 1.2's layouts byte for byte. Pin positions, scan chains, spare groups
+Every figure names the run that made it. R19 ran ``make signoff`` with the
+release bars from a clean checkout with an empty build folder, and rebuilt
+the layouts of R18 byte for byte. Pin positions, scan chains, spare groups
 and hold cells of release 1.2 are read from its final databases and flow
-reports, and its power from the sign-off power check with ``--record`` on the
-layout that preceded the released one by a change of the pass-through's
-clock taps (R16).
+reports, and its power from the sign-off power check of R19.
 
 Release 1.2 places the tile again, with its spare cells, and the tile's
-figures are those of its 1.2 runs (R16, R17). The hand-off takes the netlist
-and SPEF of each level from the closing run's whole sign-off. The runs are
-described in the run records.
+figures are those of its 1.2 runs (R16 to R19). The hand-off takes the
+netlist and SPEF of each level from the closing run's whole sign-off. The
+runs are described in the run records.
 
 Hand-off views
 --------------
@@ -83,8 +80,8 @@ the same.
 The kit's SRAM is an abstract LEF and a typical Liberty without layout. The
 top's GDS therefore references an empty cell ``fakeram7_256x256`` at each of
 the twelve SRAM places, and the SRAM's own layout must be merged by that cell
-name. LVS of the closing run (R15) traced the SRAMs and the tiles as their
-pins, and passed with no short and no open among 66,839 nets.
+name. LVS of the closing run (R19) traced the SRAMs and the tiles as their
+pins, and passed with no short and no open among 64,153 nets.
 
 Each view is read back once by what consumes it:
 
@@ -106,7 +103,7 @@ commits whose tracked sign-off inputs match the run. ``HANDOFF_COMMIT_me_tile``
 and ``HANDOFF_COMMIT_cassiopeia_me`` name the commit where it is known, and the
 manifest then checks it against the same inputs.
 
-The timing read-backs of ``make handoff`` on release 1.1's closing run (R15)
+The timing read-backs of ``make handoff`` on release 1.2's closing run (R19)
 gave:
 
 .. list-table::
@@ -120,46 +117,48 @@ gave:
      - sign-off
    * - me_tile
      - func
-     - +82.9 ps
-     - +82.9 ps
-     - +44.5 ps
-     - +44.5 ps
+     - +68.3 ps
+     - +68.4 ps
+     - +42.4 ps
+     - +42.5 ps
    * - me_tile
      - shift
-     - +5,756.6 ps
-     - +5,756.6 ps
-     - +44.5 ps
-     - +44.5 ps
+     - +5,816.5 ps
+     - +5,822.1 ps
+     - +42.4 ps
+     - +42.5 ps
    * - cassiopeia_me
      - func
-     - +30.2 ps
-     - +35.0 ps
-     - +5.6 ps
-     - +5.6 ps
+     - +78.0 ps
+     - +78.0 ps
+     - +20.2 ps
+     - +20.3 ps
    * - cassiopeia_me
      - shift
-     - +331.1 ps
-     - +331.1 ps
-     - +5.6 ps
-     - +5.6 ps
+     - +316.0 ps
+     - +315.7 ps
+     - +20.2 ps
+     - +20.3 ps
 
-Nine of the ten read-backs passed, and the manifest lists 19 files. The top's
-function-mode setup fails the read-back's 3.0 ps bound: our session reads the
-path from ``g_row[3].u_output.u_cb_decimator.south_even[2]`` to
-``prediction[7]`` at +30.2 ps, where the sign-off timer reads the same path at
-+35.7 ps and its worst at +35.0 ps. The path runs through a carry chain of
-full adders and three hold cells; our flat timing reads it at +30.2 ps as
-well, so the two timers differ by 5.5 ps on it. Both readings meet the
-clock. In release 1.0 (R12) all ten read-backs passed, within 0.8 ps.
+Nine of the ten read-backs passed, and the manifest lists 19 files. The
+tile's shift-mode setup fails the read-back's 3.0 ps bound by 2.7 ps, on a
+path with 5.8 ns to spare: the port budgets count from the register nearest
+the mean clock arrival, and in shift mode the hand-off SDC takes
+``u_level1.s4_pair0_sum[40]`` where sign-off takes
+``u_input.g_key[2].s1_y[1]``, whose clock arrives 5.7 ps earlier at SS
+(run record R19). The top's function-mode read-back, which missed by 5.5 ps
+in release 1.1 (R15) in the timers' arcs of a decimator path, now agrees
+within 0.1 ps. In release 1.0 (R12) all ten read-backs passed, within 0.8 ps.
 
 Outline and pins
 ----------------
 
 The block is 467.856 x 291.600 um (1.604:1), with its origin at the lower left
-corner. In release 1.1's closing run (R15) it holds 59,525 standard cells of
-its own (11,000.6 um2), taps and fill aside, against 67,275 (11,245.3 um2) in
-release 1.0. Positions below are read from the final DEF of the closing run
-(R15), and are the same as in R08. Every
+corner. In release 1.2's closing run (R19) it holds 57,728 placed cells of
+its own (10,971.5 um2), taps and fill aside, against 59,525 (11,000.6 um2) in
+release 1.1 and 67,275 (11,245.3 um2) in release 1.0. Positions below are
+read from the final DEF of the closing run (R19). They are the same as in R08
+and R15: the signal pins of the R19 and R15 DEFs match line for line. Every
 signal pin is a 0.024 x 0.240 um shape at the die edge. North and south
 pins are on M5 and west pins on M4, each on a track of that layer. The east
 edge has no pins.
@@ -245,7 +244,7 @@ the outline, in the direction of their layer (M5 vertical, M4 horizontal).
 Power grid and bumps
 --------------------
 
-In the closing run's layout (R15), VDD and VSS are pins on the M9 straps of the
+In the closing run's layouts (R15, R19), VDD and VSS are pins on the M9 straps of the
 block's grid: 1.6 um wide, one strap of each net every 5.4 um, VDD and VSS 2.7
 um apart, running from y = 2.151 to 289.449 um. The grid goes down through M8
 (1.6 um straps, one of each net every 10.8 um), M7, M6 and M5 to the rails.
@@ -267,24 +266,24 @@ drop and must be analysed again.
      - limit (level's share)
      - run
    * - top VDD
-     - 1.17 % (8.2 mV)
+     - 1.19 % (8.3 mV)
      - 2.5 %
-     - R15
+     - R19
    * - top VSS
-     - 1.12 % (7.8 mV)
+     - 1.13 % (7.9 mV)
      - 2.5 %
-     - R15
+     - R19
    * - tile VDD
      - 0.35 %
      - 0.5 %
-     - R15
+     - R19
    * - tile VSS
-     - 0.24 %
+     - 0.26 %
      - 0.5 %
-     - R15
+     - R19
 
-The two levels add to 1.52 % on VDD and 1.35 % on VSS in the closing run
-(R15), against the limit of 3 % a rail. Each SRAM is taken as 2.0 mW, so the
+The two levels add to 1.54 % on VDD in the closing run (R19), against the
+limit of 3 % a rail. Each SRAM is taken as 2.0 mW, so the
 top's figures are estimates.
 
 Clocks
@@ -294,14 +293,14 @@ Clocks
 other. Each has its own tree inside the block. The ``pix_clk`` tree is balanced
 across the top's registers and the tiles, whose internal insertion delay it
 takes from their Liberty views. The chip's tree must allow for the insertion
-delay below, measured as the mean clock arrival at the block's registers,
-midway between early and late. We measured it in a timing session on release
-1.1's final database (R15) with the flow's extracted parasitics and the
-functional constraints, derates included. Release 1.0's tree (R12) was 9 to 15
-ps shorter at ``pix_clk``: release 1.1 builds clock leaves of up to 40 sinks
-and has 26 clock gates where release 1.0 had 8.
-The port-register skew is the worst of the clock check in the closing run's
-whole sign-off (R15).
+delay below, the mean clock arrival at the block's registers as the clock
+check of the closing run's whole sign-off (R19) gives it, with the worst
+port-register skew of that check. Release 1.1's figures (R15) were measured
+in a timing session of our own, midway between early and late, and were
+pix_clk 390, 297 and 243 ps. In release 1.2 the key banks' gates arrive at
+the mean, the parity banks' gates 10 ps ahead of it and the pass-through's
+north leaves 12 ps ahead at FF, and the clock stage stops if a tapped bank
+falls outside its window (specification, Clocks and test).
 
 .. list-table::
    :header-rows: 1
@@ -317,23 +316,23 @@ whole sign-off (R15).
    * - ``pix_clk``
      - 842 ps
      - 25 ps
-     - 390 ps
-     - 297 ps
-     - 243 ps
-     - 26.3 ps
-     - R15
+     - 381 ps
+     - 285 ps
+     - 232 ps
+     - 29.4 ps (limit 42.1 ps)
+     - R19
    * - ``apb_clk``
      - 10 ns
      - 300 ps
-     - 149 ps
-     - 109 ps
-     - 87 ps
-     - 4.1 ps
-     - R15
+     - 92 ps
+     - 67 ps
+     - 53 ps
+     - 2.9 ps
+     - R19
 
 Hold uncertainty is 8 ps on both clocks, and OCV is 5 % (10 % on the SRAMs,
 which have a typical view only). In shift mode both clocks run at 10 ns. The
-closing run's whole sign-off (R15) timed the block with the tiles' Liberty
+closing run's whole sign-off (R19) timed the block with the tiles' Liberty
 views and gave these worst slacks:
 
 .. list-table::
@@ -344,25 +343,86 @@ views and gave these worst slacks:
      - hold at SS
      - hold at FF
    * - ``func``
-     - +35.0 ps
-     - +5.6 ps
-     - +1.6 ps
+     - +78.0 ps
+     - +20.3 ps
+     - +6.6 ps
    * - ``shift``
-     - +331.1 ps
-     - +5.6 ps
-     - +1.6 ps
+     - +315.7 ps
+     - +20.3 ps
+     - +6.6 ps
 
-The worst hold path in both modes is an input port, ``vin_key_p0[20]`` to
-``g_row[1].u_north.n0_key[128]``.
+The worst hold path at FF in both modes is a register hop,
+``g_row[0].u_delay.delay_key[233]`` to
+``g_row[0].u_upsampler.g_key[3].luma_stage0_n[29]``, and at SS a scan hop
+from a spare flop.
 
 The SRAM clock pins are not on the balanced tree. Each hangs on the register
 tree through a branch of its own, about 50 ps ahead of its write registers, to
 avoid hold buffers on every SRAM input (specification, Clocks and test). In
 release 1.1 the write registers drive the SRAM pins without an inverter, so
-the lead grew from 40 ps. The SRAM clocks arrive 39.0 to 53.3 ps ahead of the
-mean of their write registers at FF in the clock tree stage of the closing
-run's layout (R15), and 44.9 to 76.2 ps ahead after global routing. No hold
-cell sits on an SRAM input.
+the lead grew from 40 ps. In release 1.2 each branch has a repeater halfway,
+and its buffers are held against the repairs. The SRAM clocks arrive 40.3 to
+62.7 ps ahead of the mean of their write registers at FF in the clock tree
+stage of the closing run's layout (R19), and 49.2 to 72.9 ps ahead after
+global routing, by the flow's timer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - write registers
+     - lead on their mean (ps)
+     - lead on the earliest (ps)
+   * - ``g_row[0].u_delay.g_bank[0].u_sram``
+     - 266
+     - 49.2
+     - 36.8
+   * - ``g_row[0].u_delay.g_bank[1].u_sram``
+     - 266
+     - 65.5
+     - 47.8
+   * - ``g_row[0].u_delay.g_bank[2].u_sram``
+     - 42
+     - 63.9
+     - 48.8
+   * - ``g_row[1].u_delay.g_bank[0].u_sram``
+     - 266
+     - 61.7
+     - 49.2
+   * - ``g_row[1].u_delay.g_bank[1].u_sram``
+     - 266
+     - 69.2
+     - 53.1
+   * - ``g_row[1].u_delay.g_bank[2].u_sram``
+     - 42
+     - 63.4
+     - 50.6
+   * - ``g_row[2].u_delay.g_bank[0].u_sram``
+     - 266
+     - 68.3
+     - 59.4
+   * - ``g_row[2].u_delay.g_bank[1].u_sram``
+     - 266
+     - 63.5
+     - 52.0
+   * - ``g_row[2].u_delay.g_bank[2].u_sram``
+     - 42
+     - 53.9
+     - 40.5
+   * - ``g_row[3].u_delay.g_bank[0].u_sram``
+     - 266
+     - 61.7
+     - 51.2
+   * - ``g_row[3].u_delay.g_bank[1].u_sram``
+     - 266
+     - 61.4
+     - 46.4
+   * - ``g_row[3].u_delay.g_bank[2].u_sram``
+     - 42
+     - 72.9
+     - 59.8
+
+Of the 4,862 hold cells of that layout, 201 sit on SRAM inputs.
 
 The port budgets count from the mean clock arrival at the port registers.
 The minimum delay on every port is 0.
@@ -406,8 +466,10 @@ north input needs about 50 ps of hold delay at FF. In release 1.2 the north
 inputs' port buffers are delay cells (HB4xp67), each key input has one more
 delay cell ahead of its two registers, the key banks' clock gates are hung so
 that their registers arrive no later than the mean, the parity banks 10 ps
-and the pass-through's north stage 12 ps ahead of it. Release 1.2's closing
-layout (R17) holds 6,403 hold cells, sorted by the path that each one delays
+and the pass-through's north stage 12 ps ahead of it. The port buffers and
+delay cells are held against the repairs, and each long net behind a delay
+cell is driven by a buffer of its own. Release 1.2's closing layout (R19, the
+layout of R18) holds 4,862 hold cells, sorted by the path that each one delays
 (``make cassiopeia_me-hold-classes``; the delay cells behind the key ports
 count among them):
 
@@ -417,50 +479,54 @@ count among them):
    * - path
      - 1.0 (R12)
      - 1.1 (R15)
-     - 1.2 (R17)
+     - 1.2 (R19)
    * - ``pass_in`` to pass-through stage 1
      - 1,061
      - 1,206
-     - 484
+     - 571
    * - ``vin_bg_*`` to the north input registers
      - 251
      - 493
-     - 279
+     - 230
    * - ``vin_key_*`` to the north input registers
      - 2,231
      - 4,071
-     - 1,906 (1,088 of them ahead of the fanout)
+     - 1,094 (1,088 of them ahead of the fanout)
    * - ``apb_*`` and ``scan_in`` to their registers
      - 0
      - 12
      - 1
+   * - ``vout_*`` from their registers
+     - not counted apart
+     - 0
+     - 40
    * - scan hops between the top's registers
      - 1,041
      - 587
-     - 565
+     - 493
    * - out of a tile
      - 93
      - 51
-     - 6
+     - 13
    * - into an SRAM
      - 38
      - 0
-     - 480
+     - 201
    * - other paths
      - 1,053
      - 3,080
-     - 2,682
+     - 2,219
    * - total
      - 5,768
      - 9,500
-     - 6,403
+     - 4,862
 
-Of the other paths in release 1.2, 1,546 cells lie between a gate and a
+Of the other paths in release 1.2, 1,421 cells lie between a gate and a
 register, mostly the AND-OR into ``delay_key`` from the split and parity
-banks, which run on differently gated branches, and 1,049 between two
+banks, which run on differently gated branches, and 770 between two
 registers. The SRAM inputs take cells where an SRAM far from the west clock
 pin cannot be hung early enough. The target of release 1.2, at most 4,000, is
-missed (signoff/pending, run record R16).
+missed (signoff/pending, run records R16 and R18).
 
 Resets
 ------
@@ -505,7 +571,7 @@ odd one). Its order is:
 ``scan_in[c]`` -> tile chain j (380 or 381 flops) -> the top's segment of
 chain c -> ``scan_out[c]``
 
-The closing run's layout (R17) has this order, as in R12 and R15. The spare
+The closing run's layout (R19) has this order, as in R12 and R15. The spare
 flops are on the chains: 20 in each tile (five a chain) and 160 at the top.
 The lengths below, tile chains included, are those of its final database
 (``make cassiopeia_me-scan-check``). An inverting chain delivers the
@@ -606,12 +672,12 @@ from their nearest leaf, with D tied low, and sit on the scan chains above.
      - the tile's group with one INVx2 and HB2xp67 for BUFx4 (14 cells)
      - 80
      - 1,120
-     - 1.94 % (57,633 cells)
+     - 1.98 % (56,608 cells)
      - 28.5 um
 
 Instances are named ``spare_<group>_<role>``, with the roles of
 flow/LEVEL/spares.tsv. The groups' lower left corners in um, from ``make
-own-spare-cells`` on the closing run's layout (R17); each group is 3.78 um
+own-spare-cells`` on the closing run's layout (R19); each group is 3.78 um
 wide (the tile's 3.996 um) and 0.54 um tall. Tile:
 
 ::
@@ -677,19 +743,18 @@ Latency
 
 The pass-through has no reset and no enable, and no reset touches it. The
 latencies are fixed by the RTL (specification, Data flow) and do not depend on
-the layout. In the closing run (R15), the tile's bench measured 10 clocks on
+the layout. In the closing run (R19), the tile's bench measured 10 clocks on
 the RTL and passed on the synthesized and the final netlist, as in R09, and
 the latency check measured 10 clocks in each of the eight tile instances of
 the top's final netlist. The top bench checks every tile instance, and its
-sustained workload moved 2.000 pixels a clock in every row (R15).
+sustained workload moved 2.000 pixels a clock in every row (R19).
 
 Power
 -----
 
 Power at TT on the bench's sustained workload at 842 ps, from the sign-off
-power check on each release's closing layout (1.2: the record run of R16,
-which R17 rebuilt byte for byte). Each SRAM counts as its Liberty and the
-2.0 mW of the specification give, so the figures are estimates. The tiles'
+power check of each release's closing run (1.2: R19). Each SRAM counts as
+its Liberty and the 2.0 mW of the specification give, so the figures are estimates. The tiles'
 Liberty views carry no power, so each tile counts as the power of its own
 sign-off, on the tile bench's own workload (4.37 mW in 1.0 and 1.1, 4.43 mW
 with the spare cells in 1.2).
@@ -708,15 +773,15 @@ with the spare cells in 1.2).
    * - other logic, port buffers and hold cells
      - 9.5
      - 10.0
-     - 9.6
+     - 9.7
    * - clock network
      - 13.3
      - 12.4
-     - 13.6
+     - 13.3
    * - the top's own cells (the three above)
      - 53.4
      - 50.8
-     - 51.8
+     - 51.5
    * - twelve SRAMs (their Liberty and 2.0 mW each)
      - 66.3
      - 66.5
@@ -728,31 +793,34 @@ with the spare cells in 1.2).
 
 The clock network grew in release 1.2 by the taps' feed buffers, the SRAM
 branches' repeaters and the 160 spare flops, which are sinks of the tree,
-while the 3,500 hold cells that it removed drew about 0.3 mW in all. The top's
+although release 1.2 has 4,638 hold cells fewer than release 1.1. The top's
 own power misses the 48.1 mW of releases 1.1 and 1.2 (signoff/pending).
 
 Known limits
 ------------
 
-- The closing run's whole sign-off of the top (R15) passed, and its record
+- The closing run's whole sign-off of the top (R19) passed, and its record
   check found every figure within its tolerance of the record taken on the
-  same layout (R14). The crossing of the tiles' scan inputs in function mode
+  same layout (R18). The crossing of the tiles' scan inputs in function mode
   is listed with a reason and not verified.
-- Our flat timing across both levels in the closing run (R15), on both
-  levels' final netlists and sign-off parasitics, gives setup +30.2 ps at SS
-  and hold +1.8 ps at FF (+6.5 ps at SS). The worst hold path is the key
-  input ``vin_key_p0[20]``, which the sign-off of the top alone reads at
-  +1.6 ps; hold at the input ports is the block's smallest margin.
-- The top's function-mode setup reads 5.5 ps worse in our timer than in the
-  sign-off timer on one decimator path (hand-off views, above).
+- Our flat timing across both levels in the closing run (R19), on both
+  levels' final netlists and sign-off parasitics, gives setup +68.3 ps at SS
+  and hold +6.6 ps at FF (+20.2 ps at SS). The worst hold path is a register
+  hop, ``delay_key[233]`` to ``luma_stage0_n[29]`` in row 0, which the
+  sign-off of the top alone reads at +6.6 ps too.
+- The tile's shift-mode timing reads 5.7 ps apart in the hand-off and in
+  sign-off, from the reference register of its port budgets (hand-off views,
+  above).
+- The flow's own timer reads the SRAM inputs about 5 ps and the input ports
+  about 6 ps better than sign-off in hold at FF (runs/flow-vs-signoff-R18.txt).
 - The SRAMs have an abstract and a typical view only. Paths through them, the
   power and the IR drop are estimates, and the GDS holds no SRAM layout.
-- Sign-off DRC of the top in the closing run (R15) ran on 282 of the die's
-  1,410 windows and passed, with no marker outside the 12 rules that stock
-  blocks break too (154,987 markers, not judged). The SRAMs were checked as
+- Sign-off DRC of the top in the closing run (R19) ran on 282 of the die's
+  1,410 windows and passed, with no marker outside the 13 rules that stock
+  blocks break too (154,793 markers, not judged). The SRAMs were checked as
   their LEF pins.
 - The tile's Liberty views are written from the flow's extracted parasitics of
-  the final tile, the same views that the closing run (R15) timed the tiles
-  with. The tile's sign-off SPEF, handed over beside them,
+  the final tile, the same views that the closing run (R19) timed the tiles
+  with. Since release 1.2 that extraction sets the kit's via resistances. The tile's sign-off SPEF, handed over beside them,
   comes from sign-off's own extraction.
 - The IR figures hold only for the bump map above.

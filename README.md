@@ -22,49 +22,53 @@ recorded in [runs/](runs/).
 ## Targets and results
 
 Both levels are signed off. The figures come from the closing run of release
-1.1 (R15), `make signoff SIGNOFF_FLAGS=--release` of commit 163b16b in a clean
+1.2 (R19), `make signoff SIGNOFF_FLAGS=--release` of commit e09360e in a clean
 checkout with an empty build folder, which built both levels from RTL to GDS,
 ran the sign-off command on each with its release bars, and then ran our own
 checks. Rows that name another source say so. Records are in [runs/](runs/).
 
 | target | limit | me_tile | cassiopeia_me | run |
 | --- | --- | --- | --- | --- |
-| pixel clock at SS, 5 % OCV, 25 ps uncertainty | setup slack >= 0 at 842 ps | +82.9 ps | +35.0 ps (own block), +30.2 ps flat across both levels | R15, own flat timing |
-| hold at FF, 8 ps uncertainty | >= 0 | +18.6 ps | +1.6 ps at FF, +5.6 ps at SS; +1.8 ps at FF, +6.5 ps at SS flat | R15, own flat timing |
-| shift mode at 10 ns | slack >= 0 | met (setup +5.76 ns, hold +18.6 ps) | met (setup +331.1 ps at SS, hold +1.6 ps at FF) | R15 |
-| throughput | 2 pixels a clock a row | | 2.000 (bench workload) | R15 bench |
-| tile latency | at most 15 clocks, equal in all instances | 10 clocks (RTL, synthesized and final netlists) | 10 clocks in each of the eight instances, measured at their ports on the final top netlist linked with the tile's | R15, `make sim-gate-latency` |
-| tile outline | 2:1 tall at 58 % | 37.530 x 75.060 um (2.000), core held at the RTL freeze's 58 % outline, 60.5 % after routing | | R15 |
-| top outline | about 1.6:1 | | 467.856 x 291.600 um (1.604) | R15, floorplan check |
+| pixel clock at SS, 5 % OCV, 25 ps uncertainty | setup slack >= 0 at 842 ps | +68.4 ps | +78.0 ps (own block), +68.3 ps (a path inside a tile) flat across both levels | R19, own flat timing |
+| hold at FF, 8 ps uncertainty | >= 0 | +16.4 ps | +6.6 ps at FF, +20.3 ps at SS; +6.6 ps at FF, +20.2 ps at SS flat | R19, own flat timing |
+| shift mode at 10 ns | slack >= 0 | met (setup +5.82 ns, hold +16.4 ps) | met (setup +315.7 ps at SS, hold +6.6 ps at FF) | R19 |
+| throughput | 2 pixels a clock a row | | 2.000 (bench workload) | R19 bench |
+| tile latency | at most 15 clocks, equal in all instances | 10 clocks (RTL, synthesized and final netlists) | 10 clocks in each of the eight instances, measured at their ports on the final top netlist linked with the tile's | R19, `make sim-gate-latency` |
+| tile outline | 2:1 tall at 58 % | 37.530 x 75.060 um (2.000), core held at the RTL freeze's 58 % outline, 61.0 % after routing | | R19 |
+| top outline | about 1.6:1 | | 467.856 x 291.600 um (1.604) | R19, floorplan check |
 | plain channels between tiles | at most 12 um | | 11.72 um and 11.88 um | floorplan check |
-| SLVT share | at most 28 % of cells | 2.5 % | 9.5 % | own SLVT check on R15 |
-| static IR drop | 3 % a rail in all (tile 0.5 %, top 2.5 %) | 0.35 % (VDD), 0.24 % (VSS) | 1.17 % (VDD), 1.12 % (VSS); 1.52 % for both levels | R15, own IR sum |
-| DRC | no class beyond a stock block's | 0 | 0 (sampled windows) | R15 |
-| LVS | pass | pass | pass | R15 |
-| port registers' clock | within the sign-off skew limit | 3.5 ps | 26.3 ps of the mean at SS (limit 42.1 ps) | R15 |
-| scan | full scan, 4 chains a tile, 33 at the top | 4 chains of 375 or 376 flops shift | 33 chains shift, each pixel chain from its port through its tile and then its top segment (1,021 to 1,023 flops, 120 on APB) | own scan shift on R15 |
-| cells | planned 27,000 a tile, 18,000 at the top | 8,328 synthesized, 10,405 in the final netlist | 35,869 synthesized, 59,525 placed (macros aside), 9,500 of them hold cells | R15 |
-| power at 842 ps, TT | | 4.37 mW | 152.2 mW, an estimate (each SRAM taken as its Liberty and 2.0 mW, each tile at its own run's power); 50.8 mW of it the top's own cells | R14 record, R15 |
+| SLVT share | at most 28 % of cells | 2.4 % | 11.1 % | own SLVT check on R19 |
+| static IR drop | 3 % a rail in all (tile 0.5 %, top 2.5 %) | 0.35 % (VDD), 0.26 % (VSS) | 1.19 % (VDD), 1.13 % (VSS); 1.54 % for both levels | R19, own IR sum |
+| DRC | no class beyond a stock block's | 0 | 0 (sampled windows) | R19 |
+| LVS | pass | pass | pass | R19 |
+| port registers' clock | within the sign-off skew limit | 2.8 ps | 29.4 ps of the mean at SS (limit 42.1 ps) | R19 |
+| scan | full scan, 4 chains a tile, 33 at the top | 4 chains of 380 or 381 flops shift | 33 chains shift, each pixel chain from its port through its tile and then its top segment (1,031 to 1,033 flops, 120 on APB) | own scan shift on R19 |
+| cells | planned 27,000 a tile, 18,000 at the top | 8,328 synthesized, 10,520 placed | 35,942 synthesized, 57,728 placed (macros aside), 4,862 of them hold cells | R19 |
+| spare cells | 1 to 2 % of the standard cells, each cell within 30 um of a group | 10 groups, 150 cells (1.45 %) | 80 groups, 1,120 cells (1.98 %), every cell within 28.5 um | R19, own spare cell check |
+| power at 842 ps, TT | | 4.43 mW | 153.5 mW, an estimate (each SRAM taken as its Liberty and 2.0 mW, each tile at its own run's power); 51.5 mW of it the top's own cells | R19 |
 
 ## Status
 
-- **Release 1.2 is not signed off**: its closing run (R17) passed the tile
-  and failed the top's hold at FF by 0.8 ps on one key input. Release 1.1
-  remains the signed-off block (see Release 1.2 below).
-- **Release 1.1 is signed off** at both levels: SIGNOFF PASS in its closing
-  run (R15) with the release bars, and every own check passes. The tile is
-  the released one, by hash.
-- **Three targets of release 1.1 are missed** and stand in signoff/pending as
-  rows of the project's own, with their best figures and causes: inverters
-  after synthesis (4,621 against at most 3,000), the top's own power (50.8 mW,
-  4.8 % below release 1.0 against the 10 % asked) and the hold cells (9,500
-  against no more than 5,768). The attempts are in R13 and R14.
-- The hand-off's timing read-back of the top in function mode reads setup
-  5.5 ps worse than sign-off on one decimator path, over its 3.0 ps bound;
-  nine of the ten read-backs pass (R15).
-- The top's smallest margin is hold at its key inputs (+1.6 ps at FF at
-  sign-off): every register hop without an inverter sits near its hold limit,
-  and the flow repairs the inputs 15 ps and the hops 6 ps past it (R14).
+- **Release 1.2 is signed off** at both levels: SIGNOFF PASS in its closing
+  run (R19) with the release bars, and every own check passes. Release 1.1
+  (commit 163b16b, R15) and release 1.0 (commit 0957c96, R12) stay buildable
+  from their commits.
+- **Two targets of release 1.2 are missed** and stand in signoff/pending as
+  rows of the project's own, with their best figures and causes: the hold
+  cells at the top (4,862 against at most 4,000) and the top's own power
+  (51.5 mW against at most 48.1 mW). The misses of release 1.1 (inverters
+  after synthesis, its own power and hold cells) keep their rows.
+- The hand-off's timing read-back of the tile in shift mode reads setup
+  5.7 ps below sign-off, over its 3.0 ps bound, on a path with 5.8 ns to
+  spare: the hand-off SDC and sign-off count the port budgets from different
+  reference registers. Nine of the ten read-backs pass (R19).
+- The flow's final timing is compared with sign-off's endpoint by endpoint
+  (runs/flow-vs-signoff-R18.txt). The flow still reads the SRAM inputs about
+  5 ps and the input ports about 6 ps better than sign-off in hold at FF, for
+  reasons not yet found beyond the via resistance that the flow now sets.
+  Taken by each class's largest difference, rather than its mean, the flow's
+  hold on the register and scan hops (+6.9 and +7.2 ps) would not clear the
+  closing gate (R18).
 - The crossing of the scan inputs into the tiles is listed as static with
   its reason, which the sign-off command does not verify.
 - Known weaknesses are listed in the design review, the verification plan and
@@ -74,49 +78,51 @@ checks. Rows that name another source say so. Records are in [runs/](runs/).
   `KEYERS` = 3 the benches pass, but the top does not pass `KEYERS` to its
   tiles and keeps three SRAMs a row (verification plan); power is an
   estimate, with the SRAMs from their Liberty and a fixed figure; the
-  register activity list counts a change of value as a load.
+  register activity list counts a change of value as a load; the hold
+  repair, not the clock tree, keeps the capture bank's scan hops above
+  their limit (R18).
 
 ## Release 1.2
 
-Release 1.2 plans the top's clock tree for hold and setup and places spare
-cells at both levels, since the release after it is a metal-only change on
-its base layers (specification, Clocks and test and Spare cells). The RTL of
-both levels is that of release 1.1; the tile is placed again with its spare
-cells. **Release 1.2 is not signed off.** Its closing run (R17), `make
-signoff SIGNOFF_FLAGS=--release` of commit 376a897 in a clean checkout with
-an empty build folder, gave:
+Release 1.2 is commit e09360e. It plans the top's clock tree for hold and
+setup and places spare cells at both levels, since the release after it is a
+metal-only change on its base layers (specification, Clocks and test and
+Spare cells). The RTL of both levels is that of release 1.1; the tile is
+placed again with its spare cells. Its first closing run (R17) failed the
+top's hold at FF by 0.8 ps, where a repair had sized down a key input's delay
+cell. The cells that the clock plan places are now held against the repairs
+and checked by the flow, and the flow's timing is compared with sign-off's by
+class (R18). The closing run (R19) built it from a clean checkout with an
+empty build folder:
 
 | level | verdict | run |
 | --- | --- | --- |
-| me_tile | SIGNOFF PASS, 28 checks passed | R17 |
-| cassiopeia_me | slack FAIL: hold at FF -0.8 ps on one endpoint (`vin_key_a1[89]` to `g_row[2].u_north.n0_key[39]`, whose delay cell a repair had sized down to a fast buffer); 15 other checks had passed when the record was written, the rest had not reported | R17 |
-| own checks | not reported when the record was written | R17 |
+| me_tile | SIGNOFF PASS, 28 checks passed | R19, `make signoff SIGNOFF_FLAGS=--release` |
+| cassiopeia_me | SIGNOFF PASS, 30 checks passed | R19, same run |
+| own checks | all pass | R19, same run |
 
-Release 1.1 (commit 163b16b) therefore stays the signed-off block, and the
-table under Targets and results is still its closing run's. The fix (holding
-the key ports' delay cells against the repairs) and a new closing run are
-open.
-
-Figures of release 1.2's layouts, against releases 1.0 (commit 0957c96, R12)
-and 1.1 (R15):
+Against releases 1.0 (commit 0957c96, R12) and 1.1 (commit 163b16b, R15):
 
 | figure | 1.0 | 1.1 | 1.2 | target of 1.2 |
 | --- | --- | --- | --- | --- |
-| hold cells at the top | 5,768 | 9,500 | 6,403 in R17's layout (ports 2,670, of them 1,088 delay cells ahead of the key ports' fanout; register hops 2,682; scan hops 565; SRAM inputs 480); 5,977 at best (R16) | at most 4,000: missed |
-| top setup at SS, function mode | +68.8 ps | +35.0 ps | +86.2 ps by sign-off and +68.3 ps by our flat timing (a path inside a tile) on R16's record layout | at least +60 ps in both: met there |
-| top hold at FF | +5.3 ps | +1.6 ps | +4.9 ps on R16's record layout; -0.8 ps in R17 | at least +5 ps: missed |
-| top's own power at TT, bench workload | 53.4 mW | 50.8 mW | 51.8 mW (registers 28.5, clock network 13.6), R16 | at most 48.1 mW: missed |
-| `pix_clk` insertion delay at SS / TT / FF, mean of the registers by sign-off | | 393.9 / 300.5 / 247.5 ps | 347.6 / 266.3 / 220.4 ps on R16's record layout | reported |
-| spare cells | none | none | tile 10 groups, 150 cells (1.45 %); top 80 groups, 1,120 cells (1.94 %); every cell within 28.5 um of a group; spare flops on leaves and chains (R17 layout) | met in the layout, not signed off |
-| hand-off read-backs | 10 of 10 | 9 of 10 | not run on R17; the cause of 1.1's miss is recorded (runs/timer-compare-R15.txt) | the cause: recorded |
-| every target of the requirements, both levels | SIGNOFF PASS | SIGNOFF PASS | tile SIGNOFF PASS, top slack FAIL (R17) | SIGNOFF PASS from one clean `make signoff`: missed |
-| top `synth_cells` | 51,158 | 35,869 | 35,942 (synthesis for area) | at most 36,000 |
+| every target of the requirements, both levels | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS from one clean `make signoff` (R19) | met |
+| hold cells at the top | 5,768 | 9,500 | 4,862 (ports 1,896, of them 1,088 held delay cells ahead of the key ports' fanout; register hops 2,219; scan hops 493; SRAM inputs 201) | at most 4,000: missed |
+| top setup at SS, function mode | +68.8 ps | +35.0 ps | +78.0 ps by sign-off, +68.3 ps (a path inside a tile) by our flat timing | at least +60 ps in both: met |
+| top hold at FF | +5.3 ps | +1.6 ps | +6.6 ps by sign-off, +6.6 ps by our flat timing | at least +5 ps: met |
+| top's own power at TT, bench workload | 53.4 mW | 50.8 mW | 51.5 mW (registers 28.5, clock network 13.3) | at most 48.1 mW: missed |
+| `pix_clk` insertion delay at SS / TT / FF, mean of the registers by sign-off | | 393.9 / 300.5 / 247.5 ps | 380.9 / 285.4 / 231.9 ps | reported |
+| planned delay and clock cells | | | 3,034, each at its planned master and held (checked by the flow) | met |
+| spare cells | none | none | tile 10 groups, 150 cells (1.45 %); top 80 groups, 1,120 cells (1.98 %); every cell within 28.5 um of a group | met |
+| hand-off read-backs | 10 of 10 | 9 of 10 | 9 of 10: the tile's shift-mode read-back reads setup 5.7 ps below sign-off (+5,816.5 against +5,822.1 ps), since the hand-off SDC and sign-off count the port budgets from different reference registers (R19); the top's function-mode read-back, 1.1's miss, now agrees within 0.1 ps | 10 of 10 or the cause recorded |
+| release hashes | | | runs/me_tile-release-1.2.hashes, runs/cassiopeia_me-release-1.2.hashes | written |
+| top `synth_cells` | 51,158 | 35,869 | 35,942 (synthesis for area) | at most 36,000: met |
 
 The missed targets stand in signoff/pending as rows of the project's own,
 with their best figures and causes. The clock plan and spare cell trials and
-the record runs are R16, the timer comparison behind 1.1's read-back miss is
-runs/timer-compare-R15.txt, the closing run R17, and the review findings of
-this release DR-14 to DR-18 in the design review.
+the record runs are R16, the first closing run R17, the planned cells, the
+flow against sign-off and the record of the released layout R18, the closing
+run R19, and the review findings of this release DR-14 to DR-18 in the
+design review.
 
 ## Release 1.1
 
