@@ -199,3 +199,13 @@ check. A record of each run is beside this table.
      - n/a
      - 10,972
      - R18-release-1.2-planned-cells.rst
+   * - R19
+     - both
+     - sign-off, PASS at both levels (release bars), release 1.2
+     - +78.0
+     - 0
+     - +6.6
+     - n/a
+     - 0
+     - 10,971
+     - R19-release-1.2-closing.rst
