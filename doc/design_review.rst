@@ -214,7 +214,9 @@ was reviewed in the same way.
        bit). The pass-through's north leaves, whose next hop has hold to spare,
        are tapped ahead of the mean.
      - SRAM lead at FF for every SRAM and the hold classes before and after,
-       in R16 and the integration notes
+       in R16 and the integration notes; the planned cells held and the tap
+       windows checked by the flow (R18), and the lead of each SRAM on the
+       released layout (R19, integration notes)
    * - DR-17
      - The hand-off read-back and our flat timing use the same timer and read
        the decimator path at +30.2 ps, where sign-off reads +35.7 ps (R15).
@@ -229,7 +231,9 @@ was reviewed in the same way.
        agree within 0.01 ps. The read-back's bound stays, and the setup target
        is judged by both timers.
      - the comparison in runs/timer-compare-R15.txt; setup by sign-off and by
-       our flat timing in the README (R17)
+       our flat timing in the README (R19); the hold comparison and every
+       endpoint by class in runs/flow-vs-signoff-R17.txt and R18; on release
+       1.2's layout the top's read-back agrees within 0.1 ps (R19)
    * - DR-18
      - The tile is placed again with its spare cells, so its record rows move
        beyond the record's 2 %, and a release run would fail the tile's record
@@ -238,7 +242,9 @@ was reviewed in the same way.
      - A ``--record`` run on the tile's 1.2 layout, then on the top's, before
        the clean release run.
      - both record runs (R16), then the clean ``make signoff`` with the
-       release bars (R17)
+       release bars (R17); the top's record of the released layout (R18, the
+       tile's layout unchanged) and the closing run, whose record check
+       passed at both levels (R19)
 
 Findings of the second review
 -----------------------------

@@ -207,3 +207,16 @@ two extractions and is not yet found. The input ports, which read 4.3 ps
 worse in the flow on R17's layout, now read 6.0 ps better on average. We
 started the closing run on these figures, because the record run had already
 timed this very layout at +6.6 ps of hold and +78.0 ps of setup by sign-off.
+
+Hold at FF and the scan hop of R16
+----------------------------------
+
+R16's worst hold at FF (+4.9 ps) was the scan hop from ``split_key[34]`` to
+``captured_word_n[103]``, between the row clock's branch and the capture
+gate's. On this layout sign-off reads the capture bank's scan hops at +9.4
+ps at worst and the hop from ``split_key`` at +12.7 ps, and its worst hold
+at FF is a register hop, ``delay_key[233]`` to ``luma_stage0_n[29]`` in row
+0, at +6.6 ps. The gate's branch was not moved against the row's: the hold
+repair with its 8 ps margin keeps these hops above their limit, with the
+flow's timing now within about 1 ps of sign-off's on the hops. The cause in
+the tree stays as R16 describes it.
