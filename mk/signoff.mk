@@ -1,10 +1,16 @@
 include tools/sim.mk
 
 OWN_SIGNOFF ?= $(BUILD)/own_signoff
+# The top whose layout the own checks read: release 1.2's (cassiopeia_me) or the metal change's
+# (cassiopeia_me_eco, make own-signoff-eco).
+TOP_LEVEL ?= cassiopeia_me
 OWN_SCRIPTS := scripts/signoff
 SIGNOFF_OUT := $(BUILD)/signoff
-SIGNOFF_LEVELS := me_tile cassiopeia_me
-SIGNOFF_BUILD := me_tile-gds views cassiopeia_me-gds cassiopeia_me-scan-check
+# Release 1.2's tile and top, and release 1.3's top, which is release 1.2's changed in metal (mk/eco.mk).
+SIGNOFF_LEVELS := me_tile cassiopeia_me cassiopeia_me_eco
+SIGNOFF_TOPS := cassiopeia_me cassiopeia_me_eco
+SIGNOFF_BUILD := me_tile-gds views cassiopeia_me-gds cassiopeia_me-scan-check eco-base-check cassiopeia_me_eco-gds \
+    eco-source $(BUILD)/cassiopeia_me_eco/1_synth.v
 OWN_CHECKS := own-flat-timing own-port-skew own-clock-slew own-scan-shift own-four-state own-slvt own-ir-sum \
     own-spare-cells sim-gate-latency
 
@@ -22,22 +28,42 @@ final_spef = $(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef
 # A failed build stops make signoff. After it, each sign-off run and each own check goes on whatever the
 # others gave, and the target fails if any of them failed. A level counts only with the verdict SIGNOFF
 # PASS, since an open item also exits 0. SIGNOFF_FLAGS passes --record or --release to every level's run.
+# The tile goes first, since each top's levels check reads the tile's run; the two tops then run side by
+# side with SIGNOFF_TOP_JOBS cores each, and the own checks of both tops after them.
 SIGNOFF_FLAGS ?=
+SIGNOFF_TOP_JOBS ?= $(SIGNOFF_JOBS)
 # make runs every recipe line that names $(MAKE) even under -n, and this one also holds the sign-off runs,
 # so it calls make through a copy of the variable.
 SIGNOFF_MAKE := $(MAKE)
-.PHONY: signoff own-signoff $(OWN_CHECKS) own-signoff-selftest
+.PHONY: signoff own-signoff own-signoff-eco $(OWN_CHECKS) own-signoff-selftest
 signoff:
 	$(MAKE) --no-print-directory $(SIGNOFF_BUILD)
 	@status=0; failed=; \
+	mkdir -p $(SIGNOFF_OUT); \
+	$(SIGNOFF) run signoff/me_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_OUT)/me_tile.log || true; \
+	for level in $(SIGNOFF_TOPS); do \
+	    $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)/$$level.log 2>&1 & \
+	done; \
+	wait; \
+	for level in $(SIGNOFF_TOPS); do cat $(SIGNOFF_OUT)/$$level.log; done; \
 	for level in $(SIGNOFF_LEVELS); do \
-	    mkdir -p $(SIGNOFF_OUT); \
-	    $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_OUT)/$$level.log || true; \
 	    grep -q "^SIGNOFF PASS" $(SIGNOFF_OUT)/$$level.log || { status=1; failed="$$failed $$level"; }; \
 	done; \
-	$(SIGNOFF_MAKE) --no-print-directory own-signoff || { status=1; failed="$$failed own-signoff"; }; \
+	$(SIGNOFF_MAKE) --no-print-directory $(CELL_MODELS) $(CLOCK_GATE_MODELS) || status=1; \
+	$(SIGNOFF_MAKE) --no-print-directory own-signoff > $(SIGNOFF_OUT)/own-signoff.log 2>&1 & \
+	$(SIGNOFF_MAKE) --no-print-directory own-signoff-eco > $(SIGNOFF_OUT)/own-signoff-eco.log 2>&1 & \
+	wait; \
+	for target in own-signoff own-signoff-eco; do \
+	    cat $(SIGNOFF_OUT)/$$target.log; \
+	    tail -1 $(SIGNOFF_OUT)/$$target.log | grep -q "^own sign-off checks: all pass" || { status=1; failed="$$failed $$target"; }; \
+	done; \
 	if [ $$status -ne 0 ]; then echo "make signoff: failed:$$failed"; else echo "make signoff: every level and check passes"; fi; \
 	exit $$status
+
+# The own checks on the metal change's top, in a folder of their own.
+own-signoff-eco:
+	@$(MAKE) --no-print-directory own-signoff TOP_LEVEL=cassiopeia_me_eco OWN_SIGNOFF=$(BUILD)/own_signoff_eco \
+	    GATE_LATENCY_DIR=$(BUILD)/own_signoff_eco/latency
 
 own-signoff:
 	@status=0; failed=; \
@@ -54,9 +80,9 @@ own-signoff:
 # in its report, and the reader fails on it.
 FLAT_CORNERS := SS FF
 FLAT_MODES := func shift
-FLAT_TOP_NETLIST ?= $(call final_netlist,cassiopeia_me)
+FLAT_TOP_NETLIST ?= $(call final_netlist,$(TOP_LEVEL))
 FLAT_TILE_NETLIST ?= $(call final_netlist,me_tile)
-FLAT_TOP_SPEF ?= $(call final_spef,cassiopeia_me,$(1))
+FLAT_TOP_SPEF ?= $(call final_spef,$(TOP_LEVEL),$(1))
 FLAT_TILE_SPEF ?= $(call final_spef,me_tile,$(1))
 FLAT_LIBS_SS = $(KIT_LIBS_SLOW) $(KIT_LIB_DIR)/fakeram7_256x256.lib
 FLAT_LIBS_FF = $(KIT_LIBS_FAST) $(KIT_LIB_DIR)/fakeram7_256x256.lib
@@ -109,9 +135,9 @@ $(CLOCK_GATE_MODELS): $(KIT_LIBS_SLOW) $(OWN_SCRIPTS)/clock_gate_models.py
 # at the scan outputs for each chain's length and inversion from the flow's chain reports.
 SCAN_LEVELS ?= me_tile cassiopeia_me
 SCAN_TILE_NETLIST ?= $(call final_netlist,me_tile)
-SCAN_TOP_NETLIST ?= $(call final_netlist,cassiopeia_me)
+SCAN_TOP_NETLIST ?= $(call final_netlist,$(TOP_LEVEL))
 SCAN_CHAINS_me_tile ?= $(BUILD)/me_tile/reports/scan_chains.rpt
-SCAN_CHAINS_cassiopeia_me ?= $(BUILD)/cassiopeia_me/reports/scan_check.rpt
+SCAN_CHAINS_cassiopeia_me ?= $(BUILD)/$(TOP_LEVEL)/reports/scan_check.rpt
 SCAN_KIND_me_tile := tile
 SCAN_KIND_cassiopeia_me := top
 SCAN_NETLISTS_me_tile = $(SCAN_TILE_NETLIST)
@@ -138,7 +164,7 @@ own-scan-shift: $(CELL_MODELS) $(CLOCK_GATE_MODELS)
 # FOUR-STATE RESET
 # The top's final netlist from unknown state through both resets and a few APB accesses. Where the final
 # netlist is missing, the synthesized one stands in and the check says so.
-FOUR_STATE_FINAL ?= $(call final_netlist,cassiopeia_me)
+FOUR_STATE_FINAL ?= $(call final_netlist,$(TOP_LEVEL))
 FOUR_STATE_NETLIST ?= $(if $(wildcard $(FOUR_STATE_FINAL)),$(FOUR_STATE_FINAL),$(BUILD)/cassiopeia_me/1_synth.v)
 FOUR_STATE_TILE ?= $(call final_netlist,me_tile)
 FOUR_STATE_DIR = $(OWN_SIGNOFF)/four_state
@@ -153,13 +179,13 @@ own-four-state: $(CELL_MODELS) $(CLOCK_GATE_MODELS)
 	    --final $(FOUR_STATE_FINAL) --tile $(FOUR_STATE_TILE)
 
 # SLVT SHARE
-SLVT_NETLISTS ?= me_tile=$(call final_netlist,me_tile) cassiopeia_me=$(call final_netlist,cassiopeia_me)
+SLVT_NETLISTS ?= me_tile=$(call final_netlist,me_tile) cassiopeia_me=$(call final_netlist,$(TOP_LEVEL))
 own-slvt:
 	python3 $(OWN_SCRIPTS)/slvt_share.py --netlist $(SLVT_NETLISTS) --macro me_tile fakeram7_256x256 \
 	    --limit-pct $(SLVT_LIMIT_PCT)
 
 # IR DROP OF BOTH LEVELS
-IR_REPORTS ?= $(foreach level,$(SIGNOFF_LEVELS),$(level)=$(SIGNOFF_OUT)/$(level)/report.json)
+IR_REPORTS ?= me_tile=$(SIGNOFF_OUT)/me_tile/report.json cassiopeia_me=$(SIGNOFF_OUT)/$(TOP_LEVEL)/report.json
 own-ir-sum:
 	python3 $(OWN_SCRIPTS)/ir_sum.py --report $(IR_REPORTS) --limit-pct $(IR_LIMIT_PCT)
 

@@ -18,7 +18,7 @@ latency_passed = [ "$$(grep -c '^PASS latency' $(1))" -eq $(TILE_INSTANCES) ] &&
 # on with all its keys. Each of the eight tile instances is measured at its own ports against the
 # reference model's result, and the target fails on a latency other than the model's, on an instance
 # that could not be measured and on a missing netlist. GATE_LATENCY_MORE adds files, for the cases below.
-GATE_TOP_NETLIST ?= $(call final_netlist,cassiopeia_me)
+GATE_TOP_NETLIST ?= $(call final_netlist,$(TOP_LEVEL))
 GATE_TILE_NETLIST ?= $(call final_netlist,me_tile)
 GATE_LATENCY_DIR ?= $(SIM_DIR)/gate_latency
 GATE_LATENCY_MORE ?=

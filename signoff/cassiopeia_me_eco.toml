@@ -3,10 +3,24 @@ design = "designs/cassiopeia_me_eco.json"
 # The top holds about 75,000 cells, 1.8 million fill cells and twenty macros.
 patience = 4
 
+[vars]
+# The changed layout; the trial of the change list names another (make eco-trial).
+layout = "build/cassiopeia_me_eco/11_final"
+
 [files]
 synth = "build/cassiopeia_me_eco/1_synth.v"
-def = "build/cassiopeia_me_eco/11_final.def"
-gds = "build/cassiopeia_me_eco/11_final.gds"
+def = "$layout.def"
+gds = "$layout.gds"
+
+# METAL CHANGE
+# Release 1.3 is release 1.2's top changed in metal alone (the change list in eco/). The start is release
+# 1.2's final DEF, which make holds to the release hashes before the change is applied.
+[frozen]
+start = "build/cassiopeia_me/11_final.def"
+keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
+except = ["spare_25_flop0"]
+reason = "the refused flag's flip-flop is a spare flop that leaves its pixel clock leaf for the APB clock leaf: the one sink that the clock tree loses on one net and gains on the other"
 
 [[mode]]
 name = "func"

@@ -437,7 +437,7 @@ class Findings:
         return bool(self.kinds)
 
 
-def check_group(findings, layout, roles, group, members):
+def check_group(findings, layout, roles, group, members, used):
     tie_role = next(role for role in roles.values() if role.kind == "tie")
     tie_net = None
     for name in sorted(roles):
@@ -463,7 +463,7 @@ def check_group(findings, layout, roles, group, members):
     for name in sorted(roles):
         role = roles[name]
         cell = members.get(name)
-        if cell is None or role.kind == "tie":
+        if cell is None or role.kind == "tie" or cell.name in used:
             continue
         master = cell.master
         inputs = ["D"] if role.kind == "flop" else master.signal_pins("INPUT")
@@ -519,6 +519,21 @@ def check_flop(findings, layout, cell):
                      "this flop", "the flop on a scan chain (SE and SI driven, QN reaching another pin)")
 
 
+def read_used(path):
+    """Spare instances named in a change list (instance, pin and net a line, tab-separated, # for comments)."""
+    need_file(path, "change list")
+    used = set()
+    for number, line in enumerate(open(path), 1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) != 3:
+            raise CannotRun(f"{path}:{number}: not instance, pin and net")
+        if SPARE_NAME.match(fields[0]):
+            used.add(fields[0])
+    return used
+
+
 def counted(number, noun):
     return f"{number} {noun}" if number == 1 else f"{number} {noun}s"
 
@@ -535,6 +550,7 @@ def check(results, arguments):
         read_lef(path, masters)
     roles = read_groups(arguments.groups, masters)
     layout = read_def(arguments.def_path, masters)
+    used = read_used(arguments.used) if arguments.used else set()
     level = arguments.level
     findings = Findings(results, level)
 
@@ -544,6 +560,17 @@ def check(results, arguments):
                  f"{layout.counts['physical']} fill, decap and tap cells and {layout.counts['macro']} macros not counted")
     if standard == 0:
         raise CannotRun(f"{arguments.def_path} has no standard cell")
+
+    # USED SPARES
+    # Spares that a metal change has wired into the logic keep their master and place, and leave the other
+    # spare rules. Each must be a spare of the layout.
+    for name in sorted(used):
+        if name not in layout.spares:
+            findings.add("used", f"the change list uses {name}, which is no spare cell of {arguments.def_path}",
+                         "every used spare a spare cell of the layout")
+    if used:
+        results.info(f"{level}: {counted(len(used), 'spare cell')} used by the change list {arguments.used}: "
+                     f"{', '.join(sorted(used))}")
 
     # GROUPS
     groups = {}
@@ -561,7 +588,7 @@ def check(results, arguments):
     boxes = {}
     for group in sorted(groups):
         members = groups[group]
-        check_group(findings, layout, roles, group, dict(members))
+        check_group(findings, layout, roles, group, dict(members), used)
         placed = [cell.box(layout.units) for cell in members.values() if cell.x is not None]
         if not placed:
             continue
@@ -573,9 +600,11 @@ def check(results, arguments):
                          f"{arguments.span_um:g} um square")
 
     # SHARE
-    share = 100.0 * len(layout.spares) / standard
+    # Used spares count as logic, not as spares.
+    free = len([name for name in layout.spares if name not in used])
+    share = 100.0 * free / standard
     if layout.spares and not arguments.min_pct <= share <= arguments.max_pct:
-        findings.add("share", f"{len(layout.spares)} spare cells are {share:.2f} % of {standard} standard cells",
+        findings.add("share", f"{free} free spare cells are {share:.2f} % of {standard} standard cells",
                      f"{arguments.min_pct:g} to {arguments.max_pct:g} %")
 
     # REACH
@@ -612,7 +641,8 @@ def check(results, arguments):
         write_list(arguments.list, level, boxes)
     if findings.report():
         return
-    figure = (f"{counted(len(groups), 'group')}, {len(layout.spares)} cells ({share:.2f} % of {standard} standard cells), "
+    figure = (f"{counted(len(groups), 'group')}, {free} free cells ({share:.2f} % of {standard} standard cells"
+              f"{f', {len(used)} more used' if used else ''}), "
               f"farthest cell {farthest:.1f} um ({farthest_cell})")
     results.line(True, level, figure, f"{arguments.min_pct:g} to {arguments.max_pct:g} %, every standard cell within "
                  f"{arguments.reach_um:g} um of a group")
@@ -639,6 +669,7 @@ def main():
     parser.add_argument("--min-pct", type=float, default=1.0)
     parser.add_argument("--max-pct", type=float, default=2.0)
     parser.add_argument("--list", help="table of the groups")
+    parser.add_argument("--used", help="change list whose spare instances are in use")
     arguments = parser.parse_args()
     if arguments.list and os.path.exists(arguments.list):
         os.remove(arguments.list)
