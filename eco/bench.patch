@@ -256,8 +256,8 @@
 +        expect_write(STATUS + 12'd3, ~REFUSED, 1'b1);
 +        expect_status(1);
 +
-+        // Bit 2 written to each neighbour of STATUS in the address neither clears the flag nor
-+        // is accepted, but at ROW1, where it is a key enable
++        // Bit 2 written one address bit away from STATUS is refused and keeps the flag. At ROW1
++        // it is a key enable and is accepted.
 +        for (int bit_index = 0; bit_index < 10; bit_index++) begin
 +            logic [11:0] address;
 +            address = STATUS ^ 12'(4 << bit_index);
