@@ -11,7 +11,28 @@
      localparam logic [11:0] ROW0 = 12'h010;
  
      // MODES OF THE PIXEL STIMULUS
-@@ -627,7 +628,8 @@
+@@ -589,6 +590,20 @@
+         apb_pwdata = $urandom;
+     endtask
+ 
++    // A transfer to another slave on the shared bus: apb_penable and the address and data lines
++    // move as in an access, but apb_psel stays low.
++    task automatic other_slave(input logic write, input logic [11:0] address, input logic [31:0] data);
++        apb_psel = 1'b0;
++        apb_penable = 1'b0;
++        apb_pwrite = write;
++        apb_paddr = address;
++        apb_pwdata = data;
++        apb_edge();
++        apb_penable = 1'b1;
++        apb_edge();
++        apb_penable = 1'b0;
++    endtask
++
+     task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+         logic [31:0] read_data;
+         logic error;
+@@ -627,7 +642,8 @@
          key_mask[row] = keys;
      endtask
  
@@ -21,7 +42,7 @@
      task automatic settle();
          logic [31:0] status;
          int polls;
-@@ -635,11 +637,24 @@
+@@ -635,11 +651,24 @@
          do begin
              apb_read(STATUS, status);
              polls++;
@@ -48,7 +69,7 @@
      task automatic apb_cycles(input int count);
          repeat (count) apb_edge();
      endtask
-@@ -725,7 +740,7 @@
+@@ -725,7 +754,7 @@
          // D above 500 is refused and changes nothing
          expect_write(ROW0 + 12'd12, row_word(1, 4'h3, 501), 1'b1);
          expect_read(ROW0 + 12'd12, row_word(1, 4'hF, 500), 1'b0);
@@ -57,7 +78,7 @@
          expect_write(ROW0, row_word(0, 4'h0, 511), 1'b1);
          expect_read(ROW0, row_word(1, 4'hF, 0), 1'b0);
  
-@@ -766,7 +781,10 @@
+@@ -766,7 +795,10 @@
          pix_cycles(8 + REFILL);
          expect_picture(4'hF, 100);
  
@@ -69,7 +90,7 @@
          apb_reset(4);
          expect_write(ROW0 + 12'd4, row_word(1, 4'h5, 9), 1'b0);
          expect_read(ROW0 + 12'd4, row_word(1, 4'h5, 9), 1'b0);
-@@ -774,6 +792,8 @@
+@@ -774,6 +806,8 @@
          apb_read(STATUS, status);
          if (status[1] !== 1'b0)
              fail($sformatf("STATUS %h after an APB reset alone shows the pixel side not loaded", status));
@@ -78,7 +99,7 @@
          settle();
          pix_cycles(9 + REFILL);
          expect_picture(4'b0010, 200);
-@@ -792,6 +812,32 @@
+@@ -792,6 +826,32 @@
          settle();
          pix_cycles(8 + REFILL);
          expect_picture(4'b0000, 100);
@@ -111,7 +132,7 @@
          write_row(3, 1, 4'hF, 0);
          settle();
          pix_cycles(REFILL);
-@@ -807,7 +853,10 @@
+@@ -807,7 +867,10 @@
          pix_cycles(7 + REFILL);
          expect_picture(4'hF, 60);
  
@@ -123,7 +144,7 @@
          for (int phase = 0; phase < 12; phase++) begin
              repeat (phase) @(posedge pix_clk);
              pixel_reset(4);
-@@ -816,6 +865,7 @@
+@@ -816,6 +879,7 @@
              if (phase % 3 == 0)
                  write_row(phase % 4, 1, 4'(15 - phase % 4), 2 * (phase % 4) + 1);
              settle();
@@ -131,7 +152,7 @@
              pix_cycles(7 + REFILL);
              expect_picture(4'hF, 40);
          end
-@@ -868,6 +918,24 @@
+@@ -868,6 +932,24 @@
              pix_cycles(8 + REFILL);
              expect_picture(enables, 40);
          end
@@ -156,7 +177,7 @@
      endtask
  
      task automatic test_both_resets();
-@@ -880,6 +948,8 @@
+@@ -880,6 +962,8 @@
          settle();
          pix_cycles(8 + REFILL);
          expect_picture(4'hF, 30);
@@ -165,7 +186,7 @@
          fork
              pixel_reset(4);
              apb_reset(4);
-@@ -890,13 +960,16 @@
+@@ -890,13 +974,16 @@
          pix_cycles(8 + REFILL);
          expect_picture(4'b0010, 40);
  
@@ -183,7 +204,7 @@
              pix_cycles(offset + 1 + REFILL);
              expect_picture(4'(1 << ((offset + 1) % 4)), 30);
          end
-@@ -914,8 +987,10 @@
+@@ -914,8 +1001,10 @@
              pix_cycles(6 + REFILL);
          end
  
@@ -195,7 +216,7 @@
              write_row(offset % 4, 1, 4'hF, 3);
              apb_cycles(offset);
              fork
-@@ -924,6 +999,7 @@
+@@ -924,6 +1013,7 @@
              join
              write_row(3, 1, 4'(offset), 2);
              settle();
@@ -203,7 +224,7 @@
              pix_cycles(8 + REFILL);
              expect_picture(4'b1000, 20);
          end
-@@ -1041,7 +1117,7 @@
+@@ -1041,7 +1131,7 @@
          expect_write(ID, 32'h0, 1'b1);
          expect_write(STATUS, 32'h0, 1'b1);
          expect_read(ID, ID_VALUE, 1'b0);
@@ -212,7 +233,7 @@
  
          // Field masks, address low bits and the D limit
          expect_write(ROW0 + 12'd1, 32'hFE00_FFFF | row_word(0, 4'h0, 500), 1'b0);
-@@ -1064,6 +1140,92 @@
+@@ -1064,6 +1154,108 @@
          settle();
          pix_cycles(7 + REFILL);
          expect_picture(4'b0011, 100);
@@ -296,6 +317,22 @@
 +        expect_write(STATUS, REFUSED, 1'b0);
 +        expect_status(0);
 +        expect_read(ROW0 + 12'd4, row1, 1'b0);
++
++        // Another slave's transfers neither set nor clear the flag nor write a row
++        other_slave(1'b0, 12'h008, 32'h0);
++        other_slave(1'b1, ID, 32'h0);
++        other_slave(1'b1, ROW0 + 12'd4, row_word(1, 4'hF, 501));
++        other_slave(1'b1, STATUS, 32'h0);
++        expect_status(0);
++        other_slave(1'b1, ROW0 + 12'd4, row_word(0, 4'h5, 40));
++        expect_status(0);
++        expect_read(ROW0 + 12'd4, row1, 1'b0);
++        expect_write(12'h030, 32'h0, 1'b1);
++        other_slave(1'b1, STATUS, 32'hFFFF_FFFF);
++        other_slave(1'b1, STATUS + 12'd1, REFUSED);
++        expect_status(1);
++        expect_write(STATUS, REFUSED, 1'b0);
++        expect_status(0);
 +
 +        pix_cycles(40);
 +        for (int row = 0; row < 2; row++)
