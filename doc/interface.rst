@@ -103,8 +103,10 @@ Every register is 32 bits.
 ======= ============ ====== =========== ================================================
 offset  name         access reset       fields
 ======= ============ ====== =========== ================================================
-0x000   ``ID``       RO     0x4D450044  [31:16] 0x4D45, [7:4] rows (4), [3:0] KEYERS
-0x004   ``STATUS``   RO     see below   [0] update pending, [1] pixel side not loaded
+0x000   ``ID``       RO     0x4D450144  [31:16] 0x4D45, [15:8] metal revision (1),
+                                        [7:4] rows (4), [3:0] KEYERS
+0x004   ``STATUS``   RO,    see below   [0] update pending, [1] pixel side not loaded,
+                     W1C [2]            [2] refused (sticky, cleared by writing 1)
 0x010   ``ROW0``     RW     0           [0] row enable, [KEYERS:1] key enables,
                                         [24:16] delay D (0 to 500)
 0x014   ``ROW1``     RW     0           as ROW0
@@ -118,8 +120,17 @@ offset  name         access reset       fields
   ``STATUS[1]`` is the synchronized not-loaded flag. After an APB reset alone,
   ``STATUS`` reads 1 (dirty) until the transfer completes. After both resets it
   reads 3 until the first load.
+- ``STATUS[2]`` is set by every access that completes with PSLVERR 1 and stays
+  set until a write of ``STATUS`` with bit 2 set, or an APB reset, clears it. It
+  is for software behind a bridge that drops PSLVERR. A read has no side effect.
+- ``ID[15:8]`` is the metal revision, which tells software whether ``STATUS[2]``
+  exists.
 - A ``ROW`` read returns the APB register (the last accepted write), not the
   pixel-side copy.
+
+Release 1.2 (metal revision 0) reads ``ID`` as 0x4D450044 and ``STATUS[2]`` as
+0, and refuses every write of ``STATUS``. Release 1.3 changes only the rows of
+the tables below that name ``STATUS`` or the flag.
 
 Transfer outcomes
 ~~~~~~~~~~~~~~~~~
@@ -128,10 +139,14 @@ Transfer outcomes
 access                                      outcome
 =========================================== ================================================
 write ``ROWn`` with D <= 500                accepted, PSLVERR 0, dirty set
-write ``ROWn`` with D > 500                 PSLVERR 1, nothing changes (the whole word)
-write ``ID`` or ``STATUS``                  PSLVERR 1, nothing changes
-read or write of any other offset           PSLVERR 1, PRDATA 0, nothing changes
-read of a mapped register                   PRDATA the register, PSLVERR 0
+write ``ROWn`` with D > 500                 PSLVERR 1, ``STATUS[2]`` set, nothing else changes
+write ``ID``                                PSLVERR 1, ``STATUS[2]`` set, nothing else changes
+write ``STATUS`` with bit 2 set             PSLVERR 0, ``STATUS[2]`` cleared, nothing else
+                                            changes (no ``ROW1`` write, no transfer)
+write ``STATUS`` with bit 2 clear           PSLVERR 1, ``STATUS[2]`` set, nothing else changes
+read or write of any other offset           PSLVERR 1, PRDATA 0, ``STATUS[2]`` set, nothing
+                                            else changes
+read of a mapped register                   PRDATA the register, PSLVERR 0, no side effect
 any access while the APB reset is asserted  PREADY 0: the access phase waits, then
 (synchronizer tail included)                completes in the first cycle after the reset
 =========================================== ================================================
@@ -171,6 +186,10 @@ an access in the first cycle after the APB      completes normally (PREADY 1) wi
 reset ends                                      reset values
 an access in the first cycle after the pixel    completes normally; a write is sent once
 reset ends                                      the handshake is idle
+a refused access, and the flag's clear          never in one cycle: one access completes a
+                                                cycle, and each sets or clears the flag
+an APB reset while ``STATUS[2]`` is set         the flag reads 0 after the reset, whether or
+                                                not a transfer or the pixel reset is under way
 =============================================== ==========================================
 
 The order in which rows arrive within one transfer is not visible: the pixel

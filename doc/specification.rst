@@ -504,6 +504,41 @@ global placement, before stitching and the clock tree:
 - The gates and the tie cell are dont-touch. The flops are not, since a
   dont-touch flop stops the tree builder.
 
+Release 1.3 metal change
+------------------------
+
+Release 1.3 changes the top's APB registers in metal alone, on release 1.2's
+base layers: ``ID[15:8]`` reads the metal revision, 1, and ``STATUS[2]`` is a
+sticky refused flag (interface notes, APB registers). The tile is release
+1.2's. Release 1.2's RTL, bench and model stay as they are; the change's RTL,
+model and bench are patches in eco/ that make applies to a copy.
+
+In the RTL the flag is one register on ``apb_clk``, ungated, with the
+synchronous clear of the row registers, stored as its complement
+(``refused_n``), the form that a spare scan flop gives on its inverted output.
+It is cleared by the APB reset, set when an access completes with PSLVERR 1
+and set back by a write of ``STATUS`` with bit 2 set. That write is accepted in
+the error term (``status_clear``), after the point where the row write enable
+branches off, because ``STATUS`` at 0x004 has the row index of ``ROW1``.
+
+In the layout the change uses the spares of group 25, at the west end of the
+south band beside the APB registers (eco/change_list.tsv):
+
+- ``ID[8]`` is the read of ``ID``, the net that also drives ``apb_prdata[6]``,
+  through the group's buffer in place of the port's tie cell.
+- The error term is release 1.2's PSLVERR gated by NAND2, OR2 and AND2 with
+  the ``STATUS`` address and ``pwdata[2]``. For a completing access with
+  release 1.2's PSLVERR high, the flag's next complement is the clear term, and
+  otherwise it keeps its value: NOR2, AOI21 and OAI21, with PREADY (high out of
+  the APB reset) forcing the complement to 1 during the reset.
+- ``STATUS[2]`` joins the read of ``STATUS`` and the flag to release 1.2's
+  read value of bit 2 in the group's AO22.
+- The flag's flop is ``spare_25_flop0``. Its clock leaves the pixel leaf that
+  served it alone for a stub from the APB leaf that clocks the ungated APB
+  registers, since the tree's trunk lies two buffer stages earlier and the
+  flop is on the APB input ports' paths. It leaves pixel chain 8, whose last
+  flop it was, for the APB chain, between two holding registers.
+
 Register polarity
 -----------------
 
@@ -627,7 +662,7 @@ KEYERS  cells  registers area (um2)
 - Ports: each tile's key buses are 3 x 10 bits (priorities 3 x 4, enables 3),
   and the top's ``vin_key_`` buses 4 x 3 x 10 bits (priorities 4 x 3 x 4).
   The backgrounds, outputs, pass-through and APB ports are unchanged.
-- Registers: ``ID`` reads 0x4D450043. A ``ROWn`` word holds the key enables
+- Registers: ``ID`` reads 0x4D450143 (0x4D450043 before release 1.3). A ``ROWn`` word holds the key enables
   in bits [3:1], and bit 4 reads as 0 and is ignored on write.
 - Latency: unchanged, 10 clocks in the tile and 28 + D from ``vin_`` to
   ``vout_``, because slot 2 waits a level in registers.

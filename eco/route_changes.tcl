@@ -1,6 +1,6 @@
 source flow/common/setup.tcl
 source eco/open_def.tcl
-source tools/net_layers.tcl
+source tools/eco/net_layers.tcl
 set ::clock_tree_built 1
 open_def_stage {slow fast}
 set block [ord::get_db_block]

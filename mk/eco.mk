@@ -70,7 +70,7 @@ eco-base-check: $(ECO_BASE)/11_final.gds $(BUILD)/me_tile/11_final.gds
 # (route_edit.py prepare, route_changes.tcl); the clock nets put back whole with their stubs and every
 # changed net held to the layer rules (route_edit.py merge); then the final stage's checks, extraction
 # and reports (final_checks.tcl) and the scan chain check.
-ECO_STAGE_FILES := tools/net_layers.tcl eco/change_list.tsv eco/apply_changes.tcl eco/route_changes.tcl eco/final_checks.tcl eco/open_def.tcl \
+ECO_STAGE_FILES := tools/eco/net_layers.tcl eco/change_list.tsv eco/apply_changes.tcl eco/route_changes.tcl eco/final_checks.tcl eco/open_def.tcl \
     eco/route_edit.py flow/common/setup.tcl flow/common/kit.tcl $(wildcard flow/cassiopeia_me/*.tcl) \
     $(wildcard constraints/cassiopeia_me/*.sdc) scripts/signoff/release_hashes.py $(ECO_BASE_HASHES) tools/tools.mk
 eco_session = LEVEL_CONFIG=flow/cassiopeia_me/config.tcl STAGE=$(2) STAGE_IN=$(3) STAGE_OUT=$(ECO_BUILD)/$(2) \
@@ -165,3 +165,29 @@ $(ECO_BUILD)/reports/arrivals_%.tsv: $(ECO_BUILD)/11_final.odb eco/clock_arrival
 $(ECO_BUILD)/reports/hops_%.tsv: $(ECO_BUILD)/11_final.odb eco/scan_hops.tcl
 	HOP_LAYOUT=$* HOP_CORNER=fast HOP_SDC=constraints/cassiopeia_me/shift.sdc HOP_SPEF=$(ECO_LAYOUT_$*).spef \
 	HOP_PAIRS='$(ECO_HOPS_$*)' HOP_OUT=$@ $(call eco_session,eco/scan_hops.tcl,hops_$*,$(ECO_LAYOUT_$*).odb)
+
+# SELF-TEST OF THE ROUTE EDIT
+# Each case of tests/cases/eco_route/cases.tsv merges a generated routed DEF and must print its line and
+# fail, or pass where the line is PASS.
+ECO_ROUTE_CASES := tests/cases/eco_route
+.PHONY: eco-route-selftest
+eco-route-selftest:
+	@folder=$(BUILD)/eco_route_cases; rm -rf $$folder; \
+	python3 $(ECO_ROUTE_CASES)/generate.py $$folder || exit 1; \
+	failed=0; cases=0; \
+	while IFS=$$'\t' read -r name routed expected; do \
+	    case "$$name" in ''|'#'*) continue;; esac; \
+	    cases=$$((cases + 1)); status=0; \
+	    output=$$(python3 eco/route_edit.py merge --base $$folder/base.def --changed $$folder/changed.def \
+	        --routed $$folder/$$routed --clocks $$folder/clocks.json --state $$folder/state.json \
+	        --out $$folder/$$name.out.def --report $$folder/$$name.rpt 2>&1) || status=$$?; \
+	    if [ "$$expected" = PASS ]; then \
+	        if [ $$status -eq 0 ]; then echo "ok   $$name: passes"; else echo "FAIL $$name: a good input failed"; failed=$$((failed + 1)); fi; \
+	    elif [ $$status -ne 0 ] && grep -qF -- "$$expected" <<< "$$output"; then \
+	        echo "ok   $$name: $$(grep -F -- "$$expected" <<< "$$output" | head -1)"; \
+	    else \
+	        echo "FAIL $$name: exit $$status without the line: $$expected"; failed=$$((failed + 1)); \
+	    fi; \
+	done < $(ECO_ROUTE_CASES)/cases.tsv; \
+	echo "route edit cases: $$cases run, $$failed failed"; \
+	[ $$cases -gt 0 ] && [ $$failed -eq 0 ]
