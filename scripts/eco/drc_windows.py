@@ -262,6 +262,8 @@ def main():
                 unchecked.append(f"{column} {row}")
                 failures.append(f"changed window {column} {row} ({box_text}) is not checked by a passing run: "
                                 f"sample windows {', '.join(missing)}")
+    else:
+        unchecked = [f"{column} {row}" for column, row, _ in changed]
     lines.append(f"changed windows: {len(changed)}, {len(changed) - len(unchecked)} checked by a passing run"
                  + (f", unchecked: {'; '.join(unchecked)}" if unchecked else ""))
 

@@ -268,6 +268,11 @@ class Grid:
         return (math.floor((x - self.x0) / self.pitch_x), math.floor((y - self.y0) / self.pitch_y))
 
 
+def in_um(trans, dbu):
+    match = re.search(r"(-?\d+),(-?\d+)$", trans)
+    return f"{trans[:match.start()]}{int(match.group(1)) * dbu:.4f},{int(match.group(2)) * dbu:.4f}"
+
+
 def text_point(key):
     match = re.search(r"(-?\d+),(-?\d+)$", key[1])
     return int(match.group(1)), int(match.group(2))
@@ -367,7 +372,7 @@ def main():
     lines.append(f"instances: {sum(only_first.values())} only in the first, {sum(only_second.values())} only in the second")
     for role, differing in (("first", only_first), ("second", only_second)):
         if differing:
-            examples = ", ".join(f"{name} {trans}" for name, trans in sorted(differing)[:EXAMPLES])
+            examples = ", ".join(f"{name} {in_um(trans, dbu)}" for name, trans in sorted(differing)[:EXAMPLES])
             failures.append(f"{sum(differing.values())} instances only in the {role}: {examples}")
 
     # CELL LIBRARY
