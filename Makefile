@@ -27,6 +27,8 @@ help:
 	@echo "make LEVEL-inverters  inverters of the synthesized level by cause (inverters-selftest: its cases)"
 	@echo "make timer-compare    one path of the top in the read-back's timer and sign-off's, arc by arc (HANDOFF_DIR: the views)"
 	@echo "make flow-compare     every endpoint's slack in the flow's final session against sign-off's (flow-compare-selftest: its cases)"
+	@echo "make eco-gds-compare  the metal change's top GDS against release 1.2's, with its changed windows"
+	@echo "make eco-drc-windows  those windows against the windows of sign-off DRC runs (eco-checks-selftest: the cases of both)"
 	@echo "make LEVEL-clean      removes the level's build folders"
 
 include tools/tools.mk

@@ -352,8 +352,61 @@ flow and one comparison cover this:
 - ``make timer-compare TIMER_COMPARE_DELAY=min`` lines up a hold path arc by
   arc in the two timers, as it does a setup path by default.
 
+Metal change checks
+-------------------
+
+Release 1.3 changes only metal and vias at the top. Two checks compare its
+layout with release 1.2's and with the windows that the sign-off DRC checked:
+
+- ``make eco-gds-compare`` runs ``scripts/eco/gds_compare.py`` on the two
+  top GDS files (``ECO_RELEASE_GDS``, ``ECO_CHANGE_GDS``). The top cell's own
+  shapes are compared layer by layer as exact polygons, so a box, a path and
+  a polygon of one outline are equal, and net names are left out. The stream
+  writer places each via as a cell of its own, and those placements are
+  compared as shapes too. Every other placement is compared by cell and
+  transformation, and every cell of the library by its own shapes and
+  placements. The check fails on a differing layer outside
+  ``ECO_ALLOWED_LAYERS`` (M1..M5 V1..V4), on any other placement or cell
+  that differs, and on a missing, unreadable or empty stream. The layers,
+  counts and changed windows go to ``build/eco_checks/gds_compare.txt``, and
+  the windows alone to ``changed.windows`` beside it.
+- ``make eco-drc-windows`` runs ``scripts/eco/drc_windows.py`` on those
+  windows and on the output folders of one or more sign-off DRC runs
+  (``ECO_DRC_RUNS``, for example one for each seed). It fails on a changed
+  window that no run with a passing drc check has checked, and on a run whose
+  report names no input with the hash of the change's GDS.
+
+The sign-off DRC does not sample 10 um squares. It splits each side of the
+die into as many windows as 10 um squares would need and stretches them to
+the die's edge, which gives 47 x 30 windows of 9.954 x 9.720 um on the top.
+Each window's stream holds every shape that touches the window grown by
+0.6 um, whole and flattened. This was read from R19's run: each of its 282
+streams fits exactly one window of that grid, and 3,040 of its 30.9 million
+shapes, whole cells far from their window, lie beyond the margin. A 10 um
+square overlaps up to four sample windows, so ``make eco-gds-compare`` takes
+its windows on the sample grid (``--fit-windows``), and each changed window
+is then one sample window. On the 10 um squares, which the script gives by
+default, a square counts as checked only where every sample window that it
+overlaps has been checked.
+
+``make eco-checks-selftest`` (in CI) runs 34 cases on streams and run folders
+that tests/cases/eco/generate.py writes at every run. A layer outside the
+allowed list, a moved label, a doubled shape, a moved instance, a changed
+and an added cell, a missing, cut, foreign or empty stream, an unknown layer
+name, a changed window that no passing run checked, a window checked only by
+a failing run, a 10 um square half outside the sample, a run of another
+stream, a miscounted sample, a stream of unclear place and two dies fail,
+each with its line. An allowed change, the same layout drawn with other
+shape types and via cells as plain shapes, and covered windows pass.
+
 What is not covered
 -------------------
+
+- The change's GDS has not been built yet, so neither metal change check has
+  run on it. Both ran on release 1.2's GDS against a copy with three shapes
+  added, outside any run record.
+- A sample window's stream holds only the shapes within 0.6 um of the
+  window, so a DRC rule that reaches further sees part of their neighbours.
 
 - The SRAM addressing and the parity select are checked only through the
   outputs, at D = 0, 1, 499, 500 and many small values.

@@ -215,6 +215,8 @@ Other targets:
 | `make own-tile-release` | the tile's netlist, final DEF and GDS against the hashes of release 1.0 (a check of release 1.1, no longer in `make signoff`) |
 | `make own-spare-cells` | each level's spare groups in its final DEF: contents, places, tie net, flop clock and chain, 1 to 2 % of the cells, every cell within 30 um |
 | `make release-hashes` | writes each level's netlist, final DEF and GDS hashes of a release into runs/ |
+| `make eco-gds-compare` | the metal change's top GDS against release 1.2's, layer by layer, with the windows that hold the changes |
+| `make eco-drc-windows` | those windows against the windows that sign-off DRC runs checked (`ECO_DRC_RUNS`) |
 | `make cassiopeia_me-inverters` | the top's inverters after synthesis by cause |
 | `make cassiopeia_me-activity` | clock and load activity of the top's register banks on the bench workload |
 | `make help` | the flow's stage targets |
