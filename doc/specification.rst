@@ -521,23 +521,28 @@ and set back by a write of ``STATUS`` with bit 2 set. That write is accepted in
 the error term (``status_clear``), after the point where the row write enable
 branches off, because ``STATUS`` at 0x004 has the row index of ``ROW1``.
 
-In the layout the change uses the spares of group 25, at the west end of the
-south band beside the APB registers (eco/change_list.tsv):
+In the layout the change uses spares of the two groups nearest the APB
+registers, at the west end of the south band (eco/change_list.tsv):
 
 - ``ID[8]`` is the read of ``ID``, the net that also drives ``apb_prdata[6]``,
-  through the group's buffer in place of the port's tie cell.
+  through group 25's buffer in place of the port's tie cell.
 - The error term is release 1.2's PSLVERR gated by NAND2, OR2 and AND2 with
   the ``STATUS`` address and ``pwdata[2]``. For a completing access with
   release 1.2's PSLVERR high, the flag's next complement is the clear term, and
   otherwise it keeps its value: NOR2, AOI21 and OAI21, with PREADY (high out of
-  the APB reset) forcing the complement to 1 during the reset.
+  the APB reset) forcing the complement to 1 during the reset. All are group
+  25's.
 - ``STATUS[2]`` joins the read of ``STATUS`` and the flag to release 1.2's
-  read value of bit 2 in the group's AO22.
-- The flag's flop is ``spare_25_flop0``. Its clock leaves the pixel leaf that
-  served it alone for a stub from the APB leaf that clocks the ungated APB
-  registers, since the tree's trunk lies two buffer stages earlier and the
-  flop is on the APB input ports' paths. It leaves pixel chain 8, whose last
-  flop it was, for the APB chain, between two holding registers.
+  read value of bit 2 in group 25's AO22.
+- The flag's flop is ``spare_59_flop1``, 36 um east. Group 25's flops were
+  not taken: one is the only sink of its pixel leaf, whose buffer would leave
+  the clock tree with it, and the other's leaf reaches it from M6. Group 59's
+  pixel leaf lies on M1 to M4 and keeps three other sinks. The flop's clock
+  is a stub from the APB leaf of the two synchronizers' first stages, 10 um
+  away and wired on M1 to M3, whose arrival is within 4 ps of the leaf of the
+  ungated APB registers at both corners. The flop leaves its pixel chain,
+  whose two neighbours are joined, for the APB chain after the acknowledge
+  synchronizer's first stage.
 
 Register polarity
 -----------------

@@ -62,7 +62,9 @@ while {[gets $in line] >= 0} {
     }
     if {$old ne "NULL"} {
         if {[$old getSigType] eq "CLOCK"} {
-            lappend moved_clock_pins [list $inst $pin_name [$old getName] $net_name]
+            set box [$iterm getBBox]
+            lappend moved_clock_pins [list $inst $pin_name [$old getName] $net_name \
+                [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
         }
         dict set touched [$old getName] 1
         $iterm disconnect
@@ -95,8 +97,8 @@ puts "change list: $lines connections, [dict size $touched] nets touched"
 set gain [dict create]
 set cut {}
 foreach move $moved_clock_pins {
-    lassign $move inst pin old_name new_name
-    lappend cut [dict create net $old_name]
+    lassign $move inst pin old_name new_name pin_box
+    lappend cut [dict create net $old_name pin $pin_box]
     set net [find_object Net $new_name]
     if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
         stage_error "[$inst getName]/$pin leaves clock net $old_name for '$new_name', which is no clock net"
@@ -148,15 +150,34 @@ dict for {name sinks} $gain {
     if {$driver eq ""} {
         stage_error "clock net $name has no driver"
     }
+    set pin_text {}
+    foreach iterm [$net getITerms] {
+        set pin_box [$iterm getBBox]
+        lappend pin_text [format {[%s, %s, [%d, %d, %d, %d]]} [json_string [[$iterm getInst] getName]] \
+            [json_string [[$iterm getMTerm] getName]] [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] [$pin_box yMax]]
+    }
     set box [$driver getBBox]
     set sink_text [join [lmap sink $sinks {format {[%s, %s]} [json_string [lindex $sink 0]] [json_string [lindex $sink 1]]}] ", "]
-    lappend items [format {{"net": %s, "driver": [%s, %s], "driver_box": [%d, %d, %d, %d], "sinks": [%s]}} \
+    lappend items [format {{"net": %s, "driver": [%s, %s], "driver_box": [%d, %d, %d, %d], "sinks": [%s], "pins": [%s]}} \
         [json_string $name] [json_string [[$driver getInst] getName]] [json_string [[$driver getMTerm] getName]] \
-        [$box xMin] [$box yMin] [$box xMax] [$box yMax] $sink_text]
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax] $sink_text [join $pin_text {, }]]
 }
 set out [open $eco_dir/clock_nets.json w]
 puts $out "{\"gain\": \[[join $items {, }]\],"
-puts $out " \"cut\": \[[join [lmap item $cut {format {{"net": %s}} [json_string [dict get $item net]]}] {, }]\],"
+# For each net that loses a sink: the moved pin's box, and the boxes of the pins that stay, whose wire
+# the cut must keep.
+set cut_items {}
+foreach item $cut {
+    set net [$block findNet [dict get $item net]]
+    set kept {}
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        lappend kept [format {[%d, %d, %d, %d]} [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    lappend cut_items [format {{"net": %s, "pin_box": [%s], "kept_boxes": [%s]}} [json_string [dict get $item net]] \
+        [join [dict get $item pin] {, }] [join $kept {, }]]
+}
+puts $out " \"cut\": \[[join $cut_items {, }]\],"
 puts $out " \"touched\": \[[join [lmap name [dict keys $touched] {json_string $name}] {, }]\]}"
 close $out
 

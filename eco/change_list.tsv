@@ -1,6 +1,8 @@
 # Release 1.3 metal change of the top: one connection a line, instance, pin and the net that the pin joins
-# ("-" leaves the pin unconnected). Every cell is release 1.2's, and all but four port buffers and a tie cell
-# are spares of group 25, at the west end of the south band beside the APB registers.
+# ("-" leaves the pin unconnected). Every cell is release 1.2's: the gates are spares of group 25, beside the
+# APB registers at the west end of the south band, and the flop is a spare of group 59, the next group east,
+# whose pixel leaf keeps three other sinks and lies on M1 to M4. The other cells are three port buffers, a
+# tie cell and two scan neighbours.
 
 # ID[8], the metal revision: the read of ID, buffered onto the port in place of its tie cell
 spare_25_buf	A	net8458
@@ -34,9 +36,9 @@ spare_25_oai21	A1	eco_refused_next
 spare_25_oai21	A2	eco_refused_next
 spare_25_oai21	B	net13403
 spare_25_oai21	Y	eco_refused_n_next
-spare_25_flop0	D	eco_refused_n_next
-spare_25_flop0	QN	eco_refused
-spare_25_flop0	CLK	clknet_leaf_2_apb_clk
+spare_59_flop1	D	eco_refused_n_next
+spare_59_flop1	QN	eco_refused
+spare_59_flop1	CLK	clknet_leaf_3_apb_clk
 
 # STATUS[2]: the read of STATUS and the flag joined to the old read value of bit 2
 spare_25_mux	A1	net8514
@@ -46,7 +48,8 @@ spare_25_mux	B2	eco_refused
 spare_25_mux	Y	eco_prdata_2
 output13398	A	eco_prdata_2
 
-# scan: the flag's flop leaves pixel chain 8 for the APB chain, between two holding registers
-spare_25_flop0	SI	_013565_
-u_control.u_config_apb.holding_delay[13]$_DFF_P_	SI	eco_refused
-output14076	A	spare_25_flop1_scan_out
+# scan: the flag's flop leaves its pixel chain, whose two neighbours are joined, for the APB chain, after the
+# first stage of the acknowledge synchronizer
+spare_59_flop0	SI	_020004_
+spare_59_flop1	SI	_020007_
+u_control.u_config_apb.u_not_loaded_sync.sync$_DFF_P_	SI	eco_refused

@@ -20,6 +20,11 @@ foreach name $names {
     lappend nets $net
 }
 hold_nets_to_layers [get_nets [lmap net $nets {$net getName}]] M2-M5
+# In the clock pass every other net is special wiring, so the session's own layer range binds the stubs
+# alone.
+if {[info exists ::env(ECO_ROUTE_RANGE)]} {
+    set_routing_layers -signal $::env(ECO_ROUTE_RANGE) -clock $::env(ECO_ROUTE_RANGE)
+}
 puts "[llength $nets] nets routed on M2 to M5"
 
 # ROUTE

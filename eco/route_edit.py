@@ -223,6 +223,124 @@ def driver_part(elements, pin_box):
     return part
 
 
+def landing(element, boxes):
+    parsed = parse_element(element)
+    if parsed["via"] != "VIA12" or not parsed["points"]:
+        return False
+    x, y = parsed["points"][-1]
+    return any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in boxes)
+
+
+def touches_point(element, layer, point):
+    parsed = parse_element(element)
+    if parsed["via"]:
+        return layer in VIA_LAYERS.get(parsed["via"], ()) and parsed["points"][-1] == point
+    points = parsed["points"]
+    if parsed["layer"] != layer:
+        return False
+    if len(points) == 1:
+        return points[0] == point
+    return any(on_segment(point, points[index], points[index + 1]) for index in range(len(points) - 1))
+
+
+def open_end(element, others):
+    """A wire whose one end meets nothing that stays: the rest of a branch beyond its junction."""
+    parsed = parse_element(element)
+    if parsed["via"] or len(parsed["points"]) != 2:
+        return False
+    ends = parsed["points"]
+    met = [any(touches_point(other, parsed["layer"], end) for other in others) for end in ends]
+    return not all(met)
+
+
+def cut_branch(elements, pin_box, kept_boxes):
+    """The wire from a moved pin back to the first junction: the pin's via, and then each element that
+    touches one other element alone, until a junction or the landing of a pin that stays."""
+    removed = [element for element in elements if landing(element, [pin_box])]
+    if not removed:
+        raise DefError(f"no via lands on the moved pin {pin_box}")
+    wires = [element for element in elements if not parse_element(element)["patch"]]
+    changed = True
+    while changed:
+        changed = False
+        for element in wires:
+            if element in removed or landing(element, kept_boxes):
+                continue
+            if not any(touches(element, gone) for gone in removed):
+                continue
+            others = [other for other in wires if other is not element and other not in removed
+                      and touches(element, other)]
+            if len(others) <= 1 or open_end(element, others):
+                removed.append(element)
+                changed = True
+    # Patches go with the wire that they sit on.
+    for element in elements:
+        if parse_element(element)["patch"] and element not in removed:
+            anchors = [other for other in wires if touches(element, other)]
+            if anchors and all(anchor in removed for anchor in anchors):
+                removed.append(element)
+    return removed
+
+
+# Default wire widths of the kit's routing layers, in DEF units (technology LEF). The clock trunks' rule
+# keeps these widths and doubles the spacing.
+WIDTHS = {"M1": 18, "M2": 18, "M3": 18, "M4": 24, "M5": 24, "M6": 32, "M7": 32, "M8": 40, "M9": 40}
+
+
+def special_statements(elements):
+    """The shapes of regular routing elements as special wiring: each wire with its width and the half-width
+    extension of regular wiring at both ends, each via on its layer, each patch as a short wire."""
+    statements = []
+    for element in elements:
+        parsed = parse_element(element)
+        layer, points = parsed["layer"], parsed["points"]
+        width = WIDTHS.get(layer)
+        if width is None:
+            raise DefError(f"no width for layer {layer} in '{element}'")
+        if parsed["patch"]:
+            # A special wire's width must be even, so an odd patch grows by one unit.
+            (x, y), (dx0, dy0, dx1, dy1) = points[0], parsed["patch"]
+            if dx1 - dx0 >= dy1 - dy0:
+                middle, across = y + (dy0 + dy1) // 2, dy1 - dy0 + (dy1 - dy0) % 2
+                statements.append(f"{layer} {across} ( {x + dx0} {middle} 0 ) ( {x + dx1} {middle} 0 )")
+            else:
+                middle, across = x + (dx0 + dx1) // 2, dx1 - dx0 + (dx1 - dx0) % 2
+                statements.append(f"{layer} {across} ( {middle} {y + dy0} 0 ) ( {middle} {y + dy1} 0 )")
+            continue
+        if len(points) >= 2:
+            path = " ".join(f"( {x} {y} {width // 2} )" for x, y in points)
+            statements.append(f"{layer} {width} {path}")
+        if parsed["via"]:
+            x, y = points[-1]
+            statements.append(f"{layer} 0 ( {x} {y} ) {parsed['via']}")
+    return statements
+
+
+def hold_as_special(design, keep):
+    """Every net but those of keep moves to the special nets, whose wires the router neither moves nor
+    routes, and which it keeps clear of."""
+    match = re.search(r"^SPECIALNETS (\d+) ;\s*$", design["before"], re.M)
+    end = re.search(r"^END SPECIALNETS\s*$", design["before"], re.M)
+    if not match or not end:
+        raise DefError("no SPECIALNETS section before NETS")
+    held = [net for net in design["nets"] if net["name"] not in keep]
+    lines = []
+    for net in held:
+        statements = special_statements(net["elements"])
+        # A special net takes no non-default rule; its wires are drawn at their widths all the same.
+        header = re.sub(r"\+ NONDEFAULTRULE \S+", "", net["header"]).strip()
+        lines.append(f"    - {net['name']} {header}".rstrip())
+        if statements:
+            lines.append("      + ROUTED " + "\n      NEW ".join(statements))
+        lines.append("      ;")
+    count = int(match.group(1)) + len(held)
+    design["before"] = (design["before"][:match.start()] + f"SPECIALNETS {count} ;\n"
+                        + design["before"][match.end():end.start()].lstrip("\n") + "\n".join(lines) + "\n"
+                        + design["before"][end.start():])
+    design["nets"] = [net for net in design["nets"] if net["name"] in keep]
+    return len(held)
+
+
 def pins_of(header):
     return re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", header.split("+")[0])
 
@@ -238,6 +356,17 @@ def prepare(args):
     design = read_def(args.changed)
     clocks = json.load(open(args.clocks))
     nets = {net["name"]: net for net in design["nets"]}
+    if args.stage == "clocks":
+        # The clock pass sees the signal pass's routes and the cut clock nets without their branches.
+        if not args.signals:
+            raise DefError("the clock pass needs the signal pass's DEF (--signals)")
+        for name, routed in {net["name"]: net for net in read_def(args.signals)["nets"]}.items():
+            if name in nets:
+                nets[name]["elements"] = routed["elements"]
+        for cut in clocks["cut"]:
+            net = nets[cut["net"]]
+            branch = cut_branch(net["elements"], cut["pin_box"], cut["kept_boxes"])
+            net["elements"] = [element for element in net["elements"] if element not in branch]
     saved = {}
     for gain in clocks["gain"]:
         net = nets.get(gain["net"])
@@ -251,10 +380,33 @@ def prepare(args):
             continue
         part = driver_part(net["elements"], gain["driver_box"])
         saved[gain["net"]] = {"part": part}
-        net["header"] = header_with_pins(net["header"], [tuple(gain["driver"])] + sinks)
+        # Sinks whose landing lies on that part stay, so that the router sees them joined already.
+        joined = [(inst, pin) for inst, pin, box in gain["pins"]
+                  if [inst, pin] != gain["driver"] and (inst, pin) not in sinks
+                  and any(landing(element, [box]) for element in part)]
+        # The router keeps a clock net to the clock layers whatever range it is given, so in this pass the
+        # net is routed as a signal; the merge gives it back its clock header.
+        net["header"] = header_with_pins(net["header"], [tuple(gain["driver"])] + joined + sinks)
+        net["header"] = net["header"].replace("+ USE CLOCK", "+ USE SIGNAL")
         net["elements"] = part
         print(f"{gain['net']}: the router sees the driver, {len(sinks)} new sinks and the {len(part)} "
               f"wire elements below V5 at the driver")
+    if args.stage == "signals" and clocks["cut"]:
+        for cut in clocks["cut"]:
+            net = nets.get(cut["net"])
+            if net is None:
+                raise DefError(f"{args.changed}: no net {cut['net']}")
+            branch = cut_branch(net["elements"], cut["pin_box"], cut["kept_boxes"])
+            net["elements"] = [element for element in net["elements"] if element not in branch]
+            print(f"{cut['net']}: cut at the moved pin, {len(branch)} wire elements of its branch removed")
+    # The nets that this pass does not route become special wiring: the router keeps clear of them and
+    # moves none of them.
+    if args.stage == "clocks":
+        keep = set(saved)
+    else:
+        keep = set(clocks["touched"]) - {gain["net"] for gain in clocks["gain"]} - {cut["net"] for cut in clocks["cut"]}
+    held = hold_as_special(design, keep)
+    print(f"{held} other nets held as special wiring for the {args.stage} pass")
     write_def(design, args.out)
     if args.stage == "clocks":
         json.dump(saved, open(args.state, "w"), indent=1)
@@ -264,19 +416,48 @@ def prepare(args):
 # MERGE
 def merge(args):
     base = read_def(args.base)
-    routed = read_def(args.routed)
+    changed = read_def(args.changed)
+    signal_nets = {net["name"]: net for net in read_def(args.signals)["nets"]}
+    stub_nets = {net["name"]: net for net in read_def(args.stubs)["nets"]}
     saved = json.load(open(args.state))
     clocks = json.load(open(args.clocks))
-    changed_nets = {net["name"]: net for net in read_def(args.changed)["nets"] if net["name"] in saved}
+    changed_nets = {net["name"]: net for net in changed["nets"]}
     faults = []
 
     for name in ("COMPONENTS", "PINS", "SPECIALNETS"):
-        if section(base["before"] + base["after"], name) != section(routed["before"] + routed["after"], name):
+        if section(base["before"] + base["after"], name) != section(changed["before"] + changed["after"], name):
             faults.append(f"the {name} section differs from the base")
+
+    # THE CHANGED LAYOUT
+    # The changed DEF's nets, with the signal pass's routes of the touched signal nets, each cut clock net
+    # without its moved pin's branch, and each clock net that gains sinks as its base wire and its stub.
+    cuts = {cut["net"]: cut for cut in clocks["cut"]}
+    for net in changed["nets"]:
+        name = net["name"]
+        if name in cuts:
+            cut = cuts[name]
+            branch = cut_branch(net["elements"], cut["pin_box"], cut["kept_boxes"])
+            net["elements"] = [element for element in net["elements"] if element not in branch]
+        elif name in saved:
+            if name not in stub_nets:
+                raise DefError(f"{args.stubs}: no net {name}")
+            net["elements"] = stub_nets[name]["elements"]
+        elif name in signal_nets:
+            net["elements"] = signal_nets[name]["elements"]
+    signal_keep = set(clocks["touched"]) - set(saved) - set(cuts)
+    for name in sorted(set(signal_nets) - signal_keep):
+        faults.append(f"the signal pass routed {name}, which is no touched signal net")
+    for name in sorted(set(stub_nets) - set(saved)):
+        faults.append(f"the clock pass routed {name}, which is no clock net that gains sinks")
+    unrouted = [name for name in clocks["touched"] if name in changed_nets and name not in signal_nets
+                and name not in saved and name not in cuts]
+    if unrouted:
+        faults.append(f"{len(unrouted)} touched nets are not in the signal pass, such as {unrouted[0]}")
+    routed = changed
 
     base_nets = {net["name"]: net for net in base["nets"]}
     routed_nets = {net["name"]: net for net in routed["nets"]}
-    cut_nets = {cut["net"] for cut in clocks["cut"]}
+    cut_nets = set(cuts)
     rows = []
     for name, net in routed_nets.items():
         if name in saved:
@@ -285,17 +466,10 @@ def merge(args):
             # The router trims the cut-back wire where it ends under the removed upper wires. Those elements
             # come back from the base, and each must lie on layers that the stub leaves alone or join the
             # stub's metal on every layer that they share.
-            stub_layers = set().union(*[element_layers(element) for element in stub]) if stub else set()
-            for element in part:
-                if element in net["elements"]:
-                    continue
-                for layer in element_layers(element) & stub_layers:
-                    if not any(layer in element_layers(other) and touches(element, other) for other in stub):
-                        faults.append(f"{name}: {element} of the base comes back beside the stub on {layer} "
-                                      "without joining it")
-            # The other hidden elements of the net must keep clear of the stub on the layers that they share.
+            # Those, and the elements that the router never saw, must keep clear of the stub on the layers
+            # that they share, or join it.
             for element in base_nets[name]["elements"]:
-                if element in part:
+                if element in net["elements"]:
                     continue
                 for other in stub:
                     shared = element_layers(element) & element_layers(other)
@@ -372,10 +546,12 @@ def main():
     first.add_argument("--clocks", required=True)
     first.add_argument("--out", required=True)
     first.add_argument("--state")
+    first.add_argument("--signals", help="the signal pass's DEF, for the clock pass")
     second = commands.add_parser("merge")
     second.add_argument("--base", required=True)
     second.add_argument("--changed", required=True)
-    second.add_argument("--routed", required=True)
+    second.add_argument("--signals", required=True, help="the signal pass's DEF")
+    second.add_argument("--stubs", required=True, help="the clock pass's DEF")
     second.add_argument("--clocks", required=True)
     second.add_argument("--state", required=True)
     second.add_argument("--out", required=True)

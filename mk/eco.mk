@@ -91,15 +91,17 @@ $(ECO_BUILD)/11_final.odb: $(ECO_BUILD)/keys/eco.key | eco-base-check
 	$(call eco_session,eco/apply_changes.tcl,eco_changes,$(ECO_BASE)/11_final.odb)
 	python3 eco/route_edit.py prepare --stage signals --changed $(ECO_BUILD)/changed.def \
 	    --clocks $(ECO_BUILD)/clock_nets.json --out $(ECO_BUILD)/signals_in.def
-	ECO_ROUTE_NETS=$(ECO_BUILD)/signal_nets.txt ECO_ROUTED=$(ECO_BUILD)/signals_routed.def \
+	ECO_ROUTE_NETS=$(ECO_BUILD)/signal_nets.txt ECO_ROUTED=$(ECO_BUILD)/signals_routed.def ECO_ROUTE_RANGE=M2-M5 \
 	    $(call eco_session,eco/route_changes.tcl,eco_route_signals,$(ECO_BUILD)/signals_in.def)
-	python3 eco/route_edit.py prepare --stage clocks --changed $(ECO_BUILD)/signals_routed.def \
-	    --clocks $(ECO_BUILD)/clock_nets.json --out $(ECO_BUILD)/clocks_in.def --state $(ECO_BUILD)/clock_wires.json
-	ECO_ROUTE_NETS=$(ECO_BUILD)/clock_gain_nets.txt ECO_ROUTED=$(ECO_BUILD)/clocks_routed.def \
+	python3 eco/route_edit.py prepare --stage clocks --changed $(ECO_BUILD)/changed.def \
+	    --signals $(ECO_BUILD)/signals_routed.def --clocks $(ECO_BUILD)/clock_nets.json \
+	    --out $(ECO_BUILD)/clocks_in.def --state $(ECO_BUILD)/clock_wires.json
+	ECO_ROUTE_NETS=$(ECO_BUILD)/clock_gain_nets.txt ECO_ROUTED=$(ECO_BUILD)/clocks_routed.def ECO_ROUTE_RANGE=M2-M5 \
 	    $(call eco_session,eco/route_changes.tcl,eco_route_clocks,$(ECO_BUILD)/clocks_in.def)
 	python3 eco/route_edit.py merge --base $(ECO_BUILD)/base.def --changed $(ECO_BUILD)/changed.def \
-	    --routed $(ECO_BUILD)/clocks_routed.def --clocks $(ECO_BUILD)/clock_nets.json \
-	    --state $(ECO_BUILD)/clock_wires.json --out $(ECO_BUILD)/merged.def --report $(ECO_BUILD)/reports/changed_nets.rpt
+	    --signals $(ECO_BUILD)/signals_routed.def --stubs $(ECO_BUILD)/clocks_routed.def \
+	    --clocks $(ECO_BUILD)/clock_nets.json --state $(ECO_BUILD)/clock_wires.json --out $(ECO_BUILD)/merged.def \
+	    --report $(ECO_BUILD)/reports/changed_nets.rpt
 	$(call eco_session,eco/final_checks.tcl,11_final,$(ECO_BUILD)/merged.def)
 	LEVEL_CONFIG=flow/cassiopeia_me/config.tcl STAGE=scan_check STAGE_IN=$@ STAGE_OUT=$(ECO_BUILD)/scan_check \
 	    REPORT_DIR=$(ECO_BUILD)/reports $(call run_pnr,flow/cassiopeia_me/scan_check.tcl,$(ECO_BUILD)/logs/scan_check.log)
@@ -140,12 +142,13 @@ eco-trial: $(ECO_BUILD)/11_final.odb $(ECO_BUILD)/1_synth.v $(ECO_SOURCE)/applie
 # The clock arrival at every sink of the two edited clock nets, before and after the change, late and
 # early at the slow and the fast corner, on each layout's own extraction; and the hold slack at the fast
 # corner in shift mode of the scan hops that the change made or rejoined, with their release 1.2 forms.
-ECO_CLOCK_NETS := clknet_leaf_79_pix_clk clknet_leaf_2_apb_clk
-ECO_MOVED_PINS := spare_25_flop0/CLK
-ECO_HOPS_base := spare_25_flop1/CLK,spare_25_flop0/SI spare_25_flop0/CLK,scan_out[8] \
-    u_control.u_config_apb.holding_delay\[16\]$$_DFF_P_/CLK,u_control.u_config_apb.holding_delay\[13\]$$_DFF_P_/SI
-ECO_HOPS_eco := spare_25_flop1/CLK,scan_out[8] u_control.u_config_apb.holding_delay\[16\]$$_DFF_P_/CLK,spare_25_flop0/SI \
-    spare_25_flop0/CLK,u_control.u_config_apb.holding_delay\[13\]$$_DFF_P_/SI
+ECO_CLOCK_NETS := clknet_leaf_78_pix_clk clknet_leaf_3_apb_clk
+ECO_MOVED_PINS := spare_59_flop1/CLK
+ECO_ACK := u_control.u_config_pixel.ack$$_DFFE_PP_/CLK
+ECO_META := u_control.u_config_apb.u_ack_sync.meta$$_DFF_P_/CLK
+ECO_SYNC := u_control.u_config_apb.u_not_loaded_sync.sync$$_DFF_P_/SI
+ECO_HOPS_base := $(ECO_ACK),spare_59_flop1/SI spare_59_flop1/CLK,spare_59_flop0/SI $(ECO_META),$(ECO_SYNC)
+ECO_HOPS_eco := $(ECO_ACK),spare_59_flop0/SI $(ECO_META),spare_59_flop1/SI spare_59_flop1/CLK,$(ECO_SYNC)
 ECO_LAYOUT_base := $(ECO_BASE)/11_final
 ECO_LAYOUT_eco := $(ECO_BUILD)/11_final
 ECO_ARRIVALS := $(foreach layout,base eco,$(foreach corner,slow fast,$(ECO_BUILD)/reports/arrivals_$(layout)_$(corner).tsv))
@@ -167,19 +170,19 @@ $(ECO_BUILD)/reports/hops_%.tsv: $(ECO_BUILD)/11_final.odb eco/scan_hops.tcl
 	HOP_PAIRS='$(ECO_HOPS_$*)' HOP_OUT=$@ $(call eco_session,eco/scan_hops.tcl,hops_$*,$(ECO_LAYOUT_$*).odb)
 
 # SELF-TEST OF THE ROUTE EDIT
-# Each case of tests/cases/eco_route/cases.tsv merges a generated routed DEF and must print its line and
-# fail, or pass where the line is PASS.
+# Each case of tests/cases/eco_route/cases.tsv merges generated passes and must print its line and fail,
+# or pass where the line is PASS.
 ECO_ROUTE_CASES := tests/cases/eco_route
 .PHONY: eco-route-selftest
 eco-route-selftest:
 	@folder=$(BUILD)/eco_route_cases; rm -rf $$folder; \
 	python3 $(ECO_ROUTE_CASES)/generate.py $$folder || exit 1; \
 	failed=0; cases=0; \
-	while IFS=$$'\t' read -r name routed expected; do \
+	while IFS=$$'\t' read -r name changed signals stubs expected; do \
 	    case "$$name" in ''|'#'*) continue;; esac; \
 	    cases=$$((cases + 1)); status=0; \
-	    output=$$(python3 eco/route_edit.py merge --base $$folder/base.def --changed $$folder/changed.def \
-	        --routed $$folder/$$routed --clocks $$folder/clocks.json --state $$folder/state.json \
+	    output=$$(python3 eco/route_edit.py merge --base $$folder/base.def --changed $$folder/$$changed \
+	        --signals $$folder/$$signals --stubs $$folder/$$stubs --clocks $$folder/clocks.json --state $$folder/state.json \
 	        --out $$folder/$$name.out.def --report $$folder/$$name.rpt 2>&1) || status=$$?; \
 	    if [ "$$expected" = PASS ]; then \
 	        if [ $$status -eq 0 ]; then echo "ok   $$name: passes"; else echo "FAIL $$name: a good input failed"; failed=$$((failed + 1)); fi; \

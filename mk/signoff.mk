@@ -60,10 +60,18 @@ signoff:
 	if [ $$status -ne 0 ]; then echo "make signoff: failed:$$failed"; else echo "make signoff: every level and check passes"; fi; \
 	exit $$status
 
-# The own checks on the metal change's top, in a folder of their own.
+# The own checks on the metal change's top, in a folder of their own, then its GDS against release 1.2's
+# layer by layer and the clock arrivals and scan hops of the edited nets (mk/eco.mk, mk/eco_checks.mk).
 own-signoff-eco:
-	@$(MAKE) --no-print-directory own-signoff TOP_LEVEL=cassiopeia_me_eco OWN_SIGNOFF=$(BUILD)/own_signoff_eco \
-	    GATE_LATENCY_DIR=$(BUILD)/own_signoff_eco/latency
+	@status=0; failed=; \
+	$(MAKE) --no-print-directory own-signoff TOP_LEVEL=cassiopeia_me_eco OWN_SIGNOFF=$(BUILD)/own_signoff_eco \
+	    GATE_LATENCY_DIR=$(BUILD)/own_signoff_eco/latency || { status=1; failed="$$failed own-signoff"; }; \
+	for target in eco-gds-compare eco-clock-arrivals; do \
+	    $(MAKE) --no-print-directory $$target || { status=1; failed="$$failed $$target"; }; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "own sign-off checks of the changed top failed:$$failed"; \
+	else echo "own sign-off checks: all pass"; fi; \
+	exit $$status
 
 own-signoff:
 	@status=0; failed=; \

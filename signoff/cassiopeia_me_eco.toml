@@ -19,8 +19,8 @@ gds = "$layout.gds"
 start = "build/cassiopeia_me/11_final.def"
 keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
-except = ["spare_25_flop0"]
-reason = "the refused flag's flip-flop is a spare flop that leaves its pixel clock leaf for the APB clock leaf: the one sink that the clock tree loses on one net and gains on the other"
+except = ["spare_59_flop1"]
+reason = "the refused flag's flip-flop is a spare flop that leaves a pixel clock leaf for an APB clock leaf: the one sink that the clock tree loses on one net and gains on the other"
 
 [[mode]]
 name = "func"

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Writes the inputs of the route edit's cases (mk/eco_route.mk) into a folder: a base DEF of three nets, the
-change's DEF and, for each case, the routed DEF that the check must pass or fail."""
+"""Writes the inputs of the route edit's cases (the eco-route-selftest target of mk/eco.mk) into a folder: a
+base DEF of three nets, the change's DEF, and the signal and clock passes' DEFs that the cases combine."""
 
 import json
 import os
@@ -54,20 +54,22 @@ def main():
     part = CLOCK[:6]
     routed_clock = ("clk", "( drv Y ) ( new A ) + USE CLOCK", part + stub)
     signal = ("sig", "( snk Y ) ( new B ) + USE SIGNAL", ["M2 ( 1000 5000 ) ( 9000 * )", "M2 ( 9000 5000 ) VIA23"])
-    cases = {
-        "good": [routed_clock, signal, base[2]],
-        "high_rerouted": [routed_clock, signal, ("top", "( new Y ) + USE SIGNAL", HIGH[:1] + ["M6 ( 1000 9000 ) ( 5000 * )"])],
-        "high_added": [routed_clock, ("sig", "( snk Y ) ( new B ) + USE SIGNAL",
-                                      ["M2 ( 1000 5000 ) ( 9000 * )", "M5 ( 9000 5000 ) VIA56"]), base[2]],
-        "stub_high": [("clk", "( drv Y ) ( new A ) + USE CLOCK", part + stub + ["M5 ( 9100 4000 ) VIA56"]), signal, base[2]],
-        "stub_near": [("clk", "( drv Y ) ( new A ) + USE CLOCK", part + stub + ["M5 ( 5150 3000 ) ( * 3500 )"]), signal, base[2]],
+    high_top = ("top", "( new Y ) + USE SIGNAL", HIGH[:1] + ["M6 ( 1000 9000 ) ( 5000 * )"])
+    high_signal = ("sig", "( snk Y ) ( new B ) + USE SIGNAL", ["M2 ( 1000 5000 ) ( 9000 * )", "M5 ( 9000 5000 ) VIA56"])
+    files = {
+        "signals.def": [signal],
+        "signals_untouched.def": [signal, high_top],
+        "signals_high.def": [high_signal],
+        "signals_none.def": [],
+        "stubs.def": [routed_clock],
+        "stubs_high.def": [("clk", "( drv Y ) ( new A ) + USE CLOCK", part + stub + ["M5 ( 9100 4000 ) VIA56"])],
+        "stubs_near.def": [("clk", "( drv Y ) ( new A ) + USE CLOCK", part + stub + ["M5 ( 5150 3000 ) ( * 3500 )"])],
     }
     open(os.path.join(folder, "base.def"), "w").write(design(base))
     open(os.path.join(folder, "changed.def"), "w").write(design(changed))
-    for name, nets in cases.items():
-        open(os.path.join(folder, f"{name}.def"), "w").write(design(nets))
-    moved = design(cases["good"]).replace("( 9000 1000 ) N", "( 9054 1000 ) N")
-    open(os.path.join(folder, "moved.def"), "w").write(moved)
+    open(os.path.join(folder, "changed_moved.def"), "w").write(design(changed).replace("( 9000 1000 ) N", "( 9054 1000 ) N"))
+    for name, nets in files.items():
+        open(os.path.join(folder, name), "w").write(design(nets))
     json.dump({"gain": [{"net": "clk", "driver": ["drv", "Y"], "driver_box": [1000, 1000, 1200, 1200],
                          "sinks": [["new", "A"]]}], "cut": [], "touched": ["sig"]},
               open(os.path.join(folder, "clocks.json"), "w"))
