@@ -246,6 +246,96 @@ was reviewed in the same way.
        tile's layout unchanged) and the closing run, whose record check
        passed at both levels (R19)
 
+Findings on the plan of release 1.3
+-----------------------------------
+
+Release 1.3 changes the top's APB registers in metal alone, on release 1.2's
+base layers. Its plan was reviewed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-19
+     - Moving the refused flag's spare flop to ``apb_clk`` touches a
+       ``pix_clk`` leaf and an ``apb_clk`` net. Destroying and rerouting them,
+       as a metal change usually does, redraws their V5 and M6 shapes (the
+       frozen layers check fails, the mask list grows) and moves the arrival
+       at every sink of the leaf by several ps, against 1.6 ps between the
+       top's hold at FF (+6.6 ps) and its target.
+     - high
+     - The two clock nets are edited, not rerouted: the pixel leaf loses the
+       flop's branch back to its junction, and the APB leaf gains a stub on M2
+       to M5 to its wire below V5. The touched signal nets route on M2 to M5.
+       Every net that a pass does not route is held as special wiring, so the
+       router moves no neighbour, and the stage's merge fails on any change to
+       a net with wire on V5 or above. Group 25's flops were given up for
+       group 59's (specification, Release 1.3 metal change).
+     - the changed nets and the layer comparison of the change's stage, and
+       the clock arrivals at both nets' sinks before and after, at FF and SS
+       (R20); the frozen check in the release run (R21)
+   * - DR-20
+     - The requirements keep the frozen design's RTL and scripts as they are,
+       with RTL and test changes as patches in eco/ applied to a copy and a
+       sign-off configuration of the change's own. The first plan edited the
+       RTL, bench and model in place, lifted their lock and gave the top's
+       configuration a ``[frozen]`` table, so one build folder had to hold
+       both the hashed base and the changed layout.
+     - high
+     - Release 1.2 stays the frozen design; eco/ holds the patches, the change
+       list and the stage; the change has its own configuration
+       (signoff/cassiopeia_me_eco.toml: the locked limits, ``[frozen]``, its
+       own targets) and build folder; the lock stays.
+     - the clean ``make signoff`` that rebuilds 1.2, checks its hashes and signs
+       off the tile, the 1.2 top and the changed top (R21)
+   * - DR-21
+     - The router's database cannot be read by the sign-off command's timer,
+       so a ``[frozen]`` start on the final database fails to run, and the
+       hashes cover the DEF, not that database.
+     - medium
+     - The start is release 1.2's hashed final DEF; the change's stage writes
+       the DEF of the database that it loads and checks it against the
+       release hashes before changing anything.
+     - the base check in the change's stage (R20, R21) and the frozen check in
+       the changed top's sign-off (R20 record run, R21)
+   * - DR-22
+     - The spare flop has an inverted output only, and the cheapest
+       synchronous clear gives the flag's complement on it; it also keeps its
+       name ``spare_<group>_flop<n>``. The RTL check did not pair a
+       complemented register (R13) and pairs flops by name, so equiv or rtl
+       may fail on the flag and ``apb_prdata[2]``, while renaming the instance
+       shows as a cell removed and one added.
+     - high
+     - The RTL stores the complement (``refused_n``). A trial ran equiv and rtl
+       on the base netlist with the change list applied, the spare flop under
+       its own name, against that RTL and against a copy that stores the flag
+       itself; no rename was needed.
+     - the trial (R20)
+   * - DR-23
+     - The sign-off DRC runs the deck on a sample of windows (282 of 1,410 on
+       the top), drawn from a seed; the changed top has the same name and
+       nearly the same wiring, so the draw can leave out the few windows at
+       the south-west corner where the change's M2 to M5 shapes lie.
+     - medium
+     - The GDS comparison lists the windows with changed shapes on the DRC's
+       own grid; DRC runs with further seeds, and the windows that no passing
+       run checked are listed.
+     - the GDS comparison and the DRC runs by seed (R20, R21)
+
+Lesser points of the same review: the rejoined pixel scan hop loses the
+spare's clock-to-output, so its hold at FF is read (R20); the constant-output
+list of the change's configuration loses ``apb_prdata[8]``; the new bench
+cases go into the bench's existing runs, since it has its twelve; the
+change's configuration is new, so a ``--record`` run on its layout precedes
+the release run (R20); and a write of ``STATUS`` with bit 2 set is accepted in
+the error term, after the row write enable branches off, since ``STATUS`` has
+``ROW1``'s row index (bench, registers run).
+
 Findings of the second review
 -----------------------------
 

@@ -25,6 +25,67 @@ figures are those of its 1.2 runs (R16 to R19). The hand-off takes the
 netlist and SPEF of each level from the closing run's whole sign-off. The
 runs are described in the run records.
 
+Release 1.3 metal change
+------------------------
+
+Release 1.3 is release 1.2's top changed in metal alone: ``ID[15:8]`` reads 1
+and ``STATUS[2]`` is a sticky refused flag (interface notes, APB registers).
+The tile, the placement, the pins and every layer from V5 up are release
+1.2's. The change list is eco/change_list.tsv, and its stage run (R20) gives
+the figures below.
+
+Used spares, with their places (lower left, um) from the layouts:
+
+=================== =============== ==================================================
+spare               place           use
+=================== =============== ==================================================
+``spare_25_buf``    22.302, 16.740  ``ID[8]``: the read of ``ID`` onto ``apb_prdata[8]``
+``spare_25_nand2``  22.572, 16.740  ``STATUS`` address and ``pwdata[2]``
+``spare_25_or2``    23.544, 16.740  no clear of the flag (complement)
+``spare_25_and2``   23.220, 16.740  PSLVERR with the ``STATUS`` write accepted
+``spare_25_inv0``   22.086, 16.740  clear of the flag
+``spare_25_nor2``   22.896, 16.740  flag kept (complement)
+``spare_25_aoi21``  24.516, 16.740  flag's next value
+``spare_25_oai21``  24.948, 16.740  flag's next complement, 1 in the APB reset
+``spare_25_mux``    25.380, 16.740  ``STATUS[2]`` on the read of bit 2
+``spare_59_flop1``  59.724, 11.880  the flag's register, on ``apb_clk``
+=================== =============== ==================================================
+
+Besides the spares, the change moves the inputs of two port buffers
+(``apb_pslverr``, ``apb_prdata[2]``) to the new nets, leaves the tie cell of
+``apb_prdata[8]`` unconnected, and rejoins two scan inputs. The other spares of
+groups 25 and 59, and all other groups, stay tied.
+
+Changed nets: 25 (R20, reports/changed_nets.rpt of the change's build): 9 new
+nets, 13 with changed pins routed again on M2 to M5, the pixel clock leaf
+``clknet_leaf_78_pix_clk`` cut at the moved flop's pin (3 wire elements on M1
+to M3 removed), the APB clock leaf ``clknet_leaf_3_apb_clk`` with a stub of 8
+elements on M1 to M3, and the flop's old scan net removed. No other net moved.
+
+Scan chains: pixel chain 9 has 651 top flops (1,032 with its tile's) and no
+longer inverts; the APB chain has 121 flops and now inverts. Every other
+chain is as in release 1.2.
+
+Clock arrivals at the sinks of the two edited nets, late and early, from each
+layout's own extraction (R20):
+
+======================================== ======= =============== ===============
+sink                                     corner  release 1.2 ps  release 1.3 ps
+======================================== ======= =============== ===============
+three sinks of ``clknet_leaf_78_pix_clk`` SS     406.2 / 354.1   405.8 / 353.9
+                                         FF      245.7 / 215.6   245.4 / 215.4
+two sinks of ``clknet_leaf_3_apb_clk``   SS      100.5 / 85.8    103.9 / 88.8
+                                         FF      59.5 / 51.3     61.2 / 52.8
+``spare_59_flop1`` (moved)               SS      406.2 / 354.0   104.5 / 89.2
+                                         FF      245.7 / 215.6   61.8 / 53.3
+======================================== ======= =============== ===============
+
+The flag's flop lands within 8 ps of the ungated APB registers' leaf (96.7 ps
+late at SS, 58.0 at FF in release 1.2). The scan hops that the change made or
+rejoined hold at FF in shift mode with 22.9 ps (the rejoined pixel hop), 29.4
+ps and 40.3 ps (into and out of the flag's flop on the APB chain), so no delay
+cell was needed.
+
 Hand-off views
 --------------
 

@@ -117,6 +117,34 @@ Top bench (cassiopeia_me_tb)
      - extreme codes, equal priorities, random configuration and APB accesses
      -
 
+The release 1.3 bench is release 1.2's with a patch (eco/bench.patch), run on
+the patched copy by the change's configuration, and its model is patched the
+same way. Every case above stays; the ``ID`` value and the ``STATUS`` reads
+after a refused access take their 1.3 values. The refused flag's cases sit
+in the existing runs:
+
+- ``test=registers``: each kind of refused access sets the flag (``ROWn``
+  with D 501 or 511, ``ID`` written, unmapped reads and writes, ``STATUS``
+  written with bit 2 clear); reads of ``ID``, ``ROW1`` and ``STATUS`` leave it;
+  bit 2 written at each address one bit from ``STATUS`` is refused, but at
+  ``ROW1`` a legal write; a clear at ``STATUS`` + 0 to 3 with four data forms
+  reads back 0 with every ``ROWn`` and the pixel side unchanged; another
+  slave's transfer (``apb_penable`` high, ``apb_psel`` low) changes nothing.
+- ``test=apb_reset``, ``test=both_resets``: the flag set before an APB reset
+  alone, before one in each of 6 APB cycles of a transfer, and before both
+  resets in each of 8, reads 0 afterwards; a refused read that waits across
+  an APB reset sets it when it completes.
+- ``test=handshake``: a refused write and a clear in each of 8 APB cycles of
+  a transfer; the rows arrive as written.
+- ``test=pixel_reset``: the flag survives every pixel reset of the sweep.
+
+The bench compares every pixel output with the model in every run. The
+patched bench fails seven runs on release 1.2's RTL (registers 153 errors,
+the first ``apb read at 000: prdata 4d450044, model 4d450144``), and the
+mutants check of the change's configuration catches both mutants that its
+draw puts in the new logic; other draws (seeds 2 to 4) left two survivors in
+the new logic, which the bus-sharing cases now catch.
+
 Tile latency on the final netlists
 ----------------------------------
 

@@ -194,3 +194,11 @@ eco-route-selftest:
 	done < $(ECO_ROUTE_CASES)/cases.tsv; \
 	echo "route edit cases: $$cases run, $$failed failed"; \
 	[ $$cases -gt 0 ] && [ $$failed -eq 0 ]
+
+# HAND-OFF OF THE CHANGED TOP
+# The top's views written again from the changed layout and its sign-off run, and read back; the tile's
+# are release 1.2's.
+.PHONY: handoff-eco
+handoff-eco:
+	$(MAKE) --no-print-directory handoff HANDOFF_DIR=$(BUILD)/handoff_eco HANDOFF_TOP_BUILD=$(ECO_BUILD) \
+	    HANDOFF_TOP_SIGNOFF=$(SIGNOFF_OUT)/cassiopeia_me_eco
