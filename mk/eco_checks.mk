@@ -52,3 +52,13 @@ eco-checks-selftest:
 	done < $(ECO_CASES)/cases.tsv; \
 	echo "metal change check cases: $$cases run, $$failed failed"; \
 	[ $$cases -gt 0 ] && [ $$failed -eq 0 ]
+
+# PICTURES OF THE CHANGE
+# The whole changed top with its changed area framed, and that area with each changed window outlined,
+# from the windows that make eco-gds-compare wrote.
+.PHONY: eco-pictures
+eco-pictures:
+	GDS=$(ECO_CHANGE_GDS) BASE_GDS=$(ECO_RELEASE_GDS) WINDOWS=$(ECO_CHECKS_DIR)/changed.windows LYP=$(PLATFORM_DIR)/KLayout/asap7.lyp WIDTH=480 \
+	WHOLE=doc/images/cassiopeia_me_eco.png ZOOM=doc/images/cassiopeia_me_eco_change.png \
+	    klayout -zz -r scripts/eco/change_picture.py
+	@test -s doc/images/cassiopeia_me_eco.png && test -s doc/images/cassiopeia_me_eco_change.png
