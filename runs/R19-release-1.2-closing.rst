@@ -33,12 +33,10 @@ What the run printed::
 
 The item lines under slack and clocks are taken from the top's report.json,
 shortened; the rest is the log as printed. The top's 30 checks all passed,
-and the run took 2 hours 30 minutes. The whole output of the run, from its
-first line to its last, is runs/R19-release-1.2-closing.log, in which the 37
-command lines that name a tool are replaced by a marker
-(``sed -E 's/^(\s*).*\b(TOOL|...)\b.*$/\1[a command line of tools\/tools.mk]/I'``
-over the tools of tools/README.rst), since those commands belong to
-tools/.
+and the run took 2 hours 30 minutes. The run's whole output was kept beside
+this record until release 1.3, which took it out, since the requirements keep
+whole logs out of the repository; the lines above are what this record
+quotes of it.
 
 Own checks
 ----------
