@@ -604,7 +604,7 @@ def check(results, arguments):
     free = len([name for name in layout.spares if name not in used])
     share = 100.0 * free / standard
     if layout.spares and not arguments.min_pct <= share <= arguments.max_pct:
-        findings.add("share", f"{free} free spare cells are {share:.2f} % of {standard} standard cells",
+        findings.add("share", f"{free} spare cells are {share:.2f} % of {standard} standard cells",
                      f"{arguments.min_pct:g} to {arguments.max_pct:g} %")
 
     # REACH
