@@ -520,7 +520,8 @@ def check_flop(findings, layout, cell):
 
 
 def read_used(path):
-    """Spare instances named in a change list (instance, pin and net a line, tab-separated, # for comments)."""
+    """Spare instances that a change list wires into the logic (instance, pin and net a line, tab-separated,
+    # for comments)."""
     need_file(path, "change list")
     used = set()
     for number, line in enumerate(open(path), 1):
@@ -529,7 +530,8 @@ def read_used(path):
         fields = line.rstrip("\n").split("\t")
         if len(fields) != 3:
             raise CannotRun(f"{path}:{number}: not instance, pin and net")
-        if SPARE_NAME.match(fields[0]):
+        # A spare whose scan input alone moves, as a chain is rejoined around a used flop, stays a spare.
+        if SPARE_NAME.match(fields[0]) and fields[1] not in ("SI", "SE"):
             used.add(fields[0])
     return used
 
