@@ -143,7 +143,31 @@ Record run
 bench,size,frozen,equiv,rtl,structure,placement,routing,power,slack,exceptions
 --record -j 8`` on the third layout:
 
-RECORD_RESULTS
+    PASS  size         2 of 2 items passed, 72 s
+    PASS  structure    7 of 7 items passed, 76 s
+            note: constant outputs that are listed: 13
+    PASS  bench        16 of 16 items passed, 118 s
+    PASS  equiv        6 of 6 items passed, 164 s
+    PASS  frozen       17 of 17 items passed, 410 s
+            note: clock_tree: frozen.except allows 1 changes
+    PASS  rtl          7 of 7 items passed, 490 s
+    PASS  power        4 of 4 items passed, 2330 s
+    PASS  slack        36 of 36 items passed, 2689 s
+    PASS  placement    4 of 4 items passed, 2702 s
+    PASS  exceptions   3 of 3 items passed, 6991 s
+    PASS  routing      6 of 6 items passed, 7623 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    figures: bench_pixels_per_clock_per_row=2 bench_cycles=3492 synth_cells=35919 die_area_um2=1.3643e+05
+             core_area_um2=1.3316e+05 cell_area_um2=10971 wire_length_um=1.0801e+06 power_mw=153.48
+             period_ns=0.842 setup_slack_ns=0.07803 hold_slack_ns=0.006592 ...
+
+The changed top reads setup +78.0 ps at SS and hold +6.6 ps at FF, as
+release 1.2's top, power 153.48 mW (each tile at its own run's 4.43 mW, the
+SRAMs as their Liberty states and 2.0 mW each: an estimate) and 1,080,100 um
+of wire against release 1.2's 1,079,740 (+360 um, +0.03 %). The frozen check
+passes with the flag's flop as its one exception. ``timed_endpoints`` came
+from a run of the constrained check of its own (``--only constrained
+--record``), since the first run left that check out.
 
 Not run here: the DRC of the whole sample, LVS, IR and the other checks of
 the full run, which R21 runs.

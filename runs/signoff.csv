@@ -14,6 +14,20 @@ cassiopeia_me,setup_slack_ns,0.07803
 cassiopeia_me,synth_cells,35942
 cassiopeia_me,timed_endpoints,92918
 cassiopeia_me,wire_length_um,1.07974e+06
+cassiopeia_me_eco,bench_cycles,3492
+cassiopeia_me_eco,bench_pixels_per_clock_per_row,2
+cassiopeia_me_eco,cell_area_um2,10971.5
+cassiopeia_me_eco,core_area_um2,133165
+cassiopeia_me_eco,die_area_um2,136427
+cassiopeia_me_eco,excepted_endpoints,326
+cassiopeia_me_eco,exceptions,15
+cassiopeia_me_eco,hold_slack_ns,0.006592
+cassiopeia_me_eco,max_delays_ns,5.684
+cassiopeia_me_eco,period_ns,0.842
+cassiopeia_me_eco,power_mw,153.48
+cassiopeia_me_eco,setup_slack_ns,0.07803
+cassiopeia_me_eco,synth_cells,35919
+cassiopeia_me_eco,wire_length_um,1.0801e+06
 me_tile,bench_cycles,5000
 me_tile,bench_latency_cycles,10
 me_tile,bench_pixels_per_clock,1

@@ -82,6 +82,32 @@ checks. Rows that name another source say so. Records are in [runs/](runs/).
   repair, not the clock tree, keeps the capture bank's scan hops above
   their limit (R18).
 
+## Release 1.3
+
+Release 1.3 changes the top's APB registers in metal alone, on release 1.2's
+base layers: `ID[15:8]` reads the metal revision (1, so `ID` reads 0x4D450144),
+and `STATUS[2]` is a sticky refused flag, set by every access that completes
+with PSLVERR and cleared by a write of `STATUS` with bit 2 set (interface
+notes, APB registers). Release 1.2 stays the frozen design: its RTL, bench,
+model, flow and sign-off configurations are as released, and `make` rebuilds
+and hash-checks it before the change. The change is eco/: patches of the RTL,
+model and bench that make applies to a copy, the change list (one connection
+a line), and the stage that applies it to a copy of release 1.2's database
+and routes the touched nets on M2 to M5 with every other net held. It has its
+own sign-off configuration, signoff/cassiopeia_me_eco.toml, with the locked
+limits and a `[frozen]` table (specification, Release 1.3 metal change).
+
+<img src="doc/images/cassiopeia_me_eco_change.png" alt="The change at the south-west corner: added wires in red, removed in blue, changed windows outlined" width="480">
+
+The change uses ten spares: nine gates of group 25 beside the APB registers
+and the flop `spare_59_flop1`, whose pixel leaf keeps its other sinks; its
+clock is a stub on M1 to M3 from the APB leaf of the synchronizers' first
+stages (integration notes, Release 1.3 metal change). The run record R20
+gives the three layouts that it took, the trial of the change list and the
+record run.
+
+RELEASE13_RESULTS
+
 ## Release 1.2
 
 Release 1.2 is commit e09360e. It plans the top's clock tree for hold and
