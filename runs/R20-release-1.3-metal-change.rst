@@ -167,7 +167,14 @@ SRAMs as their Liberty states and 2.0 mW each: an estimate) and 1,080,100 um
 of wire against release 1.2's 1,079,740 (+360 um, +0.03 %). The frozen check
 passes with the flag's flop as its one exception. ``timed_endpoints`` came
 from a run of the constrained check of its own (``--only constrained
---record``), since the first run left that check out.
+--record``), since the first run left that check out::
+
+    PASS  constrained  19 of 19 items passed, 5947 s
+    figures: timed_endpoints=93278
+
+93,278 timed endpoints against release 1.2's 92,918. Both record runs took
+about two hours, most of it in the timing audits of the exceptions and
+constrained checks, which the routing check's last tiles waited for.
 
 Not run here: the DRC of the whole sample, LVS, IR and the other checks of
 the full run, which R21 runs.

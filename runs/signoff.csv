@@ -27,6 +27,7 @@ cassiopeia_me_eco,period_ns,0.842
 cassiopeia_me_eco,power_mw,153.48
 cassiopeia_me_eco,setup_slack_ns,0.07803
 cassiopeia_me_eco,synth_cells,35919
+cassiopeia_me_eco,timed_endpoints,93278
 cassiopeia_me_eco,wire_length_um,1.0801e+06
 me_tile,bench_cycles,5000
 me_tile,bench_latency_cycles,10
