@@ -278,7 +278,8 @@ base layers. Its plan was reviewed in the same way.
        group 59's (specification, Release 1.3 metal change).
      - the changed nets and the layer comparison of the change's stage, and
        the clock arrivals at both nets' sinks before and after, at FF and SS
-       (R20); the frozen check in the release run (R21)
+       (R20); the frozen check in the record run (R20) and in the changed
+       top's whole sign-off (R21)
    * - DR-20
      - The requirements keep the frozen design's RTL and scripts as they are,
        with RTL and test changes as patches in eco/ applied to a copy and a
@@ -291,8 +292,10 @@ base layers. Its plan was reviewed in the same way.
        list and the stage; the change has its own configuration
        (signoff/cassiopeia_me_eco.toml: the locked limits, ``[frozen]``, its
        own targets) and build folder; the lock stays.
-     - the clean ``make signoff`` that rebuilds 1.2, checks its hashes and signs
-       off the tile, the 1.2 top and the changed top (R21)
+     - the change's stage on a build that rebuilt and hash-checked release 1.2
+       (R20) and the changed top's whole sign-off (R21); the clean ``make
+       signoff`` of all three has not run yet (signoff/pending,
+       release-1.3:closing_run)
    * - DR-21
      - The router's database cannot be read by the sign-off command's timer,
        so a ``[frozen]`` start on the final database fails to run, and the
@@ -301,8 +304,8 @@ base layers. Its plan was reviewed in the same way.
      - The start is release 1.2's hashed final DEF; the change's stage writes
        the DEF of the database that it loads and checks it against the
        release hashes before changing anything.
-     - the base check in the change's stage (R20, R21) and the frozen check in
-       the changed top's sign-off (R20 record run, R21)
+     - the base check in the change's stage (R20) and the frozen check in the
+       changed top's record run (R20) and whole sign-off (R21)
    * - DR-22
      - The spare flop has an inverted output only, and the cheapest
        synchronous clear gives the flag's complement on it; it also keeps its

@@ -10,7 +10,10 @@ interface), and the design itself in the specification (Cassiopeia-ME
 specification).
 
 Release 1.2 (commit e09360e) is the signed-off block: its closing run (R19)
-gave SIGNOFF PASS at both levels with the release bars. Sections that cite
+gave SIGNOFF PASS at both levels with the release bars. Release 1.3 changes
+the top's APB registers in metal alone (section Release 1.3 metal change); its
+changed top is recorded in R20 and signed off on its own in R21, and the
+closing run of release 1.3 has not run yet. Sections that cite
 R15 describe release 1.1 and were not measured again on release 1.2, and say
 so where a figure matters.
 

@@ -209,3 +209,23 @@ check. A record of each run is beside this table.
      - 0
      - 10,971
      - R19-release-1.2-closing.rst
+   * - R20
+     - cassiopeia_me_eco
+     - metal change of release 1.3 (three layouts, trial of the change list), sign-off with --record
+     - +78.0
+     - 0
+     - +6.6
+     - n/a
+     - 0 (router)
+     - 10,971
+     - R20-release-1.3-metal-change.rst
+   * - R21
+     - cassiopeia_me_eco
+     - whole sign-off of the changed top with the release bars, in the working build
+     - R21_SETUP
+     - 0
+     - R21_HOLD
+     - n/a
+     - R21_DRC
+     - 10,971
+     - R21-release-1.3-changed-top-signoff.rst

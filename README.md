@@ -53,6 +53,11 @@ checks. Rows that name another source say so. Records are in [runs/](runs/).
   run (R19) with the release bars, and every own check passes. Release 1.1
   (commit 163b16b, R15) and release 1.0 (commit 0957c96, R12) stay buildable
   from their commits.
+- **Release 1.3 is not signed off yet.** Its changed top (the metal change)
+  has its record run (R20) and a whole sign-off of its own with the release
+  bars (R21_STATUS), but the closing run, one clean `make signoff` that
+  rebuilds release 1.2, applies the change and signs off the tile, the 1.2 top
+  and the changed top, has not run (signoff/pending, release-1.3:closing_run).
 - **Two targets of release 1.2 are missed** and stand in signoff/pending as
   rows of the project's own, with their best figures and causes: the hold
   cells at the top (4,862 against at most 4,000) and the top's own power
