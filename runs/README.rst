@@ -222,10 +222,10 @@ check. A record of each run is beside this table.
    * - R21
      - cassiopeia_me_eco
      - whole sign-off of the changed top with the release bars, in the working build
-     - R21_SETUP
+     - +78.0
      - 0
-     - R21_HOLD
+     - +6.6
      - n/a
-     - R21_DRC
+     - 0 (3 of 11 changed windows sampled)
      - 10,971
      - R21-release-1.3-changed-top-signoff.rst

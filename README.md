@@ -55,7 +55,7 @@ checks. Rows that name another source say so. Records are in [runs/](runs/).
   from their commits.
 - **Release 1.3 is not signed off yet.** Its changed top (the metal change)
   has its record run (R20) and a whole sign-off of its own with the release
-  bars (R21_STATUS), but the closing run, one clean `make signoff` that
+  bars (SIGNOFF PASS, 31 checks, R21), but the closing run, one clean `make signoff` that
   rebuilds release 1.2, applies the change and signs off the tile, the 1.2 top
   and the changed top, has not run (signoff/pending, release-1.3:closing_run).
 - **Two targets of release 1.2 are missed** and stand in signoff/pending as
@@ -111,7 +111,30 @@ stages (integration notes, Release 1.3 metal change). The run record R20
 gives the three layouts that it took, the trial of the change list and the
 record run.
 
-RELEASE13_RESULTS
+| level | verdict | run |
+| --- | --- | --- |
+| me_tile | SIGNOFF PASS, 28 checks passed, on its GDS in the working build | R21 |
+| cassiopeia_me_eco (changed top) | SIGNOFF PASS, 31 checks passed, release bars | R21, `signoff run signoff/cassiopeia_me_eco.toml --release` |
+| own checks of the changed top | all pass | R21, `make own-signoff-eco` |
+| all three in one clean `make signoff` | not run | signoff/pending, release-1.3:closing_run |
+
+Against release 1.2:
+
+| figure | 1.2 | 1.3 | target |
+| --- | --- | --- | --- |
+| `ID` | 0x4D450044 | 0x4D450144 | met (bench on RTL and netlists) |
+| `STATUS[2]` | none | refused flag as specified; bench on the patched RTL, the synthesized and the final netlists (gatesim 24 of 24) | met |
+| cells added, removed, moved, resized | | 0, 0, 0, 0; no rename (frozen check, one exception: the flag's flop's clock) | met |
+| base layers, placement, pins, outline, ports, clock tree but the flag's flop | | unchanged (frozen check, 17 of 17) | met |
+| mask layers that differ | | M1 to M5 and V1 to V4 only: 468 shapes added and 155 removed, in 11 windows at the south-west corner | met (R20, `make eco-gds-compare`) |
+| DRC over the changed windows | | 3 of 11 windows in the sign-off sample, clean; 8 unchecked | listed (R21) |
+| tile | signed off | same netlist, DEF and GDS hashes as 1.2, signed off | met |
+| top setup at SS, hold at FF | +78.0 ps, +6.6 ps | +78.0 ps, +6.6 ps by sign-off; +68.3 ps and +6.6 ps flat | at least +60 and +5 ps: met |
+| clock arrivals at the edited nets' sinks | | pixel leaf -0.4 ps, APB leaf +3.4 ps at SS | reported (R20) |
+| SIGNOFF PASS of the tile, the 1.2 top and the changed top in one clean run | | not run | open |
+
+The used spares, changed nets, chains and clock arrivals are in the
+integration notes; the review findings of this release are DR-19 to DR-23.
 
 ## Release 1.2
 
