@@ -13,7 +13,7 @@ ECO_DRC_RUNS ?= $(BUILD)/signoff/cassiopeia_me_eco
 # the changed windows are taken on the same grid, and each of them is one sample window.
 ECO_COMPARE_FLAGS ?= --fit-windows
 
-.PHONY: eco-gds-compare eco-drc-windows eco-checks-selftest
+.PHONY: eco-gds-compare eco-drc-windows eco-drc-draw eco-clock-stub eco-checks-selftest
 eco-gds-compare:
 	@mkdir -p $(ECO_CHECKS_DIR)
 	$(PYTHON_EXE) $(ECO_SCRIPTS)/gds_compare.py $(ECO_RELEASE_GDS) $(ECO_CHANGE_GDS) --layer-map $(KIT_LAYERS) \
@@ -24,6 +24,21 @@ eco-gds-compare:
 eco-drc-windows:
 	$(PYTHON_EXE) $(ECO_SCRIPTS)/drc_windows.py --windows $(ECO_CHECKS_DIR)/changed.windows --layer-map $(KIT_LAYERS) \
 	    --gds $(ECO_CHANGE_GDS) --report $(ECO_CHECKS_DIR)/drc_windows.txt $(ECO_DRC_RUNS)
+
+# The changed windows that each run's draw holds, for runs stopped once their deck began as well as finished
+# ones; it lists and does not judge coverage (eco-drc-windows does).
+eco-drc-draw:
+	$(PYTHON_EXE) $(ECO_SCRIPTS)/drc_draw.py --windows $(ECO_CHECKS_DIR)/changed.windows --layer-map $(KIT_LAYERS) \
+	    $(ECO_DRC_RUNS)
+
+# The APB clock leaf's stub: its length and layers and its least spacing to neighbouring wires, against
+# the default spacing and the clock rule's.
+ECO_STUB_NET ?= clknet_leaf_3_apb_clk
+eco-clock-stub:
+	@mkdir -p $(ECO_CHECKS_DIR)
+	$(PYTHON_EXE) $(ECO_SCRIPTS)/clock_stub.py --net $(ECO_STUB_NET) --def $(BUILD)/cassiopeia_me_eco/11_final.def \
+	    --base-def $(BUILD)/cassiopeia_me/11_final.def --gds $(ECO_CHANGE_GDS) --tech-lef $(firstword $(KIT_LEFS)) \
+	    --report $(ECO_CHECKS_DIR)/clock_stub.txt
 
 # SELF-TEST
 # Each case of tests/cases/eco/cases.tsv runs a check on inputs that generate.py writes into the self-test
@@ -57,8 +72,11 @@ eco-checks-selftest:
 # The whole changed top with its changed area framed, and that area with each changed window outlined,
 # from the windows that make eco-gds-compare wrote.
 .PHONY: eco-pictures
+ECO_USED_SPARES ?= $(shell awk -F'\t' '$$1 ~ /^spare_/ && $$2 != "SI" {print $$1}' eco/change_list.tsv | sort -u)
 eco-pictures:
-	GDS=$(ECO_CHANGE_GDS) BASE_GDS=$(ECO_RELEASE_GDS) WINDOWS=$(ECO_CHECKS_DIR)/changed.windows LYP=$(PLATFORM_DIR)/KLayout/asap7.lyp WIDTH=480 \
+	GDS=$(ECO_CHANGE_GDS) BASE_GDS=$(ECO_RELEASE_GDS) WINDOWS=$(ECO_CHECKS_DIR)/changed.windows LYP=$(PLATFORM_DIR)/KLayout/asap7.lyp \
+	WIDTH=480 ZOOM_WIDTH=1800 DEF=$(BUILD)/cassiopeia_me_eco/11_final.def LEFS="$(KIT_LEFS)" SPARES="$(ECO_USED_SPARES)" \
+	CLOCK_NETS="$(ECO_STUB_NET) clknet_leaf_78_pix_clk" \
 	WHOLE=doc/images/cassiopeia_me_eco.png ZOOM=doc/images/cassiopeia_me_eco_change.png \
 	    klayout -zz -r scripts/eco/change_picture.py
 	@test -s doc/images/cassiopeia_me_eco.png && test -s doc/images/cassiopeia_me_eco_change.png

@@ -33,3 +33,12 @@ cover_unparsed_windows	@PYTHON@ scripts/eco/drc_windows.py --layer-map $KIT_LAYE
 both_covered	@PYTHON@ scripts/eco/gds_compare.py --layer-map $KIT_LAYERS @SELFTEST@/release.gds @SELFTEST@/change_allowed.gds --allowed M1..M5 V1..V4 --fit-windows --windows @SELFTEST@/fit.windows && @PYTHON@ scripts/eco/drc_windows.py --layer-map $KIT_LAYERS --windows @SELFTEST@/fit.windows --gds @SELFTEST@/change_allowed.gds @SELFTEST@/run_a	PASS
 both_uncovered	@PYTHON@ scripts/eco/gds_compare.py --layer-map $KIT_LAYERS @SELFTEST@/release.gds @SELFTEST@/change_allowed.gds --allowed M1..M5 V1..V4 --fit-windows --windows @SELFTEST@/fit.windows && @PYTHON@ scripts/eco/drc_windows.py --layer-map $KIT_LAYERS --windows @SELFTEST@/fit.windows @SELFTEST@/run_b	FAIL DRC window coverage: changed window 0 0 (0.0000 0.0000 8.3333 10.0000) is not checked by a passing run: sample windows 0 0
 both_squares	@PYTHON@ scripts/eco/gds_compare.py --layer-map $KIT_LAYERS @SELFTEST@/release.gds @SELFTEST@/change_allowed.gds --allowed M1..M5 V1..V4 --windows @SELFTEST@/squares.windows && @PYTHON@ scripts/eco/drc_windows.py --layer-map $KIT_LAYERS --windows @SELFTEST@/squares.windows @SELFTEST@/run_a	FAIL DRC window coverage: changed window 1 0 (10.0000 0.0000 20.0000 10.0000) is not checked by a passing run: sample windows 2 0
+draw_listed	@PYTHON@ scripts/eco/drc_draw.py --layer-map $KIT_LAYERS --windows @SELFTEST@/changed_a.windows @SELFTEST@/run_started --expect 2	PASS
+draw_not_started	@PYTHON@ scripts/eco/drc_draw.py --layer-map $KIT_LAYERS --windows @SELFTEST@/changed_a.windows @SELFTEST@/run_a	run_a/drc: no window's deck has started
+draw_count	@PYTHON@ scripts/eco/drc_draw.py --layer-map $KIT_LAYERS --windows @SELFTEST@/changed_a.windows @SELFTEST@/run_started --expect 3	run_started: 2 streams, not 3
+draw_unclear	@PYTHON@ scripts/eco/drc_draw.py --layer-map $KIT_LAYERS --windows @SELFTEST@/changed_a.windows @SELFTEST@/run_unclear	window1.gds: its 4 shapes fit 3 windows
+draw_no_streams	@PYTHON@ scripts/eco/drc_draw.py --layer-map $KIT_LAYERS --windows @SELFTEST@/changed_a.windows @SELFTEST@/no_such_run	FAIL DRC draw: cannot run: no window streams in
+stub_apart	@PYTHON@ scripts/eco/clock_stub.py --tech-lef $PLATFORM_DIR/lef/asap7_tech_1x_201209.lef --base-def @SELFTEST@/stub_base.def --net leaf --def @SELFTEST@/stub_changed.def --gds @SELFTEST@/stub_apart.gds	PASS
+stub_close	@PYTHON@ scripts/eco/clock_stub.py --tech-lef $PLATFORM_DIR/lef/asap7_tech_1x_201209.lef --base-def @SELFTEST@/stub_base.def --net leaf --def @SELFTEST@/stub_changed.def --gds @SELFTEST@/stub_close.gds	M2: 10 nm is under the default spacing
+stub_unchanged	@PYTHON@ scripts/eco/clock_stub.py --tech-lef $PLATFORM_DIR/lef/asap7_tech_1x_201209.lef --base-def @SELFTEST@/stub_base.def --net leaf --def @SELFTEST@/stub_base.def --gds @SELFTEST@/stub_apart.gds	FAIL APB clock stub: cannot run: leaf: no element that release 1.2's DEF does not have
+stub_no_net	@PYTHON@ scripts/eco/clock_stub.py --tech-lef $PLATFORM_DIR/lef/asap7_tech_1x_201209.lef --base-def @SELFTEST@/stub_base.def --net no_such --def @SELFTEST@/stub_changed.def --gds @SELFTEST@/stub_apart.gds	stub_changed.def: no net no_such

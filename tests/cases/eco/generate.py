@@ -219,6 +219,10 @@ def write_runs(folder):
     report = json.load(open(report_path))
     del report["checks"]["drc"]
     json.dump(report, open(report_path, "w"), indent=1)
+    # runs stopped once the deck began on their first window, as the seeds' scan leaves them
+    run_folder(folder, "run_started", [(0, 0), (1, 0)], inputs=inputs)
+    for name in ("run_started", "run_unclear"):
+        open(os.path.join(folder, name, "drc", "window0.log.cmd"), "w").close()
     os.makedirs(os.path.join(folder, "run_no_report", "drc"), exist_ok=True)
     window_stream(os.path.join(folder, "run_no_report", "drc", "window0.gds"), 0, 0)
 
@@ -233,9 +237,51 @@ def write_runs(folder):
         handle.write(f"# die 0 0 25 20\n0 0 0.0 0.0 8.3333\n")
 
 
+# APB CLOCK STUB
+# A clock leaf whose changed DEF adds a stub (M3 up, then M2 east) to its M2 wire, a trunk under the clock
+# rule, and streams with a neighbouring M2 wire 40 nm from the stub (between the default 18 nm and the
+# rule's 36 nm would be closer) or 10 nm from it (under the default spacing).
+def stub_def(path, stub):
+    leaf = "    - leaf ( driver Y ) ( sink CLK ) + USE CLOCK\n      + ROUTED M2 ( 1000 1000 ) ( 3000 * )"
+    if stub:
+        leaf += "\n      NEW M3 ( 3000 1000 ) ( * 3000 )\n      NEW M2 ( 3000 3000 ) ( 6000 * )"
+    text = ("VERSION 5.8 ;\nDESIGN cassiopeia_me ;\nUNITS DISTANCE MICRONS 1000 ;\nDIEAREA ( 0 0 ) ( 25000 20000 ) ;\n"
+            "NONDEFAULTRULES 1 ;\n    - CTS_NDR_0\n      + LAYER M2 WIDTH 18 SPACING 36\n"
+            "      + LAYER M3 WIDTH 18 SPACING 36\n    ;\nEND NONDEFAULTRULES\n"
+            f"NETS 2 ;\n{leaf} ;\n"
+            "    - trunk ( root Y ) ( leafbuf A ) + USE CLOCK + NONDEFAULTRULE CTS_NDR_0\n"
+            "      + ROUTED M2 ( 1000 5000 ) ( 8000 * ) ;\nEND NETS\nEND DESIGN\n")
+    with open(path, "w") as handle:
+        handle.write(text)
+
+
+def stub_stream(path, neighbour_gap_um):
+    layout = pya.Layout()
+    layout.dbu = DBU
+    top = layout.create_cell(TOP)
+    layers = {name: layout.layer(*pair) for name, pair in LAYERS.items()}
+    top.shapes(layers["DIEAREA"]).insert(box(*DIE))
+    half = 0.009
+    top.shapes(layers["M2"]).insert(box(1.0 - half, 1.0 - half, 3.0 + half, 1.0 + half))
+    top.shapes(layers["M3"]).insert(box(3.0 - half, 1.0 - half, 3.0 + half, 3.0 + half))
+    top.shapes(layers["M2"]).insert(box(3.0 - half, 3.0 - half, 6.0 + half, 3.0 + half))
+    top.shapes(layers["M2"]).insert(box(1.0 - half, 5.0 - half, 8.0 + half, 5.0 + half))
+    low = 3.0 + half + neighbour_gap_um
+    top.shapes(layers["M2"]).insert(box(4.0, low, 5.0, low + 0.018))
+    layout.write(path)
+
+
+def write_stub(folder):
+    stub_def(os.path.join(folder, "stub_base.def"), False)
+    stub_def(os.path.join(folder, "stub_changed.def"), True)
+    stub_stream(os.path.join(folder, "stub_apart.gds"), 0.040)
+    stub_stream(os.path.join(folder, "stub_close.gds"), 0.010)
+
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--out", required=True, help="folder for the cases, which are not committed")
 args = parser.parse_args()
 os.makedirs(args.out, exist_ok=True)
 write_streams(args.out)
 write_runs(args.out)
+write_stub(args.out)
