@@ -337,7 +337,13 @@ cases go into the bench's existing runs, since it has its twelve; the
 change's configuration is new, so a ``--record`` run on its layout precedes
 the release run (R20); and a write of ``STATUS`` with bit 2 set is accepted in
 the error term, after the row write enable branches off, since ``STATUS`` has
-``ROW1``'s row index (bench, registers run).
+``ROW1``'s row index (bench, registers run). A weakness stays: the APB
+clock leaf's stub to the flag's flop keeps the default spacing to its
+neighbours (18 nm, over 2.74 um of its 13.32 um), as every leaf net does,
+since only the trunks carry the clock rule; sign-off has no crosstalk
+analysis, so what a neighbour switching at the clock edge does to that flop's
+clock is not judged (integration notes, Release 1.3 metal change;
+``make eco-clock-stub``, R22).
 
 Findings of the second review
 -----------------------------

@@ -89,6 +89,24 @@ rejoined hold at FF in shift mode with 22.9 ps (the rejoined pixel hop), 29.4
 ps and 40.3 ps (into and out of the flag's flop on the APB chain), so no delay
 cell was needed.
 
+The APB clock leaf's stub to ``spare_59_flop1`` (``make eco-clock-stub``, on
+the closing run's layout, R22): 8 route elements, 13.320 um long, 8.352 um on
+M2 and 4.968 um on M3, with one VIA12 and three VIA23. Its least spacing to a
+neighbouring wire is 18 nm on both layers, the default spacing, against the
+clock rule's 36 nm; it runs closer than 36 nm to a neighbour over 0.100 um on
+M2 and 2.640 um on M3, and no wire of a net under the clock rule lies within
+200 nm of it. The clock rule (``CTS_NDR_0``, default width and double
+spacing) is carried by the 12 trunk nets of the two clocks only: no leaf net
+has it, ``clknet_leaf_3_apb_clk`` included in release 1.2, so the stub is
+routed as every leaf is, and no trunk's spacing is narrowed. For the APB
+clock this means that the flag's flop is the one sink whose branch runs
+2.74 um beside a neighbour at the least spacing. The coupling is in the
+extraction that sign-off times (R21, R22); a neighbour switching against
+the clock edge there could move the flop's clock by more than that
+extraction shows, which sign-off, with no crosstalk analysis, does not
+judge. The weakness is listed with the design review's lesser points of
+release 1.3.
+
 Hand-off views
 --------------
 
