@@ -170,6 +170,7 @@ $(HANDOFF_DIR)/MANIFEST.json: $(HANDOFF_DIR)/sources.tsv $(HANDOFF_VIEW_FILES) $
 	python3 $(HANDOFF_SCRIPTS)/manifest.py --handoff $(HANDOFF_DIR) --sources $(HANDOFF_DIR)/sources.tsv \
 	    --level me_tile=$(abspath $(HANDOFF_TILE_SIGNOFF)/report.json) \
 	    --level cassiopeia_me=$(abspath $(HANDOFF_TOP_SIGNOFF)/report.json) \
+	    --layout cassiopeia_me=$(HANDOFF_TOP_BUILD)/11_final.def \
 	    $(if $(HANDOFF_COMMIT_me_tile),--commit me_tile=$(HANDOFF_COMMIT_me_tile)) \
 	    $(if $(HANDOFF_COMMIT_cassiopeia_me),--commit cassiopeia_me=$(HANDOFF_COMMIT_cassiopeia_me)) \
 	    --readback $(HANDOFF_READBACKS) --output $@

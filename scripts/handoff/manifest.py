@@ -75,11 +75,15 @@ parser.add_argument("--handoff", required=True)
 parser.add_argument("--sources", required=True, help="hand-off file and its source, a tab between them")
 parser.add_argument("--level", action="append", required=True, help="NAME=sign-off report.json")
 parser.add_argument("--commit", action="append", default=[], help="NAME=commit of that level's sign-off run")
+parser.add_argument("--layout", action="append", default=[],
+                    help="NAME=DEF: the layout among that level's sign-off inputs, where it names more than one DEF "
+                         "(a configuration with a [frozen] start names that start too)")
 parser.add_argument("--readback", nargs="*", default=[], help="read-back reports")
 parser.add_argument("--output", required=True)
 args = parser.parse_args()
 root = os.getcwd()
 given_commits = dict(entry.partition("=")[::2] for entry in args.commit)
+given_layouts = dict(entry.partition("=")[::2] for entry in args.layout)
 
 # SIGN-OFF RUNS
 levels = {}
@@ -91,9 +95,14 @@ for entry in args.level:
         fail(f"no sign-off report of {name} at {report_path} ({error})")
     inputs = report.get("inputs", {})
     databases = [path for path in inputs if path.endswith(".def")]
-    if len(databases) != 1:
+    if name in given_layouts:
+        if given_layouts[name] not in databases:
+            fail(f"the sign-off report of {name} names no DEF input {given_layouts[name]} ({len(databases)} DEF inputs)")
+        database = given_layouts[name]
+    elif len(databases) != 1:
         fail(f"the sign-off report of {name} names {len(databases)} DEF inputs, not one")
-    database = databases[0]
+    else:
+        database = databases[0]
     if not os.path.isfile(database) or sha256(database) != inputs[database]:
         fail(f"{database}, the layout that {name}'s sign-off read, is missing or has changed since that run")
     levels[name] = {

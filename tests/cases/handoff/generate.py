@@ -166,9 +166,10 @@ def write_streams(folder):
 # A level with one hand-off file, its source and three sign-off reports: one that recorded the source as it is,
 # one that recorded other content, and one that recorded a committed file as no commit holds it.
 def write_manifest(folder):
-    for part in ("source", "signoff_good", "signoff_stale", "signoff_other_commit", "handoff/blk"):
+    for part in ("source", "signoff_good", "signoff_stale", "signoff_other_commit", "signoff_frozen", "handoff/blk"):
         os.makedirs(os.path.join(folder, part), exist_ok=True)
-    files = {"source/layout.def": "DESIGN blk ;\nEND DESIGN\n", "source/blk.v": "module blk ();\nendmodule\n",
+    files = {"source/layout.def": "DESIGN blk ;\nEND DESIGN\n", "source/start.def": "DESIGN blk ;\nEND DESIGN\n",
+             "source/blk.v": "module blk ();\nendmodule\n",
              "handoff/blk/blk.v": "module blk ();\nendmodule\n"}
     for name, text in files.items():
         with open(os.path.join(folder, name), "w") as out:
@@ -181,7 +182,8 @@ def write_manifest(folder):
         return hashlib.sha256(files[name].encode()).hexdigest()
 
     runs = (("signoff_good", digest("source/blk.v"), {}), ("signoff_stale", "0" * 64, {}),
-            ("signoff_other_commit", digest("source/blk.v"), {"tests/cases/handoff/block.v": "0" * 64}))
+            ("signoff_other_commit", digest("source/blk.v"), {"tests/cases/handoff/block.v": "0" * 64}),
+            ("signoff_frozen", digest("source/blk.v"), {key("source/start.def"): digest("source/start.def")}))
     for run, view_digest, committed in runs:
         open(os.path.join(folder, run, ".signoff"), "w").close()
         report = {"verdict": "PASS", "figures": {}, "generated_by": MARK,
