@@ -293,9 +293,11 @@ base layers. Its plan was reviewed in the same way.
        (signoff/cassiopeia_me_eco.toml: the locked limits, ``[frozen]``, its
        own targets) and build folder; the lock stays.
      - the change's stage on a build that rebuilt and hash-checked release 1.2
-       (R20) and the changed top's whole sign-off (R21); the clean ``make
-       signoff`` of all three has not run yet (signoff/pending,
-       release-1.3:closing_run)
+       (R20, R22), the changed top's whole sign-off (R21), and the closing run
+       from a clean checkout (R22): SIGNOFF PASS for the tile and release
+       1.2's top in ``make signoff``, and for the changed top in a second run
+       on the same build after the disk had filled; the one ``make signoff``
+       exited 2 (signoff/pending, release-1.3:closing_run)
    * - DR-21
      - The router's database cannot be read by the sign-off command's timer,
        so a ``[frozen]`` start on the final database fails to run, and the
@@ -328,7 +330,9 @@ base layers. Its plan was reviewed in the same way.
      - The GDS comparison lists the windows with changed shapes on the DRC's
        own grid; DRC runs with further seeds, and the windows that no passing
        run checked are listed.
-     - the GDS comparison and the DRC runs by seed (R20, R21)
+     - the GDS comparison (R20, R22) and the DRC runs by seed: the default
+       draw (R21, R22) and seeds 3, 7, 10 and 12, chosen from 13 seeds
+       scanned, on the closing run's GDS (R23)
 
 Lesser points of the same review: the rejoined pixel scan hop loses the
 spare's clock-to-output, so its hold at FF is read (R20); the constant-output

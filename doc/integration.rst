@@ -35,7 +35,9 @@ Release 1.3 is release 1.2's top changed in metal alone: ``ID[15:8]`` reads 1
 and ``STATUS[2]`` is a sticky refused flag (interface notes, APB registers).
 The tile, the placement, the pins and every layer from V5 up are release
 1.2's. The change list is eco/change_list.tsv, and its stage run (R20) gives
-the figures below.
+the figures below. The closing run (R22, commit 791204d) rebuilt the same
+layout: its final DEF and its GDS with write times set to zero hash as R20's
+(runs/cassiopeia_me_eco-release-1.3.hashes).
 
 Used spares, with their places (lower left, um) from the layouts:
 

@@ -403,6 +403,19 @@ layout with release 1.2's and with the windows that the sign-off DRC checked:
   (``ECO_DRC_RUNS``, for example one for each seed). It fails on a changed
   window that no run with a passing drc check has checked, and on a run whose
   report names no input with the hash of the change's GDS.
+- ``make eco-drc-draw`` runs ``scripts/eco/drc_draw.py`` on the output
+  folders of sign-off DRC runs, finished or stopped once the deck began on
+  their first window, and lists the changed windows that each run's draw
+  holds, so that a seed whose draw adds none can be stopped. It judges no
+  coverage, and fails on a folder whose deck has not started, a stream of
+  unclear place and a count of streams other than ``--expect``.
+- ``make eco-clock-stub`` runs ``scripts/eco/clock_stub.py``: the route
+  elements that the APB clock leaf has in the changed DEF and not in release
+  1.2's, their length by layer, and their least spacing to the other shapes
+  of each layer in the GDS, against the default spacing and the clock rule's,
+  with the nearest wire of a net under the clock rule. It fails under the
+  default spacing, on a net that the change did not touch and on a net or
+  rule that it cannot find.
 
 The sign-off DRC does not sample 10 um squares. It splits each side of the
 die into as many windows as 10 um squares would need and stretches them to
@@ -417,22 +430,29 @@ is then one sample window. On the 10 um squares, which the script gives by
 default, a square counts as checked only where every sample window that it
 overlaps has been checked.
 
-``make eco-checks-selftest`` (in CI) runs 34 cases on streams and run folders
-that tests/cases/eco/generate.py writes at every run. A layer outside the
+``make eco-checks-selftest`` (in CI) runs 43 cases on streams, run folders
+and DEF files that tests/cases/eco/generate.py writes at every run. A layer outside the
 allowed list, a moved label, a doubled shape, a moved instance, a changed
 and an added cell, a missing, cut, foreign or empty stream, an unknown layer
 name, a changed window that no passing run checked, a window checked only by
 a failing run, a 10 um square half outside the sample, a run of another
 stream, a miscounted sample, a stream of unclear place and two dies fail,
 each with its line. An allowed change, the same layout drawn with other
-shape types and via cells as plain shapes, and covered windows pass.
+shape types and via cells as plain shapes, and covered windows pass. A draw
+read from a stopped run passes; a run whose deck has not started, a
+miscounted draw, an unclear stream and a missing folder fail. A stub 40 nm
+from its neighbour passes; one 10 nm from it, an untouched net and a missing
+net fail.
 
 What is not covered
 -------------------
 
-- The change's GDS has not been built yet, so neither metal change check has
-  run on it. Both ran on release 1.2's GDS against a copy with three shapes
-  added, outside any run record.
+- The DRC coverage rests on sign-off runs of the drc check alone, one for
+  each chosen seed (R23); each window is checked by the deck with 0.6 um of
+  its neighbours, and the windows next to the changed ones are checked only
+  where a draw held them.
+- The APB clock stub's spacing is measured, not judged for crosstalk: the
+  sign-off timing has no crosstalk analysis.
 - A sample window's stream holds only the shapes within 0.6 um of the
   window, so a DRC rule that reaches further sees part of their neighbours.
 

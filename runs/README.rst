@@ -229,3 +229,23 @@ check. A record of each run is beside this table.
      - 0 (3 of 11 changed windows sampled)
      - 10,971
      - R21-release-1.3-changed-top-signoff.rst
+   * - R22
+     - all three
+     - closing run of release 1.3: make signoff exited 2 (disk full); tile and release 1.2's top SIGNOFF PASS, changed top SIGNOFF PASS in a second run on the same build
+     - +78.0
+     - 0
+     - +6.6
+     - n/a
+     - 0 (sampled windows)
+     - 10,971
+     - R22-release-1.3-closing.rst
+   * - R23
+     - cassiopeia_me_eco
+     - sign-off DRC alone, seeds 3, 7, 10 and 12 on the closing run's GDS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0; with R22's draw, 11 of 11 changed windows checked
+     - n/a
+     - R23-release-1.3-drc-seeds.rst

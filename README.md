@@ -22,42 +22,46 @@ recorded in [runs/](runs/).
 ## Targets and results
 
 Both levels are signed off. The figures come from the closing run of release
-1.2 (R19), `make signoff SIGNOFF_FLAGS=--release` of commit e09360e in a clean
-checkout with an empty build folder, which built both levels from RTL to GDS,
-ran the sign-off command on each with its release bars, and then ran our own
-checks. Rows that name another source say so. Records are in [runs/](runs/).
+1.3 (R22), `make signoff SIGNOFF_FLAGS=--release` of commit 791204d in a clean
+checkout with an empty build folder, which rebuilt release 1.2's tile and top
+from RTL to GDS, held them to release 1.2's hashes, ran the sign-off command
+on each with its release bars, and then ran our own checks. Release 1.2's
+closing run (R19) gave the same figures. They are those of release 1.2's top;
+the changed top of release 1.3 is in its own section below. Rows that name
+another source say so. Records are in [runs/](runs/).
 
 | target | limit | me_tile | cassiopeia_me | run |
 | --- | --- | --- | --- | --- |
-| pixel clock at SS, 5 % OCV, 25 ps uncertainty | setup slack >= 0 at 842 ps | +68.4 ps | +78.0 ps (own block), +68.3 ps (a path inside a tile) flat across both levels | R19, own flat timing |
-| hold at FF, 8 ps uncertainty | >= 0 | +16.4 ps | +6.6 ps at FF, +20.3 ps at SS; +6.6 ps at FF, +20.2 ps at SS flat | R19, own flat timing |
-| shift mode at 10 ns | slack >= 0 | met (setup +5.82 ns, hold +16.4 ps) | met (setup +315.7 ps at SS, hold +6.6 ps at FF) | R19 |
-| throughput | 2 pixels a clock a row | | 2.000 (bench workload) | R19 bench |
-| tile latency | at most 15 clocks, equal in all instances | 10 clocks (RTL, synthesized and final netlists) | 10 clocks in each of the eight instances, measured at their ports on the final top netlist linked with the tile's | R19, `make sim-gate-latency` |
-| tile outline | 2:1 tall at 58 % | 37.530 x 75.060 um (2.000), core held at the RTL freeze's 58 % outline, 61.0 % after routing | | R19 |
-| top outline | about 1.6:1 | | 467.856 x 291.600 um (1.604) | R19, floorplan check |
+| pixel clock at SS, 5 % OCV, 25 ps uncertainty | setup slack >= 0 at 842 ps | +68.4 ps | +78.0 ps (own block), +68.3 ps (a path inside a tile) flat across both levels | R22, own flat timing |
+| hold at FF, 8 ps uncertainty | >= 0 | +16.4 ps | +6.6 ps at FF, +20.3 ps at SS; +6.6 ps at FF, +20.2 ps at SS flat | R22, own flat timing |
+| shift mode at 10 ns | slack >= 0 | met (setup +5.82 ns, hold +16.4 ps) | met (setup +315.7 ps at SS, hold +6.6 ps at FF) | R22 |
+| throughput | 2 pixels a clock a row | | 2.000 (bench workload) | R22 bench |
+| tile latency | at most 15 clocks, equal in all instances | 10 clocks (RTL, synthesized and final netlists) | 10 clocks in each of the eight instances, measured at their ports on the final top netlist linked with the tile's | R22, `make sim-gate-latency` |
+| tile outline | 2:1 tall at 58 % | 37.530 x 75.060 um (2.000), core held at the RTL freeze's 58 % outline, 61.0 % after routing | | R22 |
+| top outline | about 1.6:1 | | 467.856 x 291.600 um (1.604) | R22, floorplan check |
 | plain channels between tiles | at most 12 um | | 11.72 um and 11.88 um | floorplan check |
-| SLVT share | at most 28 % of cells | 2.4 % | 11.1 % | own SLVT check on R19 |
-| static IR drop | 3 % a rail in all (tile 0.5 %, top 2.5 %) | 0.35 % (VDD), 0.26 % (VSS) | 1.19 % (VDD), 1.13 % (VSS); 1.54 % for both levels | R19, own IR sum |
-| DRC | no class beyond a stock block's | 0 | 0 (sampled windows) | R19 |
-| LVS | pass | pass | pass | R19 |
-| port registers' clock | within the sign-off skew limit | 2.8 ps | 29.4 ps of the mean at SS (limit 42.1 ps) | R19 |
-| scan | full scan, 4 chains a tile, 33 at the top | 4 chains of 380 or 381 flops shift | 33 chains shift, each pixel chain from its port through its tile and then its top segment (1,031 to 1,033 flops, 120 on APB) | own scan shift on R19 |
-| cells | planned 27,000 a tile, 18,000 at the top | 8,328 synthesized, 10,520 placed | 35,942 synthesized, 57,728 placed (macros aside), 4,862 of them hold cells | R19 |
-| spare cells | 1 to 2 % of the standard cells, each cell within 30 um of a group | 10 groups, 150 cells (1.45 %) | 80 groups, 1,120 cells (1.98 %), every cell within 28.5 um | R19, own spare cell check |
-| power at 842 ps, TT | | 4.43 mW | 153.5 mW, an estimate (each SRAM taken as its Liberty and 2.0 mW, each tile at its own run's power); 51.5 mW of it the top's own cells | R19 |
+| SLVT share | at most 28 % of cells | 2.4 % | 11.1 % | own SLVT check on R22 |
+| static IR drop | 3 % a rail in all (tile 0.5 %, top 2.5 %) | 0.35 % (VDD), 0.26 % (VSS) | 1.19 % (VDD), 1.13 % (VSS); 1.54 % for both levels | R22, own IR sum |
+| DRC | no class beyond a stock block's | 0 | 0 (sampled windows) | R22 |
+| LVS | pass | pass | pass | R22 |
+| port registers' clock | within the sign-off skew limit | 2.8 ps | 29.4 ps of the mean at SS (limit 42.1 ps) | R22 |
+| scan | full scan, 4 chains a tile, 33 at the top | 4 chains of 380 or 381 flops shift | 33 chains shift, each pixel chain from its port through its tile and then its top segment (1,031 to 1,033 flops, 120 on APB) | own scan shift on R22 |
+| cells | planned 27,000 a tile, 18,000 at the top | 8,328 synthesized, 10,520 placed | 35,942 synthesized, 57,728 placed (macros aside), 4,862 of them hold cells | R22 |
+| spare cells | 1 to 2 % of the standard cells, each cell within 30 um of a group | 10 groups, 150 cells (1.45 %) | 80 groups, 1,120 cells (1.98 %), every cell within 28.5 um | R22, own spare cell check |
+| power at 842 ps, TT | | 4.43 mW | 153.5 mW, an estimate (each SRAM taken as its Liberty and 2.0 mW, each tile at its own run's power); 51.5 mW of it the top's own cells | R22 |
 
 ## Status
 
-- **Release 1.2 is signed off** at both levels: SIGNOFF PASS in its closing
-  run (R19) with the release bars, and every own check passes. Release 1.1
-  (commit 163b16b, R15) and release 1.0 (commit 0957c96, R12) stay buildable
-  from their commits.
-- **Release 1.3 is not signed off yet.** Its changed top (the metal change)
-  has its record run (R20) and a whole sign-off of its own with the release
-  bars (SIGNOFF PASS, 31 checks, R21), but the closing run, one clean `make signoff` that
-  rebuilds release 1.2, applies the change and signs off the tile, the 1.2 top
-  and the changed top, has not run (signoff/pending, release-1.3:closing_run).
+- **Release 1.3 (commit 791204d) is signed off level by level** on its
+  closing build (R22): SIGNOFF PASS with the release bars for the tile, for
+  release 1.2's top and, in a second run on the same build, for the changed
+  top; every own check passes. The one `make signoff` of all three did not
+  pass in one piece: the disk filled and stopped the changed top's run, and
+  make exited 2 (signoff/pending, release-1.3:closing_run). In that run the
+  lock check was not applicable to the tile and release 1.2's top, since the
+  checkout had no lock beside it; runs of the lock check alone passed on all
+  three. Release 1.2 (commit e09360e, R19), 1.1 (commit 163b16b, R15) and
+  1.0 (commit 0957c96, R12) stay buildable from their commits.
 - **Two targets of release 1.2 are missed** and stand in signoff/pending as
   rows of the project's own, with their best figures and causes: the hold
   cells at the top (4,862 against at most 4,000) and the top's own power
@@ -66,7 +70,11 @@ checks. Rows that name another source say so. Records are in [runs/](runs/).
 - The hand-off's timing read-back of the tile in shift mode reads setup
   5.7 ps below sign-off, over its 3.0 ps bound, on a path with 5.8 ns to
   spare: the hand-off SDC and sign-off count the port budgets from different
-  reference registers. Nine of the ten read-backs pass (R19).
+  reference registers. Nine of the ten read-backs pass (R19, and in the
+  changed top's hand-off, R22).
+- The sign-off DRC checks a drawn fifth of the top's windows in each run;
+  the 11 windows that release 1.3 changes were all checked by passing runs
+  on its closing GDS, the default draw and four seeds (R23).
 - The flow's final timing is compared with sign-off's endpoint by endpoint
   (runs/flow-vs-signoff-R18.txt). The flow still reads the SRAM inputs about
   5 ps and the input ports about 6 ps better than sign-off in hold at FF, for
@@ -85,38 +93,49 @@ checks. Rows that name another source say so. Records are in [runs/](runs/).
   estimate, with the SRAMs from their Liberty and a fixed figure; the
   register activity list counts a change of value as a load; the hold
   repair, not the clock tree, keeps the capture bank's scan hops above
-  their limit (R18).
+  their limit (R18); the APB clock's stub to the refused flag's flop keeps
+  the default spacing (18 nm) to a neighbour over 2.74 um, as every leaf
+  net does, and sign-off has no crosstalk analysis to judge it (R22).
 
 ## Release 1.3
 
-Release 1.3 changes the top's APB registers in metal alone, on release 1.2's
-base layers: `ID[15:8]` reads the metal revision (1, so `ID` reads 0x4D450144),
-and `STATUS[2]` is a sticky refused flag, set by every access that completes
-with PSLVERR and cleared by a write of `STATUS` with bit 2 set (interface
-notes, APB registers). Release 1.2 stays the frozen design: its RTL, bench,
-model, flow and sign-off configurations are as released, and `make` rebuilds
-and hash-checks it before the change. The change is eco/: patches of the RTL,
-model and bench that make applies to a copy, the change list (one connection
-a line), and the stage that applies it to a copy of release 1.2's database
-and routes the touched nets on M2 to M5 with every other net held. It has its
-own sign-off configuration, signoff/cassiopeia_me_eco.toml, with the locked
-limits and a `[frozen]` table (specification, Release 1.3 metal change).
+Release 1.3 is commit 791204d. It changes the top's APB registers in metal
+alone, on release 1.2's base layers: `ID[15:8]` reads the metal revision (1,
+so `ID` reads 0x4D450144), and `STATUS[2]` is a sticky refused flag, set by
+every access that completes with PSLVERR and cleared by a write of `STATUS`
+with bit 2 set (interface notes, APB registers). Release 1.2 stays the frozen
+design: its RTL, bench, model, flow and sign-off configurations are as
+released, and `make` rebuilds and hash-checks it before the change. The
+change is eco/: patches of the RTL, model and bench that make applies to a
+copy, the change list (one connection a line), and the stage that applies it
+to a copy of release 1.2's database and routes the touched nets on M2 to M5
+with every other net held. It has its own sign-off configuration,
+signoff/cassiopeia_me_eco.toml, with the locked limits and a `[frozen]` table
+(specification, Release 1.3 metal change).
 
-<img src="doc/images/cassiopeia_me_eco_change.png" alt="The change at the south-west corner: added wires in red, removed in blue, changed windows outlined" width="480">
+<img src="doc/images/cassiopeia_me_eco_change.png" alt="The change at the south-west corner: added wires in red, removed in blue, the 11 changed windows named by column and row, the ten used spares and the two edited clock leaves" width="900">
 
 The change uses ten spares: nine gates of group 25 beside the APB registers
 and the flop `spare_59_flop1`, whose pixel leaf keeps its other sinks; its
-clock is a stub on M1 to M3 from the APB leaf of the synchronizers' first
+clock is a stub on M2 and M3 from the APB leaf of the synchronizers' first
 stages (integration notes, Release 1.3 metal change). The run record R20
 gives the three layouts that it took, the trial of the change list and the
-record run.
+record run; R22 is the closing run and R23 the sign-off DRC over the changed
+windows.
+
+The closing run (R22), `make signoff SIGNOFF_FLAGS=--release` of commit
+791204d in a clean checkout with an empty build folder, did not end in one
+piece: the disk filled while the two tops ran and stopped the changed top's
+run after 28 checks had passed. That run was repeated alone on the same build,
+and the own checks after it:
 
 | level | verdict | run |
 | --- | --- | --- |
-| me_tile | SIGNOFF PASS, 28 checks passed, on its GDS in the working build | R21 |
-| cassiopeia_me_eco (changed top) | SIGNOFF PASS, 31 checks passed, release bars | R21, `signoff run signoff/cassiopeia_me_eco.toml --release` |
-| own checks of the changed top | all pass | R21, `make own-signoff-eco` |
-| all three in one clean `make signoff` | not run | signoff/pending, release-1.3:closing_run |
+| me_tile | SIGNOFF PASS, 27 checks passed; lock not applicable (no lock beside the checkout), passed in a run of its own | R22, `make signoff` |
+| cassiopeia_me (release 1.2's top) | SIGNOFF PASS, 29 checks passed; lock as the tile's | R22, `make signoff` |
+| cassiopeia_me_eco (changed top) | SIGNOFF PASS, 31 checks passed (lock included) | R22, `signoff run signoff/cassiopeia_me_eco.toml --release` on the same build |
+| own checks of both tops | all pass | R22, `make own-signoff`, `make own-signoff-eco` |
+| one `make signoff` of all three | exit 2, the disk full | R22; signoff/pending, release-1.3:closing_run |
 
 Against release 1.2:
 
@@ -126,14 +145,16 @@ Against release 1.2:
 | `STATUS[2]` | none | refused flag as specified; bench on the patched RTL, the synthesized and the final netlists (gatesim 24 of 24) | met |
 | cells added, removed, moved, resized | | 0, 0, 0, 0; no rename (frozen check, one exception: the flag's flop's clock) | met |
 | base layers, placement, pins, outline, ports, clock tree but the flag's flop | | unchanged (frozen check, 17 of 17) | met |
-| mask layers that differ | | M1 to M5 and V1 to V4 only: 468 shapes added and 155 removed, in 11 windows at the south-west corner | met (R20, `make eco-gds-compare`) |
-| DRC over the changed windows | | 3 of 11 windows in the sign-off sample, clean; 8 unchecked | listed (R21) |
-| tile | signed off | same netlist, DEF and GDS hashes as 1.2, signed off | met |
-| top setup at SS, hold at FF | +78.0 ps, +6.6 ps | +78.0 ps, +6.6 ps by sign-off; +68.3 ps and +6.6 ps flat | at least +60 and +5 ps: met |
-| clock arrivals at the edited nets' sinks | | pixel leaf -0.4 ps, APB leaf +3.4 ps at SS | reported (R20) |
-| SIGNOFF PASS of the tile, the 1.2 top and the changed top in one clean run | | not run | open |
+| mask layers that differ | | M1 to M5 and V1 to V4 only: 468 shapes added and 155 removed, in 11 windows at the south-west corner | met (R22, `make eco-gds-compare`) |
+| DRC over the changed windows | | all 11 changed windows checked by passing sign-off DRC runs on the closing GDS: the default draw and seeds 3, 7, 10 and 12, chosen from 13 seeds scanned | met (R23, `make eco-drc-windows`) |
+| tile | signed off | same netlist, DEF and GDS hashes as 1.2 (runs/me_tile-release-1.3.hashes), signed off | met (R22) |
+| top setup at SS, hold at FF | +78.0 ps, +6.6 ps | +78.0 ps, +6.6 ps by sign-off (R22); +68.3 ps and +6.6 ps flat | at least +60 and +5 ps: met |
+| clock arrivals at the edited nets' sinks | | pixel leaf -0.4 ps, APB leaf +3.4 ps at SS | reported (R20, R22) |
+| APB clock stub | | 13.32 um on M2 and M3, 18 nm from a neighbour over 2.74 um (the clock rule's 36 nm is the trunks'; no trunk within 200 nm) | reported, a weakness (R22, `make eco-clock-stub`) |
+| hand-off read-backs of the changed top | | 9 of 10 pass: the changed top's four agree with sign-off; the miss is release 1.2's tile shift-mode read-back (5.7 ps, port budgets from different reference registers) | all pass or the cause recorded: recorded (R22, `make handoff-eco`) |
+| release hashes | runs/*-release-1.2.hashes | runs/me_tile-release-1.3.hashes (equal to 1.2's), runs/cassiopeia_me_eco-release-1.3.hashes | written (R22) |
 
-The used spares, changed nets, chains and clock arrivals are in the
+The used spares, changed nets, chains, clock arrivals and the stub are in the
 integration notes; the review findings of this release are DR-19 to DR-23.
 
 ## Release 1.2
