@@ -31,9 +31,11 @@ runs/cassiopeia_me_eco-release-1.3.hashes.
 What the run printed
 --------------------
 
+The lock lines are paraphrased, since the tool names the lock's place.
+
 The tile, from 04:57:51 to 05:03:07::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         (no lock beside the checkout, so nothing was compared)
     PASS  slack        30 of 30 items passed, 38 s
     PASS  drc          3 of 3 items passed, 281 s
     PASS  record       17 of 17 items passed, 0 s
@@ -41,7 +43,7 @@ The tile, from 04:57:51 to 05:03:07::
 
 Release 1.2's top, from 05:03:10 to 07:31:56::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         (no lock beside the checkout, so nothing was compared)
     PASS  lvs          7 of 7 items passed, 706 s
     PASS  drc          3 of 3 items passed, 2643 s
     PASS  slack        36 of 36 items passed, 3094 s
