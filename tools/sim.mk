@@ -15,6 +15,9 @@ endef
 sim_defines = $(addprefix -D,$(1))
 sim_parameters = $(addprefix -G,$(1))
 
+# Words for run_sim's PLUSARGS that start every instance of a module from a random state drawn from a seed.
+sim_random_start = --two-state=random:$(1) --two-state-module $(2)
+
 # Words for run_sim's PLUSARGS that elaborate a second top beside the bench (a module that calls
 # $dumpvars) and let its value trace hold unpacked arrays, one variable an element.
 sim_trace_top = --top $(1) +vcd_arrays
