@@ -108,8 +108,10 @@ foreach move $moved_clock_pins {
 set clock_nets [concat [dict keys $gain] [lmap item $cut {dict get $item net}]]
 
 # SIGNAL NETS
-# Every other touched net is routed again on M2 to M5, so none may have wire on V5 or above.
+# Every other touched net is routed again on M2 to M5, so none may have wire on V5 or above, except the
+# nets that ECO_HIGH_NETS names: their wires above M5 are removed with the rest.
 set high_level [[[ord::get_db_tech] findLayer M5] getRoutingLevel]
+set high_nets [expr {[info exists ::env(ECO_HIGH_NETS)] ? $::env(ECO_HIGH_NETS) : {}}]
 foreach name [dict keys $touched] {
     if {$name in $clock_nets} continue
     set net [$block findNet $name]
@@ -120,7 +122,7 @@ foreach name [dict keys $touched] {
         set shape [odb::dbShape]
         while {[$shapes next $shape]} {
             set layer [expr {[$shape isVia] ? [[$shape getTechVia] getTopLayer] : [$shape getTechLayer]}]
-            if {[$layer getRoutingLevel] > $high_level} {
+            if {[$layer getRoutingLevel] > $high_level && $name ni $high_nets} {
                 stage_error "$name has wire on [$layer getName] and would be rerouted: take other spares"
             }
         }

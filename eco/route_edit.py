@@ -512,7 +512,10 @@ def merge(args):
         else:
             kind = "neighbour moved by the router"
         if old and any(is_high(element) for element in old_elements) and name not in saved and (removed or added):
-            faults.append(f"{name} has wires on V5 or above and was rerouted ({kind})")
+            if name in args.high_nets and name in signal_nets:
+                kind = "pins changed, wires above M5 removed"
+            else:
+                faults.append(f"{name} has wires on V5 or above and was rerouted ({kind})")
         high_added = [element for element in added if is_high(element)]
         if high_added:
             faults.append(f"{name}: {len(high_added)} elements added on V5 or above, such as {high_added[0]}")
@@ -556,6 +559,8 @@ def main():
     second.add_argument("--state", required=True)
     second.add_argument("--out", required=True)
     second.add_argument("--report", required=True)
+    second.add_argument("--high-nets", nargs="*", default=[],
+                        help="touched signal nets whose wires on V5 and above may be removed")
     args = parser.parse_args()
     try:
         return prepare(args) if args.command == "prepare" else merge(args)

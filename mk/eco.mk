@@ -170,20 +170,20 @@ $(ECO_BUILD)/reports/hops_%.tsv: $(ECO_BUILD)/11_final.odb eco/scan_hops.tcl
 	HOP_PAIRS='$(ECO_HOPS_$*)' HOP_OUT=$@ $(call eco_session,eco/scan_hops.tcl,hops_$*,$(ECO_LAYOUT_$*).odb)
 
 # SELF-TEST OF THE ROUTE EDIT
-# Each case of tests/cases/eco_route/cases.tsv merges generated passes and must print its line and fail,
-# or pass where the line is PASS.
+# Each case of tests/cases/eco_route/cases.tsv merges generated passes, on its base DEF and with its options
+# where it names them, and must print its line and fail, or pass where the line is PASS.
 ECO_ROUTE_CASES := tests/cases/eco_route
 .PHONY: eco-route-selftest
 eco-route-selftest:
 	@folder=$(BUILD)/eco_route_cases; rm -rf $$folder; \
 	python3 $(ECO_ROUTE_CASES)/generate.py $$folder || exit 1; \
 	failed=0; cases=0; \
-	while IFS=$$'\t' read -r name changed signals stubs expected; do \
+	while IFS=$$'\t' read -r name changed signals stubs expected base options; do \
 	    case "$$name" in ''|'#'*) continue;; esac; \
 	    cases=$$((cases + 1)); status=0; \
-	    output=$$(python3 eco/route_edit.py merge --base $$folder/base.def --changed $$folder/$$changed \
+	    output=$$(python3 eco/route_edit.py merge --base $$folder/$${base:-base.def} --changed $$folder/$$changed \
 	        --signals $$folder/$$signals --stubs $$folder/$$stubs --clocks $$folder/clocks.json --state $$folder/state.json \
-	        --out $$folder/$$name.out.def --report $$folder/$$name.rpt 2>&1) || status=$$?; \
+	        --out $$folder/$$name.out.def --report $$folder/$$name.rpt $$options 2>&1) || status=$$?; \
 	    if [ "$$expected" = PASS ]; then \
 	        if [ $$status -eq 0 ]; then echo "ok   $$name: passes"; else echo "FAIL $$name: a good input failed"; failed=$$((failed + 1)); fi; \
 	    elif [ $$status -ne 0 ] && grep -qF -- "$$expected" <<< "$$output"; then \

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Writes the inputs of the route edit's cases (the eco-route-selftest target of mk/eco.mk) into a folder: a
-base DEF of three nets, the change's DEF, and the signal and clock passes' DEFs that the cases combine."""
+base DEF of three nets and one whose touched signal net has wire on M6, the change's DEF, and the signal and
+clock passes' DEFs that the cases combine."""
 
 import json
 import os
@@ -66,6 +67,9 @@ def main():
         "stubs_near.def": [("clk", "( drv Y ) ( new A ) + USE CLOCK", part + stub + ["M5 ( 5150 3000 ) ( * 3500 )"])],
     }
     open(os.path.join(folder, "base.def"), "w").write(design(base))
+    base_high = [net if net[0] != "sig" else ("sig", net[1], ["M5 ( 1000 5000 ) VIA56", "M6 ( 1000 5000 ) ( 4000 * )"])
+                 for net in base]
+    open(os.path.join(folder, "base_high.def"), "w").write(design(base_high))
     open(os.path.join(folder, "changed.def"), "w").write(design(changed))
     open(os.path.join(folder, "changed_moved.def"), "w").write(design(changed).replace("( 9000 1000 ) N", "( 9054 1000 ) N"))
     for name, nets in files.items():
