@@ -76,6 +76,10 @@ endef
 LEVELS :=
 include $(wildcard flow/*/config.mk)
 
+# The constraints of the top whose layout the own checks and the hand-off read: a metal change of the top
+# brings its own (mk/signoff.mk).
+TOP_SDC_DIR ?= constraints/cassiopeia_me
+
 STAGES := synth floorplan scan power place stitch detail clone clock groute route final
 STAGE_FILES := 2_floorplan 3_scan 4_power 5_place 6_stitch 7_detail 7_clone 8_clock 9_groute 10_route 11_final
 STAGE_SCRIPTS := floorplan scan_swap power_grid global_place scan_stitch detail_place clone_registers clock_tree \

@@ -59,10 +59,10 @@ $(HANDOFF_TILE_OUT)/me_tile_%.sdc: $(HANDOFF_TILE_OUT)/me_tile.v $(HANDOFF_TILE_
 	$(call run_handoff,$(HANDOFF_SCRIPTS)/write_sdc.tcl,$(HANDOFF_DIR)/logs/me_tile_$*_sdc.log)
 
 $(HANDOFF_TOP_OUT)/cassiopeia_me_%.sdc: $(HANDOFF_TOP_OUT)/cassiopeia_me.v $(HANDOFF_TOP_OUT)/cassiopeia_me_SS.spef $(HANDOFF_TILE_OUT)/me_tile_SS.lib \
-        constraints/cassiopeia_me/%.sdc constraints/cassiopeia_me/top.sdc $(HANDOFF_SCRIPTS)/write_sdc.tcl
+        $(TOP_SDC_DIR)/%.sdc $(wildcard $(TOP_SDC_DIR)/*.sdc) constraints/cassiopeia_me/top.sdc $(HANDOFF_SCRIPTS)/write_sdc.tcl
 	@mkdir -p $(HANDOFF_DIR)/logs
 	HANDOFF_LIBS="$(KIT_LIBS_SLOW) $(HANDOFF_SRAM_LIB) $(HANDOFF_TILE_OUT)/me_tile_SS.lib" HANDOFF_NETLIST=$(HANDOFF_TOP_OUT)/cassiopeia_me.v \
-	HANDOFF_TOP=cassiopeia_me HANDOFF_SPEF=$(HANDOFF_TOP_OUT)/cassiopeia_me_SS.spef HANDOFF_SDC_IN=constraints/cassiopeia_me/$*.sdc \
+	HANDOFF_TOP=cassiopeia_me HANDOFF_SPEF=$(HANDOFF_TOP_OUT)/cassiopeia_me_SS.spef HANDOFF_SDC_IN=$(TOP_SDC_DIR)/$*.sdc \
 	HANDOFF_SDC_OUT=$@ $(call run_handoff,$(HANDOFF_SCRIPTS)/write_sdc.tcl,$(HANDOFF_DIR)/logs/cassiopeia_me_$*_sdc.log)
 
 # LEF OF THE TOP
@@ -162,7 +162,7 @@ $(HANDOFF_DIR)/sources.tsv: FORCE
 	@mkdir -p $(dir $@)
 	@printf '%s\t%s\n' $(foreach pair,$(HANDOFF_COPIES),$(call handoff_copy_target,$(pair)) $(call handoff_copy_source,$(pair))) \
 	    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TILE_OUT)/me_tile_$(mode).sdc constraints/me_tile/$(mode).sdc \
-	        $(HANDOFF_TOP_OUT)/cassiopeia_me_$(mode).sdc constraints/cassiopeia_me/$(mode).sdc) \
+	        $(HANDOFF_TOP_OUT)/cassiopeia_me_$(mode).sdc $(TOP_SDC_DIR)/$(mode).sdc) \
 	    $(HANDOFF_TOP_OUT)/cassiopeia_me.lef $(abspath $(HANDOFF_TOP_BUILD)/11_final.def) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 

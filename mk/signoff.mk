@@ -1,16 +1,20 @@
 include tools/sim.mk
 
 OWN_SIGNOFF ?= $(BUILD)/own_signoff
-# The top whose layout the own checks read: release 1.2's (cassiopeia_me) or the metal change's
-# (cassiopeia_me_eco, make own-signoff-eco).
+# The top whose layout the own checks read: release 1.2's (cassiopeia_me), the first metal change's
+# (cassiopeia_me_eco, make own-signoff-eco) or the second's (cassiopeia_me_eco2, make own-signoff-eco2, with
+# its constraints in TOP_SDC_DIR).
 TOP_LEVEL ?= cassiopeia_me
 OWN_SCRIPTS := scripts/signoff
 SIGNOFF_OUT := $(BUILD)/signoff
-# Release 1.2's tile and top, and release 1.3's top, which is release 1.2's changed in metal (mk/eco.mk).
-SIGNOFF_LEVELS := me_tile cassiopeia_me cassiopeia_me_eco
-SIGNOFF_TOPS := cassiopeia_me cassiopeia_me_eco
+# Release 1.4: release 1.2's tile, and its top changed in metal twice, first for release 1.3 (mk/eco.mk)
+# and then for release 1.4 (mk/eco2.mk). Release 1.2's and 1.3's tops are built and held to their hashes
+# as the bases of the changes.
+SIGNOFF_LEVELS := me_tile cassiopeia_me_eco2
+SIGNOFF_TOPS := cassiopeia_me_eco2
+SIGNOFF_OWN := own-signoff-eco2
 SIGNOFF_BUILD := me_tile-gds views cassiopeia_me-gds cassiopeia_me-scan-check eco-base-check cassiopeia_me_eco-gds \
-    eco-source $(BUILD)/cassiopeia_me_eco/1_synth.v
+    eco2-base-check cassiopeia_me_eco2-gds eco2-source $(BUILD)/cassiopeia_me_eco2/1_synth.v
 OWN_CHECKS := own-flat-timing own-port-skew own-clock-slew own-scan-shift own-four-state own-slvt own-ir-sum \
     own-spare-cells sim-gate-latency
 
@@ -28,14 +32,14 @@ final_spef = $(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef
 # A failed build stops make signoff. After it, each sign-off run and each own check goes on whatever the
 # others gave, and the target fails if any of them failed. A level counts only with the verdict SIGNOFF
 # PASS, since an open item also exits 0. SIGNOFF_FLAGS passes --record or --release to every level's run.
-# The tile goes first, since each top's levels check reads the tile's run; the two tops then run side by
-# side with SIGNOFF_TOP_JOBS cores each, and the own checks of both tops after them.
+# The tile goes first, since each top's levels check reads the tile's run; the tops then run side by side
+# with SIGNOFF_TOP_JOBS cores each, and the own checks of SIGNOFF_OWN after them.
 SIGNOFF_FLAGS ?=
 SIGNOFF_TOP_JOBS ?= $(SIGNOFF_JOBS)
 # make runs every recipe line that names $(MAKE) even under -n, and this one also holds the sign-off runs,
 # so it calls make through a copy of the variable.
 SIGNOFF_MAKE := $(MAKE)
-.PHONY: signoff own-signoff own-signoff-eco $(OWN_CHECKS) own-signoff-selftest
+.PHONY: signoff own-signoff own-signoff-eco own-signoff-eco2 $(OWN_CHECKS) own-signoff-selftest
 signoff:
 	$(MAKE) --no-print-directory $(SIGNOFF_BUILD)
 	@status=0; failed=; \
@@ -50,10 +54,11 @@ signoff:
 	    grep -q "^SIGNOFF PASS" $(SIGNOFF_OUT)/$$level.log || { status=1; failed="$$failed $$level"; }; \
 	done; \
 	$(SIGNOFF_MAKE) --no-print-directory $(CELL_MODELS) $(CLOCK_GATE_MODELS) || status=1; \
-	$(SIGNOFF_MAKE) --no-print-directory own-signoff > $(SIGNOFF_OUT)/own-signoff.log 2>&1 & \
-	$(SIGNOFF_MAKE) --no-print-directory own-signoff-eco > $(SIGNOFF_OUT)/own-signoff-eco.log 2>&1 & \
+	for target in $(SIGNOFF_OWN); do \
+	    $(SIGNOFF_MAKE) --no-print-directory $$target > $(SIGNOFF_OUT)/$$target.log 2>&1 & \
+	done; \
 	wait; \
-	for target in own-signoff own-signoff-eco; do \
+	for target in $(SIGNOFF_OWN); do \
 	    cat $(SIGNOFF_OUT)/$$target.log; \
 	    tail -1 $(SIGNOFF_OUT)/$$target.log | grep -q "^own sign-off checks: all pass" || { status=1; failed="$$failed $$target"; }; \
 	done; \
@@ -69,6 +74,24 @@ own-signoff-eco:
 	for target in eco-gds-compare eco-clock-arrivals; do \
 	    $(MAKE) --no-print-directory $$target || { status=1; failed="$$failed $$target"; }; \
 	done; \
+	if [ $$status -ne 0 ]; then echo "own sign-off checks of the changed top failed:$$failed"; \
+	else echo "own sign-off checks: all pass"; fi; \
+	exit $$status
+
+# The own checks on the second metal change's top, then the four-state reset check at the minimum reset
+# lengths and its GDS against release 1.3's layer by layer. No clock net changes, so there are no clock
+# arrivals to compare.
+own-signoff-eco2: $(ECO2_USED)
+	@status=0; failed=; \
+	$(MAKE) --no-print-directory own-signoff TOP_LEVEL=cassiopeia_me_eco2 OWN_SIGNOFF=$(BUILD)/own_signoff_eco2 \
+	    TOP_SDC_DIR=constraints/cassiopeia_me_eco2 GATE_LATENCY_DIR=$(BUILD)/own_signoff_eco2/latency \
+	    || { status=1; failed="$$failed own-signoff"; }; \
+	$(MAKE) --no-print-directory own-four-state-min TOP_LEVEL=cassiopeia_me_eco2 OWN_SIGNOFF=$(BUILD)/own_signoff_eco2 \
+	    FOUR_STATE_MIN_DIR=$(BUILD)/own_signoff_eco2/four_state_min || { status=1; failed="$$failed own-four-state-min"; }; \
+	$(MAKE) --no-print-directory eco-gds-compare ECO_CHECKS_DIR=$(BUILD)/eco2_checks \
+	    ECO_RELEASE_GDS=$(BUILD)/cassiopeia_me_eco/11_final.gds ECO_CHANGE_GDS=$(ECO2_BUILD)/11_final.gds \
+	    ECO_ALLOWED_LAYERS="M1..M6 V1..V5" \
+	    || { status=1; failed="$$failed eco-gds-compare"; }; \
 	if [ $$status -ne 0 ]; then echo "own sign-off checks of the changed top failed:$$failed"; \
 	else echo "own sign-off checks: all pass"; fi; \
 	exit $$status
@@ -100,12 +123,12 @@ flat_corner = $(word 1,$(subst _, ,$(1)))
 flat_mode = $(word 2,$(subst _, ,$(1)))
 
 .NOTPARALLEL: own-flat-timing own-port-skew
-$(FLAT_DIR)/%.rpt: $(OWN_SCRIPTS)/flat_timing.tcl $(wildcard constraints/cassiopeia_me/*.sdc) \
+$(FLAT_DIR)/%.rpt: $(OWN_SCRIPTS)/flat_timing.tcl $(wildcard constraints/cassiopeia_me/*.sdc $(TOP_SDC_DIR)/*.sdc) \
         $(wildcard $(FLAT_TOP_NETLIST) $(FLAT_TILE_NETLIST) $(SIGNOFF_OUT)/*/parasitics/*.spef)
 	@mkdir -p $(FLAT_DIR)/logs
 	@rm -f $@
 	-FLAT_CORNER=$(call flat_corner,$*) FLAT_MODE=$(call flat_mode,$*) FLAT_LIBS="$(FLAT_LIBS_$(call flat_corner,$*))" \
-	FLAT_SDC=constraints/cassiopeia_me/$(call flat_mode,$*).sdc FLAT_REPORT=$@ TOP_CELL=cassiopeia_me TILE_CELL=me_tile \
+	FLAT_SDC=$(TOP_SDC_DIR)/$(call flat_mode,$*).sdc FLAT_REPORT=$@ TOP_CELL=cassiopeia_me TILE_CELL=me_tile \
 	TOP_NETLIST=$(FLAT_TOP_NETLIST) TILE_NETLIST=$(FLAT_TILE_NETLIST) \
 	TOP_SPEF=$(call FLAT_TOP_SPEF,$(call flat_corner,$*)) TILE_SPEF=$(call FLAT_TILE_SPEF,$(call flat_corner,$*)) \
 	$(call run_pnr,$(OWN_SCRIPTS)/flat_timing.tcl,$(FLAT_DIR)/logs/$*.log)

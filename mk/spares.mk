@@ -5,8 +5,9 @@ SPARE_CHECK := scripts/signoff/spare_cells.py
 SPARE_LEVELS ?= me_tile cassiopeia_me
 SPARE_DEF_me_tile ?= $(BUILD)/me_tile/11_final.def
 SPARE_DEF_cassiopeia_me ?= $(BUILD)/$(TOP_LEVEL)/11_final.def
-# The metal change's top holds the spares that its change list uses.
-SPARE_USED_cassiopeia_me = $(if $(filter cassiopeia_me_eco,$(TOP_LEVEL)),--used eco/change_list.tsv)
+# A metal change's top holds the spares that its change lists use.
+SPARE_USED_cassiopeia_me = $(if $(filter cassiopeia_me_eco,$(TOP_LEVEL)),--used eco/change_list.tsv) \
+    $(if $(filter cassiopeia_me_eco2,$(TOP_LEVEL)),--used $(ECO2_USED))
 SPARE_TILE_LEF ?= $(BUILD)/views/me_tile.lef
 SPARE_LEFS_me_tile = $(KIT_LEFS)
 SPARE_LEFS_cassiopeia_me = $(KIT_LEFS) $(KIT_LEF_DIR)/fakeram7_256x256.lef $(SPARE_TILE_LEF)
