@@ -349,6 +349,86 @@ analysis, so what a neighbour switching at the clock edge does to that flop's
 clock is not judged (integration notes, Release 1.3 metal change;
 ``make eco-clock-stub``, R22).
 
+Findings on release 1.4
+-----------------------
+
+Release 1.4 mends a fault of the configuration handshake under two short
+resets, in metal alone on release 1.3's layout. The fault and its plan were
+reviewed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-24
+     - Both resets at their minimum lengths, falling in the same pixel cycle
+       while a request is up, or from power-up with a random request. The
+       pixel reset (3.4 ns) ends long before the APB side's synchronized reset
+       clears the request (20 to 30 ns), so the pixel side loads the holding
+       registers, the set from before the resets: enabled rows show picture
+       for 40 to 45 cycles (up to about 3,600 with a long APB reset) and
+       ``STATUS`` reads 1, not 3. Releases 1.2 and 1.3 have it.
+     - high
+     - The request reaches the pixel side's synchronizer ANDed with
+       ``apb_rst_n`` itself, so it reads low from the moment the APB reset
+       begins, in either order of the resets (specification, Configuration
+       and Resets). A longer minimum reset was not taken: it would not cover
+       a pixel reset that begins first and overlaps the APB reset.
+     - ``cassiopeia_me_tb`` ``test=both_resets`` (the power-up at the minimum
+       lengths, then 135 overlap cases), which fails on release 1.3's RTL;
+       ``make sim-reset-tests`` and ``sim-reset-tests-unmended`` (power-up
+       over 24 seeds and 7 longer resets from random start states); the
+       four-state check at the minimum lengths on the final netlist
+       (``make own-four-state-min``)
+   * - DR-25
+     - The request net runs on M6 from the APB registers to the
+       synchronizer. The synchronizer's input must leave it, and any pin
+       change reroutes a touched signal net, so the change cannot stay on M1
+       to M5 as release 1.3's did. No spare gate can be put on the net's
+       other side: the request's hold term in the APB side shares the net, and
+       an AND there would bring the raw reset into an APB register.
+     - medium
+     - The request net is routed again on M2 to M5, and its M6 wire and V5
+       vias are removed. The change's masks are M1 to M6 and V1 to V5; the
+       frozen check holds V6 and above, and the GDS comparison allows M1 to
+       M6 and V1 to V5.
+     - the change's stage (the route edit's report names the one net whose
+       upper wires were removed), the frozen check and the GDS comparison
+       in the closing run
+   * - DR-26
+     - The change's wires cross the south-west corner, where the sign-off
+       DRC's default draw holds only some of the changed windows.
+     - medium
+     - As for release 1.3: the changed windows are listed on the DRC's grid
+       and further seeds are run on the closing GDS.
+     - the closing run and the DRC runs by seed (run records)
+
+Lesser points of the same review. The bench has its twelve runs, so the new
+power-up and overlap cases run in ``test=both_resets`` after its own cases,
+and the standalone runs (``test=reset_overlap``, ``test=reset_power_up``) serve
+the seed lists of ``make sim-reset-tests``. Weaknesses stay:
+
+- ``STATUS`` reads 3 at the first access after both resets only where the
+  pixel reset began at least two APB cycles before the APB reset ended. With
+  the pixel reset 45 pixel cycles behind (an overlap of 2.5 pixel cycles),
+  an access waiting through the APB reset read 1, 3, 1, 0 in one of 60
+  phases, as the model does: the not-loaded flag needs two APB edges to
+  cross.
+- The overlap bound of two pixel cycles is shown in zero-delay simulation
+  only, at exactly two cycles. The argument that a late synchronizer costs
+  one cycle is not tested.
+- A pulse on ``apb_rst_n`` shorter than the minimum now reaches the pixel
+  side at once and can repeat a load of the same set. It lies outside the
+  specification and is not tested.
+- The seed lists of the power-up runs were drawn with one build of the
+  simulator; another may draw other start states. The unmended target needs
+  one failing run of each test.
+
 Findings of the second review
 -----------------------------
 

@@ -74,16 +74,16 @@ chain is as in release 1.2.
 Clock arrivals at the sinks of the two edited nets, late and early, from each
 layout's own extraction (R20):
 
-======================================== ======= =============== ===============
-sink                                     corner  release 1.2 ps  release 1.3 ps
-======================================== ======= =============== ===============
-three sinks of ``clknet_leaf_78_pix_clk`` SS     406.2 / 354.1   405.8 / 353.9
-                                         FF      245.7 / 215.6   245.4 / 215.4
-two sinks of ``clknet_leaf_3_apb_clk``   SS      100.5 / 85.8    103.9 / 88.8
-                                         FF      59.5 / 51.3     61.2 / 52.8
-``spare_59_flop1`` (moved)               SS      406.2 / 354.0   104.5 / 89.2
-                                         FF      245.7 / 215.6   61.8 / 53.3
-======================================== ======= =============== ===============
+========================================= ======= =============== ===============
+sink                                      corner  release 1.2 ps  release 1.3 ps
+========================================= ======= =============== ===============
+three sinks of ``clknet_leaf_78_pix_clk`` SS      406.2 / 354.1   405.8 / 353.9
+                                          FF      245.7 / 215.6   245.4 / 215.4
+two sinks of ``clknet_leaf_3_apb_clk``    SS      100.5 / 85.8    103.9 / 88.8
+                                          FF      59.5 / 51.3     61.2 / 52.8
+``spare_59_flop1`` (moved)                SS      406.2 / 354.0   104.5 / 89.2
+                                          FF      245.7 / 215.6   61.8 / 53.3
+========================================= ======= =============== ===============
 
 The flag's flop lands within 8 ps of the ungated APB registers' leaf (96.7 ps
 late at SS, 58.0 at FF in release 1.2). The scan hops that the change made or
@@ -108,6 +108,41 @@ the clock edge there could move the flop's clock by more than that
 extraction shows, which sign-off, with no crosstalk analysis, does not
 judge. The weakness is listed with the design review's lesser points of
 release 1.3.
+
+Release 1.4 metal change
+------------------------
+
+Release 1.4 is release 1.3's top changed again in metal alone: the request
+of the configuration handshake reaches the pixel side's synchronizer gated by
+``apb_rst_n`` (section Resets), and ``ID[15:8]`` reads 2. The tile, the
+placement, the pins, the clock tree and every layer from V6 up are release
+1.3's. The change list is eco2/change_list.tsv, and its stage on the closing
+build gives the figures below.
+
+=================== =============== ==================================================
+cell                place           use
+=================== =============== ==================================================
+``spare_59_and2``   59.238, 11.610  the request ANDed with ``apb_rst_n``, into the
+                                    first stage of the request synchronizer
+``spare_25_buf``    22.302, 16.740  ``ID[9]``: the read of ``ID`` onto
+                                    ``apb_prdata[9]`` (``apb_prdata[8]`` in 1.3)
+``_055506_``        2.430, 12.960   tie cell of ``apb_prdata[8]``, joined again
+``_055507_``        2.268, 13.230   tie cell of ``apb_prdata[9]``, left unconnected
+=================== =============== ==================================================
+
+Changed nets: 6 (reports/changed_nets.rpt of the change's build). The new
+net from the AND2 to the synchronizer is on M1 to M4. The request net
+``_040380_``, which loses the synchronizer's pin and gains the AND2's, and
+``net11591``, the APB reset behind its port buffer, which gains the AND2's
+other input, are routed again on M2 to M5; the request net's M6 wire and its
+two V5 vias are removed. ``apb_prdata[8]``, ``apb_prdata[9]`` and the tie net
+of group 59 change their pins. No clock net, scan chain or other net moves,
+so the chains and the clock arrivals are release 1.3's.
+
+The GDS differs from release 1.3's on M1 to M6 and V1 to V5 in 13 windows of
+the sign-off DRC's grid, all at the south-west corner: columns 0 to 5 of rows
+0 and 1, and column 3 of row 2 (``make eco-gds-compare`` with release 1.3's
+GDS as the reference, in ``make own-signoff-eco2``).
 
 Hand-off views
 --------------
@@ -617,8 +652,10 @@ Resets
 
 Each clock domain has its own active-low reset, taken through a two-flop
 synchronizer of that domain. Every reset register is synchronous, so the clock
-must run while the reset is low. There is no required order between the two
-resets, and either can be asserted alone.
+must run while the reset is low. Outside its own reset either clock may stop
+(held low), also in the middle of a transfer between the domains, and the
+transfer completes once both clocks run again. There is no required order
+between the two resets, and either can be asserted alone.
 
 .. list-table::
    :header-rows: 1
@@ -632,9 +669,13 @@ resets, and either can be asserted alone.
      - pixel-side configuration to all rows disabled, ``vout_*`` black, delay-buffer phase and write pointer to 0. The APB registers keep their values and are sent again once the reset ends.
    * - ``apb_rst_n``
      - 4 ``apb_clk`` cycles
-     - APB registers to 0, PREADY low while the synchronized reset is asserted. The pixel side keeps its set until the all-zero set arrives.
+     - APB registers to 0, PREADY low while the synchronized reset is asserted. The pixel side keeps its set until the all-zero set arrives, and loads a set in flight only if it saw the request before ``apb_rst_n`` fell.
 
-With both resets, the all-zero set is sent and loaded after both have ended.
+With both resets, in either order or overlapping, the all-zero set is sent and
+loaded after both have ended. The pixel side loads nothing in between, since
+its request synchronizer sees the request low from the moment ``apb_rst_n``
+falls, so every row stays black and ``STATUS`` reads 3 until that load. Resets
+that overlap by less than two pixel cycles act as one after the other.
 Neither reset touches the tiles, the SRAMs or the data pipeline, whose contents
 are hidden by the black-out, nor the pass-through. A reset ends two
 edges of its own clock after its input rises, and the first access after that
@@ -646,7 +687,9 @@ Scan
 The block has full mux scan with 33 chains, one clock domain a chain, so there
 are no lockup latches. ``scan_en`` is common to both domains and also opens
 every clock gate. Shift runs at 100 MHz (10 ns) on both clocks with
-``scan_en`` high, which the ``shift`` SDC constrains.
+``scan_en`` high, which the ``shift`` SDC constrains. While ``scan_en`` is high
+only ``scan_out`` is defined, since the pass-through and configuration
+registers shift with all the others. Both resets restore function after shift.
 
 Chains 0 to 31 are pixel-domain chains. Chain c runs through chain j = c mod 4
 of tile t = c div 4 (tile t = 2r for the even tile of row r and 2r + 1 for the

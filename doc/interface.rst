@@ -88,11 +88,12 @@ Video in cycle c appears at ``vout_`` in cycle c + 28 (background) and c + 28
 + D (keys), subject to the black-out rules of the specification. ``vout_``
 outputs are black (Y 64, Cb and Cr 512) from the second edge after
 ``pix_rst_n`` is seen low and stay black until a row is enabled and refilled.
-``pass_out`` in cycle c + 2 equals ``pass_in`` in cycle c, whatever the resets
-do. In the RTL ``scan_out`` is tied low and each tile's ``scan_in[j]`` is
-``scan_in[4t + j]`` for tile t (row r, even tile t = 2r, odd t = 2r + 1). The
-layout keeps that wiring and puts a segment of the top's own registers behind
-each tile chain, between the tile's ``scan_out[j]`` and ``scan_out[4t + j]``.
+With ``scan_en`` low in cycles c to c + 2, ``pass_out`` in cycle c + 2 equals
+``pass_in`` in cycle c, whatever the resets do. In the RTL ``scan_out`` is tied
+low and each tile's ``scan_in[j]`` is ``scan_in[4t + j]`` for tile t (row r,
+even tile t = 2r, odd t = 2r + 1). The layout keeps that wiring and puts a
+segment of the top's own registers behind each tile chain, between the tile's
+``scan_out[j]`` and ``scan_out[4t + j]``.
 
 APB registers
 -------------
@@ -100,37 +101,41 @@ APB registers
 The APB port follows APB3 with zero wait states. ``paddr[1:0]`` is ignored.
 Every register is 32 bits.
 
-======= ============ ====== =========== ================================================
-offset  name         access reset       fields
-======= ============ ====== =========== ================================================
-0x000   ``ID``       RO     0x4D450144  [31:16] 0x4D45, [15:8] metal revision (1),
-                                        [7:4] rows (4), [3:0] KEYERS
-0x004   ``STATUS``   RO,    see below   [0] update pending, [1] pixel side not loaded,
-                     W1C [2]            [2] refused (sticky, cleared by writing 1)
-0x010   ``ROW0``     RW     0           [0] row enable, [KEYERS:1] key enables,
-                                        [24:16] delay D (0 to 500)
-0x014   ``ROW1``     RW     0           as ROW0
-0x018   ``ROW2``     RW     0           as ROW0
-0x01C   ``ROW3``     RW     0           as ROW0
-======= ============ ====== =========== ================================================
+======= ============ ======= =========== ================================================
+offset  name         access  reset       fields
+======= ============ ======= =========== ================================================
+0x000   ``ID``       RO      0x4D450244  [31:16] 0x4D45, [15:8] metal revision (2),
+                                         [7:4] rows (4), [3:0] KEYERS
+0x004   ``STATUS``   RO, W1C see below   [0] update pending, [1] pixel side not loaded,
+                     on [2]              [2] refused (sticky, cleared by writing 1)
+0x010   ``ROW0``     RW      0           [0] row enable, [KEYERS:1] key enables,
+                                         [24:16] delay D (0 to 500)
+0x014   ``ROW1``     RW      0           as ROW0
+0x018   ``ROW2``     RW      0           as ROW0
+0x01C   ``ROW3``     RW      0           as ROW0
+======= ============ ======= =========== ================================================
 
 - Bits not listed read as 0 and are ignored on write.
 - ``STATUS[0]`` is high while the set is dirty, a request is raised, the
   synchronized acknowledge is high or the synchronized not-loaded flag is high.
   ``STATUS[1]`` is the synchronized not-loaded flag. After an APB reset alone,
   ``STATUS`` reads 1 (dirty) until the transfer completes. After both resets it
-  reads 3 until the first load.
+  reads 3 until the first load, from the first access where the pixel reset
+  began at least two APB cycles before the APB reset ended.
 - ``STATUS[2]`` is set by every access that completes with PSLVERR 1 and stays
   set until a write of ``STATUS`` with bit 2 set, or an APB reset, clears it. It
   is for software behind a bridge that drops PSLVERR. A read has no side effect.
 - ``ID[15:8]`` is the metal revision, which tells software whether ``STATUS[2]``
-  exists.
+  exists and whether the resets behave as below when both are short.
 - A ``ROW`` read returns the APB register (the last accepted write), not the
   pixel-side copy.
 
 Release 1.2 (metal revision 0) reads ``ID`` as 0x4D450044 and ``STATUS[2]`` as
-0, and refuses every write of ``STATUS``. Release 1.3 changes only the rows of
-the tables below that name ``STATUS`` or the flag.
+0, and refuses every write of ``STATUS``. Release 1.3 (metal revision 1) reads
+``ID`` as 0x4D450144 and has the flag. In both, two resets at their minimum
+lengths can end with the pixel side loading the set from before them, so rows
+can show video before software enables them and ``STATUS`` can read 1 after
+both resets.
 
 Transfer outcomes
 ~~~~~~~~~~~~~~~~~
@@ -173,15 +178,26 @@ writes to several rows back to back             each sets dirty; the rows may ar
                                                 but the last transfer carries all of them
 a row enable and a D change in one write        one load, one black-out of D + 30 clocks
                                                 with the new D
-a key enable change alone                       no black-out; applies from the output in
-                                                cycle (load cycle + 17)
+a key enable change alone                       no black-out. The new enables apply from
+                                                the luma output in cycle e + 17, where e
+                                                is the first cycle in which the new set
+                                                is held. Chroma mixes old and new enables
+                                                around it (specification, Black-out and
+                                                refill).
 a pixel reset during a transfer                 if the pixel side had loaded, the
                                                 not-loaded flag sends the set again; if
                                                 not, it loads once the reset has ended;
                                                 either way the set arrives
 an APB reset during a transfer                  the registers return to 0; the APB side
                                                 waits for the acknowledge to fall, then
-                                                sends the all-zero set
+                                                sends the all-zero set. The pixel side
+                                                loads the set in flight only if it saw
+                                                the request before ``apb_rst_n`` fell
+both resets, in either order or overlapping,    the pixel side loads nothing until both
+during a transfer or from power-up              have ended; every row is black and
+                                                ``STATUS`` reads 3 until the all-zero set,
+                                                or a write completed after the resets,
+                                                is loaded
 an access in the first cycle after the APB      completes normally (PREADY 1) with the
 reset ends                                      reset values
 an access in the first cycle after the pixel    completes normally; a write is sent once

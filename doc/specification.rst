@@ -256,9 +256,12 @@ O_n is four times the upsampler's odd sample. P_n then equals O_n exactly,
 both residuals are 0 and the output is the co-sited input (saturated to
 4..1019). The same holds inside an opaque key. At a key edge the residuals
 carry the odd pixels' contribution into the co-sited sample with [1, 2, 1]
-weights. Because the upsampler's filter has negative taps, the output can
-overshoot a hard key edge by a few codes (23 codes at a 300 to 800 edge in our
-smoke test of the RTL).
+weights. Near a hard key edge the odd samples differ from the prediction, which
+interpolates across the edge, so the output can pass the levels on both sides.
+For an opaque key at one level over a background at another, both in 4..1019,
+the output goes up to 100 codes below the lower level and up to 100 codes above
+the upper one, with the edge on a pair boundary or inside a pair. At a 300 to
+800 edge on a pair boundary it reads 300, 308, 245, 734, 797, 800.
 
 The decimator needs E[n+2], so the output registers follow the tile outputs by
 six clocks instead of one: a register that brings the tile outputs into the
@@ -319,6 +322,10 @@ the whole set of four rows at once.
   request high and its acknowledge low, then raises the acknowledge and clears
   its not-loaded flag. It lowers the acknowledge when the synchronized request
   is low.
+- The request reaches the pixel side's synchronizer gated by the APB reset
+  input: it reads low there while ``apb_rst_n`` is low, from the moment the
+  input falls, and not only once the APB side's synchronized reset has cleared
+  the request register two to three APB edges later.
 - The APB side lowers the request when it sees the synchronized acknowledge
   high. The holding registers are stable from the request's rise until the
   acknowledge is seen, so the pixel side samples settled data.
@@ -329,7 +336,9 @@ the whole set of four rows at once.
 The handshake is defined register by register, because the reference model
 follows it cycle by cycle. Each synchronizer is two flops of the receiving
 clock with no reset (``meta`` then ``sync``), so a level reaches ``sync`` at the
-second receiving edge after it changes.
+second receiving edge after it changes. The request synchronizer's input is
+request AND ``apb_rst_n``, so "request sync" in the pixel side's table is that
+gated level two pixel edges later.
 
 ======================= =======================================================
 APB side, at each edge  action (in this order of priority)
@@ -337,8 +346,8 @@ APB side, at each edge  action (in this order of priority)
 in reset                ``ROWn`` = 0, dirty = 1, request = 0
 idle and (dirty or      holding = ``ROWn`` as before this edge's write,
 not-loaded sync)        request = 1, dirty = (a write completes at this edge)
-request and ack sync    request = 0; dirty |= (a write completes at this edge)
-otherwise               dirty |= (a write completes at this edge)
+request and ack sync    request = 0; dirty \|= (a write completes at this edge)
+otherwise               dirty \|= (a write completes at this edge)
 ======================= =======================================================
 
 Idle means request = 0 and acknowledge sync = 0. A completing write updates its
@@ -377,10 +386,18 @@ reset                   effect
                         and are sent again through the not-loaded flag.
 ``apb_rst_n`` alone     APB registers to their reset values (all zero), dirty
                         set, request low, PREADY low while the synchronized
-                        reset is asserted. The pixel side keeps the old set
-                        until the reset values arrive through the handshake.
-both                    both of the above; after both end, the all-zero set is
-                        sent and loaded.
+                        reset is asserted. The pixel side keeps the set that
+                        it holds until the reset values arrive through the
+                        handshake; a set in flight is loaded only if the
+                        pixel side saw its request before ``apb_rst_n`` fell.
+both                    both of the above, in either order or overlapping;
+                        the pixel side loads nothing between them, and after
+                        both end the all-zero set is sent and loaded. Until
+                        that load every row is black and ``STATUS`` reads 3,
+                        from the first access after both resets where the
+                        pixel reset began at least two APB cycles before the
+                        APB reset ended (the not-loaded flag takes two APB
+                        edges to cross), and within two APB cycles otherwise.
 ======================= =======================================================
 
 Neither reset touches the data pipeline registers, the tiles, the SRAMs or the
@@ -393,6 +410,19 @@ low level that straddles an edge. No handshake has to drain inside a reset: the
 acknowledge synchronizer is not reset, so after an APB reset the APB side waits
 for an acknowledge still in flight to fall before it raises a new request. A
 reset ends two edges of its own clock after its input rises.
+
+The two resets need no order. From the moment ``apb_rst_n`` falls the pixel
+side's request synchronizer samples a low request, so a pixel reset that
+overlaps an APB reset, beginning before, with or after it, ends with the
+synchronized request low and loads nothing from the holding registers, which
+hold the set from before the reset (or, at power-up, any value). The APB side
+clears the request within its minimum reset length (at its third edge), so
+the request is already low when ``apb_rst_n`` rises. Two resets count as
+overlapping when both inputs are low together for at least two pixel cycles:
+the top's constraints bound the on-chip paths of the gated request and of
+the pixel reset to their synchronizers to one pixel period each, and a
+synchronizer that resolves late costs one more cycle. With a shorter overlap the outcome is that of the two resets
+one after the other.
 
 Clocks and test
 ---------------
@@ -543,6 +573,29 @@ registers, at the west end of the south band (eco/change_list.tsv):
   ungated APB registers at both corners. The flop leaves its pixel chain,
   whose two neighbours are joined, for the APB chain after the acknowledge
   synchronizer's first stage.
+
+Release 1.4 metal change
+------------------------
+
+Release 1.4 changes release 1.3's top again in metal alone. The request of
+the configuration handshake reaches the pixel side's synchronizer gated by
+``apb_rst_n`` (Configuration, Resets), and ``ID[15:8]`` reads the metal
+revision, 2. The tile is release 1.2's. The change's RTL is release 1.2's
+with the patches of eco/ and then those of eco2/, in a copy, and so are its
+bench and reference model.
+
+In the RTL the gate is one AND of the request register and the reset input,
+ahead of the request synchronizer (``me_control``). In the layout it is the
+AND2 of spare group 59 (eco2/change_list.tsv):
+
+- Its inputs are the request, the net that also feeds the APB side's next
+  request, and ``apb_rst_n`` behind its port buffer, the net of the APB reset
+  synchronizer's first stage. Its output is the new input of the request
+  synchronizer's first stage.
+- Group 25's AND2 is taken by release 1.3, and its other free cells make no
+  AND. Group 59 is the next group east, 23 um from the synchronizer.
+- ``ID[9]`` takes the read of ``ID`` through release 1.3's buffer, in place of
+  its tie cell, and ``ID[8]`` takes back its tie cell.
 
 Register polarity
 -----------------

@@ -95,8 +95,10 @@ Top bench (cassiopeia_me_tb)
    * - ``test=both_resets``
      - both resets together at minimum length; an APB reset in each APB
        cycle of a transfer; a pixel reset from each pixel cycle; an access in
-       the first cycle after each reset
-     - DR-4, DR-5
+       the first cycle after each reset. From release 1.4 it first powers up
+       with both resets at their minimum lengths and ends with the overlap
+       cases below
+     - DR-4, DR-5, DR-24
    * - ``test=row_changes``
      - keys off from reset, then toggled without black-out; a D change blacks
        out exactly D + 30 clocks; a row enable and a D change in one write
@@ -444,6 +446,41 @@ miscounted draw, an unclear stream and a missing folder fail. A stub 40 nm
 from its neighbour passes; one 10 nm from it, an untouched net and a missing
 net fail.
 
+Release 1.4 reset cases
+-----------------------
+
+Release 1.4's bench and model are release 1.3's with a second patch
+(eco2/bench.patch, eco2/model.patch): the model feeds its request
+synchronizer with the request ANDed with ``apb_rst_n``, and ``ID`` reads
+0x4D450244. Two tests are added, and ``test=both_resets`` runs both after its
+own cases, since the sign-off bench takes twelve runs:
+
+- ``test=reset_power_up``: both inputs low from time 0, ``pix_rst_n`` for 4
+  pixel cycles and ``apb_rst_n`` for 4 APB cycles (or the lengths given by
+  ``+pixel_reset_cycles`` and ``+apb_reset_cycles``), from whatever start
+  state the simulator gives. Every row must stay black until a write, every
+  ``ROWn`` read 0, and ``STATUS`` read 3 until the first load; then a row is
+  enabled and must show picture.
+- ``test=reset_overlap``: 135 cases from four enabled rows (D = 0, every key
+  on). In 96 both inputs fall in the same pixel cycle, 0 to 95 cycles after a
+  ``ROW`` write completes, which spans the whole transfer; in 36 the pixel
+  reset leads by 1 or 2 cycles or trails by 1 to 45; in 3 the APB reset lasts
+  100, 200 and 300 APB cycles. Each case checks black on every row from the
+  second edge after ``pix_rst_n`` is seen low until a row is enabled again,
+  and ``STATUS`` 3 after both resets until the load, then 0.
+
+``make sim-reset-tests`` runs both on the mended RTL, the power-up over 24
+seeds at the minimum lengths and 7 longer pairs, each from a random start
+state. ``make sim-reset-tests-unmended`` runs the same on release 1.3's RTL
+with the new bench and model, and passes only if each test fails there: the
+overlap test fails 65 of its 135 cases, and the power-up fails at 12 of the
+24 seeds. ``make own-four-state-min`` runs the top's final netlist from
+unknown state with both resets at their minimum lengths and fails on an
+unknown or non-black ``vout_`` bit from the second pixel cycle, an unknown
+APB output, or a first ``STATUS`` read other than 3. Release 1.3's netlist
+fails it, and the check failed on traces with a wrong value, cut short and
+missing.
+
 What is not covered
 -------------------
 
@@ -463,6 +500,9 @@ What is not covered
 - The tile latency check measures the eight instances at zero delay. It
   does not see timing, which the sign-off timing checks cover.
 - S-1 cannot be shown inside the specified minimum reset length.
+- The reset overlap cases run at zero delay; the two-cycle overlap bound is
+  checked at exactly two cycles, and a pulse on ``apb_rst_n`` shorter than
+  the minimum is not run (design review, DR-24).
 - The odd tile's chroma reaches the output only through the decimator's
   residual, so a fault that shifts it by less than the rounding can stay
   hidden.
