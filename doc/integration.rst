@@ -9,24 +9,25 @@ Ports and registers are specified in the interface notes (Cassiopeia-ME
 interface), and the design itself in the specification (Cassiopeia-ME
 specification).
 
-Release 1.2 (commit e09360e) is the signed-off block: its closing run (R19)
-gave SIGNOFF PASS at both levels with the release bars. Release 1.3 changes
-the top's APB registers in metal alone (section Release 1.3 metal change); its
-changed top is recorded in R20 and signed off on its own in R21, and the
-closing run of release 1.3 has not run yet. Sections that cite
-R15 describe release 1.1 and were not measured again on release 1.2, and say
-so where a figure matters.
+Release 1.4 is the block that is handed over. It is release 1.2's tile and
+top, changed in metal for release 1.3 (section Release 1.3 metal change) and
+again for release 1.4 (section Release 1.4 metal change), and its closing
+run (R26) signed off the tile and the changed top with the release bars.
+Sections that cite R15 describe release 1.1 and were not measured again on
+release 1.2, and say so where a figure matters.
 
-Every figure names the run that made it. R19 ran ``make signoff`` with the
-release bars from a clean checkout with an empty build folder, and rebuilt
-the layouts of R18 byte for byte. Pin positions, scan chains, spare groups
-and hold cells of release 1.2 are read from its final databases and flow
-reports, and its power from the sign-off power check of R19.
+Every figure names the run that made it. Pin positions, scan chains, spare
+groups and hold cells are release 1.2's, read from its final databases and
+flow reports (R18, R19), since neither metal change moves a cell, a pin or a
+clock leaf beyond what its own section gives. Power is from the sign-off
+power check of R19, which release 1.3's record (R20) and release 1.4's
+closing run match.
 
 Release 1.2 places the tile again, with its spare cells, and the tile's
-figures are those of its 1.2 runs (R16 to R19). The hand-off takes the
-netlist and SPEF of each level from the closing run's whole sign-off. The
-runs are described in the run records.
+figures are those of its 1.2 runs (R16 to R19), its stage table and clone
+record those of R24. The hand-off takes the netlist and SPEF of each level
+from the closing run's whole sign-off. The runs are described in the run
+records.
 
 Release 1.3 metal change
 ------------------------

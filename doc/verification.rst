@@ -500,6 +500,11 @@ What is not covered
 - The tile latency check measures the eight instances at zero delay. It
   does not see timing, which the sign-off timing checks cover.
 - S-1 cannot be shown inside the specified minimum reset length.
+- The mutants check of release 1.4's configuration (CI's function checks)
+  passes with three survivors, all inside the tiles: a constant bit of the
+  component sum's saturation value, a stuck bit of the alpha sum's sign
+  test, and a constant bit of the output clamp's bound. The top bench does
+  not drive a tile into those limits; no better test was written for them.
 - The reset overlap cases run at zero delay; the two-cycle overlap bound is
   checked at exactly two cycles, and a pulse on ``apb_rst_n`` shorter than
   the minimum is not run (design review, DR-24).

@@ -249,3 +249,33 @@ check. A record of each run is beside this table.
      - 0; with R22's draw, 11 of 11 changed windows checked
      - n/a
      - R23-release-1.3-drc-seeds.rst
+   * - R24
+     - me_tile
+     - sign-off with --record, PASS (27 checks), on a build that hashes as release 1.2's tile; stage table and clone record regenerated, and a build without register copies (slack only)
+     - +68.4
+     - 0
+     - +16.4
+     - 0
+     - 0
+     - 1,554
+     - R24-tile-stage-table.rst
+   * - R25
+     - cassiopeia_me_eco2
+     - release 1.4's metal change (6 nets, M1 to M6) and the record of its configuration (--record, 9 checks, all pass; power recorded again alone)
+     - +78.0
+     - 0
+     - +6.6
+     - n/a
+     - 0 (router, changed layout)
+     - 10,971
+     - R25-release-1.4-metal-change.rst
+   * - R26
+     - me_tile, cassiopeia_me_eco2
+     - closing run of release 1.4: tile SIGNOFF PASS; changed top 30 checks pass, record fails (no row for the configuration): SIGNOFF FAIL
+     - +78.0
+     - 0
+     - +6.6
+     - n/a
+     - 0 (sampled windows)
+     - 10,971
+     - R26-release-1.4-closing.rst

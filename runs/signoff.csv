@@ -29,6 +29,21 @@ cassiopeia_me_eco,setup_slack_ns,0.07803
 cassiopeia_me_eco,synth_cells,35919
 cassiopeia_me_eco,timed_endpoints,93278
 cassiopeia_me_eco,wire_length_um,1.0801e+06
+cassiopeia_me_eco2,bench_cycles,3492
+cassiopeia_me_eco2,bench_pixels_per_clock_per_row,2
+cassiopeia_me_eco2,cell_area_um2,10971.5
+cassiopeia_me_eco2,core_area_um2,133165
+cassiopeia_me_eco2,die_area_um2,136427
+cassiopeia_me_eco2,excepted_endpoints,330
+cassiopeia_me_eco2,exceptions,17
+cassiopeia_me_eco2,hold_slack_ns,0.006592
+cassiopeia_me_eco2,max_delays_ns,5.684
+cassiopeia_me_eco2,period_ns,0.842
+cassiopeia_me_eco2,power_mw,118.038
+cassiopeia_me_eco2,setup_slack_ns,0.07803
+cassiopeia_me_eco2,synth_cells,35800
+cassiopeia_me_eco2,timed_endpoints,93278
+cassiopeia_me_eco2,wire_length_um,1.08021e+06
 me_tile,bench_cycles,5000
 me_tile,bench_latency_cycles,10
 me_tile,bench_pixels_per_clock,1

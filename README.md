@@ -21,14 +21,12 @@ recorded in [runs/](runs/).
 
 ## Targets and results
 
-Both levels are signed off. The figures come from the closing run of release
-1.3 (R22), `make signoff SIGNOFF_FLAGS=--release` of commit 791204d in a clean
-checkout with an empty build folder, which rebuilt release 1.2's tile and top
-from RTL to GDS, held them to release 1.2's hashes, ran the sign-off command
-on each with its release bars, and then ran our own checks. Release 1.2's
-closing run (R19) gave the same figures. They are those of release 1.2's top;
-the changed top of release 1.3 is in its own section below. Rows that name
-another source say so. Records are in [runs/](runs/).
+The figures below come from the closing run of release 1.3 (R22), which
+signed off release 1.2's top and the changed top with the release bars. The
+closing run of release 1.4 (R26) gave the same figures for its top (setup
++78.0 ps, hold +6.6 ps, 153.48 mW, flat +68.3 ps and +6.6 ps) and the same
+tile, but its top is not signed off with the release bars (Status). Rows
+that name another source say so. Records are in [runs/](runs/).
 
 | target | limit | me_tile | cassiopeia_me | run |
 | --- | --- | --- | --- | --- |
@@ -52,16 +50,33 @@ another source say so. Records are in [runs/](runs/).
 
 ## Status
 
-- **Release 1.3 (commit 791204d) is signed off level by level** on its
-  closing build (R22): SIGNOFF PASS with the release bars for the tile, for
-  release 1.2's top and, in a second run on the same build, for the changed
-  top; every own check passes. The one `make signoff` of all three did not
-  pass in one piece: the disk filled and stopped the changed top's run, and
-  make exited 2 (signoff/pending, release-1.3:closing_run). In that run the
-  lock check was not applicable to the tile and release 1.2's top, since the
-  checkout had no lock beside it; runs of the lock check alone passed on all
-  three. Release 1.2 (commit e09360e, R19), 1.1 (commit 163b16b, R15) and
-  1.0 (commit 0957c96, R12) stay buildable from their commits.
+- **Release 1.4 (commit 0739a74) is laid out and checked, but not signed
+  off with the release bars.** Its closing run (R26, `make signoff
+  SIGNOFF_FLAGS=--release` in a clone with an empty build folder) gave
+  SIGNOFF PASS for the tile (28 checks). The changed top passed 30 checks
+  (setup +78.0 ps at SS, hold +6.6 ps at FF, 153.48 mW, LVS, the DRC draw,
+  frozen, crossings, gate simulation), and its record check failed: the
+  checkout held no record of the configuration, so its verdict is SIGNOFF
+  FAIL.
+  A release run compares every figure with the record and may not write
+  it, and the changed top's configuration is new: its record run (R25)
+  ended during the closing run, and wrote its power without the tiles' own
+  power, which a run of the power check alone wrote again. A release run
+  after that record has not run (signoff/pending, release-1.4:record). The
+  new reset tests pass on the mended RTL and fail on release 1.3's, and the
+  four-state check at the minimum reset lengths passes on the changed top's
+  final netlist (R26).
+- The 13 windows that release 1.4 changes are checked by the sign-off DRC
+  only where the closing run's default draw holds them (0 1 and 4 1); the
+  seed runs for the others did not finish (signoff/pending,
+  release-1.4:drc_windows). The hand-off views of release 1.4 have not been
+  written (release-1.4:handoff).
+- Release 1.3 (commit 791204d) was signed off level by level on its closing
+  build (R22), where its one `make signoff` exited 2 on a full disk
+  (signoff/pending, release-1.3:closing_run). Release 1.2 (commit e09360e,
+  R19), 1.1 (commit 163b16b, R15) and 1.0 (commit 0957c96, R12) stay
+  buildable from their commits; releases 1.2 and 1.3 are also the bases that
+  `make` rebuilds and holds to their hashes.
 - **Two targets of release 1.2 are missed** and stand in signoff/pending as
   rows of the project's own, with their best figures and causes: the hold
   cells at the top (4,862 against at most 4,000) and the top's own power
@@ -72,9 +87,9 @@ another source say so. Records are in [runs/](runs/).
   spare: the hand-off SDC and sign-off count the port budgets from different
   reference registers. Nine of the ten read-backs pass (R19, and in the
   changed top's hand-off, R22).
-- The sign-off DRC checks a drawn fifth of the top's windows in each run;
-  the 11 windows that release 1.3 changes were all checked by passing runs
-  on its closing GDS, the default draw and four seeds (R23).
+- The sign-off DRC checks a drawn fifth of the top's windows in each run.
+  The 11 windows that release 1.3 changes were all checked by passing runs
+  on its closing GDS (R23).
 - The flow's final timing is compared with sign-off's endpoint by endpoint
   (runs/flow-vs-signoff-R18.txt). The flow still reads the SRAM inputs about
   5 ps and the input ports about 6 ps better than sign-off in hold at FF, for
@@ -85,9 +100,10 @@ another source say so. Records are in [runs/](runs/).
 - The crossing of the scan inputs into the tiles is listed as static with
   its reason, which the sign-off command does not verify.
 - Known weaknesses are listed in the design review, the verification plan and
-  the run records: the tile's register copies gain at placement, but their
-  gain on the routed tile is within the spread of the clock tree (clone
-  record); S-1 cannot be shown inside the minimum reset length; at
+  the run records: the tile's register copies gain 2.2 ps at placement, but
+  the routed tile built without them reads 4.6 ps more setup slack at
+  sign-off (+73.0 against +68.4 ps, R24), so they show no gain on the routed
+  layout (clone record); S-1 cannot be shown inside the minimum reset length; at
   `KEYERS` = 3 the benches pass, but the top does not pass `KEYERS` to its
   tiles and keeps three SRAMs a row (verification plan); power is an
   estimate, with the SRAMs from their Liberty and a fixed figure; the
@@ -95,7 +111,61 @@ another source say so. Records are in [runs/](runs/).
   repair, not the clock tree, keeps the capture bank's scan hops above
   their limit (R18); the APB clock's stub to the refused flag's flop keeps
   the default spacing (18 nm) to a neighbour over 2.74 um, as every leaf
-  net does, and sign-off has no crosstalk analysis to judge it (R22).
+  net does, and sign-off has no crosstalk analysis to judge it (R22); with
+  two resets, `STATUS` reads 3 at the first access only where the pixel
+  reset began two APB cycles before the APB reset ended, the two-cycle
+  overlap bound is shown at zero delay only, and a pulse on `apb_rst_n`
+  shorter than the minimum can repeat a load (DR-24); the top's mutants
+  check on release 1.4's configuration leaves three survivors inside the
+  tiles' saturation and clamp logic, which the top bench does not reach
+  (verification plan).
+
+## Release 1.4
+
+Release 1.4 is commit 0739a74. It mends the configuration handshake under two
+short resets in metal alone, on release 1.3's layout. With both resets at their
+minimum lengths, falling together while a transfer was in flight or at
+power-up, the pixel side of releases 1.2 and 1.3 left its reset long before
+the APB side cleared its request, loaded the set from before the resets, and
+showed picture on enabled rows for up to about 3,600 cycles; `STATUS` read 1,
+not 3. The request now reaches the pixel side's synchronizer ANDed with
+`apb_rst_n`, so no row leaves black before software enables it and `STATUS`
+reads 3 until the first load (specification, Configuration and Resets; design
+review, DR-24). `ID[15:8]` reads 2, so `ID` reads 0x4D450244.
+
+Release 1.3 stays the base: `make` rebuilds release 1.2's tile and top,
+applies release 1.3's change, holds each to its release hashes and then
+applies this change. Its RTL, model and bench are patches in eco2/ applied
+after eco/'s to a copy; its change list is eco2/change_list.tsv, and its
+configuration signoff/cassiopeia_me_eco2.toml, with a `[frozen]` table against
+release 1.3's layout. The AND2 is the spare of group 59; the request net,
+which ran on M6, is routed again on M2 to M5, so the change's masks are M1 to
+M6 and V1 to V5 (integration notes, Release 1.4 metal change; DR-25).
+
+The closing run (R26), `make signoff SIGNOFF_FLAGS=--release` in a clone
+with an empty build folder:
+
+| level | verdict | run |
+| --- | --- | --- |
+| me_tile | SIGNOFF PASS, 28 checks passed (lock included) | R26 |
+| cassiopeia_me_eco2 (release 1.4's top) | SIGNOFF FAIL: 30 checks passed, the record check failed (no row for the configuration in the checkout) | R26 |
+| own checks of the changed top | all pass: flat timing +68.3 ps setup and +6.6 ps hold, port skew, 33 chains shift, tile latency 10 in all eight instances, spare cells, the four-state minimum-reset check (9 of 9, first `STATUS` read 3, `vout_` black from pixel cycle 2), the GDS comparison against 1.3 | R26, `make own-signoff-eco2` within `make signoff` |
+| record of the changed top | 15 figures written (R25); the power row lacks the tiles' 35.4 mW | signoff/pending, release-1.4:record |
+
+Against release 1.3:
+
+| figure | 1.3 | 1.4 | target |
+| --- | --- | --- | --- |
+| `ID` | 0x4D450144 | 0x4D450244 | bench on the patched RTL and the netlists |
+| both resets at their minimum lengths, together during a transfer | rows show picture for 40 to 45 cycles, `STATUS` reads 1 | every row black until a write, `STATUS` 3 (135 overlap cases; 65 fail on 1.3) | met (bench, `make sim-reset-tests`) |
+| both resets from power-up, random start | picture at 12 of 24 seeds and 4 of 7 longer pairs | black at all of them | met (`make sim-reset-tests`, `sim-reset-tests-unmended`) |
+| four-state run from unknown state at the minimum lengths | `STATUS[1]` unknown, `vout_` unknown | `STATUS` 3, `vout_` black | met on the final netlist (R26, `make own-four-state-min`) |
+| cells added, removed, moved, resized | | 0, 0, 0, 0 (frozen check, 14 of 14) | met |
+| mask layers that differ from 1.3 | | M1 to M6 and V1 to V5, in 13 windows at the south-west corner | met (R25, R26, `make eco-gds-compare`) |
+| DRC over the changed windows | all 11 checked (R23) | 2 of 13 in the closing run's draw | open (release-1.4:drc_windows) |
+| top setup at SS, hold at FF | +78.0 ps, +6.6 ps | +78.0 ps, +6.6 ps (R26) | at least +60 and +5 ps |
+| tile | release 1.2's | release 1.2's by hash, signed off | met (R26) |
+| hand-off read-backs | 9 of 10 (R22) | not run | open (release-1.4:handoff) |
 
 ## Release 1.3
 
@@ -259,7 +329,9 @@ Hand-off items of both releases:
 The project needs these installed tools:
 
 - `signoff`, the machine's sign-off command, which judges both levels
-  (`signoff/me_tile.toml`, `signoff/cassiopeia_me.toml`). Nothing in this
+  (`signoff/me_tile.toml`, and for the top `signoff/cassiopeia_me_eco2.toml`
+  of release 1.4, with `signoff/cassiopeia_me.toml` and
+  `signoff/cassiopeia_me_eco.toml` for releases 1.2 and 1.3). Nothing in this
   repository wraps or re-implements its checks.
 - the synthesis, place-and-route, simulation and equivalence tools named in
   [tools/README.rst](tools/README.rst), which also says which tool runs each
@@ -270,7 +342,9 @@ The project needs these installed tools:
 ## Running
 
 The test command is `bash .ci/run`. It runs the sign-off command's function
-checks on both levels (lock, design, bench, coverage, mutants), the tile flow
+checks on both levels (lock, design, bench, coverage, mutants), release 1.4's
+top on its patched copy included, the reset tests on the mended RTL and on
+release 1.3's, where each must fail, the tile flow
 through global placement with its checks and equivalence of that netlist, the
 early sign-off of both levels, and our floorplan and scan check with its
 self-test, the self-tests of our own checks, the hand-off read-backs, the
@@ -283,14 +357,18 @@ Other targets:
 | --- | --- |
 | `make me_tile-gds` | the tile from RTL to GDS |
 | `make cassiopeia_me-detail` | the top through detailed placement (tile views included) |
-| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, then our own checks |
+| `make signoff` | both levels from a clean checkout to GDS (release 1.2's tile and top, release 1.3's and 1.4's changes, each base held to its hashes), the sign-off command on the tile and release 1.4's top, then our own checks |
+| `make sim-reset-tests` | the power-up and overlap reset tests on the mended RTL, the power-up over 24 seeds and 7 longer resets from random start states; `sim-reset-tests-unmended` runs them on release 1.3's RTL and passes only if each fails |
+| `make own-four-state-min` | a final netlist of the top from unknown state with both resets at their minimum lengths: `vout_` known and black, `STATUS` exactly 3 |
+| `make own-signoff-eco2` | our own checks on release 1.4's top, with the four-state minimum-reset check and its GDS against release 1.3's |
+| `make doc-tables` | the tables of the stage table and the clone record, from the tile's sign-off run and the flow's reports |
 | `make ci-floorplan` | our floorplan and scan target check of the placed levels |
 | `make handoff` | the hand-off views of both levels in build/handoff, each read back, and their manifest (integration notes: [doc/integration.rst](doc/integration.rst)) |
 | `make timer-compare` | one setup path of the top timed on the hand-off views by the read-back's timer and by sign-off's, compared arc by arc (`HANDOFF_DIR` points at a build's views) |
 | `make own-tile-release` | the tile's netlist, final DEF and GDS against the hashes of release 1.0 (a check of release 1.1, no longer in `make signoff`) |
 | `make own-spare-cells` | each level's spare groups in its final DEF: contents, places, tie net, flop clock and chain, 1 to 2 % of the cells, every cell within 30 um |
 | `make release-hashes` | writes each level's netlist, final DEF and GDS hashes of a release into runs/ |
-| `make eco-gds-compare` | the metal change's top GDS against release 1.2's, layer by layer, with the windows that hold the changes |
+| `make eco-gds-compare` | a metal change's top GDS against its base's, layer by layer, with the windows that hold the changes (release 1.3 against 1.2 by default; `make own-signoff-eco2` sets release 1.4 against 1.3) |
 | `make eco-drc-windows` | those windows against the windows that sign-off DRC runs checked (`ECO_DRC_RUNS`) |
 | `make cassiopeia_me-inverters` | the top's inverters after synthesis by cause |
 | `make cassiopeia_me-activity` | clock and load activity of the top's register banks on the bench workload |
