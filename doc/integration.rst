@@ -11,8 +11,11 @@ specification).
 
 Release 1.4 is the block that is handed over. It is release 1.2's tile and
 top, changed in metal for release 1.3 (section Release 1.3 metal change) and
-again for release 1.4 (section Release 1.4 metal change), and its closing
-run (R26) signed off the tile and the changed top with the release bars.
+again for release 1.4 (section Release 1.4 metal change). Its closing run
+(R26) gave SIGNOFF PASS for the tile with the release bars. The changed top
+passed every check of that run but the record check, which had no record of
+its new configuration to compare with, so it is not signed off with the
+release bars yet.
 Sections that cite R15 describe release 1.1 and were not measured again on
 release 1.2, and say so where a figure matters.
 
@@ -21,7 +24,7 @@ groups and hold cells are release 1.2's, read from its final databases and
 flow reports (R18, R19), since neither metal change moves a cell, a pin or a
 clock leaf beyond what its own section gives. Power is from the sign-off
 power check of R19, which release 1.3's record (R20) and release 1.4's
-closing run match.
+closing run (153.48 mW) match.
 
 Release 1.2 places the tile again, with its spare cells, and the tile's
 figures are those of its 1.2 runs (R16 to R19), its stage table and clone
