@@ -477,7 +477,7 @@ overlap test fails 65 of its 135 cases, and the power-up fails at 12 of the
 24 seeds. ``make own-four-state-min`` runs the top's final netlist from
 unknown state with both resets at their minimum lengths and fails on an
 unknown or non-black ``vout_`` bit from the second pixel cycle, an unknown
-APB output, or a first ``STATUS`` read other than 3. Release 1.3's netlist
+APB output, or a first ``STATUS`` read other than 3. A synthesized netlist of release 1.3's RTL
 fails it, and the check failed on traces with a wrong value, cut short and
 missing.
 
