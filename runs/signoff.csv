@@ -39,7 +39,7 @@ cassiopeia_me_eco2,exceptions,17
 cassiopeia_me_eco2,hold_slack_ns,0.006592
 cassiopeia_me_eco2,max_delays_ns,5.684
 cassiopeia_me_eco2,period_ns,0.842
-cassiopeia_me_eco2,power_mw,118.038
+cassiopeia_me_eco2,power_mw,153.48
 cassiopeia_me_eco2,setup_slack_ns,0.07803
 cassiopeia_me_eco2,synth_cells,35800
 cassiopeia_me_eco2,timed_endpoints,93278

@@ -38,6 +38,9 @@ name = "me_tile"
 lef = "build/views/me_tile.lef"
 gds = "build/me_tile/11_final.gds"
 lib = { slow = "build/views/me_tile_SS.lib", typical = "build/views/me_tile_TT.lib", fast = "build/views/me_tile_FF.lib" }
+# The tile's own sign-off run, which gives each copy's power and the levels check, wherever this run's
+# folder is (make signoff writes it there).
+report = "build/signoff/me_tile/report.json"
 
 [[inserted]]
 hold = { scan_en = 0 }
