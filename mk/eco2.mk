@@ -127,3 +127,20 @@ $(ECO2_USED): eco/change_list.tsv eco2/change_list.tsv
 handoff-eco2:
 	$(MAKE) --no-print-directory handoff HANDOFF_DIR=$(BUILD)/handoff_eco2 HANDOFF_TOP_BUILD=$(ECO2_BUILD) \
 	    HANDOFF_TOP_SIGNOFF=$(SIGNOFF_OUT)/cassiopeia_me_eco2 TOP_SDC_DIR=constraints/cassiopeia_me_eco2
+
+# PICTURES OF THE CHANGE
+# Release 1.4's changed top whole, with its changed area framed, and that area with the shapes that the
+# change added and removed on M1 to M6 against release 1.3's GDS, each changed window (from make
+# own-signoff-eco2's GDS comparison), the two used spares, and the request net and the new net to the
+# synchronizer named.
+ECO2_CHECKS_DIR := $(BUILD)/eco2_checks
+.PHONY: eco2-pictures
+eco2-pictures:
+	GDS=$(ECO2_BUILD)/11_final.gds BASE_GDS=$(ECO_BUILD)/11_final.gds WINDOWS=$(ECO2_CHECKS_DIR)/changed.windows \
+	LYP=$(PLATFORM_DIR)/KLayout/asap7.lyp WIDTH=480 ZOOM_WIDTH=1800 DEF=$(ECO2_BUILD)/11_final.def LEFS="$(KIT_LEFS)" \
+	SPARES="$$(awk -F'\t' '$$1 ~ /^spare_/ && $$2 != "SI" {print $$1}' eco2/change_list.tsv | sort -u | tr '\n' ' ')" \
+	CLOCK_NETS="_040380_ eco_request_to_pixel" CHANGE_TOP_METAL=6 \
+	NET_LABELS="request, routed again below M6|new, gated request to the synchronizer" \
+	WHOLE=doc/images/cassiopeia_me_eco2.png ZOOM=doc/images/cassiopeia_me_eco2_change.png \
+	    klayout -zz -r scripts/eco/change_picture.py
+	@test -s doc/images/cassiopeia_me_eco2.png && test -s doc/images/cassiopeia_me_eco2_change.png

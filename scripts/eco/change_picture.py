@@ -5,7 +5,9 @@ spares and the two edited clock leaves named, a legend and a scale bar. Run in K
 klayout -zz -r change_picture.py with GDS (the change's), BASE_GDS (release 1.2's), WINDOWS (the windows
 file of gds_compare.py), LYP, WHOLE and ZOOM (PNG paths), WIDTH and ZOOM_WIDTH (pixels), DEF (the changed
 top's DEF), LEFS (the kit's LEFs), SPARES (the used spares) and CLOCK_NETS (the edited clock leaves) in the
-environment."""
+environment. CHANGE_TOP_METAL (default 5) is the highest metal that the change may touch, and NET_LABELS
+gives the legend's text for the two named nets, split by '|' (default: release 1.3's two clock leaves), so
+that the same drawing serves a later change whose named nets are not clock leaves."""
 
 import os
 import sys
@@ -32,6 +34,10 @@ def_path = setting("DEF")
 lefs = setting("LEFS").split()
 spares = setting("SPARES").split()
 clock_nets = setting("CLOCK_NETS").split()
+top_metal = int(os.environ.get("CHANGE_TOP_METAL", "5"))
+net_labels = os.environ.get("NET_LABELS", "APB leaf, stub to spare_59_flop1 added|pixel leaf, spare_59_flop1 cut off").split("|")
+if top_metal not in (5, 6) or len(net_labels) != 2:
+    sys.exit("change picture: CHANGE_TOP_METAL must be 5 or 6, and NET_LABELS must hold two labels")
 for path in [gds, base_gds, windows_file, setting("LYP"), def_path] + lefs:
     if not os.path.isfile(path):
         sys.exit(f"change picture: missing input {path}")
@@ -83,9 +89,13 @@ view.save_image(setting("WHOLE"), width, int(width * die.height() / die.width())
 del keep
 
 # CHANGED SHAPES
-# M1 to M5 and V1 to V4 of both streams within the area, compared flat; what the change added goes on a
-# layer of its own drawn in red, what it removed on one in blue, and the upper layers are hidden.
+# M1 to the top metal and the vias below it of both streams within the area, compared flat; what the change
+# added goes on a layer of its own drawn in red, what it removed on one in blue, and the upper layers are
+# hidden.
 ROUTING = {19: "M1", 20: "M2", 30: "M3", 40: "M4", 50: "M5", 21: "V1", 25: "V2", 35: "V3", 45: "V4"}
+if top_metal == 6:
+    ROUTING.update({60: "M6", 55: "V5"})
+layer_span = f"M1 to M{top_metal}, V1 to V{top_metal - 1}"
 layout = view.cellview(0).layout()
 base = pya.Layout()
 base.read(base_gds)
@@ -255,12 +265,12 @@ for offset, (net, layer) in enumerate(zip(clock_nets, layer_clocks)):
 # legend and scale bar in the band below the die
 area = pya.DBox(area.left, area.bottom - 9.0, area.right, area.top)
 legend_top = -5.6
-items = [(250, "shapes added by the change (M1 to M5, V1 to V4)"),
+items = [(250, f"shapes added by the change ({layer_span})"),
          (251, "shapes removed by the change"),
          (layer_windows, "changed window, named by column and row as in the mask list"),
          (layer_spares, f"used spare cell ({len(cells)})"),
-         (layer_clocks[0], f"{clock_nets[0]}: APB leaf, stub to spare_59_flop1 added"),
-         (layer_clocks[1], f"{clock_nets[1]}: pixel leaf, spare_59_flop1 cut off")]
+         (layer_clocks[0], f"{clock_nets[0]}: {net_labels[0]}"),
+         (layer_clocks[1], f"{clock_nets[1]}: {net_labels[1]}")]
 column_width = area.width() / 2
 for index, (layer, words) in enumerate(items):
     x = area.left + 1.5 + (index // 3) * column_width
@@ -281,5 +291,5 @@ text(bar_x, bar_y + 0.5, "10 um", back=False)
 zoom_height = int(round(zoom_width * area.height() / area.width()))
 view.save_image_with_options(setting("ZOOM"), zoom_width, zoom_height, 0, 1, 0.0, area, False)
 print(f"change picture: {len(windows)} changed windows, {added_count} shapes added and {removed_count} removed "
-      f"on M1 to M5 and V1 to V4; {len(cells)} spares and {len(clock_nets)} clock leaves named; "
+      f"on {layer_span}; {len(cells)} spares and {len(clock_nets)} nets named; "
       f"{zoom_width} x {zoom_height} pixels")
