@@ -279,3 +279,23 @@ check. A record of each run is beside this table.
      - 0 (sampled windows)
      - 10,971
      - R26-release-1.4-closing.rst
+   * - R27
+     - me_tile, cassiopeia_me_eco2
+     - the changed top's power record written again (153.48 mW); closing run of release 1.4: SIGNOFF PASS for the tile (28 checks) and the changed top (31, record included), every own check passes; hand-off 9 of 10 read-backs
+     - +78.0
+     - 0
+     - +6.6
+     - n/a
+     - 0 (sampled windows)
+     - 10,971
+     - R27-release-1.4-record-and-closing.rst
+   * - R28
+     - cassiopeia_me_eco2
+     - sign-off DRC of single seeds over release 1.4's changed windows: seeds 7, 10, 12 and 19 pass; 10 of 13 windows checked, 3 0, 3 2 and 4 0 in no draw of 31
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (sampled windows)
+     - n/a
+     - R28-release-1.4-drc-seeds.rst
