@@ -12,10 +12,9 @@ specification).
 Release 1.4 is the block that is handed over. It is release 1.2's tile and
 top, changed in metal for release 1.3 (section Release 1.3 metal change) and
 again for release 1.4 (section Release 1.4 metal change). Its closing run
-(R26) gave SIGNOFF PASS for the tile with the release bars. The changed top
-passed every check of that run but the record check, which had no record of
-its new configuration to compare with, so it is not signed off with the
-release bars yet.
+(R27) gave SIGNOFF PASS with the release bars for the tile and for the
+changed top, and its hand-off views are written from that run (section
+Hand-off views).
 Sections that cite R15 describe release 1.1 and were not measured again on
 release 1.2, and say so where a figure matters.
 
@@ -24,7 +23,7 @@ groups and hold cells are release 1.2's, read from its final databases and
 flow reports (R18, R19), since neither metal change moves a cell, a pin or a
 clock leaf beyond what its own section gives. Power is from the sign-off
 power check of R19, which release 1.3's record (R20) and release 1.4's
-closing run (153.48 mW) match.
+closing run (R27, 153.48 mW) match.
 
 Release 1.2 places the tile again, with its spare cells, and the tile's
 figures are those of its 1.2 runs (R16 to R19), its stage table and clone
@@ -272,6 +271,14 @@ the mean clock arrival, and in shift mode the hand-off SDC takes
 (run record R19). The top's function-mode read-back, which missed by 5.5 ps
 in release 1.1 (R15) in the timers' arcs of a decimator path, now agrees
 within 0.1 ps. In release 1.0 (R12) all ten read-backs passed, within 0.8 ps.
+
+Release 1.4's views are written by ``make handoff-eco2`` into
+``build/handoff_eco2``: the changed top's GDS, netlist, SPEF and SDC from its
+closing run (R27), the tile's as above. Its read-backs on R27 gave the same
+as release 1.3's: the changed top's agree with sign-off (setup +78.0 ps in
+function mode, +316.0 against +315.7 ps in shift mode, hold +20.2 against
++20.3 ps at SS), and the tile's shift-mode read-back misses as above; the
+manifest lists 19 files with 9 of 10 read-backs passing.
 
 Outline and pins
 ----------------

@@ -21,56 +21,52 @@ recorded in [runs/](runs/).
 
 ## Targets and results
 
-The figures below come from the closing run of release 1.3 (R22), which
-signed off release 1.2's top and the changed top with the release bars. The
-closing run of release 1.4 (R26) gave the same figures for its top (setup
-+78.0 ps, hold +6.6 ps, 153.48 mW, flat +68.3 ps and +6.6 ps) and the same
-tile, but its top is not signed off with the release bars (Status). Rows
+The figures below come from the closing run of release 1.4 (R27), which
+signed off the tile and release 1.4's top with the release bars; every one of
+them equals release 1.3's (R22) but for the changed top's spare cells. Rows
 that name another source say so. Records are in [runs/](runs/).
 
 | target | limit | me_tile | cassiopeia_me | run |
 | --- | --- | --- | --- | --- |
-| pixel clock at SS, 5 % OCV, 25 ps uncertainty | setup slack >= 0 at 842 ps | +68.4 ps | +78.0 ps (own block), +68.3 ps (a path inside a tile) flat across both levels | R22, own flat timing |
-| hold at FF, 8 ps uncertainty | >= 0 | +16.4 ps | +6.6 ps at FF, +20.3 ps at SS; +6.6 ps at FF, +20.2 ps at SS flat | R22, own flat timing |
-| shift mode at 10 ns | slack >= 0 | met (setup +5.82 ns, hold +16.4 ps) | met (setup +315.7 ps at SS, hold +6.6 ps at FF) | R22 |
-| throughput | 2 pixels a clock a row | | 2.000 (bench workload) | R22 bench |
-| tile latency | at most 15 clocks, equal in all instances | 10 clocks (RTL, synthesized and final netlists) | 10 clocks in each of the eight instances, measured at their ports on the final top netlist linked with the tile's | R22, `make sim-gate-latency` |
-| tile outline | 2:1 tall at 58 % | 37.530 x 75.060 um (2.000), core held at the RTL freeze's 58 % outline, 61.0 % after routing | | R22 |
-| top outline | about 1.6:1 | | 467.856 x 291.600 um (1.604) | R22, floorplan check |
+| pixel clock at SS, 5 % OCV, 25 ps uncertainty | setup slack >= 0 at 842 ps | +68.4 ps | +78.0 ps (own block), +68.3 ps (a path inside a tile) flat across both levels | R27, own flat timing |
+| hold at FF, 8 ps uncertainty | >= 0 | +16.4 ps | +6.6 ps at FF, +20.3 ps at SS; +6.6 ps at FF, +20.2 ps at SS flat | R27, own flat timing |
+| shift mode at 10 ns | slack >= 0 | met (setup +5.82 ns, hold +16.4 ps) | met (setup +315.7 ps at SS, hold +6.6 ps at FF) | R27 |
+| throughput | 2 pixels a clock a row | | 2.000 (bench workload) | R27 bench |
+| tile latency | at most 15 clocks, equal in all instances | 10 clocks (RTL, synthesized and final netlists) | 10 clocks in each of the eight instances, measured at their ports on the final top netlist linked with the tile's | R27, `make sim-gate-latency` |
+| tile outline | 2:1 tall at 58 % | 37.530 x 75.060 um (2.000), core held at the RTL freeze's 58 % outline, 61.0 % after routing | | R27 |
+| top outline | about 1.6:1 | | 467.856 x 291.600 um (1.604) | R27, floorplan check |
 | plain channels between tiles | at most 12 um | | 11.72 um and 11.88 um | floorplan check |
-| SLVT share | at most 28 % of cells | 2.4 % | 11.1 % | own SLVT check on R22 |
-| static IR drop | 3 % a rail in all (tile 0.5 %, top 2.5 %) | 0.35 % (VDD), 0.26 % (VSS) | 1.19 % (VDD), 1.13 % (VSS); 1.54 % for both levels | R22, own IR sum |
-| DRC | no class beyond a stock block's | 0 | 0 (sampled windows) | R22 |
-| LVS | pass | pass | pass | R22 |
-| port registers' clock | within the sign-off skew limit | 2.8 ps | 29.4 ps of the mean at SS (limit 42.1 ps) | R22 |
-| scan | full scan, 4 chains a tile, 33 at the top | 4 chains of 380 or 381 flops shift | 33 chains shift, each pixel chain from its port through its tile and then its top segment (1,031 to 1,033 flops, 120 on APB) | own scan shift on R22 |
-| cells | planned 27,000 a tile, 18,000 at the top | 8,328 synthesized, 10,520 placed | 35,942 synthesized, 57,728 placed (macros aside), 4,862 of them hold cells | R22 |
-| spare cells | 1 to 2 % of the standard cells, each cell within 30 um of a group | 10 groups, 150 cells (1.45 %) | 80 groups, 1,120 cells (1.98 %), every cell within 28.5 um | R22, own spare cell check |
-| power at 842 ps, TT | | 4.43 mW | 153.5 mW, an estimate (each SRAM taken as its Liberty and 2.0 mW, each tile at its own run's power); 51.5 mW of it the top's own cells | R22 |
+| SLVT share | at most 28 % of cells | 2.4 % | 11.1 % | own SLVT check on R27 |
+| static IR drop | 3 % a rail in all (tile 0.5 %, top 2.5 %) | 0.35 % (VDD), 0.26 % (VSS) | 1.19 % (VDD), 1.13 % (VSS); 1.54 % for both levels | R27, own IR sum |
+| DRC | no class beyond a stock block's | 0 | 0 (sampled windows) | R27 |
+| LVS | pass | pass | pass | R27 |
+| port registers' clock | within the sign-off skew limit | 2.8 ps | 29.4 ps of the mean at SS (limit 42.1 ps) | R27 |
+| scan | full scan, 4 chains a tile, 33 at the top | 4 chains of 380 or 381 flops shift | 33 chains shift, each pixel chain from its port through its tile and then its top segment (1,031 to 1,033 flops, 121 on APB) | own scan shift on R27 |
+| cells | planned 27,000 a tile, 18,000 at the top | 8,328 synthesized, 10,520 placed | 35,800 synthesized from release 1.4's RTL, 57,728 placed (macros aside), 4,862 of them hold cells | R27; hold cells R19 |
+| spare cells | 1 to 2 % of the standard cells, each cell within 30 um of a group | 10 groups, 150 cells (1.45 %) | 80 groups, 1,109 free cells (1.96 %; 11 used by the two metal changes), every cell within 28.5 um | R27, own spare cell check |
+| power at 842 ps, TT | | 4.43 mW | 153.5 mW, an estimate (each SRAM taken as its Liberty and 2.0 mW, each tile at its own run's power); 51.5 mW of it the top's own cells | R27 |
 
 ## Status
 
-- **Release 1.4 (commit 0739a74) is laid out and checked, but not signed
-  off with the release bars.** Its closing run (R26, `make signoff
-  SIGNOFF_FLAGS=--release` in a clone with an empty build folder) gave
-  SIGNOFF PASS for the tile (28 checks). The changed top passed 30 checks
-  (setup +78.0 ps at SS, hold +6.6 ps at FF, 153.48 mW, LVS, the DRC draw,
-  frozen, crossings, gate simulation), and its record check failed: the
-  checkout held no record of the configuration, so its verdict is SIGNOFF
-  FAIL.
-  A release run compares every figure with the record and may not write
-  it, and the changed top's configuration is new: its record run (R25)
-  ended during the closing run, and wrote its power without the tiles' own
-  power, which a run of the power check alone wrote again. A release run
-  after that record has not run (signoff/pending, release-1.4:record). The
-  new reset tests pass on the mended RTL and fail on release 1.3's, and the
-  four-state check at the minimum reset lengths passes on the changed top's
-  final netlist (R26).
+- **Release 1.4 (commit 8240274) is signed off at both levels with the
+  release bars.** Its closing run (R27), `make signoff
+  SIGNOFF_FLAGS=--release` in a clone with an empty build folder, gave
+  SIGNOFF PASS for the tile (28 checks) and for release 1.4's top (31
+  checks, the record included: every figure within 2 % of runs/signoff.csv),
+  and every own check passed (`make signoff: every level and check
+  passes`). Commit 8240274 differs from 0739a74, where release 1.4's
+  design was first closed, in documents and run records, the sign-off
+  configurations' path to the tile's run and the power record (R27).
 - The 13 windows that release 1.4 changes are checked by the sign-off DRC
-  only where the closing run's default draw holds them (0 1 and 4 1); the
-  seed runs for the others did not finish (signoff/pending,
-  release-1.4:drc_windows). The hand-off views of release 1.4 have not been
-  written (release-1.4:handoff).
+  where a passing run's draw holds them: 10 of them, 0 1, 1 1, 3 1, 4 1 and
+  5 1 on the closing GDS and 0 0, 1 0, 2 0, 2 1 and 5 0 on a GDS that equals
+  it but for its write times (R27, R28). Windows 3 0, 3 2 and 4 0 lie in no
+  draw of the 30 seeds and the default draw read so far, so release 1.4's
+  changed windows are not all checked (signoff/pending,
+  release-1.4:drc_windows).
+- The hand-off views of release 1.4 (`make handoff-eco2`) were written from
+  the closing run and read back: 9 of 10 read-backs pass, and the miss is
+  release 1.2's tile in shift mode (below) (R27).
 - Release 1.3 (commit 791204d) was signed off level by level on its closing
   build (R22), where its one `make signoff` exited 2 on a full disk
   (signoff/pending, release-1.3:closing_run). Release 1.2 (commit e09360e,
@@ -86,7 +82,7 @@ that name another source say so. Records are in [runs/](runs/).
   5.7 ps below sign-off, over its 3.0 ps bound, on a path with 5.8 ns to
   spare: the hand-off SDC and sign-off count the port budgets from different
   reference registers. Nine of the ten read-backs pass (R19, and in the
-  changed top's hand-off, R22).
+  changed tops' hand-offs, R22 and R27).
 - The sign-off DRC checks a drawn fifth of the top's windows in each run.
   The 11 windows that release 1.3 changes were all checked by passing runs
   on its closing GDS (R23).
@@ -122,7 +118,9 @@ that name another source say so. Records are in [runs/](runs/).
 
 ## Release 1.4
 
-Release 1.4 is commit 0739a74. It mends the configuration handshake under two
+Release 1.4 is commit 8240274 (its design as first closed at commit 0739a74;
+the later commits add records and documents, and name the tile's run in
+the sign-off configurations). It mends the configuration handshake under two
 short resets in metal alone, on release 1.3's layout. With both resets at their
 minimum lengths, falling together while a transfer was in flight or at
 power-up, the pixel side of releases 1.2 and 1.3 left its reset long before
@@ -142,15 +140,22 @@ release 1.3's layout. The AND2 is the spare of group 59; the request net,
 which ran on M6, is routed again on M2 to M5, so the change's masks are M1 to
 M6 and V1 to V5 (integration notes, Release 1.4 metal change; DR-25).
 
-The closing run (R26), `make signoff SIGNOFF_FLAGS=--release` in a clone
-with an empty build folder:
+<img src="doc/images/cassiopeia_me_eco2_change.png" alt="Release 1.4's change at the south-west corner: added shapes in red, removed in blue, the 13 changed windows named by column and row, the two used spares, the request net and the new net to the synchronizer" width="900">
+
+The closing run (R27), `make signoff SIGNOFF_FLAGS=--release` of commit
+8240274 in a clone with an empty build folder:
 
 | level | verdict | run |
 | --- | --- | --- |
-| me_tile | SIGNOFF PASS, 28 checks passed (lock included) | R26 |
-| cassiopeia_me_eco2 (release 1.4's top) | SIGNOFF FAIL: 30 checks passed, the record check failed (no row for the configuration in the checkout) | R26 |
-| own checks of the changed top | all pass: flat timing +68.3 ps setup and +6.6 ps hold, port skew, 33 chains shift, tile latency 10 in all eight instances, spare cells, the four-state minimum-reset check (9 of 9, first `STATUS` read 3, `vout_` black from pixel cycle 2), the GDS comparison against 1.3 | R26, `make own-signoff-eco2` within `make signoff` |
-| record of the changed top | 15 figures written (R25); the power row lacks the tiles' 35.4 mW | signoff/pending, release-1.4:record |
+| me_tile | SIGNOFF PASS, 28 checks passed (lock included) | R27 |
+| cassiopeia_me_eco2 (release 1.4's top) | SIGNOFF PASS, 31 checks passed (lock and record included) | R27 |
+| own checks of the changed top | all pass (110 lines PASS, none FAIL): flat timing +68.3 ps setup and +6.6 ps hold, port skew, 33 chains shift, tile latency 10 in all eight instances, SLVT, IR sum, spare cells, the four-state minimum-reset check, the GDS comparison against 1.3 | R27, `make own-signoff-eco2` within `make signoff` |
+| hand-off | 19 files, 9 of 10 read-backs pass; the miss is release 1.2's tile in shift mode (5.7 ps over, port budgets from different reference registers) | R27, `make handoff-eco2` |
+
+The record of the changed top (runs/signoff.csv) holds R25's figures but the
+power, which a record run of the power check wrote again (153.48 mW, R27),
+once the configurations named the tile's run: R25's record run, in a folder
+of its own, had counted the tiles as their Liberty alone (118.04 mW).
 
 Against release 1.3:
 
@@ -159,13 +164,14 @@ Against release 1.3:
 | `ID` | 0x4D450144 | 0x4D450244 | bench on the patched RTL and the netlists |
 | both resets at their minimum lengths, together during a transfer | rows show picture for 40 to 45 cycles, `STATUS` reads 1 | every row black until a write, `STATUS` 3 (135 overlap cases; 65 fail on 1.3) | met (bench, `make sim-reset-tests`) |
 | both resets from power-up, random start | picture at 12 of 24 seeds and 4 of 7 longer pairs | black at all of them | met (`make sim-reset-tests`, `sim-reset-tests-unmended`) |
-| four-state run from unknown state at the minimum lengths | `STATUS[1]` unknown, `vout_` unknown | `STATUS` 3, `vout_` black | met on the final netlist (R26, `make own-four-state-min`) |
-| cells added, removed, moved, resized | | 0, 0, 0, 0 (frozen check, 14 of 14) | met |
-| mask layers that differ from 1.3 | | M1 to M6 and V1 to V5, in 13 windows at the south-west corner | met (R25, R26, `make eco-gds-compare`) |
-| DRC over the changed windows | all 11 checked (R23) | 2 of 13 in the closing run's draw | open (release-1.4:drc_windows) |
-| top setup at SS, hold at FF | +78.0 ps, +6.6 ps | +78.0 ps, +6.6 ps (R26) | at least +60 and +5 ps |
-| tile | release 1.2's | release 1.2's by hash, signed off | met (R26) |
-| hand-off read-backs | 9 of 10 (R22) | not run | open (release-1.4:handoff) |
+| four-state run from unknown state at the minimum lengths | `STATUS[1]` unknown, `vout_` unknown | `STATUS` 3, `vout_` black | met on the final netlist (R27, `make own-four-state-min`) |
+| cells added, removed, moved, resized | | none in the layout: the final DEFs of 1.3 and 1.4 hold the same 2,053,341 components with the same masters; frozen check 14 of 14 (its figures count one cell added and one removed, which the DEFs do not show; not traced) | met (R27) |
+| mask layers that differ from 1.3 | | M1 to M6 and V1 to V5, in 13 windows at the south-west corner | met (R25, R27, `make eco-gds-compare`) |
+| DRC over the changed windows | all 11 checked (R23) | 10 of 13 checked by passing runs, 5 of them on the closing GDS as written (R27, R28); 3 0, 3 2 and 4 0 in no draw of 31 | open (release-1.4:drc_windows) |
+| top setup at SS, hold at FF | +78.0 ps, +6.6 ps | +78.0 ps, +6.6 ps (R27) | at least +60 and +5 ps: met |
+| tile | release 1.2's | release 1.2's by hash (runs/me_tile-release-1.4.hashes), signed off | met (R27) |
+| hand-off read-backs | 9 of 10 (R22) | 9 of 10, the same miss (R27, `make handoff-eco2`) | all pass or the cause recorded: recorded |
+| release hashes | runs/*-release-1.3.hashes | runs/me_tile-release-1.4.hashes, runs/cassiopeia_me_eco2-release-1.4.hashes | written (R27) |
 
 ## Release 1.3
 
@@ -361,6 +367,8 @@ Other targets:
 | `make sim-reset-tests` | the power-up and overlap reset tests on the mended RTL, the power-up over 24 seeds and 7 longer resets from random start states; `sim-reset-tests-unmended` runs them on release 1.3's RTL and passes only if each fails |
 | `make own-four-state-min` | a final netlist of the top from unknown state with both resets at their minimum lengths: `vout_` known and black, `STATUS` exactly 3 |
 | `make own-signoff-eco2` | our own checks on release 1.4's top, with the four-state minimum-reset check and its GDS against release 1.3's |
+| `make handoff-eco2` | the hand-off views of release 1.4 (its changed top) in build/handoff_eco2, each read back, and their manifest |
+| `make eco2-pictures` | the pictures of release 1.4's change in doc/images |
 | `make doc-tables` | the tables of the stage table and the clone record, from the tile's sign-off run and the flow's reports |
 | `make ci-floorplan` | our floorplan and scan target check of the placed levels |
 | `make handoff` | the hand-off views of both levels in build/handoff, each read back, and their manifest (integration notes: [doc/integration.rst](doc/integration.rst)) |
